@@ -1,0 +1,448 @@
+// Training weights, one tone per cycle with a fixed latency of 13 cycles.
+// We scale both LTF tones by the blanking gain, form the channel, the Gram matrix
+// and its determinant, and meanwhile carry the channel along for the adjugate
+// products. The reciprocal of the determinant comes from its leading one and a
+// table, and the weights are the adjugate products times that reciprocal, shifted
+// back by the determinant's exponent. A tone whose determinant is zero or negative
+// leaves with zero weights and zero SNR figures.
+module eq_weight_unit #(
+  parameter int LATENCY = 13
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         in_valid,
+  input  logic [10:0]  in_tone,
+  input  logic [47:0]  in_ltf1,
+  input  logic [47:0]  in_ltf2,
+  input  logic         in_negate,
+  input  logic [7:0]   blank1,
+  input  logic [7:0]   blank2,
+  input  logic [15:0]  noise_var,
+  output logic         out_valid,
+  output logic [10:0]  out_tone,
+  output logic [127:0] out_word
+);
+
+  import eq_tables_pkg::*;
+
+  function automatic logic [5:0] leading_one(input logic [35:0] value);
+    leading_one = '0;
+    for (int k = 0; k < 36; k++) begin
+      if (value[k]) begin
+        leading_one = 6'(k);
+      end
+    end
+  endfunction
+
+  // Valid and tone
+  logic        valid_pipe [1:LATENCY];
+  logic [10:0] tone_pipe  [1:LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 1; k <= LATENCY; k++) begin
+        valid_pipe[k] <= 1'b0;
+      end
+    end else begin
+      valid_pipe[1] <= in_valid;
+      for (int k = 2; k <= LATENCY; k++) begin
+        valid_pipe[k] <= valid_pipe[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tone_pipe[1] <= in_tone;
+    for (int k = 2; k <= LATENCY; k++) begin
+      tone_pipe[k] <= tone_pipe[k-1];
+    end
+  end
+
+  assign out_valid = valid_pipe[LATENCY];
+  assign out_tone  = tone_pipe[LATENCY];
+
+  // Noise variance, zero read as one
+  logic [15:0] noise_pipe [1:7];
+
+  always_ff @(posedge clk) begin
+    noise_pipe[1] <= (noise_var == 16'd0) ? 16'd1 : noise_var;
+    for (int k = 2; k <= 7; k++) begin
+      noise_pipe[k] <= noise_pipe[k-1];
+    end
+  end
+
+  // Stage 1: blanking gains
+  logic [15:0] gain_s1   [2];
+  logic [47:0] sample_s1 [2];
+  logic        negate_s1;
+
+  always_ff @(posedge clk) begin
+    gain_s1[0]   <= gain(blank1);
+    gain_s1[1]   <= gain(blank2);
+    sample_s1[0] <= in_ltf1;
+    sample_s1[1] <= in_ltf2;
+    negate_s1    <= in_negate;
+  end
+
+  // Stage 2: gain products
+  // Index order is [symbol][chain][part], part 0 is I and 1 is Q.
+  logic signed [28:0] scaled_s2 [2][2][2];
+  logic               negate_s2;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          scaled_s2[l][r][q] <= $signed(sample_s1[l][47 - 24*r - 12*q -: 12]) * $signed({1'b0, gain_s1[l]});
+        end
+      end
+    end
+    negate_s2 <= negate_s1;
+  end
+
+  // Stage 3: compensated samples and channel
+  // h_rs is chain r from stream s. It needs 15 bits, because L_t = -1 with both
+  // compensated samples at -4096 gives +8192.
+  logic signed [12:0] compensated [2][2][2];
+  logic signed [13:0] signed_sample [2][2][2];
+  logic signed [14:0] channel_s3 [2][2][2];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          if ((scaled_s2[l][r][q] >>> 12) > 4095) begin
+            compensated[l][r][q] = 13'sd4095;
+          end else if ((scaled_s2[l][r][q] >>> 12) < -4096) begin
+            compensated[l][r][q] = -13'sd4096;
+          end else begin
+            compensated[l][r][q] = scaled_s2[l][r][q][24:12];
+          end
+          signed_sample[l][r][q] = negate_s2 ? -14'(compensated[l][r][q]) : 14'(compensated[l][r][q]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      for (int q = 0; q < 2; q++) begin
+        channel_s3[r][0][q] <= 15'(signed_sample[0][r][q]) - 15'(signed_sample[1][r][q]);
+        channel_s3[r][1][q] <= 15'(signed_sample[0][r][q]) + 15'(signed_sample[1][r][q]);
+      end
+    end
+  end
+
+  // Stage 4: Gram products
+  // power_s4[r][s][q] is the square of h_rs part q. cross_s4[r][0] holds the
+  // real terms of conj(h_r0) * h_r1 and cross_s4[r][1] the imaginary ones.
+  logic        [26:0] power_s4 [2][2][2];
+  logic signed [27:0] cross_s4 [2][2][2];
+  logic signed [14:0] channel_s4 [2][2][2];
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int q = 0; q < 2; q++) begin
+          power_s4[r][s][q] <= 27'(channel_s3[r][s][q] * channel_s3[r][s][q]);
+        end
+      end
+      cross_s4[r][0][0] <= 28'(channel_s3[r][0][0] * channel_s3[r][1][0]);
+      cross_s4[r][0][1] <= 28'(channel_s3[r][0][1] * channel_s3[r][1][1]);
+      cross_s4[r][1][0] <= 28'(channel_s3[r][0][0] * channel_s3[r][1][1]);
+      cross_s4[r][1][1] <= 28'(channel_s3[r][0][1] * channel_s3[r][1][0]);
+    end
+    channel_s4 <= channel_s3;
+  end
+
+  // Stage 5: Gram matrix
+  // Adding v << 12 before the shift equals adding v after it. The diagonal can
+  // reach 65536 + 65535 at most, so its satu_17 never clamps.
+  logic        [28:0] power_sum [2];
+  logic signed [29:0] cross_sum [2];
+  logic        [16:0] diagonal_s5 [2];
+  logic signed [16:0] off_diagonal_s5 [2];
+  logic signed [14:0] channel_s5 [2][2][2];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      power_sum[s] = 29'(power_s4[0][s][0]) + 29'(power_s4[0][s][1]) + 29'(power_s4[1][s][0]) + 29'(power_s4[1][s][1]) + {1'b0, noise_pipe[4], 12'd0};
+    end
+    cross_sum[0] = 30'(cross_s4[0][0][0]) + 30'(cross_s4[0][0][1]) + 30'(cross_s4[1][0][0]) + 30'(cross_s4[1][0][1]);
+    cross_sum[1] = 30'(cross_s4[0][1][0]) - 30'(cross_s4[0][1][1]) + 30'(cross_s4[1][1][0]) - 30'(cross_s4[1][1][1]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      diagonal_s5[s] <= power_sum[s][28:12];
+      if ((cross_sum[s] >>> 12) > 65535) begin
+        off_diagonal_s5[s] <= 17'sd65535;
+      end else if ((cross_sum[s] >>> 12) < -65536) begin
+        off_diagonal_s5[s] <= -17'sd65536;
+      end else begin
+        off_diagonal_s5[s] <= cross_sum[s][28:12];
+      end
+    end
+    channel_s5 <= channel_s4;
+  end
+
+  // Gram matrix and channel delay
+  logic        [16:0] diagonal_pipe     [6:8][2];
+  logic signed [16:0] off_diagonal_pipe [6:8][2];
+  logic signed [14:0] channel_pipe      [6:8][2][2][2];
+
+  always_ff @(posedge clk) begin
+    diagonal_pipe[6]     <= diagonal_s5;
+    off_diagonal_pipe[6] <= off_diagonal_s5;
+    channel_pipe[6]      <= channel_s5;
+    for (int k = 7; k <= 8; k++) begin
+      diagonal_pipe[k]     <= diagonal_pipe[k-1];
+      off_diagonal_pipe[k] <= off_diagonal_pipe[k-1];
+      channel_pipe[k]      <= channel_pipe[k-1];
+    end
+  end
+
+  // Stage 6: determinant products
+  logic [33:0] diagonal_product_s6;
+  logic [32:0] off_power_s6 [2];
+
+  always_ff @(posedge clk) begin
+    diagonal_product_s6 <= 34'(diagonal_s5[0]) * 34'(diagonal_s5[1]);
+    for (int q = 0; q < 2; q++) begin
+      off_power_s6[q] <= 33'(off_diagonal_s5[q] * off_diagonal_s5[q]);
+    end
+  end
+
+  // Stage 7: determinant
+  logic signed [35:0] det_s7;
+
+  always_ff @(posedge clk) begin
+    det_s7 <= $signed(36'(diagonal_product_s6)) - $signed(36'(off_power_s6[0])) - $signed(36'(off_power_s6[1]));
+  end
+
+  // Stage 8: leading ones
+  // The determinant stays below 2^34, so its exponent is at most 33.
+  logic [5:0]  det_exponent_s8;
+  logic [33:0] det_s8;
+  logic        singular_s8;
+  logic [4:0]  diagonal_exponent_s8 [2];
+  logic [3:0]  noise_exponent_s8;
+  logic [15:0] noise_s8;
+
+  always_ff @(posedge clk) begin
+    det_exponent_s8 <= leading_one(36'(det_s7[33:0]));
+    det_s8          <= det_s7[33:0];
+    singular_s8     <= det_s7[35] || (det_s7 == '0);
+    for (int s = 0; s < 2; s++) begin
+      diagonal_exponent_s8[s] <= 5'(leading_one(36'(diagonal_pipe[7][s])));
+    end
+    noise_exponent_s8 <= 4'(leading_one(36'(noise_pipe[7])));
+    noise_s8          <= noise_pipe[7];
+  end
+
+  // Stage 9: mantissas and adjugate products
+  // Shifting {x, zeros} right by the exponent leaves the bits below the leading
+  // one at the bottom, with zeros filled in where the exponent is small.
+  logic [7:0]  det_aligned;
+  logic [3:0]  diagonal_aligned [2];
+  logic [3:0]  noise_aligned;
+  logic [7:0]  det_mantissa_s9;
+  logic [3:0]  diagonal_mantissa_s9 [2];
+  logic [3:0]  noise_mantissa_s9;
+  logic [5:0]  det_exponent_s9;
+  logic [4:0]  diagonal_exponent_s9 [2];
+  logic [3:0]  noise_exponent_s9;
+  logic        singular_s9;
+
+  always_comb begin
+    det_aligned = 8'({det_s8, 8'd0} >> det_exponent_s8);
+    for (int s = 0; s < 2; s++) begin
+      diagonal_aligned[s] = 4'({diagonal_pipe[8][s], 4'd0} >> diagonal_exponent_s8[s]);
+    end
+    noise_aligned = 4'({noise_s8, 4'd0} >> noise_exponent_s8);
+  end
+
+  always_ff @(posedge clk) begin
+    det_mantissa_s9   <= det_aligned;
+    noise_mantissa_s9 <= noise_aligned;
+    for (int s = 0; s < 2; s++) begin
+      diagonal_mantissa_s9[s] <= diagonal_aligned[s];
+    end
+    det_exponent_s9      <= det_exponent_s8;
+    diagonal_exponent_s9 <= diagonal_exponent_s8;
+    noise_exponent_s9    <= noise_exponent_s8;
+    singular_s9          <= singular_s8;
+  end
+
+  // A_sr = D conj(h_rs) - Q conj(h_ro), with o the other stream. For s = 0,
+  // D = G11 and Q = G01; for s = 1, D = G00 and Q = conj(G01). The six products
+  // of each A_sr are, in order: D h re, D h im, Qre ho re, Qre ho im, Gim ho re,
+  // Gim ho im, with Gim = im(G01) and its sign for s = 1 taken in the sum.
+  logic signed [30:0] adjugate_term_s9 [2][2][6];
+  logic signed [17:0] diagonal_of [2];
+  logic signed [16:0] off_re;
+  logic signed [16:0] off_im;
+
+  always_comb begin
+    diagonal_of[0] = $signed({1'b0, diagonal_pipe[8][1]});
+    diagonal_of[1] = $signed({1'b0, diagonal_pipe[8][0]});
+    off_re         = off_diagonal_pipe[8][0];
+    off_im         = off_diagonal_pipe[8][1];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int r = 0; r < 2; r++) begin
+        adjugate_term_s9[s][r][0] <= 31'(diagonal_of[s] * channel_pipe[8][r][s][0]);
+        adjugate_term_s9[s][r][1] <= 31'(diagonal_of[s] * channel_pipe[8][r][s][1]);
+        adjugate_term_s9[s][r][2] <= 31'(off_re * channel_pipe[8][r][1-s][0]);
+        adjugate_term_s9[s][r][3] <= 31'(off_re * channel_pipe[8][r][1-s][1]);
+        adjugate_term_s9[s][r][4] <= 31'(off_im * channel_pipe[8][r][1-s][0]);
+        adjugate_term_s9[s][r][5] <= 31'(off_im * channel_pipe[8][r][1-s][1]);
+      end
+    end
+  end
+
+  // Stage 10: reciprocal, logarithms and adjugate sums
+  logic [10:0]        recip_s10;
+  logic [9:0]         det_log_s10;
+  logic [8:0]         diagonal_log_s10 [2];
+  logic [7:0]         noise_log_s10;
+  logic [5:0]         det_exponent_s10;
+  logic               singular_s10;
+  logic signed [31:0] adjugate_s10 [2][2][2];
+
+  always_ff @(posedge clk) begin
+    recip_s10        <= recip(det_mantissa_s9);
+    det_log_s10      <= {det_exponent_s9, log_frac(det_mantissa_s9[7:4])};
+    noise_log_s10    <= {noise_exponent_s9, log_frac(noise_mantissa_s9)};
+    for (int s = 0; s < 2; s++) begin
+      diagonal_log_s10[s] <= {diagonal_exponent_s9[s], log_frac(diagonal_mantissa_s9[s])};
+    end
+    det_exponent_s10 <= det_exponent_s9;
+    singular_s10     <= singular_s9;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      adjugate_s10[0][r][0] <= 32'(adjugate_term_s9[0][r][0]) - 32'(adjugate_term_s9[0][r][2]) - 32'(adjugate_term_s9[0][r][5]);
+      adjugate_s10[0][r][1] <= 32'(adjugate_term_s9[0][r][3]) - 32'(adjugate_term_s9[0][r][1]) - 32'(adjugate_term_s9[0][r][4]);
+      adjugate_s10[1][r][0] <= 32'(adjugate_term_s9[1][r][0]) - 32'(adjugate_term_s9[1][r][2]) + 32'(adjugate_term_s9[1][r][5]);
+      adjugate_s10[1][r][1] <= 32'(adjugate_term_s9[1][r][3]) - 32'(adjugate_term_s9[1][r][1]) + 32'(adjugate_term_s9[1][r][4]);
+    end
+  end
+
+  // Stage 11: scaled weights and SNR figures
+  logic signed [42:0] weight_product_s11 [2][2][2];
+  logic signed [10:0] snr_difference [2];
+  logic [7:0]         snr_s11 [2];
+  logic [5:0]         det_exponent_s11;
+  logic               singular_s11;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          weight_product_s11[s][r][q] <= 43'(adjugate_s10[s][r][q]) * $signed({32'd0, recip_s10});
+        end
+      end
+    end
+    det_exponent_s11 <= det_exponent_s10;
+    singular_s11     <= singular_s10;
+  end
+
+  // SNR0 divides by G11 and SNR1 by G00
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      snr_difference[s] = $signed({1'b0, det_log_s10}) - $signed({3'b0, noise_log_s10}) - $signed({2'b0, diagonal_log_s10[1-s]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (singular_s10 || snr_difference[s] < 0) begin
+        snr_s11[s] <= 8'd0;
+      end else if (snr_difference[s] > 255) begin
+        snr_s11[s] <= 8'd255;
+      end else begin
+        snr_s11[s] <= snr_difference[s][7:0];
+      end
+    end
+  end
+
+  // Stage 12: coarse shift
+  // The total shift is p + 4. We drop the 4 here and shift by whole bytes of p,
+  // then clamp to 21 bits. The clamp keeps the saturation of the last stage
+  // intact, because any clamped value still lands on the same limit after a
+  // shift of up to 7.
+  logic signed [38:0] coarse_shifted [2][2][2];
+  logic signed [20:0] coarse_s12 [2][2][2];
+  logic [2:0]         fine_shift_s12;
+  logic               singular_s12;
+  logic [7:0]         snr_s12 [2];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          coarse_shifted[s][r][q] = $signed(weight_product_s11[s][r][q][42:4]) >>> {det_exponent_s11[5:3], 3'd0};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          if (coarse_shifted[s][r][q] > 1048575) begin
+            coarse_s12[s][r][q] <= 21'sd1048575;
+          end else if (coarse_shifted[s][r][q] < -1048576) begin
+            coarse_s12[s][r][q] <= -21'sd1048576;
+          end else begin
+            coarse_s12[s][r][q] <= coarse_shifted[s][r][q][20:0];
+          end
+        end
+      end
+    end
+    fine_shift_s12 <= det_exponent_s11[2:0];
+    singular_s12   <= singular_s11;
+    snr_s12        <= snr_s11;
+  end
+
+  // Stage 13: fine shift and weight word
+  logic signed [20:0] fine_shifted [2][2][2];
+  logic signed [13:0] weight [2][2][2];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          fine_shifted[s][r][q] = coarse_s12[s][r][q] >>> fine_shift_s12;
+          if (singular_s12) begin
+            weight[s][r][q] = '0;
+          end else if (fine_shifted[s][r][q] > 8191) begin
+            weight[s][r][q] = 14'sd8191;
+          end else if (fine_shifted[s][r][q] < -8192) begin
+            weight[s][r][q] = -14'sd8192;
+          end else begin
+            weight[s][r][q] = fine_shifted[s][r][q][13:0];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          out_word[56*s + 28*r + 14*q +: 14] <= weight[s][r][q];
+        end
+      end
+    end
+    out_word[119:112] <= snr_s12[0];
+    out_word[127:120] <= snr_s12[1];
+  end
+
+endmodule
