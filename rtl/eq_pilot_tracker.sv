@@ -1,0 +1,375 @@
+// Common phase and timing slope of each data symbol from its pilots, and the loop that
+// carries them across symbols. We equalize each pilot as it arrives and add it into the
+// lower or upper group sum. At close the two sums give the phase (ATAN2 of their total)
+// and the slope (ATAN2 of the upper group against the lower), and the second-order loop
+// turns them into the correction 17 cycles after close_valid.
+module eq_pilot_tracker (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         ev_valid,
+  input  logic         ev_start,
+  input  logic         ev_pilot,
+  input  logic         ev_upper,
+  input  logic [1:0]   ev_sign,
+  input  logic [127:0] ev_weights,
+  input  logic [47:0]  ev_tone,
+  input  logic         close_valid,
+  input  logic         close_coast,
+  input  logic [7:0]   close_blank,
+  input  logic         packet_start,
+  input  logic [3:0]   kp,
+  input  logic [3:0]   ki,
+  input  logic [15:0]  slope_scale,
+  input  logic [7:0]   coast_limit,
+  output logic         corr_valid,
+  output logic [15:0]  corr_phase,
+  output logic [15:0]  corr_slope
+);
+
+  localparam int EQUALIZE_LATENCY = 3;
+  localparam int ATAN2_LATENCY = 7;
+  localparam int CORRECTION_LATENCY = 17;
+
+  // Pilot equalization
+  logic        pilot_valid;
+  logic [17:0] stream0_re;
+  logic [17:0] stream0_im;
+  logic [17:0] stream1_re;
+  logic [17:0] stream1_im;
+
+  eq_equalize #(
+    .LATENCY(EQUALIZE_LATENCY)
+  ) u_equalize_stream0 (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (ev_valid && ev_pilot),
+    .in_weights(ev_weights[55:0]),
+    .in_tone   (ev_tone),
+    .out_valid (pilot_valid),
+    .out_re    (stream0_re),
+    .out_im    (stream0_im)
+  );
+
+  eq_equalize #(
+    .LATENCY(EQUALIZE_LATENCY)
+  ) u_equalize_stream1 (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (ev_valid && ev_pilot),
+    .in_weights(ev_weights[111:56]),
+    .in_tone   (ev_tone),
+    .out_valid (),
+    .out_re    (stream1_re),
+    .out_im    (stream1_im)
+  );
+
+  // Event flags beside the equalizers
+  logic [EQUALIZE_LATENCY-1:0] start_pipe;
+  logic [EQUALIZE_LATENCY-1:0] upper_pipe;
+  logic [EQUALIZE_LATENCY-1:0] negate0_pipe;
+  logic [EQUALIZE_LATENCY-1:0] negate1_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_pipe <= '0;
+    end else begin
+      start_pipe <= {start_pipe[EQUALIZE_LATENCY-2:0], ev_valid && ev_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upper_pipe <= {upper_pipe[EQUALIZE_LATENCY-2:0], ev_upper};
+    negate0_pipe <= {negate0_pipe[EQUALIZE_LATENCY-2:0], ev_sign[0]};
+    negate1_pipe <= {negate1_pipe[EQUALIZE_LATENCY-2:0], ev_sign[1]};
+  end
+
+  // Signed pilot sum of both streams
+  logic signed [19:0] pilot_re;
+  logic signed [19:0] pilot_im;
+
+  always_comb begin
+    pilot_re = '0;
+    pilot_im = '0;
+    if (pilot_valid) begin
+      pilot_re = negate0_pipe[EQUALIZE_LATENCY-1] ? -20'(signed'(stream0_re)) : 20'(signed'(stream0_re));
+      pilot_im = negate0_pipe[EQUALIZE_LATENCY-1] ? -20'(signed'(stream0_im)) : 20'(signed'(stream0_im));
+      if (negate1_pipe[EQUALIZE_LATENCY-1]) begin
+        pilot_re = pilot_re - 20'(signed'(stream1_re));
+        pilot_im = pilot_im - 20'(signed'(stream1_im));
+      end else begin
+        pilot_re = pilot_re + 20'(signed'(stream1_re));
+        pilot_im = pilot_im + 20'(signed'(stream1_im));
+      end
+    end
+  end
+
+  // Group sums
+  logic               add_lower;
+  logic               add_upper;
+  logic signed [22:0] lower_re;
+  logic signed [22:0] lower_im;
+  logic signed [22:0] upper_re;
+  logic signed [22:0] upper_im;
+
+  assign add_lower = pilot_valid && !upper_pipe[EQUALIZE_LATENCY-1];
+  assign add_upper = pilot_valid && upper_pipe[EQUALIZE_LATENCY-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lower_re <= '0;
+      lower_im <= '0;
+      upper_re <= '0;
+      upper_im <= '0;
+    end else if (start_pipe[EQUALIZE_LATENCY-1]) begin
+      lower_re <= add_lower ? 23'(pilot_re) : '0;
+      lower_im <= add_lower ? 23'(pilot_im) : '0;
+      upper_re <= add_upper ? 23'(pilot_re) : '0;
+      upper_im <= add_upper ? 23'(pilot_im) : '0;
+    end else begin
+      if (add_lower) begin
+        lower_re <= lower_re + 23'(pilot_re);
+        lower_im <= lower_im + 23'(pilot_im);
+      end
+      if (add_upper) begin
+        upper_re <= upper_re + 23'(pilot_re);
+        upper_im <= upper_im + 23'(pilot_im);
+      end
+    end
+  end
+
+  // Close and packet start timing
+  // A close is delayed like the events, so the sums hold its last pilot one cycle after
+  // close_pipe[EQUALIZE_LATENCY-1]. The next symbol's first event lands a cycle later.
+  logic [CORRECTION_LATENCY-1:0] close_pipe;
+  logic [CORRECTION_LATENCY-1:0] packet_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_pipe <= '0;
+      packet_pipe <= '0;
+    end else begin
+      close_pipe <= {close_pipe[CORRECTION_LATENCY-2:0], close_valid};
+      packet_pipe <= {packet_pipe[CORRECTION_LATENCY-2:0], packet_start};
+    end
+  end
+
+  // Symbol context, held from close to correction
+  logic        coast;
+  logic [8:0]  clean_weight;
+  logic [3:0]  kp_held;
+  logic [3:0]  ki_held;
+  logic [15:0] slope_scale_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coast <= 1'b1;
+      clean_weight <= '0;
+      kp_held <= '0;
+      ki_held <= '0;
+      slope_scale_held <= '0;
+    end else if (close_valid) begin
+      coast <= close_coast || (close_blank > coast_limit);
+      clean_weight <= 9'd256 - 9'(close_blank);
+      kp_held <= kp;
+      ki_held <= ki;
+      slope_scale_held <= slope_scale;
+    end
+  end
+
+  // Phase sum and group cross product
+  logic signed [16:0] lower_scaled_re;
+  logic signed [16:0] lower_scaled_im;
+  logic signed [16:0] upper_scaled_re;
+  logic signed [16:0] upper_scaled_im;
+
+  assign lower_scaled_re = lower_re[22:6];
+  assign lower_scaled_im = lower_im[22:6];
+  assign upper_scaled_re = upper_re[22:6];
+  assign upper_scaled_im = upper_im[22:6];
+
+  logic signed [23:0] sum_re_5;
+  logic signed [23:0] sum_im_5;
+  logic signed [31:0] cross_rr_5;
+  logic signed [31:0] cross_ii_5;
+  logic signed [31:0] cross_ir_5;
+  logic signed [31:0] cross_ri_5;
+
+  always_ff @(posedge clk) begin
+    sum_re_5 <= 24'(lower_re) + 24'(upper_re);
+    sum_im_5 <= 24'(lower_im) + 24'(upper_im);
+    cross_rr_5 <= upper_scaled_re * lower_scaled_re;
+    cross_ii_5 <= upper_scaled_im * lower_scaled_im;
+    cross_ir_5 <= upper_scaled_im * lower_scaled_re;
+    cross_ri_5 <= upper_scaled_re * lower_scaled_im;
+  end
+
+  logic signed [32:0] cross_re_6;
+  logic signed [32:0] cross_im_6;
+
+  always_ff @(posedge clk) begin
+    cross_re_6 <= 33'(cross_rr_5) + 33'(cross_ii_5);
+    cross_im_6 <= 33'(cross_ir_5) - 33'(cross_ri_5);
+  end
+
+  // Measured phase and group angle
+  logic [15:0] measured_phase_12;
+  logic [15:0] group_angle_13;
+
+  eq_atan2 #(
+    .WIDTH  (24),
+    .LATENCY(ATAN2_LATENCY)
+  ) u_atan2_phase (
+    .clk      (clk),
+    .rst      (rst),
+    .in_valid (close_pipe[4]),
+    .in_x     (sum_re_5),
+    .in_y     (sum_im_5),
+    .out_valid(),
+    .out_angle(measured_phase_12)
+  );
+
+  eq_atan2 #(
+    .WIDTH  (33),
+    .LATENCY(ATAN2_LATENCY)
+  ) u_atan2_slope (
+    .clk      (clk),
+    .rst      (rst),
+    .in_valid (close_pipe[5]),
+    .in_x     (cross_re_6),
+    .in_y     (cross_im_6),
+    .out_valid(),
+    .out_angle(group_angle_13)
+  );
+
+  // Measured slope
+  // The scale is unsigned 16 bits, so bits 31:16 of the product never need the
+  // saturation that the slope formula allows for.
+  logic signed [32:0] slope_product;
+  logic [15:0]        measured_phase_13;
+  logic [15:0]        measured_phase_14;
+  logic signed [15:0] measured_slope_14;
+
+  assign slope_product = $signed(group_angle_13) * $signed({1'b0, slope_scale_held});
+
+  always_ff @(posedge clk) begin
+    measured_phase_13 <= measured_phase_12;
+    measured_phase_14 <= measured_phase_13;
+    measured_slope_14 <= slope_product[31:16];
+  end
+
+  // Loop state
+  logic [15:0]        predicted_phase;
+  logic signed [15:0] phase_rate;
+  logic signed [15:0] predicted_slope;
+  logic signed [15:0] slope_rate;
+
+  // Loop errors
+  logic signed [15:0] phase_error_15;
+  logic signed [16:0] slope_error_15;
+  logic [15:0]        predicted_phase_15;
+  logic signed [15:0] predicted_slope_15;
+
+  always_ff @(posedge clk) begin
+    phase_error_15 <= measured_phase_14 - predicted_phase;
+    slope_error_15 <= 17'(measured_slope_14) - 17'(predicted_slope);
+    predicted_phase_15 <= predicted_phase;
+    predicted_slope_15 <= predicted_slope;
+  end
+
+  // Errors weighted by the clean fraction
+  logic signed [25:0] phase_weighted;
+  logic signed [26:0] slope_weighted;
+  logic signed [15:0] phase_error_16;
+  logic signed [16:0] slope_error_16;
+  logic [15:0]        predicted_phase_16;
+  logic signed [15:0] predicted_slope_16;
+
+  assign phase_weighted = phase_error_15 * $signed({1'b0, clean_weight});
+  assign slope_weighted = slope_error_15 * $signed({1'b0, clean_weight});
+
+  always_ff @(posedge clk) begin
+    phase_error_16 <= phase_weighted[23:8];
+    slope_error_16 <= slope_weighted[24:8];
+    predicted_phase_16 <= predicted_phase_15;
+    predicted_slope_16 <= predicted_slope_15;
+  end
+
+  // Correction and rate update
+  logic signed [15:0] phase_step;
+  logic signed [15:0] phase_rate_step;
+  logic signed [16:0] slope_step;
+  logic signed [16:0] slope_rate_step;
+  logic signed [17:0] slope_sum;
+  logic signed [16:0] phase_rate_sum;
+  logic signed [17:0] slope_rate_sum;
+
+  assign phase_step = phase_error_16 >>> kp_held;
+  assign phase_rate_step = phase_error_16 >>> ki_held;
+  assign slope_step = slope_error_16 >>> kp_held;
+  assign slope_rate_step = slope_error_16 >>> ki_held;
+  assign slope_sum = 18'(predicted_slope_16) + 18'(slope_step);
+  assign phase_rate_sum = 17'(phase_rate) + 17'(phase_rate_step);
+  assign slope_rate_sum = 18'(slope_rate) + 18'(slope_rate_step);
+
+  always_ff @(posedge clk) begin
+    if (coast) begin
+      corr_phase <= predicted_phase_16;
+      corr_slope <= predicted_slope_16;
+    end else begin
+      corr_phase <= predicted_phase_16 + phase_step;
+      corr_slope <= saturate_18(slope_sum);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corr_valid <= 1'b0;
+    end else begin
+      corr_valid <= close_pipe[CORRECTION_LATENCY-2];
+    end
+  end
+
+  // Prediction for the next symbol
+  logic signed [16:0] next_slope_sum;
+
+  assign next_slope_sum = 17'(signed'(corr_slope)) + 17'(slope_rate);
+
+  always_ff @(posedge clk) begin
+    if (rst || packet_pipe[CORRECTION_LATENCY-1]) begin
+      predicted_phase <= '0;
+      phase_rate <= '0;
+      predicted_slope <= '0;
+      slope_rate <= '0;
+    end else begin
+      if (close_pipe[CORRECTION_LATENCY-2] && !coast) begin
+        phase_rate <= saturate_17(phase_rate_sum);
+        slope_rate <= saturate_18(slope_rate_sum);
+      end
+      if (close_pipe[CORRECTION_LATENCY-1]) begin
+        predicted_phase <= corr_phase + phase_rate;
+        predicted_slope <= saturate_17(next_slope_sum);
+      end
+    end
+  end
+
+  function automatic logic [15:0] saturate_17(input logic signed [16:0] value);
+    if (value > 17'sd32767) begin
+      saturate_17 = 16'h7fff;
+    end else if (value < -17'sd32768) begin
+      saturate_17 = 16'h8000;
+    end else begin
+      saturate_17 = value[15:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] saturate_18(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      saturate_18 = 16'h7fff;
+    end else if (value < -18'sd32768) begin
+      saturate_18 = 16'h8000;
+    end else begin
+      saturate_18 = value[15:0];
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,54 @@
+// Unit bench for eq_equalize, driven by lane_units.py
+module eq_equalize_tb;
+
+  logic        clk = 1'b0;
+  logic        rst = 1'b1;
+  logic        in_valid = 1'b0;
+  logic [55:0] in_weights = '0;
+  logic [47:0] in_tone = '0;
+  logic        out_valid;
+  logic [17:0] out_re;
+  logic [17:0] out_im;
+
+  eq_equalize dut (.*);
+
+  always #5 clk = ~clk;
+
+  int          stimulus;
+  int          results;
+  int          cycle = 0;
+  int          drain = 0;
+  string       path;
+  logic        valid;
+  logic [55:0] weights;
+  logic [47:0] tone;
+
+  initial begin
+    if (!$value$plusargs("stimulus=%s", path)) $fatal(1, "no +stimulus");
+    stimulus = $fopen(path, "r");
+    if (!$value$plusargs("results=%s", path)) $fatal(1, "no +results");
+    results = $fopen(path, "w");
+  end
+
+  // Line k of the stimulus is driven in cycle k + 4
+  always @(posedge clk) begin
+    if (out_valid) $fwrite(results, "%0d %h %h\n", cycle, out_re, out_im);
+    cycle <= cycle + 1;
+    rst <= cycle < 3;
+    if (cycle >= 3) begin
+      if ($fscanf(stimulus, "%h %h %h\n", valid, weights, tone) == 3) begin
+        in_valid <= valid;
+        in_weights <= weights;
+        in_tone <= tone;
+      end else begin
+        in_valid <= 1'b0;
+        drain <= drain + 1;
+        if (drain == 40) begin
+          $fclose(results);
+          $finish;
+        end
+      end
+    end
+  end
+
+endmodule
