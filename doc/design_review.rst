@@ -1,0 +1,153 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by reading
+concrete cases through it. A second review of the plan later added cases R2-1 to R2-6.
+Each row gives the failing case, its severity, the fix now in the specification, and
+the test or run that covers it. Bench runs are named by their case (``+case=NAME``,
+see ``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With ingress first on the weight banks, a full-rate burst during a drain at
+       distance 20 makes the lanes lose one read in four, and the readout takes about
+       2,760 cycles, so the next symbol overruns it.
+     - serious
+     - Each bank serves the weight unit's writes, then the lanes, then the prefetch,
+       which runs eight tones ahead with an eight-entry reorder buffer.
+     - bench ``drain_overlap`` (distances 20 and 12), ``workload``
+       (``symbol_cycles`` at most 2,100)
+   * - DR-2
+     - With ``out_ready`` low for 12,000 cycles, symbol N is still being read when N+1
+       closes. An unconditional swap lets N+2 overwrite it and N+1's correction
+       replace N's.
+     - serious
+     - Halves swap only on release. A symbol that finds no free half is dropped whole
+       and the next one that leaves carries the lost marker. The readout's fields
+       travel with the half. The link rule bounds the time ``out_ready`` may be low.
+     - bench ``backpressure`` (just under and just past the bound)
+   * - DR-3
+     - LTF2 blanked by 25% leaves each stream with the other at -17 dB, while the SNR
+       figures stay high. b = 1 makes the channel matrix singular.
+     - serious
+     - Each training tone is multiplied by the blanking gain, and a training symbol
+       blanked past ``BLANK_LIMIT`` leaves the packet untrained.
+     - bench ``blanking`` (b = 64/256 and 255 on LTF2)
+   * - DR-4
+     - RVT clock cells give about 361 ps of insertion (379 ps derated) against 350 ps.
+     - serious
+     - SLVT mux, trunk, H-tree, leaf buffers and clock gates, and an early tree on the
+       placed floorplan to check the estimate.
+     - early clock tree run in ``runs/``; the insertion script at every corner once
+       the tree is built
+   * - DR-5
+     - Configuration read live lets the next packet's words change the distance or plan
+       of a symbol being read, and a noise word during LTF2 splits one packet's
+       weights.
+     - moderate
+     - A shadow copy becomes active at the next LTF1 start marker, and the readout's
+       fields are latched with the half.
+     - bench ``config_midpacket``
+   * - DR-6
+     - With ``out_ready`` low and the egress full, the egress and lane clock gates are
+       closed, so a reset of minimum length misses their flops and ``out_valid`` stays
+       high.
+     - moderate
+     - The core reset forces every clock gate open.
+     - bench ``resets`` (reset with beats waiting and ``out_ready`` low); four-state
+       reset simulation
+   * - DR-7
+     - An egress that advances on a registered ``out_ready`` repeats a beat or offers
+       one only every other cycle.
+     - moderate
+     - The raw ``out_ready`` drives only the output register's load enable and a
+       one-beat skid register.
+     - bench ``ready_random`` (each beat checked exactly once)
+   * - DR-8
+     - An end marker at tone 1,947 leaves 100 old tones in the half, and a missing end
+       marker wraps the count so that a symbol disappears.
+     - moderate
+     - The count restarts at every start marker, a symbol closes at its end marker or
+       the plan's last tone, and a wrong-length symbol leaves in full with the error
+       marker.
+     - bench ``malformed``
+   * - DR-9
+     - A 60 ps SRAM clock lead leaves the flops only 20 ps of the 80 ps skew.
+     - moderate
+     - SRAM clock pins 25 to 40 ps ahead of the flops' mean at SS, at least 12 ps at FF,
+       flops within 30 ps.
+     - the skew script at every corner, once the tree is built
+   * - DR-10
+     - Sign-off adds the specified SRAM power to the kit model's clock energy, up to
+       about 4.7 mW a 256x128 macro.
+     - moderate
+     - The grid is sized for about 130 mW on VDD.
+     - sign-off IR check, once routed
+   * - DR-11
+     - CORDIC angle functions make the tail 42 cycles.
+     - minor
+     - Table-based arctangent, sine and cosine.
+     - bench ``workload`` (``latency_cycles`` at most 40, the last pilot near the last
+       tone)
+   * - DR-12
+     - Two 8-bit reliabilities for four tones fill a 64-bit word, leaving no room for
+       the weak flags.
+     - minor
+     - A 7-bit reliability and a weak flag for each stream.
+     - every bench run's beat check
+   * - DR-13
+     - Leaving scan with ``rst_n`` high starts functional cycles from the last shifted
+       pattern.
+     - minor
+     - ``scan_mode`` holds the reset synchronizer in reset, so leaving test mode ends
+       with a full synchronized reset.
+     - bench ``resets`` (``scan_mode`` pulse); scan shift simulation once chains exist
+   * - R2-1
+     - A data symbol blanked by 25% leaves every point at 0.75 of its size, which the
+       decoder slices wrongly and cannot correct.
+     - serious
+     - The lanes multiply the rotation by the blanking gain of the symbol.
+     - bench ``blanking`` (data symbol at b = 64/256); reference model
+   * - R2-2
+     - At distance 8 and 2,048 tones the lanes read bank 0 256 times in a row, and a
+       prefetch that is always beaten misses its tone.
+     - serious
+     - A prefetch for a tone that has already arrived is urgent and wins the bank over
+       the lanes, which hold their next read.
+     - bench ``drain_overlap`` (distances 8 and 16)
+   * - R2-3
+     - The reset synchronizer's asynchronous assertion reaches synchronous-reset logic
+       and clock-gate enables untimed, so ``out_valid`` can go metastable.
+     - moderate
+     - Two plain ``clk_bb`` flops, outside the scan chains, follow the synchronizer, so
+       the core reset asserts and releases synchronously.
+     - sign-off crossing and timing checks; bench ``resets``
+   * - R2-4
+     - A short LTF2 leaves half of the old packet's weights in use with high
+       reliability.
+     - serious
+     - A packet is untrained from its LTF1 start marker until both training symbols
+       were received in full and within the blanking limit.
+     - bench ``malformed`` (short LTF2, LTF2 without LTF1)
+   * - R2-5
+     - Sign-off power averaged over the sustained workload is about a sixth of the
+       power while a burst arrives during a drain, so the IR figure is optimistic.
+     - moderate
+     - The power window for IR is the part of the ``drain_overlap`` run in which a
+       burst arrives while the lanes drain, and the grid is sized from that power.
+     - sign-off IR check on that window, once routed
+   * - R2-6
+     - A start marker inside an open symbol restarts the count, so the open symbol
+       vanishes and the decoder's count slips.
+     - moderate
+     - A start marker first closes the open symbol as a wrong-length symbol.
+     - bench ``malformed``

@@ -1,0 +1,27 @@
+include = "signoff/emporia_eq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/emporia_eq/base/1_synth.v"
+odb = "build/flow/results/asap7/emporia_eq/base/6_final.odb"
+gds = "build/flow/results/asap7/emporia_eq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "bbpll"
+lef = "views/bbpll.lef"
+lib = { slow = "views/bbpll_ss.lib", typical = "views/bbpll_tt.lib", fast = "views/bbpll_ff.lib" }
+model = ["views/bbpll_model.sv"]
