@@ -618,3 +618,77 @@ a chain except the lock synchronizer, the reset synchronizer and the two reset f
 after it. The chains are stitched by location after placement and are of equal length
 to within one flop. While ``scan_mode`` is high, every clock gate is open through its
 test enable.
+
+Units and memories
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - unit
+     - job
+     - memories
+   * - ``eq_ingress``
+     - port register, framing, tone counting, half allocation, training sequence,
+       prefetch with its reorder buffer
+     -
+   * - ``eq_config``
+     - shadow and active registers
+     - flops
+   * - ``eq_symbol_buffer``
+     - two halves of one data symbol each, LTF1 during training
+     - 8 x ``fakeram_256x128``
+   * - ``eq_weight_unit``
+     - weights and SNR figures, one tone a cycle
+     -
+   * - ``eq_weight_banks``
+     - weight store, bank arbitration
+     - 8 x ``fakeram_256x128``
+   * - ``eq_pilot_tracker``
+     - pilot equalization, estimate, loop
+     - flops
+   * - ``eq_lane`` (x ``LANES``)
+     - weights, rotation and gain, one stream-tone a cycle
+     -
+   * - ``eq_erasure``
+     - reliability and weak flags, two symbols of them
+     - 4 x ``fakeram_256x64``
+   * - ``eq_egress``
+     - FIFO with credits, output register and skid register
+     - flops
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
+(``eq_sram_256x128``, ``eq_sram_256x64``, ``eq_clock_gate``, ``eq_clock_mux``,
+``eq_sync``, ``eq_reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 34 28
+
+   * - store
+     - macros
+     - word
+     - tone *t*
+   * - weights
+     - 8 x 256x128
+     - ``w00``, ``w01``, ``w10``, ``w11`` as 14-bit I then Q from bit 0 up
+       (112 bits), then ``SNR0`` (119:112) and ``SNR1`` (127:120)
+     - bank ``t mod 8``, address ``t >> 3``
+   * - symbol buffer
+     - 8 x 256x128, 4 a half
+     - two tones of 48 bits (tone word bits 47:0), the even tone in 47:0, the odd
+       tone in 95:48, 127:96 zero
+     - bank ``(t >> 1) mod 4``, address ``t >> 3``
+   * - reliability
+     - 4 x 256x64, 2 a half
+     - four tones of 16 bits, tone ``t mod 4`` in bits ``16 (t mod 4) + 15 : 16 (t mod 4)``,
+       each as ``rel0`` (6:0), ``weak0`` (7), ``rel1`` (14:8), ``weak1`` (15)
+     - macro ``(t >> 2) mod 2``, address ``t >> 3``
+
+The banks are single-port. Eight tones in a row fall in eight weight banks, so the
+prefetch finds a free bank whenever the lanes take one. Where the lanes keep taking the
+one bank that the prefetch needs (distance 8 or 16), the prefetch for a tone that has
+already arrived wins, and the lanes hold their next read for that cycle. The kit's SRAM
+model returns X when ``ce_in`` is low, so every SRAM output is captured in the cycle
+after its read.
