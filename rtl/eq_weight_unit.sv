@@ -100,25 +100,60 @@ module eq_weight_unit #(
     negate_s2 <= negate_s1;
   end
 
-  // Stage 3: compensated samples and channel
-  // h_rs is chain r from stream s. It needs 15 bits, because L_t = -1 with both
-  // compensated samples at -4096 gives +8192.
-  logic signed [12:0] compensated [2][2][2];
-  logic signed [13:0] signed_sample [2][2][2];
-  logic signed [14:0] channel_s3 [2][2][2];
+  // Stage 3: compensated samples
+  logic signed [12:0] compensated_s3 [2][2][2];
+  logic               negate_s3;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       for (int r = 0; r < 2; r++) begin
         for (int q = 0; q < 2; q++) begin
           if ((scaled_s2[l][r][q] >>> 12) > 4095) begin
-            compensated[l][r][q] = 13'sd4095;
+            compensated_s3[l][r][q] <= 13'sd4095;
           end else if ((scaled_s2[l][r][q] >>> 12) < -4096) begin
-            compensated[l][r][q] = -13'sd4096;
+            compensated_s3[l][r][q] <= -13'sd4096;
           end else begin
-            compensated[l][r][q] = scaled_s2[l][r][q][24:12];
+            compensated_s3[l][r][q] <= scaled_s2[l][r][q][24:12];
           end
-          signed_sample[l][r][q] = negate_s2 ? -14'(compensated[l][r][q]) : 14'(compensated[l][r][q]);
+        end
+      end
+    end
+    negate_s3 <= negate_s2;
+  end
+
+  // Stage 4: Gram products and channel
+  // We build the Gram matrix from a = y1' and b = y2' rather than from h, because
+  // L_t squares away and the products shrink from 15 to 13 bits. Per chain,
+  // |h_r0|^2 = |a|^2 + |b|^2 - 2 re(conj(a) b), |h_r1|^2 = |a|^2 + |b|^2 + 2 re(conj(a) b)
+  // and conj(h_r0) h_r1 = |a|^2 - |b|^2 + 2j im(conj(a) b), all exact.
+  logic        [24:0] power_s4 [2][2][2];
+  logic signed [25:0] inner_s4 [2][4];
+  logic signed [13:0] signed_sample [2][2][2];
+  logic signed [14:0] channel_s4 [2][2][2];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          power_s4[l][r][q] <= 25'(compensated_s3[l][r][q] * compensated_s3[l][r][q]);
+        end
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      inner_s4[r][0] <= 26'(compensated_s3[0][r][0] * compensated_s3[1][r][0]);
+      inner_s4[r][1] <= 26'(compensated_s3[0][r][1] * compensated_s3[1][r][1]);
+      inner_s4[r][2] <= 26'(compensated_s3[0][r][0] * compensated_s3[1][r][1]);
+      inner_s4[r][3] <= 26'(compensated_s3[0][r][1] * compensated_s3[1][r][0]);
+    end
+  end
+
+  // h_rs is chain r from stream s. It needs 15 bits, because L_t = -1 with both
+  // compensated samples at -4096 gives +8192.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          signed_sample[l][r][q] = negate_s3 ? -14'(compensated_s3[l][r][q]) : 14'(compensated_s3[l][r][q]);
         end
       end
     end
@@ -127,68 +162,51 @@ module eq_weight_unit #(
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       for (int q = 0; q < 2; q++) begin
-        channel_s3[r][0][q] <= 15'(signed_sample[0][r][q]) - 15'(signed_sample[1][r][q]);
-        channel_s3[r][1][q] <= 15'(signed_sample[0][r][q]) + 15'(signed_sample[1][r][q]);
+        channel_s4[r][0][q] <= 15'(signed_sample[0][r][q]) - 15'(signed_sample[1][r][q]);
+        channel_s4[r][1][q] <= 15'(signed_sample[0][r][q]) + 15'(signed_sample[1][r][q]);
       end
     end
-  end
-
-  // Stage 4: Gram products
-  // power_s4[r][s][q] is the square of h_rs part q. cross_s4[r][0] holds the
-  // real terms of conj(h_r0) * h_r1 and cross_s4[r][1] the imaginary ones.
-  logic        [26:0] power_s4 [2][2][2];
-  logic signed [27:0] cross_s4 [2][2][2];
-  logic signed [14:0] channel_s4 [2][2][2];
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      for (int s = 0; s < 2; s++) begin
-        for (int q = 0; q < 2; q++) begin
-          power_s4[r][s][q] <= 27'(channel_s3[r][s][q] * channel_s3[r][s][q]);
-        end
-      end
-      cross_s4[r][0][0] <= 28'(channel_s3[r][0][0] * channel_s3[r][1][0]);
-      cross_s4[r][0][1] <= 28'(channel_s3[r][0][1] * channel_s3[r][1][1]);
-      cross_s4[r][1][0] <= 28'(channel_s3[r][0][0] * channel_s3[r][1][1]);
-      cross_s4[r][1][1] <= 28'(channel_s3[r][0][1] * channel_s3[r][1][0]);
-    end
-    channel_s4 <= channel_s3;
   end
 
   // Stage 5: Gram matrix
-  // Adding v << 12 before the shift equals adding v after it. The diagonal can
-  // reach 65536 + 65535 at most, so its satu_17 never clamps.
-  logic        [28:0] power_sum [2];
-  logic signed [29:0] cross_sum [2];
+  // Adding v << 12 before the shift equals adding v after it. The diagonal
+  // reaches 65536 + 65535 at most, so its satu_17 never clamps. The parts of G01
+  // stay within 16384 (real) and 32768 (imaginary) in magnitude, so their sat_17
+  // never clamps either and 16 bits hold them.
+  logic        [27:0] power_total;
+  logic signed [27:0] power_difference;
+  logic signed [27:0] inner_real;
+  logic signed [27:0] inner_imag;
+  logic signed [29:0] diagonal_sum [2];
+  logic signed [28:0] off_diagonal_sum [2];
   logic        [16:0] diagonal_s5 [2];
-  logic signed [16:0] off_diagonal_s5 [2];
+  logic signed [15:0] off_diagonal_s5 [2];
   logic signed [14:0] channel_s5 [2][2][2];
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      power_sum[s] = 29'(power_s4[0][s][0]) + 29'(power_s4[0][s][1]) + 29'(power_s4[1][s][0]) + 29'(power_s4[1][s][1]) + {1'b0, noise_pipe[4], 12'd0};
-    end
-    cross_sum[0] = 30'(cross_s4[0][0][0]) + 30'(cross_s4[0][0][1]) + 30'(cross_s4[1][0][0]) + 30'(cross_s4[1][0][1]);
-    cross_sum[1] = 30'(cross_s4[0][1][0]) - 30'(cross_s4[0][1][1]) + 30'(cross_s4[1][1][0]) - 30'(cross_s4[1][1][1]);
+    power_total      = 28'(power_s4[0][0][0]) + 28'(power_s4[0][0][1]) + 28'(power_s4[0][1][0]) + 28'(power_s4[0][1][1])
+                     + 28'(power_s4[1][0][0]) + 28'(power_s4[1][0][1]) + 28'(power_s4[1][1][0]) + 28'(power_s4[1][1][1]);
+    power_difference = $signed(28'(power_s4[0][0][0]) + 28'(power_s4[0][0][1]) + 28'(power_s4[0][1][0]) + 28'(power_s4[0][1][1])
+                     - 28'(power_s4[1][0][0]) - 28'(power_s4[1][0][1]) - 28'(power_s4[1][1][0]) - 28'(power_s4[1][1][1]));
+    inner_real       = 28'(inner_s4[0][0]) + 28'(inner_s4[0][1]) + 28'(inner_s4[1][0]) + 28'(inner_s4[1][1]);
+    inner_imag       = 28'(inner_s4[0][2]) - 28'(inner_s4[0][3]) + 28'(inner_s4[1][2]) - 28'(inner_s4[1][3]);
+    diagonal_sum[0]  = $signed({2'b0, power_total}) - 30'(inner_real <<< 1) + $signed({2'b0, noise_pipe[4], 12'd0});
+    diagonal_sum[1]  = $signed({2'b0, power_total}) + 30'(inner_real <<< 1) + $signed({2'b0, noise_pipe[4], 12'd0});
+    off_diagonal_sum[0] = 29'(power_difference);
+    off_diagonal_sum[1] = 29'(inner_imag) <<< 1;
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      diagonal_s5[s] <= power_sum[s][28:12];
-      if ((cross_sum[s] >>> 12) > 65535) begin
-        off_diagonal_s5[s] <= 17'sd65535;
-      end else if ((cross_sum[s] >>> 12) < -65536) begin
-        off_diagonal_s5[s] <= -17'sd65536;
-      end else begin
-        off_diagonal_s5[s] <= cross_sum[s][28:12];
-      end
+      diagonal_s5[s]     <= diagonal_sum[s][28:12];
+      off_diagonal_s5[s] <= off_diagonal_sum[s][27:12];
     end
     channel_s5 <= channel_s4;
   end
 
   // Gram matrix and channel delay
   logic        [16:0] diagonal_pipe     [6:8][2];
-  logic signed [16:0] off_diagonal_pipe [6:8][2];
+  logic signed [15:0] off_diagonal_pipe [6:8][2];
   logic signed [14:0] channel_pipe      [6:8][2][2][2];
 
   always_ff @(posedge clk) begin
@@ -204,12 +222,12 @@ module eq_weight_unit #(
 
   // Stage 6: determinant products
   logic [33:0] diagonal_product_s6;
-  logic [32:0] off_power_s6 [2];
+  logic [30:0] off_power_s6 [2];
 
   always_ff @(posedge clk) begin
     diagonal_product_s6 <= 34'(diagonal_s5[0]) * 34'(diagonal_s5[1]);
     for (int q = 0; q < 2; q++) begin
-      off_power_s6[q] <= 33'(off_diagonal_s5[q] * off_diagonal_s5[q]);
+      off_power_s6[q] <= 31'(off_diagonal_s5[q] * off_diagonal_s5[q]);
     end
   end
 
@@ -280,8 +298,8 @@ module eq_weight_unit #(
   // Gim ho im, with Gim = im(G01) and its sign for s = 1 taken in the sum.
   logic signed [30:0] adjugate_term_s9 [2][2][6];
   logic signed [17:0] diagonal_of [2];
-  logic signed [16:0] off_re;
-  logic signed [16:0] off_im;
+  logic signed [15:0] off_re;
+  logic signed [15:0] off_im;
 
   always_comb begin
     diagonal_of[0] = $signed({1'b0, diagonal_pipe[8][1]});
