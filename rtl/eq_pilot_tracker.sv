@@ -83,36 +83,42 @@ module eq_pilot_tracker (
     negate1_pipe <= {negate1_pipe[EQUALIZE_LATENCY-2:0], ev_sign[1]};
   end
 
-  // Signed pilot sum of both streams
-  logic signed [19:0] pilot_re;
-  logic signed [19:0] pilot_im;
-
-  always_comb begin
-    pilot_re = '0;
-    pilot_im = '0;
-    if (pilot_valid) begin
-      pilot_re = negate0_pipe[EQUALIZE_LATENCY-1] ? -20'(signed'(stream0_re)) : 20'(signed'(stream0_re));
-      pilot_im = negate0_pipe[EQUALIZE_LATENCY-1] ? -20'(signed'(stream0_im)) : 20'(signed'(stream0_im));
-      if (negate1_pipe[EQUALIZE_LATENCY-1]) begin
-        pilot_re = pilot_re - 20'(signed'(stream1_re));
-        pilot_im = pilot_im - 20'(signed'(stream1_im));
-      end else begin
-        pilot_re = pilot_re + 20'(signed'(stream1_re));
-        pilot_im = pilot_im + 20'(signed'(stream1_im));
-      end
-    end
-  end
-
   // Group sums
+  // Each pilot is negated as its ones' complement plus a carry-in, so that the two
+  // streams and the running sum go through one adder tree per group and part.
   logic               add_lower;
   logic               add_upper;
+  logic               negate0;
+  logic               negate1;
+  logic signed [22:0] term0_re;
+  logic signed [22:0] term0_im;
+  logic signed [22:0] term1_re;
+  logic signed [22:0] term1_im;
+  logic [1:0]         carry_in;
+
+  assign add_lower = pilot_valid && !upper_pipe[EQUALIZE_LATENCY-1];
+  assign add_upper = pilot_valid && upper_pipe[EQUALIZE_LATENCY-1];
+  assign negate0 = negate0_pipe[EQUALIZE_LATENCY-1];
+  assign negate1 = negate1_pipe[EQUALIZE_LATENCY-1];
+  assign term0_re = 23'(signed'(stream0_re)) ^ {23{negate0}};
+  assign term0_im = 23'(signed'(stream0_im)) ^ {23{negate0}};
+  assign term1_re = 23'(signed'(stream1_re)) ^ {23{negate1}};
+  assign term1_im = 23'(signed'(stream1_im)) ^ {23{negate1}};
+  assign carry_in = 2'(negate0) + 2'(negate1);
+
   logic signed [22:0] lower_re;
   logic signed [22:0] lower_im;
   logic signed [22:0] upper_re;
   logic signed [22:0] upper_im;
+  logic signed [22:0] lower_base_re;
+  logic signed [22:0] lower_base_im;
+  logic signed [22:0] upper_base_re;
+  logic signed [22:0] upper_base_im;
 
-  assign add_lower = pilot_valid && !upper_pipe[EQUALIZE_LATENCY-1];
-  assign add_upper = pilot_valid && upper_pipe[EQUALIZE_LATENCY-1];
+  assign lower_base_re = start_pipe[EQUALIZE_LATENCY-1] ? '0 : lower_re;
+  assign lower_base_im = start_pipe[EQUALIZE_LATENCY-1] ? '0 : lower_im;
+  assign upper_base_re = start_pipe[EQUALIZE_LATENCY-1] ? '0 : upper_re;
+  assign upper_base_im = start_pipe[EQUALIZE_LATENCY-1] ? '0 : upper_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,20 +126,15 @@ module eq_pilot_tracker (
       lower_im <= '0;
       upper_re <= '0;
       upper_im <= '0;
-    end else if (start_pipe[EQUALIZE_LATENCY-1]) begin
-      lower_re <= add_lower ? 23'(pilot_re) : '0;
-      lower_im <= add_lower ? 23'(pilot_im) : '0;
-      upper_re <= add_upper ? 23'(pilot_re) : '0;
-      upper_im <= add_upper ? 23'(pilot_im) : '0;
     end else begin
-      if (add_lower) begin
-        lower_re <= lower_re + 23'(pilot_re);
-        lower_im <= lower_im + 23'(pilot_im);
-      end
-      if (add_upper) begin
-        upper_re <= upper_re + 23'(pilot_re);
-        upper_im <= upper_im + 23'(pilot_im);
-      end
+      lower_re <= lower_base_re + (term0_re & {23{add_lower}}) + (term1_re & {23{add_lower}})
+                  + 23'(carry_in & {2{add_lower}});
+      lower_im <= lower_base_im + (term0_im & {23{add_lower}}) + (term1_im & {23{add_lower}})
+                  + 23'(carry_in & {2{add_lower}});
+      upper_re <= upper_base_re + (term0_re & {23{add_upper}}) + (term1_re & {23{add_upper}})
+                  + 23'(carry_in & {2{add_upper}});
+      upper_im <= upper_base_im + (term0_im & {23{add_upper}}) + (term1_im & {23{add_upper}})
+                  + 23'(carry_in & {2{add_upper}});
     end
   end
 
@@ -150,6 +151,17 @@ module eq_pilot_tracker (
     end else begin
       close_pipe <= {close_pipe[CORRECTION_LATENCY-2:0], close_valid};
       packet_pipe <= {packet_pipe[CORRECTION_LATENCY-2:0], packet_start};
+    end
+  end
+
+  // Close spacing
+  // The symbol context below is held from close to correction, and the loop state is
+  // read 14 cycles after a close and cleared 17 cycles after a packet start. So a close
+  // must come at least 16 cycles after the previous one and 4 cycles after a packet
+  // start, which the link's symbol spacing always gives.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(close_valid && ((|close_pipe[14:0]) || (|packet_pipe[2:0]))));
     end
   end
 

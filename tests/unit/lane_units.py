@@ -88,7 +88,8 @@ def pick(rng, bits, extreme_share=0.3):
         return 0
     if roll < extreme_share:
         return rng.randint(-8, 8)
-    return rng.randint(low, high)
+    length = rng.randint(1, bits)
+    return rng.randint(-(1 << (length - 1)), (1 << (length - 1)) - 1)
 
 
 def field(value, bits):
@@ -130,6 +131,9 @@ def test_equalize(rng, work, count):
             re, im = equalize(word, tone)
             expected.append((index + FIRST_CYCLE + LATENCY["eq_equalize"], field(re, 18), field(im, 18)))
     observed = simulate(binary, lines, work, "eq_equalize")
+    saturated = sum(1 for _, re, im in expected if {re, im} & {0x1FFFF, 0x20000})
+    zero = sum(1 for _, re, im in expected if re == 0 and im == 0)
+    print(f"eq_equalize: {saturated} saturated, {zero} zero")
     return compare("eq_equalize", expected, observed), len(expected)
 
 
@@ -179,11 +183,16 @@ def test_atan2(rng, work, count, width):
     digits = (width + 3) // 4
     lines = []
     expected = []
+    extremes = {"zero": 0, "full scale": 0, "diagonal": 0}
     for index, valid in enumerate(valid_flags(rng, count)):
         x, y = atan2_pair(rng, width)
         lines.append(f"{int(valid):x} {field(x, width):0{digits}x} {field(y, width):0{digits}x}")
         if valid:
             expected.append((index + FIRST_CYCLE + LATENCY["eq_atan2"], atan2(x, y)))
+            extremes["zero"] += x == 0 and y == 0
+            extremes["full scale"] += -(1 << (width - 1)) in (x, y)
+            extremes["diagonal"] += abs(x) == abs(y) != 0
+    print(f"{name}: " + ", ".join(f"{value} {key}" for key, value in extremes.items()))
     observed = simulate(binary, lines, work, name)
     return compare(name, expected, observed), len(expected)
 
@@ -199,7 +208,7 @@ def test_lane(rng, work, count):
         phase = rng.randrange(65536)
         slope = pick(rng, 16)
         offset = pick(rng, 12)
-        gain = rng.choice([4096, 65535, 0, rng.randrange(65536), rng.randrange(4096, 8192)])
+        gain = rng.choice([4096, 65535, rng.randrange(4096, 8192), rng.randrange(1 << rng.randint(1, 16))])
         zero = rng.random() < 0.1
         lines.append(f"{int(valid):x} {word:014x} {tone:012x} {phase:04x} {field(slope, 16):04x} "
                      f"{field(offset, 12):03x} {gain:04x} {int(zero):x}")
@@ -207,6 +216,9 @@ def test_lane(rng, work, count):
             re, im = lane_point(word, tone, phase, slope, offset, gain, zero)
             expected.append((index + FIRST_CYCLE + LATENCY["eq_lane"], field(re, 16), field(im, 16)))
     observed = simulate(binary, lines, work, "eq_lane")
+    saturated = sum(1 for _, re, im in expected if {re, im} & {0x7FFF, 0x8000})
+    zero = sum(1 for _, re, im in expected if re == 0 and im == 0)
+    print(f"eq_lane: {saturated} saturated, {zero} zero")
     return compare("eq_lane", expected, observed), len(expected)
 
 
@@ -226,6 +238,8 @@ class TrackerStimulus:
         self.last_close = -1000
         self.last_packet = -1000
         self.config = (0, 0, 0, 0)
+        self.coverage = {"coasting": 0, "with packet start": 0, "extreme pilots": 0, "reset": 0,
+                         "rate saturated": 0}
 
     def append(self, **row):
         row["config"] = self.config
@@ -239,6 +253,8 @@ class TrackerStimulus:
         """LTF1 start marker, on the cycle of the last close where that is the last row."""
         if self.last_close != len(self.rows) - 1 or self.rng.random() < 0.5:
             self.append()
+        else:
+            self.coverage["with packet start"] += 1
         self.rows[-1]["packet"] = True
         self.model.packet_start()
         self.last_packet = len(self.rows) - 1
@@ -254,6 +270,7 @@ class TrackerStimulus:
         self.idle(self.rng.randint(1, 4), reset=True)
         self.model = PilotTracker()
         self.config = (0, 0, 0, 0)
+        self.coverage["reset"] += 1
 
     def symbol(self):
         rng = self.rng
@@ -288,6 +305,10 @@ class TrackerStimulus:
         kp, ki, scale, limit = self.config
         self.rows[close_cycle].update(close=True, coast=coast, blank=blank)
         phase, slope = self.model.close(coast, blank, kp, ki, scale, limit)
+        self.coverage["coasting"] += coast or blank > limit
+        self.coverage["extreme pilots"] += extreme and bool(pilots)
+        self.coverage["rate saturated"] += bool({self.model.loop.phase_rate, self.model.loop.slope_rate}
+                                                & {32767, -32768})
         self.expected.append((close_cycle + FIRST_CYCLE + LATENCY["eq_pilot_tracker"], phase, slope))
         self.last_close = close_cycle
 
@@ -321,6 +342,7 @@ def test_tracker(rng, work, count):
         stimulus.symbol()
         if rng.random() < 0.5:
             stimulus.idle(rng.randint(0, 12))
+    print("eq_pilot_tracker: " + ", ".join(f"{value} {key}" for key, value in stimulus.coverage.items()))
     observed = simulate(binary, stimulus.lines(), work, "eq_pilot_tracker")
     return compare("eq_pilot_tracker", stimulus.expected, observed), len(stimulus.expected)
 
