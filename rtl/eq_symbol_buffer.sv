@@ -1,0 +1,116 @@
+// Ping-pong symbol store: two halves of four banks, two tones to a word.
+// Tone t of a half sits in bank (t >> 1) mod 4 at address t >> 3, the even tone in bits
+// 47:0 and the odd one in bits 95:48. Ingress writes a half and reads the stored LTF1,
+// the readout reads a closed half; a half never has two users, so the ports only merge.
+module eq_symbol_buffer (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic [1:0]       write_valid,
+  input  logic [1:0][10:0] write_tone,
+  input  logic [1:0][95:0] write_word,
+
+  input  logic             train_read_valid,
+  input  logic             train_read_half,
+  input  logic [10:0]      train_read_tone,
+  output logic [47:0]      train_read_data,
+
+  input  logic             lane_read_valid,
+  input  logic             lane_read_half,
+  input  logic [10:0]      lane_read_tone,
+  output logic [47:0]      lane_read_data
+);
+
+  logic [1:0][3:0][95:0] capture;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [95:0] wdata;
+
+    always_ff @(posedge clk) begin
+      if (write_valid[h]) begin
+        wdata <= write_word[h];
+      end
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      logic        select_write;
+      logic        select_train;
+      logic        select_lane;
+      logic        ce;
+      logic        we;
+      logic [7:0]  addr;
+      logic        read_pending;
+      logic        read_done;
+      logic [127:0] rdata;
+
+      assign select_write = write_valid[h] && write_tone[h][2:1] == 2'(b);
+      assign select_train = train_read_valid && train_read_half == 1'(h) && train_read_tone[2:1] == 2'(b);
+      assign select_lane = lane_read_valid && lane_read_half == 1'(h) && lane_read_tone[2:1] == 2'(b);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          ce <= 1'b0;
+          we <= 1'b0;
+          read_pending <= 1'b0;
+          read_done <= 1'b0;
+        end else begin
+          ce <= select_write || select_train || select_lane;
+          we <= select_write;
+          read_pending <= !select_write && (select_train || select_lane);
+          read_done <= read_pending;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (select_write) begin
+          addr <= write_tone[h][10:3];
+        end else if (select_train) begin
+          addr <= train_read_tone[10:3];
+        end else if (select_lane) begin
+          addr <= lane_read_tone[10:3];
+        end
+      end
+
+      eq_sram_256x128 u_sram (
+        .clk  (clk),
+        .ce   (ce),
+        .we   (we),
+        .addr (addr),
+        .wdata({32'd0, wdata}),
+        .rdata(rdata)
+      );
+
+      always_ff @(posedge clk) begin
+        if (read_done) begin
+          capture[h][b] <= rdata[95:0];
+        end
+      end
+
+      // A half serves one user at a time.
+      always_ff @(posedge clk) begin
+        if (!rst) begin
+          assert (!(select_write && (select_train || select_lane)));
+          assert (!(select_train && select_lane));
+        end
+      end
+    end
+  end
+
+  // Read merges, three cycles after the request
+  logic [2:0][3:0] train_select;
+  logic [2:0][3:0] lane_select;
+
+  always_ff @(posedge clk) begin
+    train_select <= {train_select[1:0], {train_read_half, train_read_tone[2:0]}};
+    lane_select <= {lane_select[1:0], {lane_read_half, lane_read_tone[2:0]}};
+  end
+
+  logic [95:0] train_word;
+  logic [95:0] lane_word;
+
+  assign train_word = capture[train_select[2][3]][train_select[2][2:1]];
+  assign lane_word = capture[lane_select[2][3]][lane_select[2][2:1]];
+  assign train_read_data = train_select[2][0] ? train_word[95:48] : train_word[47:0];
+  assign lane_read_data = lane_select[2][0] ? lane_word[95:48] : lane_word[47:0];
+
+endmodule

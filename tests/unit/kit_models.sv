@@ -1,0 +1,89 @@
+// Behavioural stand-ins for the kit cells and macros in unit simulation
+module ICGx2_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enabled;
+
+  always_latch begin
+    if (!CLK) begin
+      enabled = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enabled;
+
+endmodule
+
+module INVx2_ASAP7_75t_SL (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = !A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_SL (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 && A2) || (B1 && B2);
+
+endmodule
+
+// The kit's own model ORs each write into the old word; these write plainly.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= {4{32'hDEADBEEF}};
+    end
+  end
+
+endmodule
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= {2{32'hDEADBEEF}};
+    end
+  end
+
+endmodule
