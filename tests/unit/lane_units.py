@@ -239,7 +239,7 @@ class TrackerStimulus:
         self.last_packet = -1000
         self.config = (0, 0, 0, 0)
         self.coverage = {"coasting": 0, "with packet start": 0, "extreme pilots": 0, "reset": 0,
-                         "rate saturated": 0}
+                         "dropped by reset": 0, "rate saturated": 0}
 
     def append(self, **row):
         row["config"] = self.config
@@ -266,7 +266,14 @@ class TrackerStimulus:
         self.config = (kp, ki, scale, limit)
 
     def reset(self):
-        self.idle(TRACKER_CLOSE_SPACING + 4)
+        """Reset between symbols, or while the last correction is still in flight, which drops it."""
+        if self.rng.random() < 0.5:
+            self.idle(TRACKER_CLOSE_SPACING + 4)
+        else:
+            self.idle(self.rng.randint(0, TRACKER_CLOSE_SPACING))
+        if len(self.rows) - self.last_close <= LATENCY["eq_pilot_tracker"] - 1:
+            self.expected.pop()
+            self.coverage["dropped by reset"] += 1
         self.idle(self.rng.randint(1, 4), reset=True)
         self.model = PilotTracker()
         self.config = (0, 0, 0, 0)
