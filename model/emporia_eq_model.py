@@ -327,3 +327,261 @@ class PilotTracker:
         coast = coast or blank > coast_limit
         phase, slope = loop_step(self.loop, phase_measured, slope_measured, blank, coast, kp, ki)
         return phase, slope & 0xFFFF
+
+
+# Configuration registers
+
+REGISTER_RESET = {
+    0x00: 2048,
+    0x01: 1,
+    0x02: 1,
+    0x03: 0,
+    0x04: 0x804008,
+    0x05: 0x40000041,
+    0x06: 0,
+}
+REGISTER_RESET.update({0x10 + i: 64 + 128 * i for i in range(16)})
+
+REGISTER_MASK = {
+    0x00: 0xFFF,
+    0x01: 0xFFF,
+    0x02: 0xFFFF,
+    0x03: 0xFFFFFFFF,
+    0x04: 0xFFFFFF,
+    0x05: 0xFFFFFFFF,
+    0x06: 0x7F,
+}
+REGISTER_MASK.update({0x10 + i: 0x7FF for i in range(16)})
+
+
+class Config:
+    """Decoded view of one copy of the registers."""
+
+    def __init__(self, registers):
+        n = registers[0x00]
+        self.tone_count = n if 16 <= n <= 2048 and n % 8 == 0 else 2048
+        distance = registers[0x01]
+        self.distance = min(max(distance, 1), self.tone_count)
+        self.noise_var = registers[0x02] or 1
+        self.pilot_sign = registers[0x03]
+        thresholds = registers[0x04]
+        self.weak_limit = thresholds & 0x7F
+        self.blank_limit = (thresholds >> 8) & 0xFF
+        self.coast_limit = (thresholds >> 16) & 0xFF
+        loop = registers[0x05]
+        self.kp = loop & 0xF
+        self.ki = (loop >> 4) & 0xF
+        self.slope_scale = (loop >> 16) & 0xFFFF
+        self.ltf_seed = registers[0x06]
+        self.pilot_tones = [registers[0x10 + i] for i in range(16)]
+
+        # A tone at two pilot positions counts once, as the lower-numbered pilot.
+        self.pilot_index = {}
+        for i, tone in enumerate(self.pilot_tones):
+            if tone < self.tone_count and tone not in self.pilot_index:
+                self.pilot_index[tone] = i
+
+
+def readout_order(tone_count, distance):
+    return [t for offset in range(distance) for t in range(offset, tone_count, distance)]
+
+
+def reliability(snr, blank, weak_limit):
+    rel = max(snr - LOSS[blank], 0) >> 1
+    return rel, int(rel < weak_limit)
+
+
+def pack_beat(point0, point1, rel0, weak0, rel1, weak1, first, last, error, untrained, pilot, number,
+              lost=0):
+    fields = [
+        (point0[0] & 0xFFFF, 16), (point0[1] & 0xFFFF, 16),
+        (point1[0] & 0xFFFF, 16), (point1[1] & 0xFFFF, 16),
+        (rel0, 7), (weak0, 1), (rel1, 7), (weak1, 1),
+        (first, 1), (last, 1), (lost, 1), (error, 1), (untrained, 1), (pilot, 1),
+        (number & 0xF, 4),
+    ]
+    beat = 0
+    for value, bits in fields:
+        beat = (beat << bits) | value
+    return beat
+
+
+def unpack_beat(beat):
+    def point(position):
+        return (signed(beat >> (position + 16), 16), signed(beat >> position, 16))
+
+    return {
+        "point0": point(58),
+        "point1": point(26),
+        "rel0": (beat >> 19) & 0x7F,
+        "weak0": (beat >> 18) & 1,
+        "rel1": (beat >> 11) & 0x7F,
+        "weak1": (beat >> 10) & 1,
+        "first": (beat >> 9) & 1,
+        "last": (beat >> 8) & 1,
+        "lost": (beat >> 7) & 1,
+        "error": (beat >> 6) & 1,
+        "untrained": (beat >> 5) & 1,
+        "pilot": (beat >> 4) & 1,
+        "number": beat & 0xF,
+    }
+
+
+# Block
+
+DATA, LTF1, LTF2, RESERVED = 0, 1, 2, 3
+
+
+class Symbol:
+    def __init__(self, kind, blank, config, number):
+        self.kind = kind
+        self.blank = blank
+        self.config = config
+        self.number = number
+        self.tones = {}
+        self.count = 0
+        self.right_length = False
+
+
+class EmporiaEq:
+    """Transaction model: feed input words and resets, collect beats in leaving order."""
+
+    def __init__(self):
+        self.weight_bank = [0] * 2048
+        self.reset()
+        self.symbols = []
+
+    def reset(self):
+        self.shadow = dict(REGISTER_RESET)
+        self.active = Config(self.shadow)
+        self.open = None
+        self.trained = False
+        self.ltf1 = None
+        self.ltf1_held = False
+        self.data_since_ltf1 = False
+        self.next_number = 0
+        self.tracker = PilotTracker()
+        self.beats = []
+        self.symbols = []
+
+    # Input link
+
+    def word(self, word):
+        kind = (word >> 70) & 3
+        if kind == 1:
+            address = (word >> 64) & 0x3F
+            if address in REGISTER_MASK:
+                self.shadow[address] = word & REGISTER_MASK[address]
+        elif kind == 0:
+            self.tone(word)
+
+    def tone(self, word):
+        if (word >> 69) & 1:
+            if self.open is not None:
+                self.close(right_length=False)
+            self.start((word >> 66) & 3, (word >> 58) & 0xFF)
+        symbol = self.open
+        if symbol is None:
+            return
+
+        index = symbol.count
+        symbol.count += 1
+        samples = word & ((1 << 48) - 1)
+        self.accept(symbol, index, samples)
+
+        end = (word >> 68) & 1
+        last = symbol.config.tone_count - 1
+        if end or index == last:
+            self.close(right_length=bool(end) and index == last)
+
+    # Framing
+
+    def start(self, kind, blank):
+        if kind == LTF1:
+            self.active = Config(self.shadow)
+            self.tracker.packet_start()
+            self.trained = False
+            self.next_number = 0
+            self.data_since_ltf1 = False
+        config = self.active
+
+        number = None
+        if kind == DATA:
+            number = self.next_number
+            self.next_number = (self.next_number + 1) % 16
+            self.data_since_ltf1 = True
+        elif kind == LTF2:
+            self.trained = False
+            self.signs = training_signs(config.ltf_seed, config.tone_count)
+        self.open = Symbol(kind, blank, config, number)
+        if kind == LTF1:
+            self.ltf1 = self.open
+            self.ltf1_held = True
+
+    def accept(self, symbol, index, samples):
+        config = symbol.config
+        if symbol.kind == LTF1:
+            symbol.tones[index] = samples
+        elif symbol.kind == LTF2:
+            first = self.ltf1.tones.get(index, 0) if self.ltf1 else 0
+            blank1 = self.ltf1.blank if self.ltf1 else 0
+            self.weight_bank[index] = weights(first, samples, self.signs[index] < 0, blank1,
+                                              symbol.blank, config.noise_var)
+        elif symbol.kind == DATA:
+            symbol.tones[index] = samples
+            pilot = config.pilot_index.get(index)
+            sign = 0
+            if pilot is not None:
+                sign = ((config.pilot_sign >> pilot) & 1) | (((config.pilot_sign >> (16 + pilot)) & 1) << 1)
+            self.tracker.event(index == 0, pilot is not None, pilot is not None and pilot >= 8, sign,
+                               self.weight_bank[index], samples)
+
+    def close(self, right_length):
+        symbol = self.open
+        self.open = None
+        symbol.right_length = right_length
+        if symbol.kind == LTF1:
+            return
+        if symbol.kind == LTF2:
+            ltf1 = self.ltf1
+            self.trained = (
+                self.ltf1_held and ltf1.right_length and right_length and not self.data_since_ltf1
+                and ltf1.blank <= symbol.config.blank_limit and symbol.blank <= symbol.config.blank_limit
+            )
+            self.ltf1_held = False
+            return
+        if symbol.kind == DATA:
+            self.finish_data(symbol)
+
+    # Data symbol
+
+    def finish_data(self, symbol):
+        config = symbol.config
+        coast = not symbol.right_length or not self.trained
+        phase, slope = self.tracker.close(coast, symbol.blank, config.kp, config.ki, config.slope_scale,
+                                          config.coast_limit)
+        symbol.phase = phase
+        symbol.slope = signed(slope, 16)
+        symbol.trained = self.trained
+        self.symbols.append(symbol)
+
+        n = config.tone_count
+        gain = GAIN[symbol.blank]
+        order = readout_order(n, config.distance)
+        for position, t in enumerate(order):
+            word = self.weight_bank[t]
+            points = [(0, 0), (0, 0)]
+            if symbol.trained and t in symbol.tones:
+                points = [lane_point(stream_weights(word, s), symbol.tones[t], phase, slope, t - n // 2, gain)
+                          for s in range(2)]
+            if symbol.trained and symbol.right_length:
+                _, snr = weight_parts(word)
+                rel0, weak0 = reliability(snr[0], symbol.blank, config.weak_limit)
+                rel1, weak1 = reliability(snr[1], symbol.blank, config.weak_limit)
+            else:
+                rel0, weak0, rel1, weak1 = 0, 1, 0, 1
+            self.beats.append(pack_beat(
+                points[0], points[1], rel0, weak0, rel1, weak1,
+                int(position == 0), int(position == n - 1),
+                int(not symbol.right_length), int(not symbol.trained),
+                int(t in config.pilot_index), symbol.number))
