@@ -1,10 +1,9 @@
-// Training weights, one tone per cycle with a fixed latency of 13 cycles.
-// We scale both LTF tones by the blanking gain, form the channel, the Gram matrix
-// and its determinant, and meanwhile carry the channel along for the adjugate
-// products. The reciprocal of the determinant comes from its leading one and a
-// table, and the weights are the adjugate products times that reciprocal, shifted
-// back by the determinant's exponent. A tone whose determinant is zero or negative
-// leaves with zero weights and zero SNR figures.
+// Training weights, one tone a cycle, with a fixed latency of 13 cycles.
+// We compensate both LTF tones for blanking, form the channel, the Gram matrix and
+// its determinant, and carry the channel alongside for the adjugate products. The
+// weights are those products times a table reciprocal of the determinant, shifted
+// back by its exponent, and a tone whose determinant is not positive leaves with
+// zero weights and zero SNR figures.
 module eq_weight_unit #(
   parameter int LATENCY = 13
 ) (
