@@ -349,7 +349,8 @@ words do not count as tones and may come at any time, inside a symbol too.
      - 64 + 128 *i*
      - tone index of pilot *i*, for *i* = 0 to 15; pilots 0 to 7 form the lower group
        and 8 to 15 the upper group. A pilot at or past *N* is never received and adds
-       nothing
+       nothing. Where several pilots name one tone, the lowest *i* takes it and the
+       others add nothing
 
 Training
 ========
@@ -445,7 +446,7 @@ marker. At each data symbol's close, with *b* its blanked fraction:
   - ``δ = sat_16(δp + (edw >> KP))``, ``fδ = sat_16(fδ + (edw >> KI))``,
     ``δp = sat_16(δ + fδ)``
 
-``φ`` and ``δ`` are the symbol's correction. The tracker runs on every data symbol,
+``SLOPE_SCALE`` is unsigned. ``φ`` and ``δ`` are the symbol's correction. The tracker runs on every data symbol,
 also on one that is dropped for want of a buffer half.
 
 Lanes
@@ -550,6 +551,11 @@ Link rules
   about 10,900 cycles of each 13,056-cycle symbol.
 - A data symbol must not still be waiting or being read when its weights are replaced,
   that is when the next packet's LTF2 opens; the rule above ensures that.
+- A data symbol must close at least 20 cycles after the previous data symbol closed,
+  because the tracker holds a symbol's loop context from its close to its correction.
+  A symbol cut short by the next start marker meets this as long as it had at least 20
+  tones. Traffic that breaks the rule is outside this specification, and an assertion
+  in the tracker flags it in simulation.
 
 Latency and throughput
 ----------------------
