@@ -437,7 +437,8 @@ module emporia_eq_tb;
     if (core_reset)
       reset_seen = 1'b1;
 
-    taken = previous_valid && previous_ready;
+    // A core that starts in a random state may offer anything before its first reset.
+    taken = previous_valid && previous_ready && released_once;
     if (!previous_ready)
       ready_low_edge = cycle;
     if (taken)
@@ -447,7 +448,7 @@ module emporia_eq_tb;
       fail("out_valid is unknown after reset");
     if (reset_age >= 3 && out_valid === 1'b1)
       fail($sformatf("out_valid high %0d cycles into the core reset", reset_age));
-    if (previous_valid && !previous_ready && reset_age == 0 && cause_age > 4) begin
+    if (previous_valid && !previous_ready && reset_age == 0 && cause_age > 4 && released_once) begin
       if (out_valid !== 1'b1)
         fail("out_valid fell before its beat was taken");
       if (out_data !== previous_data)
