@@ -13,20 +13,18 @@ CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SEND, RESET, LOCK_LOSS, SCAN, WAIT_BEATS, READY, END = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0xFF
 SEPARATOR = "F" * 23
 
-# Reset timing, in clk_bb edges. The core reset releases 4 edges after rst_n
-# (or scan_mode) is seen, so the first word accepted is the fifth: a send
-# command with count 4 puts it there. After a lock loss the PLL model raises
-# lock 300 ps after the 16th ref_clk edge (edge 384 of clk_bb after
-# pll_enable rises), the two synchronizer flops take edges 385 and 386 and the
-# reset flops 387 to 390, so the count is 390.
-RESET_RELEASE_COUNT = 4
-RELOCK_COUNT = 390
+# A reset command returns in the cycle after the core reset has released, so a
+# send with count 0 puts its word on the first edge that accepts it.
+FIRST_EDGE_COUNT = 0
 
-# Command lengths in clk_bb cycles, for the cycle totals only
-RESET_CYCLES = 8
-LOCK_LOSS_CYCLES = 48
-SCAN_CYCLES = 77
+# Command lengths in clk_bb cycles up to the core reset release, for the
+# cycle totals only
+RESET_CYCLES = 8 + 4
+LOCK_LOSS_CYCLES = 48 + 16 * 24 + 6
+SCAN_CYCLES = 77 + 4
 LATENCY_ESTIMATE = 30
+HALF_MARGIN = 40
+NEVER = 10 ** 9
 
 REGISTER = {
     "TONE_COUNT": 0x00, "MAPPER_DISTANCE": 0x01, "NOISE_VAR": 0x02, "PILOT_SIGN": 0x03,
@@ -134,8 +132,9 @@ class Case:
         self.ready = True
         self.ready_rate = ready_rate
         self.ready_changes = []
-        self.pending = []
-        self.egress_free = 0
+        self.closed = []
+        self.segment_start = 0
+        self.allowed_drops = 0
 
     def command(self, code, at, word=0):
         at = self.cycle if at is None else at
@@ -148,13 +147,22 @@ class Case:
     def send(self, word, at=None):
         at = self.command(SEND, at, word)
         self.cycle = at + 1
-        before = len(self.model.beats)
+        ltf1_held = self.model.ltf1_held
         self.model.word(word)
-        new_beats = self.model.beats[before:]
+        new_beats = self.model.beats[:]
         self.model.beats.clear()
         self.expected += [f"{beat:023X}" for beat in new_beats]
         if new_beats:
-            self.pending.append((at, len(new_beats)))
+            self.closed.append((at, len(new_beats)))
+
+        is_tone = (word >> 70) & 3 == 0
+        if is_tone and (word >> 69) & 1:
+            kind = (word >> 66) & 3
+            if kind in (DATA, LTF1):
+                itself = kind == DATA and self.model.open is None
+                self.check_half(at, ltf1_held, self.closed[:-1] if itself else self.closed)
+            if kind == LTF2:
+                self.check_weights(at)
         return at
 
     def burst(self, words, at=None):
@@ -189,8 +197,7 @@ class Case:
     def abandon(self):
         self.model.reset()
         self.expected.append(SEPARATOR)
-        self.pending.clear()
-        self.egress_free = self.cycle
+        self.closed = []
 
     def reset(self, at=None):
         at = self.command(RESET, at)
@@ -209,7 +216,8 @@ class Case:
 
     def wait_beats(self, count=0):
         self.commands.append((WAIT_BEATS, count, 0))
-        self.cycle = max(self.cycle, self.drain_time()) + count
+        self.cycle = self.drain_time() + count
+        self.closed = []
 
     def end(self):
         self.wait_beats(0)
@@ -225,20 +233,44 @@ class Case:
         return level
 
     def leave(self, first, beats):
-        if not self.ready_at(10 ** 9):
-            raise ValueError(f"{self.name}: waiting for beats with out_ready low")
+        """Cycle after the last of the beats has left, or NEVER while out_ready stays low."""
+        last_change = self.ready_changes[-1][0] if self.ready_changes else 0
         cycle = first
         while beats > 0:
             if self.ready_at(cycle):
                 beats -= self.ready_rate
+            elif cycle > last_change:
+                return NEVER
             cycle += 1
         return cycle
 
+    def leave_times(self, closed=None):
+        free = 0
+        times = []
+        for close, beats in self.closed if closed is None else closed:
+            free = self.leave(max(close + LATENCY_ESTIMATE, free), beats)
+            times.append(free)
+        return times
+
     def drain_time(self):
-        for close, beats in self.pending:
-            self.egress_free = self.leave(max(close + LATENCY_ESTIMATE, self.egress_free), beats)
-        self.pending.clear()
-        return self.egress_free
+        done = max(self.leave_times() + [self.cycle])
+        if done >= NEVER:
+            raise ValueError(f"{self.name}: waiting for beats with out_ready low")
+        return done
+
+    def check_half(self, at, ltf1_held, closed):
+        """A stored symbol starting at cycle at must find a free half."""
+        busy = int(ltf1_held)
+        busy += sum(1 for done in self.leave_times(closed) if done + HALF_MARGIN > at)
+        if busy >= 2:
+            if self.allowed_drops == 0:
+                raise ValueError(f"{self.name}: symbol at cycle {at} finds no free half")
+            self.allowed_drops -= 1
+
+    def check_weights(self, at):
+        """Every data symbol must have left before the next LTF2 opens."""
+        if any(done + HALF_MARGIN > at for done in self.leave_times()):
+            raise ValueError(f"{self.name}: LTF2 at cycle {at} opens while data is still leaving")
 
     # Output
 
@@ -393,11 +425,14 @@ def backpressure():
             if name == "B" and k == 0:
                 case.set_ready(False, start - 1)
             if name == "B" and k == 2:
+                case.allowed_drops = 1
                 inserts = {1: [lambda: case.set_ready(True)]}
             case.symbol(radio.data(pilots, phase=0.01 * k), DATA, at=start, inserts=inserts)
             if name == "A" and k == 1:
                 case.set_ready(True, start + spacing - 65)
         case.wait_beats(16)
+    if case.allowed_drops:
+        raise ValueError("backpressure: packet B drops nothing")
     case.end()
     return case
 
@@ -503,8 +538,10 @@ def malformed():
     long = radio.data(pilots, phase=0.02) + radio.data(pilots)[:10]
     start = case.symbol(long, DATA, at=start + spacing)
 
+    # The start marker that closes the unterminated symbol needs the half of
+    # the long one, so the long one must have been read by then.
     unterminated = radio.data(pilots, phase=0.03)[:100]
-    start = case.symbol(unterminated, DATA, at=start + spacing, end=False)
+    start = case.symbol(unterminated, DATA, at=start + 2 * spacing, end=False)
     start = case.symbol(radio.data(pilots, phase=0.04), DATA)
 
     reserved = radio.data(pilots)[:50]
@@ -512,7 +549,8 @@ def malformed():
     start = case.symbol(radio.data(pilots, phase=0.05), DATA, at=start + 2 * spacing)
 
     # A second LTF2 after data, without a new LTF1
-    case.symbol(ltf2, LTF2, at=start + spacing)
+    case.wait_beats(8)
+    case.symbol(ltf2, LTF2)
     case.symbol(radio.data(pilots), DATA, at=case.cycle + 64)
     case.wait_beats(8)
 
@@ -566,7 +604,7 @@ def resets():
         return start
 
     def restart():
-        one_tone(case, at=case.cycle + RESET_RELEASE_COUNT)
+        one_tone(case, at=case.cycle + FIRST_EDGE_COUNT)
 
     # rst_n while a symbol arrives
     packet(800, 2, stop_inside=100)
@@ -583,7 +621,7 @@ def resets():
     # Lock loss while a symbol arrives
     packet(802, 2, stop_inside=60)
     case.lock_loss(at=case.cycle)
-    one_tone(case, at=case.cycle + RELOCK_COUNT)
+    restart()
     case.wait_beats(4)
 
     # scan_mode while a symbol arrives
@@ -650,8 +688,8 @@ def small_plan():
 CASES = {
     "workload": (workload, ""),
     "drain_overlap": (drain_overlap, ""),
-    "ready_random": (ready_random, "+ready_random"),
-    "backpressure": (backpressure, ""),
+    "ready_random": (ready_random, "+ready=random"),
+    "backpressure": (backpressure, "+drops=1"),
     "blanking": (blanking, ""),
     "config_midpacket": (config_midpacket, ""),
     "malformed": (malformed, ""),
