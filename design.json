@@ -19,21 +19,39 @@
     "rtl/eq_atan2.sv",
     "rtl/eq_lane.sv",
     "rtl/eq_pilot_tracker.sv",
+    "rtl/eq_prefetch.sv",
+    "rtl/eq_readout.sv",
     "rtl/eq_erasure.sv",
     "rtl/eq_egress.sv",
     "rtl/emporia_eq.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "ref_clk", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "ref_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "emporia_eq_tb",
-    "files": ["tb/emporia_eq_tb.sv"],
+    "files": [
+      "tb/emporia_eq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+case=workload",
@@ -51,9 +69,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/emporia_eq_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "bbpll"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "bbpll"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
