@@ -234,7 +234,8 @@ kind 2 and 3 are reserved and dropped.
      - end marker: the last tone of a symbol
    * - 67:66
      - symbol type, read on a start marker only: 0 data, 1 LTF1, 2 LTF2, 3 reserved
-       (such a symbol is ignored whole, like tones outside a symbol)
+       (such a start marker closes an open symbol as any start marker does, and its
+       tones are then dropped like tones outside a symbol)
    * - 65:58
      - blanked fraction *b* in units of 1/256, read on a start marker only; a symbol
        that was blanked whole is sent with 255
@@ -363,9 +364,9 @@ A 7-bit register *s* is loaded with ``LTF_SEED`` at each training symbol's start
 each tone in turn, ``bit = s[6] xor s[3]``, ``L_t = -1`` if ``bit`` is 1, and then
 ``s = {s[5:0], bit}``.
 
-Stream 0 sends ``+L_t`` in both LTFs, and stream 1 sends ``-L_t`` in LTF1 and ``+L_t``
-in LTF2. With ``y1`` and ``y2`` the tones of one chain in LTF1 and LTF2, the channel of
-stream 0 is then their difference and that of stream 1 their sum.
+Stream 0 sends ``+L_t`` in LTF1 and ``-L_t`` in LTF2, and stream 1 sends ``+L_t`` in
+both. With ``y1`` and ``y2`` the tones of one chain in LTF1 and LTF2, twice the channel
+of stream 0 is then their difference and twice that of stream 1 their sum.
 
 Weights
 -------
@@ -509,8 +510,8 @@ Output beat
    * - 8
      - last beat of the symbol
    * - 7
-     - lost: a data symbol of this packet was dropped since the previous symbol that
-       left (set on every beat of the first symbol that leaves after the drop)
+     - lost: set on every beat of the first data symbol of the packet that is stored
+       after one was dropped, so the symbol number has skipped
    * - 6
      - error: the symbol has the wrong length (every beat)
    * - 5
@@ -544,11 +545,12 @@ Link rules
 - Symbols of any kind start at least 13,056 cycles (13.6 µs) apart. The block itself
   needs only ``N + 64`` cycles between the start markers of two data symbols, with
   ``out_ready`` high, to lose none, and the bench's short runs use that.
-- The decoder may hold ``out_ready`` low as long as every data symbol has left before
-  the next symbol, of any kind, has closed at the port. Past that, the next data symbol
-  finds no free half and is dropped, as above. With two lanes and *N* = 2048, a symbol
-  needs about 2,050 cycles of ``out_ready`` high, so the decoder may hold it low for
-  about 10,900 cycles of each 13,056-cycle symbol.
+- A data symbol keeps its half until its last beat has been read out, so the decoder
+  may hold ``out_ready`` low as long as every data symbol has left before the start
+  marker of the data symbol after the next one. Past that, that symbol finds no free
+  half and is dropped, as above. With two lanes and *N* = 2048, a symbol needs about
+  2,050 cycles of ``out_ready`` high, so at the 13,056-cycle symbol period the decoder
+  can sustain about 10,900 cycles of ``out_ready`` low in every symbol.
 - A data symbol must not still be waiting or being read when its weights are replaced,
   that is when the next packet's LTF2 opens; the rule above ensures that.
 - A data symbol must close at least 20 cycles after the previous data symbol closed,
