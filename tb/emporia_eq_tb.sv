@@ -123,6 +123,7 @@ module emporia_eq_tb;
   real     ref_period = 25.0;
   bit      ready_random = 1'b0;
   bit      together = 1'b0;
+  bit      minimum = 1'b0;
   int      phase = 0;
   int      seed = 1;
   int      drops_allowed = 0;
@@ -198,6 +199,7 @@ module emporia_eq_tb;
   int          latency_max = -1;
   int          symbol_cycles_max = -1;
   int          first_accesses = 0;
+  int          output_quiet = 0;
 
   function automatic int tone_count(input logic [31:0] value);
     int n = int'(value[11:0]);
@@ -465,6 +467,7 @@ module emporia_eq_tb;
       next_segment();
     end
 
+    output_quiet = out_valid === 1'b1 ? 0 : output_quiet + 1;
     previous_valid = out_valid === 1'b1;
     previous_data = out_data;
   endtask
@@ -483,10 +486,12 @@ module emporia_eq_tb;
     quiet_cycles = out_valid === 1'b1 ? 0 : quiet_cycles + 1;
     if (drained()) begin
       finished = 1'b1;
-    end else if ((drops_any || drops_allowed > 0) && quiet_cycles >= IDLE_DRAIN && !output_open) begin
+    end else if (quiet_cycles >= IDLE_DRAIN && !output_open) begin
       // Closed symbols that never leave, with nothing behind them, were dropped.
       for (int i = symbol_taken; i < symbol_total; i++)
         if (symbol_close[i] >= 0) begin
+          if (!drops_any && drops >= drops_allowed)
+            fail($sformatf("data symbol %0d closed at cycle %0d and never left", symbol_number[i], symbol_close[i]));
           $display("NOTE cycle %0d: data symbol %0d never left (dropped)", cycle, symbol_number[i]);
           drops++;
           symbol_taken = i + 1;
@@ -506,7 +511,23 @@ module emporia_eq_tb;
     return slot * ref_period / 8.0 + slot * 0.13 + 0.37;
   endfunction
 
+  // Symbols that closed long before a quiet output should have left, so a reset must not
+  // quietly abandon them.
+  task automatic check_abandoned();
+    if (output_quiet < 64 || output_open)
+      return;
+    for (int i = symbol_taken; i < symbol_total; i++) begin
+      if (symbol_close[i] < 0 || symbol_close[i] > cycle - 64)
+        continue;
+      if (!drops_any && drops >= drops_allowed)
+        fail($sformatf("data symbol %0d closed at cycle %0d and never left", symbol_number[i], symbol_close[i]));
+      $display("NOTE cycle %0d: data symbol %0d never left (dropped)", cycle, symbol_number[i]);
+      drops++;
+    end
+  endtask
+
   task automatic start_reset(input logic [7:0] command);
+    check_abandoned();
     reset_busy = 1'b1;
     reset_seen = 1'b0;
     reset_pending = 1'b1;
@@ -541,7 +562,7 @@ module emporia_eq_tb;
     pll_enable = 1'b0;
     if (hold_low)
       rst_n = 1'b0;
-    repeat (2) @(posedge ref_clk);
+    repeat (minimum ? 1 : 2) @(posedge ref_clk);
     #(reference_offset(reset_step));
     pll_enable = 1'b1;
     if (together) begin
@@ -562,16 +583,18 @@ module emporia_eq_tb;
 
   // The mode changes while both clocks are low, so that the clock mux makes no extra edge.
   always begin
+    int scan_cycles;
     @(scan_request);
+    scan_cycles = minimum ? 4 : 8;
     @(negedge bench_clk);
     #0.1;
     scan_mode = 1'b1;
     scan_en = 1'b1;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < scan_cycles; i++) begin
       scan_in = 16'($urandom);
-      if (together && i == 2)
+      if (together && i == 1)
         rst_n = 1'b0;
-      if (together && i == 6)
+      if (together && i == scan_cycles - 1)
         rst_n = 1'b1;
       #(5.0);
       scan_clk = 1'b1;
@@ -586,9 +609,15 @@ module emporia_eq_tb;
   end
 
   // Stimulus, one step per cycle
-  task automatic drive_noise();
+  // Most noise words are one-tone data symbols, because one that gets through leaves a
+  // whole symbol of beats behind it.
+  task automatic drive_noise(input bit data_symbol);
     tone_valid = 1'($urandom);
     tone_data = {$urandom, $urandom, $urandom};
+    if (data_symbol || $urandom_range(3) != 0) begin
+      tone_valid = 1'b1;
+      tone_data[71:66] = 6'b001100;
+    end
   endtask
 
   task automatic drive_idle();
@@ -604,9 +633,10 @@ module emporia_eq_tb;
     logic [95:0] line;
     bit finished;
 
-    // Tones into the core reset must be dropped, so the bench sends noise there.
-    if (core_reset && reset_age >= 3 && !hold_first && !scan_mode)
-      drive_noise();
+    // Words up to and including the release edge must be dropped, so the bench sends
+    // noise there.
+    if (core_reset && reset_age >= 3 && !(lock_on_edge && hold_first) && !scan_mode)
+      drive_noise(hold_first);
     else
       drive_idle();
 
@@ -758,6 +788,7 @@ module emporia_eq_tb;
       ref_period = text.atoreal();
     ready_random = $test$plusargs("ready=random");
     together = $test$plusargs("together");
+    minimum = $test$plusargs("minimum");
     void'($value$plusargs("phase=%d", phase));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("drops=%s", text)) begin
@@ -801,7 +832,7 @@ module emporia_eq_tb;
     load_command();
 
     // Random pins until the core leaves reset
-    drive_noise();
+    drive_noise(1'b0);
     out_ready = 1'($urandom);
 
     @(posedge ref_clk);
