@@ -349,8 +349,10 @@ module eq_weight_unit #(
     end
   end
 
-  // Stage 11: scaled weights and SNR figures
-  logic signed [42:0] weight_product_s11 [2][2][2];
+  // Stage 11: weight half products and SNR figures
+  // A * R is split at bit 16 of A, so that each product stays near 16 x 11.
+  logic signed [26:0] upper_product_s11 [2][2][2];
+  logic        [26:0] lower_product_s11 [2][2][2];
   logic signed [10:0] snr_difference [2];
   logic [7:0]         snr_s11 [2];
   logic [5:0]         det_exponent_s11;
@@ -360,7 +362,8 @@ module eq_weight_unit #(
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < 2; r++) begin
         for (int q = 0; q < 2; q++) begin
-          weight_product_s11[s][r][q] <= 43'(adjugate_s10[s][r][q]) * $signed({32'd0, recip_s10});
+          upper_product_s11[s][r][q] <= 27'($signed(adjugate_s10[s][r][q][31:16]) * $signed({1'b0, recip_s10}));
+          lower_product_s11[s][r][q] <= 27'(adjugate_s10[s][r][q][15:0]) * 27'(recip_s10);
         end
       end
     end
@@ -387,63 +390,43 @@ module eq_weight_unit #(
     end
   end
 
-  // Stage 12: coarse shift
-  // The total shift is p + 4. We drop the 4 here and shift by whole bytes of p,
-  // then clamp to 21 bits. The clamp keeps the saturation of the last stage
-  // intact, because any clamped value still lands on the same limit after a
-  // shift of up to 7.
-  logic signed [38:0] coarse_shifted [2][2][2];
-  logic signed [20:0] coarse_s12 [2][2][2];
-  logic [2:0]         fine_shift_s12;
+  // Stage 12: weight products
+  logic signed [42:0] weight_product_s12 [2][2][2];
+  logic [5:0]         det_exponent_s12;
   logic               singular_s12;
   logic [7:0]         snr_s12 [2];
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int r = 0; r < 2; r++) begin
-        for (int q = 0; q < 2; q++) begin
-          coarse_shifted[s][r][q] = $signed(weight_product_s11[s][r][q][42:4]) >>> {det_exponent_s11[5:3], 3'd0};
-        end
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < 2; r++) begin
         for (int q = 0; q < 2; q++) begin
-          if (coarse_shifted[s][r][q] > 1048575) begin
-            coarse_s12[s][r][q] <= 21'sd1048575;
-          end else if (coarse_shifted[s][r][q] < -1048576) begin
-            coarse_s12[s][r][q] <= -21'sd1048576;
-          end else begin
-            coarse_s12[s][r][q] <= coarse_shifted[s][r][q][20:0];
-          end
+          weight_product_s12[s][r][q] <= (43'(upper_product_s11[s][r][q]) <<< 16) + $signed({16'd0, lower_product_s11[s][r][q]});
         end
       end
     end
-    fine_shift_s12 <= det_exponent_s11[2:0];
-    singular_s12   <= singular_s11;
-    snr_s12        <= snr_s11;
+    det_exponent_s12 <= det_exponent_s11;
+    singular_s12     <= singular_s11;
+    snr_s12          <= snr_s11;
   end
 
-  // Stage 13: fine shift and weight word
-  logic signed [20:0] fine_shifted [2][2][2];
+  // Stage 13: shift and weight word
+  // The shift is p + 4, and we take the 4 as a fixed bit select.
+  logic signed [38:0] shifted [2][2][2];
   logic signed [13:0] weight [2][2][2];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < 2; r++) begin
         for (int q = 0; q < 2; q++) begin
-          fine_shifted[s][r][q] = coarse_s12[s][r][q] >>> fine_shift_s12;
+          shifted[s][r][q] = $signed(weight_product_s12[s][r][q][42:4]) >>> det_exponent_s12;
           if (singular_s12) begin
             weight[s][r][q] = '0;
-          end else if (fine_shifted[s][r][q] > 8191) begin
+          end else if (shifted[s][r][q] > 8191) begin
             weight[s][r][q] = 14'sd8191;
-          end else if (fine_shifted[s][r][q] < -8192) begin
+          end else if (shifted[s][r][q] < -8192) begin
             weight[s][r][q] = -14'sd8192;
           end else begin
-            weight[s][r][q] = fine_shifted[s][r][q][13:0];
+            weight[s][r][q] = shifted[s][r][q][13:0];
           end
         end
       end

@@ -105,8 +105,19 @@ CLASSES = [
 ]
 
 
+# Tones with one weight part whose value before sat_14 is 8192, 8191, -8192 or
+# -8193, found by a search over weak tones, as (tone, negate).
+WEIGHT_LIMIT_TONES = [
+    (([(-30, -10), (49, 46)], [(-10, -55), (55, 41)], 20, 203, 0), 1),
+    (([(-8, -3), (-7, -27)], [(-15, -13), (2, 8)], 50, 228, 0), 0),
+    (([(40, -34), (11, -9)], [(-5, -58), (5, -12)], 181, 195, 1), 1),
+    (([(-27, 23), (4, 17)], [(15, -19), (-10, 28)], 34, 209, 0), 0),
+    (([(0, 17), (42, 46)], [(20, -27), (-61, -31)], 103, 189, 1), 0),
+]
+
+
 def corner_tones():
-    """Fixed corners, each with both signs of L_t."""
+    """Fixed corners, each with both signs of L_t, and the weight limits."""
     zero = [(0, 0), (0, 0)]
     low = [(-2048, -2048), (-2048, -2048)]
     high = [(2047, 2047), (2047, 2047)]
@@ -118,7 +129,7 @@ def corner_tones():
             tones.append((high, low, blank, blank, noise))
             tones.append((low, zero, blank, 0, noise))
             tones.append((zero, high, 0, blank, noise))
-    return [(tone, negate) for tone in tones for negate in (0, 1)]
+    return [(tone, negate) for tone in tones for negate in (0, 1)] + WEIGHT_LIMIT_TONES
 
 
 # Vectors
