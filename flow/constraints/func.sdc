@@ -55,6 +55,9 @@ set_input_delay {*}$at_clk_bb -max 420 [get_ports {scan_in[*]}]
 set_input_delay {*}$at_clk_bb -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$at_clk_bb -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$at_clk_bb -min 0 [get_ports {scan_out[*]}]
+# scan_clk only reaches the clock mux input that scan_mode blocks here. The delay only gives
+# the port a clock.
+set_input_delay -clock clk_bb 0 [get_ports scan_clk]
 
 # Reset, south edge
 # rst_n asserts asynchronously and releases through the reset synchronizer. Its path to the

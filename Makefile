@@ -1,0 +1,58 @@
+# emporia_eq build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+LANES ?= 2
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/emporia_eq/base
+LOGS := $(WORK_HOME)/logs/asap7/emporia_eq/base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+include flow/config.mk
+
+# The platform bars SDF* and ICG*, which the RTL and the scan swap need. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) LANES=$(LANES) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth outline floorplan place ci-flow check-constraints check-floorplan \
+	check-floorplan-fails clean-flow
+
+synth:
+	$(ORFS) synth
+
+$(WORK_HOME)/outline.mk: $(RESULTS)/1_synth.odb flow/outline.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=1_outline OUTLINE=$@
+
+outline: $(WORK_HOME)/outline.mk
+
+floorplan: synth outline
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory check-constraints check-floorplan
+
+# Every mode's constraints on the placed database: no unconstrained endpoint and no
+# name that matches nothing
+check-constraints:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=3_check_func MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=3_check_shift MODE=shift
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
+	  ODB=$(RESULTS)/3_place.odb
+
+# The floorplan check must reject a database with a rotated SRAM, a cell in the PLL halo
+# and a tone pin on the east edge.
+check-floorplan-fails:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=3_bad_floorplan \
+	  OUT=$(WORK_HOME)/bad_floorplan.odb
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_bad_floorplan \
+	  ODB=$(WORK_HOME)/bad_floorplan.odb
+
+ci-flow: place
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(WORK_HOME)/outline.mk

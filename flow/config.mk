@@ -1,0 +1,65 @@
+# emporia_eq on the ORFS asap7 platform
+
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = emporia_eq
+export PLATFORM = asap7
+
+# Synthesis
+LANES ?= 2
+RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export VERILOG_FILES = $(RTL_FILES)
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1041.667
+
+# LVT comes first, so flops, ties and hold buffers are LVT. The RTL's clock gates are SLVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+# The kit's adder map builds slow ripple chains, and ABC's default script maps for area.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+# The arithmetic tables are constant ROMs of up to 512 x 14 bits, which map to logic.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Macros
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PROJECT_DIR)/views/bbpll.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PROJECT_DIR)/views/bbpll_ss.lib
+export GDS_ALLOW_EMPTY = fakeram.*|bbpll
+
+# Analysis corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PROJECT_DIR)/views/bbpll_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PROJECT_DIR)/views/bbpll_ff.lib
+
+# Floorplan
+# The outline comes from the synthesized area at the target utilization.
+export CORE_UTILIZATION_TARGET = 52
+export CORE_UTILIZATION_TOLERANCE = 3
+export CORE_ASPECT = 2
+export CORE_MARGIN_UM = 2.16
+-include $(WORK_HOME)/outline.mk
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_EXCLUDE = u_lock_sync.* u_reset_sync.*
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PLL_HALO_UM = 4
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_done.tcl
+export BUMP_PITCH_UM = 50
+export BUMP_SIZE_UM = 16
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
