@@ -57,12 +57,13 @@
       "+case=workload",
       "+case=drain_overlap",
       "+case=ready_random +ready=random +seed=1",
-      "+case=backpressure",
+      "+case=backpressure +drops=1",
       "+case=blanking",
       "+case=config_midpacket",
       "+case=malformed",
-      "+case=resets +seed=1",
-      "+case=resets +seed=2",
+      "+case=resets",
+      "+case=resets +together +minimum +phase=2 +seed=2",
+      "+case=resets +together +minimum +phase=5 +seed=3",
       "+case=tracking",
       "+case=small_plan"
     ]
