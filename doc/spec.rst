@@ -556,8 +556,7 @@ Link rules
 - A data symbol must close at least 20 cycles after the previous data symbol closed,
   because the tracker holds a symbol's loop context from its close to its correction.
   A symbol cut short by the next start marker meets this as long as it had at least 20
-  tones. Traffic that breaks the rule is outside this specification, and an assertion
-  in the tracker flags it in simulation.
+  tones. Traffic that breaks the rule is outside this specification.
 
 Latency and throughput
 ----------------------

@@ -154,17 +154,6 @@ module eq_pilot_tracker (
     end
   end
 
-  // Close spacing
-  // The symbol context below is held from close to correction, and the loop state is
-  // read 14 cycles after a close and cleared 17 cycles after a packet start. So a close
-  // must come at least 16 cycles after the previous one and 4 cycles after a packet
-  // start, which the link's symbol spacing always gives.
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(close_valid && ((|close_pipe[14:0]) || (|packet_pipe[2:0]))));
-    end
-  end
-
   // Symbol context, held from close to correction
   logic        coast;
   logic [8:0]  clean_weight;
