@@ -10,9 +10,10 @@ The block is the flat ASAP7 block ``emporia_eq``, clocked at 960 MHz (``clk_bb``
 the baseband PLL ``bbpll`` that sits in its southwest corner.
 
 This document is the specification. The reference model (``model/``) implements the
-arithmetic below bit for bit, and the testbench checks the block against it. Port and
-register details that a user needs for integration are repeated in the interface
-description, with the outcome wherever two requests meet on one resource.
+arithmetic below bit for bit, and the testbench checks the block against it. The ports,
+the words on both links, the configuration registers, the link rules and the outcome
+wherever two requests meet on one resource are in the interface description
+(``doc/interface.rst``), which is part of this specification.
 
 Normal operation
 ================
@@ -39,94 +40,6 @@ symbol, counted from 0 at the start marker. The tone plan has *N* tones
 With ``LANES`` = 2 each lane computes one stream of every tone, so one beat leaves each
 cycle while ``out_ready`` is high. With ``LANES`` = 1 the lane computes both streams of
 a tone in two cycles, and a beat leaves every other cycle. The beats are the same.
-
-Ports
-=====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 6 6 8 66
-
-   * - port
-     - dir
-     - bits
-     - edge
-     - use
-   * - ``tone_valid``
-     - in
-     - 1
-     - west
-     - a tone or configuration word on ``tone_data`` in this cycle; no backpressure
-   * - ``tone_data``
-     - in
-     - 72
-     - west
-     - tone word or configuration word (formats below)
-   * - ``out_valid``
-     - out
-     - 1
-     - east
-     - a beat is offered on ``out_data``
-   * - ``out_ready``
-     - in
-     - 1
-     - east
-     - the decoder takes the beat at this edge
-   * - ``out_data``
-     - out
-     - 90
-     - east
-     - beat (format below)
-   * - ``ref_clk``
-     - in
-     - 1
-     - south
-     - 40 MHz reference, to the PLL only
-   * - ``rst_n``
-     - in
-     - 1
-     - south
-     - reset, active low, asserted asynchronously, from the always-on domain
-   * - ``pll_enable``
-     - in
-     - 1
-     - south
-     - PLL enable strap, static
-   * - ``pll_trim``
-     - in
-     - 4
-     - south
-     - PLL band trim strap, static, passed to the PLL unchanged
-   * - ``scan_clk``
-     - in
-     - 1
-     - north
-     - 100 MHz test clock
-   * - ``scan_en``
-     - in
-     - 1
-     - north
-     - scan shift enable
-   * - ``scan_mode``
-     - in
-     - 1
-     - north
-     - selects ``scan_clk`` as the core clock and the test reset path
-   * - ``scan_in``
-     - in
-     - 16
-     - north
-     - scan chain inputs
-   * - ``scan_out``
-     - out
-     - 16
-     - north
-     - scan chain outputs
-
-A transfer on the input link happens at a rising edge of ``clk_bb`` where
-``tone_valid`` is high. A beat is transferred at a rising edge where ``out_valid`` and
-``out_ready`` are both high. Once ``out_valid`` is high, ``out_data`` holds still and
-``out_valid`` stays high until the beat is transferred.
 
 Arithmetic conventions
 ======================
@@ -212,146 +125,6 @@ Sine and cosine of an angle θ use its top ten bits ``a = θ >> 6``, the quadran
    * - 3
      - ``-SIN[255 - i]``
      - ``SIN[i]``
-
-Input link
-==========
-
-Tone word
----------
-
-``tone_data[71:70]`` is the kind: 0 for a tone, 1 for a configuration word. Words of
-kind 2 and 3 are reserved and dropped.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - bits
-     - tone word field
-   * - 69
-     - start marker: the first tone of a symbol
-   * - 68
-     - end marker: the last tone of a symbol
-   * - 67:66
-     - symbol type, read on a start marker only: 0 data, 1 LTF1, 2 LTF2, 3 reserved
-       (such a start marker closes an open symbol as any start marker does, and its
-       tones are then dropped like tones outside a symbol)
-   * - 65:58
-     - blanked fraction *b* in units of 1/256, read on a start marker only; a symbol
-       that was blanked whole is sent with 255
-   * - 57:48
-     - reserved, ignored
-   * - 47:36
-     - chain 0, I, signed
-   * - 35:24
-     - chain 0, Q, signed
-   * - 23:12
-     - chain 1, I, signed
-   * - 11:0
-     - chain 1, Q, signed
-
-A tone with both markers is a symbol of one tone.
-
-Symbol framing
---------------
-
-A start marker opens a symbol of the type that it carries and gives its first tone the
-index 0. Each further tone takes the next index. The symbol closes at the first of:
-
-- a tone with the end marker (this tone belongs to the symbol);
-- the tone with index *N* - 1, the plan's last tone;
-- a start marker, which first closes the open symbol and then opens the new one.
-
-A symbol is of the right length when it closes at the end marker of tone *N* - 1.
-Every other close makes it a wrong-length symbol. Tones outside a symbol, including end
-markers, are dropped. An LTF1 or LTF2 of the wrong length leaves the packet untrained.
-A data symbol of the wrong length still leaves with all *N* beats, which carry the
-error marker, reliability 0 and both weak flags. Its tones that were received are
-equalized as usual, and the others leave as zero points.
-
-Configuration word
-------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - bits
-     - configuration word field
-   * - 69:64
-     - register address
-   * - 63:32
-     - reserved, ignored
-   * - 31:0
-     - register value
-
-A configuration word is written to a shadow copy of the registers at once. The active
-copy takes the whole shadow copy at the next LTF1 start marker, so the registers of a
-packet hold from its LTF1 to the next LTF1. A readout under way keeps the fields that
-were latched with its symbol (see the symbol buffer), so neither a configuration word
-nor a new LTF1 changes it. A write to an address not listed is ignored. Configuration
-words do not count as tones and may come at any time, inside a symbol too.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 16 10 12 52
-
-   * - address
-     - register
-     - bits
-     - reset
-     - meaning
-   * - 0x00
-     - ``TONE_COUNT``
-     - 11:0
-     - 2048
-     - *N*, the tones of the plan, 16 to 2048 and a multiple of 8; other values are
-       taken as 2048
-   * - 0x01
-     - ``MAPPER_DISTANCE``
-     - 11:0
-     - 1
-     - *D*, the tone-mapper distance, 1 to *N*; 0 is taken as 1 and a value above *N*
-       as *N*
-   * - 0x02
-     - ``NOISE_VAR``
-     - 15:0
-     - 1
-     - *v*, the noise variance in the scale of G below; 0 is taken as 1
-   * - 0x03
-     - ``PILOT_SIGN``
-     - 31:0
-     - 0
-     - bit *i* (15:0) set: pilot *i* of stream 0 is sent as -1, else +1; bits 31:16
-       likewise for stream 1
-   * - 0x04
-     - ``THRESHOLDS``
-     - 23:0
-     - 0x804008
-     - bits 6:0 ``WEAK_LIMIT``, a reliability below which a stream is flagged weak;
-       bits 15:8 ``BLANK_LIMIT``, the largest *b* of a training symbol that trains;
-       bits 23:16 ``COAST_LIMIT``, the largest *b* of a data symbol that updates the
-       tracker loop
-   * - 0x05
-     - ``LOOP``
-     - 31:0
-     - 0x40000041
-     - bits 3:0 ``KP``, bits 7:4 ``KI`` (loop gains as right shifts), bits 31:16
-       ``SLOPE_SCALE``, 2^24 over the distance in tones between the means of the lower
-       and the upper pilot group
-   * - 0x06
-     - ``LTF_SEED``
-     - 6:0
-     - 0
-     - seed of the training sequence; 0 gives +1 on every tone
-   * - 0x10 + *i*
-     - ``PILOT_TONE`` *i*
-     - 10:0
-     - 64 + 128 *i*
-     - tone index of pilot *i*, for *i* = 0 to 15; pilots 0 to 7 form the lower group
-       and 8 to 15 the upper group. A pilot at or past *N* is never received and adds
-       nothing. Where several pilots name one tone, the lowest *i* takes it and the
-       others add nothing
 
 Training
 ========
@@ -480,98 +253,6 @@ offset ``o = 0, 1, ..., D - 1`` in turn, the tones ``t = o, o + D, o + 2D, ...``
 *N*. For example, with *N* = 16 and *D* = 6 the order is 0, 6, 12, 1, 7, 13, 2, 8, 14,
 3, 9, 15, 4, 10, 5, 11.
 
-Output beat
------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - bits
-     - field
-   * - 89:74
-     - stream 0, I
-   * - 73:58
-     - stream 0, Q
-   * - 57:42
-     - stream 1, I
-   * - 41:26
-     - stream 1, Q
-   * - 25:19
-     - stream 0 reliability
-   * - 18
-     - stream 0 weak flag
-   * - 17:11
-     - stream 1 reliability
-   * - 10
-     - stream 1 weak flag
-   * - 9
-     - first beat of the symbol
-   * - 8
-     - last beat of the symbol
-   * - 7
-     - lost: set on every beat of the first data symbol of the packet that is stored
-       after one was dropped, so the symbol number has skipped
-   * - 6
-     - error: the symbol has the wrong length (every beat)
-   * - 5
-     - untrained: the packet is untrained (every beat)
-   * - 4
-     - pilot: the tone is at a pilot position
-   * - 3:0
-     - symbol number within the packet, modulo 16: the first data symbol after LTF1 is
-       0, and every data symbol that opens counts, dropped ones too
-
-Symbol buffer and backpressure
-==============================
-
-The symbol buffer has two halves. A training or data symbol takes a free half at its
-start marker and keeps it until it has been used: an LTF1 until its packet's LTF2 has
-closed, a data symbol until the lanes have read its last tone. A data symbol that finds
-no free half at its start marker is dropped whole (its tones are not stored and it
-never leaves, but it counts in the symbol number and runs through the tracker). An LTF1
-that finds no free half is dropped and its packet is untrained. LTF2 is never stored.
-
-The fields that a readout needs travel with the half: *N*, *D*, *b*, ``WEAK_LIMIT``,
-the pilot positions, the correction, the number of tones received, and the markers.
-
-Closed data symbols leave in the order in which they arrived. The lanes start a symbol
-once it has closed, the tracker has its correction, and the previous symbol has been
-read.
-
-Link rules
-----------
-
-- Symbols of any kind start at least 13,056 cycles (13.6 µs) apart. The block itself
-  needs only ``N + 64`` cycles between the start markers of two data symbols, with
-  ``out_ready`` high, to lose none, and the bench's short runs use that.
-- A data symbol keeps its half until its last beat has been read out, so the decoder
-  may hold ``out_ready`` low as long as every data symbol has left before the start
-  marker of the data symbol after the next one. Past that, that symbol finds no free
-  half and is dropped, as above. With two lanes and *N* = 2048, a symbol needs about
-  2,050 cycles of ``out_ready`` high, so at the 13,056-cycle symbol period the decoder
-  can sustain about 10,900 cycles of ``out_ready`` low in every symbol.
-- A data symbol must not still be waiting or being read when its weights are replaced,
-  that is when the next packet's LTF2 opens; the rule above ensures that.
-- A data symbol must close at least 20 cycles after the previous data symbol closed,
-  because the tracker holds a symbol's loop context from its close to its correction.
-  A symbol cut short by the next start marker meets this as long as it had at least 20
-  tones. Traffic that breaks the rule is outside this specification.
-
-Latency and throughput
-----------------------
-
-*Latency* is counted in ``clk_bb`` cycles from the edge that takes a data symbol's
-closing tone to the edge at which that symbol's first beat is offered (``out_valid``
-high), with ``out_ready`` high and the lanes idle. It is at most 40 cycles.
-
-*Symbol cycles* is the number of cycles from a symbol's first beat to its last beat,
-both included, with ``out_ready`` high and *N* = 2048. It is at most 2,100 cycles with
-two lanes.
-
-The bench prints both as ``FIGURE latency_cycles N`` (the largest in the run) and
-``FIGURE symbol_cycles N`` (the largest in the run).
-
 Clocks and resets
 =================
 
@@ -588,33 +269,8 @@ releases synchronously to ``clk_bb``. While ``scan_mode`` is high, the core rese
 and the core reset forces every clock gate open, so that the reset reaches registers
 behind a closed gate.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
-
-   * - reset
-     - minimum
-     - effect
-   * - ``rst_n`` low
-     - 8 ``clk_bb`` cycles
-     - The core reset asserts within 3 cycles and releases 4 cycles after ``rst_n``
-       rises. Every register of the core returns to its reset value: configuration,
-       the packet state (untrained), the buffer halves (free), the tracker loop, the
-       lanes and the egress (``out_valid`` low). The SRAM contents are kept but are not
-       used again before they are rewritten. The PLL is not reset.
-   * - PLL lock low
-     - 1 ``ref_clk`` cycle at the PLL
-     - The same core reset, which holds until 4 cycles after the synchronized lock is
-       high again. The PLL model keeps its clock running while it relocks.
-   * - ``scan_mode`` high
-     - 4 ``scan_clk`` cycles
-     - The clock mux selects ``scan_clk`` and the core reset follows ``rst_n``.
-       Leaving test mode always ends with the full synchronized reset above.
-
-While the core reset is asserted, ``out_valid`` is low and tones and configuration
-words are dropped. The first tone accepted is the one on the edge after the core reset
-releases. A symbol that was open at the reset is lost without a trace, as is every
-symbol that had not left.
+What each reset does at the ports, and its minimum length, is given in the interface
+description.
 
 Scan
 ====
