@@ -165,7 +165,11 @@ module eq_readout #(
   logic [11:0] tone_step;
   logic [11:0] tone_next;
 
-  assign starting = !active && order_valid[0] && half_corrected[order_half[0]];
+  logic head_correcting;
+
+  // Start in the cycle of the matching correction, which the lanes only need three cycles on.
+  assign head_correcting = corr_valid && half_waiting[order_half[0]] && half_sequence[order_half[0]] == corr_count;
+  assign starting = !active && order_valid[0] && (half_corrected[order_half[0]] || head_correcting);
   assign order_pop = starting;
 
   assign read_request = active && (stream || credit_available);
