@@ -1,0 +1,150 @@
+// Unit bench for eq_prefetch with eq_weight_banks, driven by control_units.py
+module eq_prefetch_tb;
+
+  logic              clk = 1'b0;
+  logic              rst = 1'b1;
+
+  logic              item_valid = 1'b0;
+  logic              item_tone = 1'b0;
+  logic [10:0]       item_index = '0;
+  logic [47:0]       item_samples = '0;
+  logic              item_first = 1'b0;
+  logic              item_pilot = 1'b0;
+  logic              item_upper = 1'b0;
+  logic [1:0]        item_sign = '0;
+  logic              item_stored = 1'b0;
+  logic              item_half = 1'b0;
+  logic [7:0]        item_blank = '0;
+  logic              item_pre_close = 1'b0;
+  logic              item_pre_coast = 1'b0;
+  logic [7:0]        item_pre_blank = '0;
+  logic              item_pre_stored = 1'b0;
+  logic              item_pre_half = 1'b0;
+  logic              item_post_close = 1'b0;
+  logic              item_post_coast = 1'b0;
+  logic              item_packet = 1'b0;
+  logic              write_valid = 1'b0;
+  logic [10:0]       write_tone = '0;
+  logic [127:0]      write_word = '0;
+  logic              lane_valid = 1'b0;
+  logic [10:0]       lane_tone = '0;
+  logic [11:0]       tone_count = 12'd2048;
+
+  logic              fetch_valid;
+  logic              fetch_urgent;
+  logic [10:0]       fetch_tone;
+  logic              fetch_grant;
+  logic [7:0][127:0] fetch_word;
+  logic              lane_grant;
+  logic [127:0]      lane_word;
+  logic              ev_valid;
+  logic              ev_start;
+  logic              ev_pilot;
+  logic              ev_upper;
+  logic [1:0]        ev_sign;
+  logic [127:0]      ev_weights;
+  logic [47:0]       ev_tone;
+  logic [10:0]       ev_index;
+  logic              ev_stored;
+  logic              ev_half;
+  logic              close_valid;
+  logic              close_coast;
+  logic [7:0]        close_blank;
+  logic              close_stored;
+  logic              close_half;
+  logic              packet_start;
+  logic [3:0]        tracker_kp;
+  logic [3:0]        tracker_ki;
+  logic [15:0]       tracker_slope_scale;
+  logic [7:0]        tracker_coast_limit;
+
+  eq_weight_banks u_banks (
+    .clk         (clk),
+    .rst         (rst),
+    .write_valid (write_valid),
+    .write_tone  (write_tone),
+    .write_word  (write_word),
+    .fetch_valid (fetch_valid),
+    .fetch_urgent(fetch_urgent),
+    .fetch_tone  (fetch_tone),
+    .fetch_grant (fetch_grant),
+    .fetch_word  (fetch_word),
+    .lane_valid  (lane_valid),
+    .lane_tone   (lane_tone),
+    .lane_grant  (lane_grant),
+    .lane_word   (lane_word)
+  );
+
+  eq_prefetch dut (
+    .kp         (4'd1),
+    .ki         (4'd4),
+    .slope_scale(16'h4000),
+    .coast_limit(8'h80),
+    .*
+  );
+
+  always #5 clk = ~clk;
+
+  int           stimulus;
+  int           results;
+  int           cycle = 0;
+  string        path;
+  logic [127:0] fields [24];
+
+  initial begin
+    if (!$value$plusargs("stimulus=%s", path)) $fatal(1, "no +stimulus");
+    stimulus = $fopen(path, "r");
+    if (!$value$plusargs("results=%s", path)) $fatal(1, "no +results");
+    results = $fopen(path, "w");
+  end
+
+  // Line k of the stimulus is driven in cycle k + 4
+  always @(posedge clk) begin
+    if (close_valid && !ev_valid) begin
+      $fwrite(results, "%0d 0 %h %h %h %h\n", cycle, close_coast, close_blank, close_stored, close_half);
+    end
+    if (packet_start) $fwrite(results, "%0d 1\n", cycle);
+    if (ev_valid) begin
+      $fwrite(results, "%0d 2 %h %h %h %h %h %h %h %h %h %h\n", cycle, ev_index, ev_tone, ev_weights, ev_start,
+              ev_pilot, ev_upper, ev_sign, ev_stored, ev_half, close_valid ? {close_coast, close_blank} : 9'h1ff);
+    end
+    cycle <= cycle + 1;
+    rst <= cycle < 3;
+    if (cycle >= 3) begin
+      if ($fscanf(stimulus, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+                  fields[0], fields[1], fields[2], fields[3], fields[4], fields[5], fields[6], fields[7],
+                  fields[8], fields[9], fields[10], fields[11], fields[12], fields[13], fields[14],
+                  fields[15], fields[16], fields[17], fields[18], fields[19], fields[20], fields[21],
+                  fields[22], fields[23]) == 24) begin
+        item_valid <= fields[0][0];
+        item_tone <= fields[1][0];
+        item_index <= fields[2][10:0];
+        item_samples <= fields[3][47:0];
+        item_first <= fields[4][0];
+        item_pilot <= fields[5][0];
+        item_upper <= fields[6][0];
+        item_sign <= fields[7][1:0];
+        item_stored <= fields[8][0];
+        item_half <= fields[9][0];
+        item_blank <= fields[10][7:0];
+        item_pre_close <= fields[11][0];
+        item_pre_coast <= fields[12][0];
+        item_pre_blank <= fields[13][7:0];
+        item_pre_stored <= fields[14][0];
+        item_pre_half <= fields[15][0];
+        item_post_close <= fields[16][0];
+        item_post_coast <= fields[17][0];
+        item_packet <= fields[18][0];
+        write_valid <= fields[19][0];
+        write_tone <= fields[20][10:0];
+        write_word <= fields[21];
+        lane_valid <= fields[22][0];
+        lane_tone <= fields[23][10:0];
+      end else begin
+        $fclose(results);
+        $finish;
+      end
+    end
+  end
+
+endmodule
