@@ -44,6 +44,7 @@ export CORE_ASPECT = 2
 export CORE_MARGIN_UM = 2.16
 -include $(WORK_HOME)/outline.mk
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+# The lock synchronizer, the reset synchronizer and its two release flops stay off the chains.
 export SCAN_EXCLUDE = u_lock_sync.* u_reset_sync.*
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

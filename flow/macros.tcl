@@ -1,7 +1,4 @@
 # Macro placement by data flow, west to east
-#
-# West: PLL in the southwest corner, ingress and configuration.
-# Symbol-buffer array, center logic, weight array, reliability column, east logic.
 
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]

@@ -1,7 +1,4 @@
-# Scan flop swap
-# Every DFFHQN becomes the SDFH of the same drive and Vt, so that placement and timing
-# see the scan flops. SE goes to scan_en, and SI loops to the flop's own QN until the
-# chains are stitched after placement. Synchronizer and reset flops stay off the chains.
+# Scan flop swap, so that placement and timing see the scan flops
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -24,6 +21,7 @@ foreach inst [$block getInsts] {
     lappend kept $name
     continue
   }
+  # SI loops to the flop's own QN until the chains are stitched after placement.
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   set nets [dict create]
   foreach term {CLK D QN} {
