@@ -16,18 +16,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) LANES=$(LANES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth outline floorplan place ci-flow check-constraints check-floorplan \
+.PHONY: synth floorplan place ci-flow check-constraints check-floorplan \
 	check-floorplan-fails clean-flow
 
+# The outline is derived from every new netlist, and the floorplan stages read it.
 synth:
 	$(ORFS) synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=1_outline \
+	  OUTLINE=$(WORK_HOME)/outline.mk
 
-$(WORK_HOME)/outline.mk: $(RESULTS)/1_synth.odb flow/outline.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=1_outline OUTLINE=$@
-
-outline: $(WORK_HOME)/outline.mk
-
-floorplan: synth outline
+floorplan: synth
 	$(ORFS) floorplan
 
 place: floorplan
