@@ -100,24 +100,37 @@ module eq_weight_unit #(
   end
 
   // Stage 3: compensated samples
+  // The channel takes the samples times L_t, so we negate them here and keep the
+  // adders of the next stage to one carry chain.
+  logic signed [12:0] compensated [2][2][2];
   logic signed [12:0] compensated_s3 [2][2][2];
-  logic               negate_s3;
+  logic signed [13:0] signed_sample_s3 [2][2][2];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int q = 0; q < 2; q++) begin
+          if ((scaled_s2[l][r][q] >>> 12) > 4095) begin
+            compensated[l][r][q] = 13'sd4095;
+          end else if ((scaled_s2[l][r][q] >>> 12) < -4096) begin
+            compensated[l][r][q] = -13'sd4096;
+          end else begin
+            compensated[l][r][q] = scaled_s2[l][r][q][24:12];
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       for (int r = 0; r < 2; r++) begin
         for (int q = 0; q < 2; q++) begin
-          if ((scaled_s2[l][r][q] >>> 12) > 4095) begin
-            compensated_s3[l][r][q] <= 13'sd4095;
-          end else if ((scaled_s2[l][r][q] >>> 12) < -4096) begin
-            compensated_s3[l][r][q] <= -13'sd4096;
-          end else begin
-            compensated_s3[l][r][q] <= scaled_s2[l][r][q][24:12];
-          end
+          compensated_s3[l][r][q]   <= compensated[l][r][q];
+          signed_sample_s3[l][r][q] <= negate_s2 ? -14'(compensated[l][r][q]) : 14'(compensated[l][r][q]);
         end
       end
     end
-    negate_s3 <= negate_s2;
   end
 
   // Stage 4: Gram products and channel
@@ -127,7 +140,6 @@ module eq_weight_unit #(
   // and conj(h_r0) h_r1 = |a|^2 - |b|^2 + 2j im(conj(a) b), all exact.
   logic        [24:0] power_s4 [2][2][2];
   logic signed [25:0] inner_s4 [2][4];
-  logic signed [13:0] signed_sample [2][2][2];
   logic signed [14:0] channel_s4 [2][2][2];
 
   always_ff @(posedge clk) begin
@@ -148,21 +160,11 @@ module eq_weight_unit #(
 
   // h_rs is chain r from stream s. It needs 15 bits, because L_t = -1 with both
   // compensated samples at -4096 gives +8192.
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      for (int r = 0; r < 2; r++) begin
-        for (int q = 0; q < 2; q++) begin
-          signed_sample[l][r][q] = negate_s3 ? -14'(compensated_s3[l][r][q]) : 14'(compensated_s3[l][r][q]);
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       for (int q = 0; q < 2; q++) begin
-        channel_s4[r][0][q] <= 15'(signed_sample[0][r][q]) - 15'(signed_sample[1][r][q]);
-        channel_s4[r][1][q] <= 15'(signed_sample[0][r][q]) + 15'(signed_sample[1][r][q]);
+        channel_s4[r][0][q] <= 15'(signed_sample_s3[0][r][q]) - 15'(signed_sample_s3[1][r][q]);
+        channel_s4[r][1][q] <= 15'(signed_sample_s3[0][r][q]) + 15'(signed_sample_s3[1][r][q]);
       end
     end
   end
