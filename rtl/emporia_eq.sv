@@ -282,6 +282,8 @@ module emporia_eq #(
   logic [7:0][127:0] fetch_word;
   logic              read_request;
   logic              read_grant;
+  logic              next_read_valid;
+  logic [2:0]        next_read_bank;
   logic [127:0]      lane_weight_word;
 
   eq_weight_banks u_weight_banks (
@@ -347,8 +349,8 @@ module emporia_eq #(
     .item_packet        (item_packet),
     .write_valid        (weight_valid),
     .write_tone         (weight_tone),
-    .lane_valid         (read_request),
-    .lane_tone          (read_tone),
+    .lane_valid         (next_read_valid),
+    .lane_bank          (next_read_bank),
     .fetch_valid        (fetch_valid),
     .fetch_urgent       (fetch_urgent),
     .fetch_tone         (fetch_tone),
@@ -484,6 +486,8 @@ module emporia_eq #(
     .read_grant      (read_grant),
     .read_issue      (read_issue),
     .read_half       (read_half),
+    .next_read_valid (next_read_valid),
+    .next_read_bank  (next_read_bank),
     .weight_word     (lane_weight_word),
     .tone_word       (lane_tone_word),
     .erasure_word    (erasure_word),

@@ -5,7 +5,7 @@
 // first as urgent reads. A start marker that breaks the tone sequence ends the window
 // until the tones before it have left.
 module eq_prefetch #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 16
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -36,7 +36,7 @@ module eq_prefetch #(
   input  logic              write_valid,
   input  logic [10:0]       write_tone,
   input  logic              lane_valid,
-  input  logic [10:0]       lane_tone,
+  input  logic [2:0]        lane_bank,
   output logic              fetch_valid,
   output logic              fetch_urgent,
   output logic [10:0]       fetch_tone,
@@ -157,13 +157,13 @@ module eq_prefetch #(
         count <= count - 1'b1;
       end
       if (push && item_tone) begin
-        arrive_next <= (item_successor == tone_count) ? 11'd0 : item_successor[10:0];
+        arrive_next <= (item_post_close || item_successor == tone_count) ? 11'd0 : item_successor[10:0];
       end
     end
   end
 
-  // The link delivers at most one word a cycle and tones leave at the same rate, so
-  // the queue only fills when a broken sequence stalls its head.
+  // Tones arrive at most one a cycle and leave at the same rate once their words are in,
+  // so the queue only grows by the stalls of urgent fetches and broken sequences.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)));
@@ -185,7 +185,7 @@ module eq_prefetch #(
     ended = 1'b0;
     window_base = arrive_next;
     queued_run = '0;
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i < 8; i++) begin
       slot = head + POINTER_BITS'(i);
       if ((POINTER_BITS + 1)'(i) < count && slot_tone[slot] && !ended) begin
         if (!found) begin
@@ -196,6 +196,9 @@ module eq_prefetch #(
           ended = 1'b1;
         end else begin
           queued_run = queued_run + 4'd1;
+        end
+        if (slot_post_close[slot]) begin
+          ended = 1'b1;
         end
       end
     end
@@ -223,16 +226,18 @@ module eq_prefetch #(
     end
   end
 
-  // Fetch choice: the oldest arrived tone, else the oldest expected one on a free bank
-  logic [2:0] write_bank;
-  logic [2:0] lane_bank;
-  logic       urgent_found;
-  logic [2:0] urgent_entry;
-  logic       ordinary_found;
-  logic [2:0] ordinary_entry;
+  // Fetch choice: the oldest arrived tone, else the oldest expected one on a free bank.
+  // The choice is registered before it reaches the banks, so the entry chosen last
+  // cycle is left out of this cycle's choice.
+  logic [2:0]  write_bank;
+  logic        urgent_found;
+  logic [2:0]  urgent_entry;
+  logic        ordinary_found;
+  logic [2:0]  ordinary_entry;
+  logic        choice_valid;
+  logic [2:0]  choice_entry;
 
   assign write_bank = write_tone[2:0];
-  assign lane_bank = lane_tone[2:0];
 
   always_comb begin
     logic [2:0] e;
@@ -242,7 +247,7 @@ module eq_prefetch #(
     ordinary_entry = '0;
     for (int o = 7; o >= 0; o--) begin
       e = window_base[2:0] + 3'(o);
-      if (entry_needed[e] && !(write_valid && write_bank == e)) begin
+      if (entry_needed[e] && !(write_valid && write_bank == e) && !(fetch_valid && fetch_tone[2:0] == e)) begin
         if (entry_arrived[e]) begin
           urgent_found = 1'b1;
           urgent_entry = e;
@@ -254,12 +259,38 @@ module eq_prefetch #(
     end
   end
 
-  logic [2:0] fetch_entry;
+  assign choice_valid = urgent_found || ordinary_found;
+  assign choice_entry = urgent_found ? urgent_entry : ordinary_entry;
 
-  assign fetch_entry = urgent_found ? urgent_entry : ordinary_entry;
-  assign fetch_valid = urgent_found || ordinary_found;
-  assign fetch_urgent = urgent_found;
-  assign fetch_tone = entry_wanted_tone[fetch_entry];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+      fetch_urgent <= 1'b0;
+    end else begin
+      fetch_valid <= choice_valid;
+      fetch_urgent <= urgent_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_tone <= entry_wanted_tone[choice_entry];
+  end
+
+  // The banks serve each write a cycle after it is seen here.
+  logic        write_served;
+  logic [10:0] write_served_tone;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_served <= 1'b0;
+    end else begin
+      write_served <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_served_tone <= write_tone;
+  end
 
   // Returns: the bank's prefetch register loads two cycles after the grant
   logic        return1_valid;
@@ -292,13 +323,13 @@ module eq_prefetch #(
         entry_state[return2_tone[2:0]] <= ENTRY_FULL;
       end
       if (fetch_valid && fetch_grant) begin
-        entry_state[fetch_entry] <= ENTRY_PENDING;
-        entry_tag[fetch_entry] <= fetch_tone;
+        entry_state[fetch_tone[2:0]] <= ENTRY_PENDING;
+        entry_tag[fetch_tone[2:0]] <= fetch_tone;
       end
 
       // a new weight word makes the buffered one stale, including one still in flight
-      if (write_valid && entry_tag[write_bank] == write_tone) begin
-        entry_state[write_bank] <= ENTRY_FREE;
+      if (write_served && entry_tag[write_served_tone[2:0]] == write_served_tone) begin
+        entry_state[write_served_tone[2:0]] <= ENTRY_FREE;
       end
     end
   end

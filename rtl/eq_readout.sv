@@ -39,6 +39,8 @@ module eq_readout #(
   input  logic                   read_grant,
   output logic                   read_issue,
   output logic                   read_half,
+  output logic                   next_read_valid,
+  output logic [2:0]             next_read_bank,
   input  logic [127:0]           weight_word,
   input  logic [47:0]            tone_word,
   input  logic [15:0]            erasure_word,
@@ -182,6 +184,10 @@ module eq_readout #(
   assign last_issue = beat_done && position == current_count - 12'd1;
   assign tone_step = tone + current_distance;
   assign tone_next = (tone_step >= current_count) ? offset + 12'd1 : tone_step;
+
+  // The read of the next cycle, for the prefetch to keep off its bank
+  assign next_read_valid = starting || (active && !last_issue);
+  assign next_read_bank = starting ? 3'd0 : (beat_done ? tone_next[2:0] : tone[2:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -23,6 +23,26 @@ module eq_weight_banks (
   output logic [127:0]      lane_word
 );
 
+  // Writes wait a cycle here, so the prefetch knows each cycle's write a cycle ahead.
+  logic         write_pending;
+  logic [10:0]  write_pending_tone;
+  logic [127:0] write_pending_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      write_pending_tone <= write_tone;
+      write_pending_word <= write_word;
+    end
+  end
+
   // Arbitration
   logic [7:0] select_write;
   logic [7:0] select_urgent;
@@ -31,7 +51,7 @@ module eq_weight_banks (
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      select_write[b] = write_valid && write_tone[2:0] == 3'(b);
+      select_write[b] = write_pending && write_pending_tone[2:0] == 3'(b);
       select_urgent[b] = fetch_valid && fetch_urgent && fetch_tone[2:0] == 3'(b) && !select_write[b];
       select_lane[b] = lane_valid && lane_tone[2:0] == 3'(b) && !select_write[b] && !select_urgent[b];
       select_fetch[b] = fetch_valid && fetch_tone[2:0] == 3'(b) && !select_write[b]
@@ -67,15 +87,15 @@ module eq_weight_banks (
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (select_write[b]) begin
-        bank_addr[b] <= write_tone[10:3];
+        bank_addr[b] <= write_pending_tone[10:3];
       end else if (select_fetch[b]) begin
         bank_addr[b] <= fetch_tone[10:3];
       end else if (select_lane[b]) begin
         bank_addr[b] <= lane_tone[10:3];
       end
     end
-    if (write_valid) begin
-      bank_wdata <= write_word;
+    if (write_pending) begin
+      bank_wdata <= write_pending_word;
     end
   end
 

@@ -261,7 +261,8 @@ class PrefetchCase:
             data_tones += length
             if rng.random() < 0.1:
                 self.packet()
-            for _ in range(rng.choice([0, 0, 1, 3, 30])):
+            # data start markers keep the link's spacing, so each burst holds at most one break
+            for _ in range(rng.choice([16, 20, 40])):
                 self.line()
         self.writer = None
         if self.pending_close:

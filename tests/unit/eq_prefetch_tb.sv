@@ -28,6 +28,9 @@ module eq_prefetch_tb;
   logic [127:0]      write_word = '0;
   logic              lane_valid = 1'b0;
   logic [10:0]       lane_tone = '0;
+  logic [2:0]        lane_bank;
+
+  assign lane_bank = lane_tone[2:0];
   logic [11:0]       tone_count = 12'd2048;
 
   logic              fetch_valid;
