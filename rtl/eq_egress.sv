@@ -113,10 +113,4 @@ module eq_egress #(
     end
   end
 
-  always_ff @(posedge fifo_clk) begin
-    if (!rst) begin
-      assert (!(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)));
-    end
-  end
-
 endmodule

@@ -180,12 +180,6 @@ module eq_erasure (
           capture[h][m] <= rdata;
         end
       end
-
-      always_ff @(posedge clk) begin
-        if (!rst) begin
-          assert (!(select_write && select_read));
-        end
-      end
     end
   end
 

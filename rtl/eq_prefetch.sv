@@ -162,14 +162,6 @@ module eq_prefetch #(
     end
   end
 
-  // Tones arrive at most one a cycle and leave at the same rate once their words are in,
-  // so the queue only grows by the stalls of urgent fetches and broken sequences.
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)));
-    end
-  end
-
   // Window of wanted tones: the first run of queued tones, then the expected ones
   logic [10:0] window_base;
   logic [3:0]  queued_run;

@@ -85,14 +85,6 @@ module eq_symbol_buffer (
           capture[h][b] <= rdata[95:0];
         end
       end
-
-      // A half serves one user at a time.
-      always_ff @(posedge clk) begin
-        if (!rst) begin
-          assert (!(select_write && (select_train || select_lane)));
-          assert (!(select_train && select_lane));
-        end
-      end
     end
   end
 

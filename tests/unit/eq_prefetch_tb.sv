@@ -111,6 +111,7 @@ module eq_prefetch_tb;
       $fwrite(results, "%0d 2 %h %h %h %h %h %h %h %h %h %h\n", cycle, ev_index, ev_tone, ev_weights, ev_start,
               ev_pilot, ev_upper, ev_sign, ev_stored, ev_half, close_valid ? {close_coast, close_blank} : 9'h1ff);
     end
+    if (!rst && dut.count > 5'd16) $error("event queue overflow");
     cycle <= cycle + 1;
     rst <= cycle < 3;
     if (cycle >= 3) begin
