@@ -121,7 +121,7 @@ module eq_erasure (
   end
 
   // Macros, two a half
-  logic [1:0][1:0][63:0] capture;
+  logic [3:0][63:0]      capture;
   logic [63:0]           macro_wdata;
 
   always_ff @(posedge clk) begin
@@ -177,7 +177,7 @@ module eq_erasure (
 
       always_ff @(posedge clk) begin
         if (read_done) begin
-          capture[h][m] <= rdata;
+          capture[2 * h + m] <= rdata;
         end
       end
     end
@@ -191,7 +191,7 @@ module eq_erasure (
     read_select <= {read_select[1:0], {read_half, read_tone[2:0]}};
   end
 
-  assign read_word = capture[read_select[2][3]][read_select[2][2]];
+  assign read_word = capture[read_select[2][3:2]];
   assign read_data = read_word[16 * read_select[2][1:0] +: 16];
 
 endmodule

@@ -327,17 +327,19 @@ module eq_prefetch #(
   end
 
   // Head of the queue
-  logic       head_valid;
-  logic       head_pre;
-  logic       head_rest;
-  logic [2:0] head_entry;
-  logic       head_ready;
+  logic        head_valid;
+  logic        head_pre;
+  logic        head_rest;
+  logic [10:0] head_index;
+  logic [2:0]  head_entry;
+  logic        head_ready;
 
   assign head_valid = count != '0;
   assign head_pre = slot_pre_close[head] && !pre_done;
   assign head_rest = slot_tone[head] || slot_packet[head];
-  assign head_entry = slot_index[head][2:0];
-  assign head_ready = entry_state[head_entry] == ENTRY_FULL && entry_tag[head_entry] == slot_index[head];
+  assign head_index = slot_index[head];
+  assign head_entry = head_index[2:0];
+  assign head_ready = entry_state[head_entry] == ENTRY_FULL && entry_tag[head_entry] == head_index;
 
   logic emit_pre;
   logic emit_packet;

@@ -228,12 +228,15 @@ module eq_readout #(
   end
 
   // Tags of each read
-  logic issue_pilot;
+  logic [15:0][10:0] current_pilot_tone;
+  logic              issue_pilot;
+
+  assign current_pilot_tone = half_pilot_tone[current_half];
 
   always_comb begin
     issue_pilot = 1'b0;
     for (int i = 0; i < 16; i++) begin
-      if ({1'b0, half_pilot_tone[current_half][i]} == tone) begin
+      if ({1'b0, current_pilot_tone[i]} == tone) begin
         issue_pilot = 1'b1;
       end
     end

@@ -21,7 +21,7 @@ module eq_symbol_buffer (
   output logic [47:0]      lane_read_data
 );
 
-  logic [1:0][3:0][95:0] capture;
+  logic [7:0][95:0] capture;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic [95:0] wdata;
@@ -82,7 +82,7 @@ module eq_symbol_buffer (
 
       always_ff @(posedge clk) begin
         if (read_done) begin
-          capture[h][b] <= rdata[95:0];
+          capture[4 * h + b] <= rdata[95:0];
         end
       end
     end
@@ -100,8 +100,8 @@ module eq_symbol_buffer (
   logic [95:0] train_word;
   logic [95:0] lane_word;
 
-  assign train_word = capture[train_select[2][3]][train_select[2][2:1]];
-  assign lane_word = capture[lane_select[2][3]][lane_select[2][2:1]];
+  assign train_word = capture[train_select[2][3:1]];
+  assign lane_word = capture[lane_select[2][3:1]];
   assign train_read_data = train_select[2][0] ? train_word[95:48] : train_word[47:0];
   assign lane_read_data = lane_select[2][0] ? lane_word[95:48] : lane_word[47:0];
 
