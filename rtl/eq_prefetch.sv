@@ -162,40 +162,53 @@ module eq_prefetch #(
     end
   end
 
-  // Window of wanted tones: the first run of queued tones, then the expected ones
+  // Window of wanted tones: the first run of queued tones, then the expected ones.
+  // The window is registered for timing, so it lags the queue by a cycle; the tags
+  // make a fetch for a stale window harmless.
+  logic [10:0] scan_base;
+  logic [3:0]  scan_run;
+  logic        scan_ended;
   logic [10:0] window_base;
   logic [3:0]  queued_run;
-  logic        run_open;
   logic [3:0]  window_length;
 
   always_comb begin
     logic found;
-    logic ended;
     logic [POINTER_BITS-1:0] slot;
 
     found = 1'b0;
-    ended = 1'b0;
-    window_base = arrive_next;
-    queued_run = '0;
+    scan_ended = 1'b0;
+    scan_base = arrive_next;
+    scan_run = '0;
     for (int i = 0; i < 8; i++) begin
       slot = head + POINTER_BITS'(i);
-      if ((POINTER_BITS + 1)'(i) < count && slot_tone[slot] && !ended) begin
+      if ((POINTER_BITS + 1)'(i) < count && slot_tone[slot] && !scan_ended) begin
         if (!found) begin
           found = 1'b1;
-          window_base = slot_index[slot];
-          queued_run = 4'd1;
+          scan_base = slot_index[slot];
+          scan_run = 4'd1;
         end else if (slot_break[slot]) begin
-          ended = 1'b1;
+          scan_ended = 1'b1;
         end else begin
-          queued_run = queued_run + 4'd1;
+          scan_run = scan_run + 4'd1;
         end
         if (slot_post_close[slot]) begin
-          ended = 1'b1;
+          scan_ended = 1'b1;
         end
       end
     end
-    run_open = !ended;
-    window_length = (run_open || queued_run > 4'd8) ? 4'd8 : queued_run;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_base <= '0;
+      queued_run <= '0;
+      window_length <= '0;
+    end else begin
+      window_base <= scan_base;
+      queued_run <= scan_run;
+      window_length <= (!scan_ended || scan_run > 4'd8) ? 4'd8 : scan_run;
+    end
   end
 
   // Reorder buffer entries, one per bank
