@@ -1,7 +1,7 @@
 // Output FIFO with credits, and the east port register with its skid register.
 // The readout takes a credit for every beat it starts, so the FIFO can never overflow
 // and the lanes never stall in flight. Only the output register's load enable and the
-// skid register see the raw out_ready; the FIFO side works from registered state.
+// skid register see the raw out_ready, and the FIFO side works from registered state.
 module eq_egress #(
   parameter int DEPTH = 16
 ) (

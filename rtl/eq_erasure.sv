@@ -2,7 +2,7 @@
 // We take each stored data tone's SNR figures as it leaves the prefetch, subtract the
 // symbol's blanking loss and pack four tones into a word of the half's two 256x64
 // macros (macro (t >> 2) mod 2, address t >> 3). The readout reads them back in
-// tone-mapper order; the readout forces untrained and wrong-length symbols itself.
+// tone-mapper order, and forces untrained and wrong-length symbols itself.
 module eq_erasure (
   input  logic            clk,
   input  logic            rst,

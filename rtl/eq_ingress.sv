@@ -1,8 +1,8 @@
 // Input port, symbol framing and packet state.
-// We register the link at the port, then decode each word in one cycle: configuration
-// words go to the shadow registers, tones are framed into symbols and given a buffer
-// half, stored two to a word, fed to the weight unit (LTF2 beside the stored LTF1) or
-// queued for the prefetch (data symbols, with their closes and packet starts in order).
+// We register the link at the port and decode each word in the next cycle. Configuration
+// words go to the shadow registers. Tones are framed into symbols, given a buffer half
+// and stored two to a word, LTF2 tones go to the weight unit beside the stored LTF1, and
+// data tones are queued for the prefetch together with their closes and packet starts.
 module eq_ingress (
   input  logic                   clk,
   input  logic                   rst,

@@ -1,6 +1,6 @@
 // Weight prefetch for data tones, and the ordered event stream behind it.
-// Items from ingress wait in a short queue; a tone leaves as soon as its weight word is
-// in the reorder buffer, whose entry e holds a tagged word of bank e. We fetch the
+// Items from ingress wait in a short queue, and a tone leaves as soon as its weight word
+// is in the reorder buffer, whose entry e holds a tagged word of bank e. We fetch the
 // queued tones and the tones expected next (up to eight, one per bank), queued ones
 // first as urgent reads. A start marker that breaks the tone sequence ends the window
 // until the tones before it have left.
@@ -162,9 +162,9 @@ module eq_prefetch #(
     end
   end
 
-  // Window of wanted tones: the first run of queued tones, then the expected ones.
-  // The window is registered for timing, so it lags the queue by a cycle; the tags
-  // make a fetch for a stale window harmless.
+  // Window of wanted tones, the first run of queued tones and then the expected ones.
+  // It is registered for timing and lags the queue by a cycle. The tags make a fetch
+  // for a stale window harmless.
   logic [10:0] scan_base;
   logic [3:0]  scan_run;
   logic        scan_ended;

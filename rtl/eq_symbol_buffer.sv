@@ -1,7 +1,7 @@
 // Ping-pong symbol store: two halves of four banks, two tones to a word.
 // Tone t of a half sits in bank (t >> 1) mod 4 at address t >> 3, the even tone in bits
 // 47:0 and the odd one in bits 95:48. Ingress writes a half and reads the stored LTF1,
-// the readout reads a closed half; a half never has two users, so the ports only merge.
+// the readout reads a closed half. A half never has two users, so the ports only merge.
 module eq_symbol_buffer (
   input  logic             clk,
   input  logic             rst,

@@ -1,4 +1,4 @@
-// Weight store: eight single-port banks, bank t mod 8 at address t >> 3.
+// Weight store of eight single-port banks, tone t in bank t mod 8 at address t >> 3.
 // Each bank serves, in this order, the weight unit's write, an urgent prefetch, the
 // lanes and an ordinary prefetch. Inputs are registered beside the macros and every
 // read lands in a per-bank register the cycle after it, so read data is available
