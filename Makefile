@@ -54,3 +54,17 @@ ci-flow: place
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(WORK_HOME)/outline.mk
+
+# Model, cases and checks
+
+.PHONY: cases test-model check
+
+cases:
+	python3 model/gen_cases.py
+
+test-model:
+	python3 -m pytest -q model
+
+# The test command of a landing
+check:
+	scripts/ci_checks.sh
