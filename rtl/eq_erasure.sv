@@ -78,10 +78,15 @@ module eq_erasure (
   logic [10:0] write_tone;
   logic [63:0] write_word;
 
+  // Each slot is written through a constant slice. A variable-offset slice on the left
+  // comes out of Yosys as a part-select with a negative base, and Verilator reads that
+  // at base 0.
   always_comb begin
     merged_word = pack_word;
-    if (loss_valid) begin
-      merged_word[16 * loss_index[1:0] +: 16] = tone_field;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (loss_valid && loss_index[1:0] == 2'(slot)) begin
+        merged_word[16 * slot +: 16] = tone_field;
+      end
     end
   end
 
