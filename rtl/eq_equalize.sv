@@ -1,9 +1,10 @@
-// Applies the 2x2 weights of one stream to one tone, latency 3 cycles.
-// We capture the inputs, form the eight weight-sample products in the next stage and
-// add, shift and saturate them in the last. The input register only loads on in_valid,
-// which keeps the tracker's copies quiet between pilots.
+// Applies the 2x2 weights of one stream to one tone, latency 4 cycles.
+// Each complex product w * y takes three real multipliers: we register the input, form
+// the pre-sums (w_re + w_im, w_im - w_re, y_re + y_im) in the next stage, multiply in the
+// third and add, shift and saturate in the last. The input register only loads on
+// in_valid, which keeps the tracker's equalizer quiet between pilots.
 module eq_equalize #(
-  parameter int LATENCY = 3
+  parameter int LATENCY = 4
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -15,96 +16,86 @@ module eq_equalize #(
   output logic [17:0] out_im
 );
 
-  // Input capture
-  logic              valid_in;
-  logic signed [13:0] w0_re;
-  logic signed [13:0] w0_im;
-  logic signed [13:0] w1_re;
-  logic signed [13:0] w1_im;
-  logic signed [11:0] y0_re;
-  logic signed [11:0] y0_im;
-  logic signed [11:0] y1_re;
-  logic signed [11:0] y1_im;
+  logic [2:0] valid_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_in <= 1'b0;
+      valid_pipe <= '0;
+      out_valid <= 1'b0;
     end else begin
-      valid_in <= in_valid;
+      valid_pipe <= {valid_pipe[1:0], in_valid};
+      out_valid <= valid_pipe[2];
     end
   end
+
+  // Input capture, index 0 is chain 0
+  logic signed [13:0] weight_re [2];
+  logic signed [13:0] weight_im [2];
+  logic signed [11:0] sample_re [2];
+  logic signed [11:0] sample_im [2];
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      w0_re <= in_weights[13:0];
-      w0_im <= in_weights[27:14];
-      w1_re <= in_weights[41:28];
-      w1_im <= in_weights[55:42];
-      y0_re <= in_tone[47:36];
-      y0_im <= in_tone[35:24];
-      y1_re <= in_tone[23:12];
-      y1_im <= in_tone[11:0];
+      weight_re[0] <= in_weights[13:0];
+      weight_im[0] <= in_weights[27:14];
+      weight_re[1] <= in_weights[41:28];
+      weight_im[1] <= in_weights[55:42];
+      sample_re[0] <= in_tone[47:36];
+      sample_im[0] <= in_tone[35:24];
+      sample_re[1] <= in_tone[23:12];
+      sample_im[1] <= in_tone[11:0];
     end
   end
 
-  // Weight-sample products
-  logic              valid_product;
-  logic signed [25:0] p0_rr;
-  logic signed [25:0] p0_ii;
-  logic signed [25:0] p0_ri;
-  logic signed [25:0] p0_ir;
-  logic signed [25:0] p1_rr;
-  logic signed [25:0] p1_ii;
-  logic signed [25:0] p1_ri;
-  logic signed [25:0] p1_ir;
+  // Pre-sums
+  logic signed [13:0] weight_re_2  [2];
+  logic signed [14:0] weight_sum_2 [2];
+  logic signed [14:0] weight_difference_2 [2];
+  logic signed [11:0] sample_re_2  [2];
+  logic signed [11:0] sample_im_2  [2];
+  logic signed [12:0] sample_sum_2 [2];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_product <= 1'b0;
-    end else begin
-      valid_product <= valid_in;
+    for (int r = 0; r < 2; r++) begin
+      weight_re_2[r] <= weight_re[r];
+      weight_sum_2[r] <= 15'(weight_re[r]) + 15'(weight_im[r]);
+      weight_difference_2[r] <= 15'(weight_im[r]) - 15'(weight_re[r]);
+      sample_re_2[r] <= sample_re[r];
+      sample_im_2[r] <= sample_im[r];
+      sample_sum_2[r] <= 13'(sample_re[r]) + 13'(sample_im[r]);
     end
   end
 
+  // Three products per chain
+  // re(w y) = common - im_part and im(w y) = common + re_part.
+  logic signed [26:0] common_3  [2];
+  logic signed [26:0] im_part_3 [2];
+  logic signed [26:0] re_part_3 [2];
+
   always_ff @(posedge clk) begin
-    p0_rr <= w0_re * y0_re;
-    p0_ii <= w0_im * y0_im;
-    p0_ri <= w0_re * y0_im;
-    p0_ir <= w0_im * y0_re;
-    p1_rr <= w1_re * y1_re;
-    p1_ii <= w1_im * y1_im;
-    p1_ri <= w1_re * y1_im;
-    p1_ir <= w1_im * y1_re;
+    for (int r = 0; r < 2; r++) begin
+      common_3[r] <= 27'(weight_re_2[r] * sample_sum_2[r]);
+      im_part_3[r] <= 27'(sample_im_2[r] * weight_sum_2[r]);
+      re_part_3[r] <= 27'(sample_re_2[r] * weight_difference_2[r]);
+    end
   end
 
   // Sum, shift and saturate
-  logic signed [27:0] sum_re;
-  logic signed [27:0] sum_im;
-  logic signed [21:0] shifted_re;
-  logic signed [21:0] shifted_im;
+  logic signed [28:0] sum_re;
+  logic signed [28:0] sum_im;
 
-  assign sum_re = 28'(p0_rr) - 28'(p0_ii) + 28'(p1_rr) - 28'(p1_ii);
-  assign sum_im = 28'(p0_ri) + 28'(p0_ir) + 28'(p1_ri) + 28'(p1_ir);
-  assign shifted_re = sum_re[27:6];
-  assign shifted_im = sum_im[27:6];
+  assign sum_re = 29'(common_3[0]) - 29'(im_part_3[0]) + 29'(common_3[1]) - 29'(im_part_3[1]);
+  assign sum_im = 29'(common_3[0]) + 29'(re_part_3[0]) + 29'(common_3[1]) + 29'(re_part_3[1]);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= valid_product;
-    end
+    out_re <= saturate(sum_re[28:6]);
+    out_im <= saturate(sum_im[28:6]);
   end
 
-  always_ff @(posedge clk) begin
-    out_re <= saturate(shifted_re);
-    out_im <= saturate(shifted_im);
-  end
-
-  function automatic logic [17:0] saturate(input logic signed [21:0] value);
-    if (value > 22'sd131071) begin
+  function automatic logic [17:0] saturate(input logic signed [22:0] value);
+    if (value > 23'sd131071) begin
       saturate = 18'h1ffff;
-    end else if (value < -22'sd131072) begin
+    end else if (value < -23'sd131072) begin
       saturate = 18'h20000;
     end else begin
       saturate = value[17:0];

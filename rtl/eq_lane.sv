@@ -1,7 +1,8 @@
 // Equalizes and rotates one stream of one tone, latency 7 cycles.
 // The weights are applied in eq_equalize while, in parallel, we form the tone's angle
 // from the phase and slope, look up its sine and cosine and scale them by the blanking
-// gain. The last two stages rotate the equalized sample and saturate the point.
+// gain. The last three stages rotate the equalized sample with three multipliers and
+// saturate the point.
 module eq_lane #(
   parameter int LATENCY = 7
 ) (
@@ -20,7 +21,7 @@ module eq_lane #(
   output logic [15:0]        out_im
 );
 
-  localparam int EQUALIZE_LATENCY = 3;
+  localparam int EQUALIZE_LATENCY = 4;
 
   logic [LATENCY-1:0] valid_pipe;
   logic [LATENCY-2:0] zero_pipe;
@@ -69,112 +70,102 @@ module eq_lane #(
     gain_1 <= in_gain;
   end
 
-  // Slope times tone offset
-  // Only bits 23:8 of the product matter, because the angle wraps modulo a turn.
-  logic signed [27:0] slope_product;
-  logic [15:0]        step_2;
-  logic [15:0]        phase_2;
+  // Tone angle
+  // The phase enters the slope product as one more row of its adder tree, so this
+  // stage still holds a single multiplier. Only bits 23:8 matter, because the angle
+  // wraps modulo a turn and the phase row has no bits below 8.
+  logic signed [27:0] angle_product;
+  logic [15:0]        angle_2;
   logic [15:0]        gain_2;
 
-  assign slope_product = slope_1 * offset_1;
+  assign angle_product = slope_1 * offset_1 + $signed({4'b0, phase_1, 8'b0});
 
   always_ff @(posedge clk) begin
-    step_2 <= slope_product[23:8];
-    phase_2 <= phase_1;
+    angle_2 <= angle_product[23:8];
     gain_2 <= gain_1;
   end
 
-  // Tone angle
-  logic [15:0] angle_3;
-  logic [15:0] gain_3;
-
-  always_ff @(posedge clk) begin
-    angle_3 <= phase_2 + step_2;
-    gain_3 <= gain_2;
-  end
-
   // Sine and cosine
-  logic [12:0] sin_4;
-  logic [12:0] cos_4;
-  logic [15:0] gain_4;
+  logic [12:0] sin_3;
+  logic [12:0] cos_3;
+  logic [15:0] gain_3;
 
   eq_sincos #(
     .LATENCY(1)
   ) u_sincos (
     .clk      (clk),
     .rst      (rst),
-    .in_valid (valid_pipe[2]),
-    .in_angle (angle_3),
+    .in_valid (valid_pipe[1]),
+    .in_angle (angle_2),
     .out_valid(),
-    .out_sin  (sin_4),
-    .out_cos  (cos_4)
+    .out_sin  (sin_3),
+    .out_cos  (cos_3)
   );
 
   always_ff @(posedge clk) begin
-    gain_4 <= gain_3;
+    gain_3 <= gain_2;
   end
 
   // Blanking gain
   logic signed [29:0] cos_scaled;
   logic signed [29:0] sin_scaled;
-  logic signed [16:0] cos_5;
-  logic signed [16:0] sin_5;
+  logic signed [16:0] cos_4;
+  logic signed [16:0] sin_4;
 
-  assign cos_scaled = $signed(cos_4) * $signed({1'b0, gain_4});
-  assign sin_scaled = $signed(sin_4) * $signed({1'b0, gain_4});
+  assign cos_scaled = $signed(cos_3) * $signed({1'b0, gain_3});
+  assign sin_scaled = $signed(sin_3) * $signed({1'b0, gain_3});
 
   always_ff @(posedge clk) begin
-    cos_5 <= cos_scaled[28:12];
-    sin_5 <= sin_scaled[28:12];
+    cos_4 <= cos_scaled[28:12];
+    sin_4 <= sin_scaled[28:12];
   end
 
-  // Equalized sample delay
-  logic [17:0] sample_re_4;
-  logic [17:0] sample_im_4;
-  logic [17:0] sample_re_5;
-  logic [17:0] sample_im_5;
+  // Pre-sums of the rotor and the equalized sample
+  logic signed [16:0] cos_5;
+  logic signed [16:0] sin_5;
+  logic signed [17:0] rotor_difference_5;
+  logic signed [17:0] sample_re_5;
+  logic signed [18:0] sample_sum_5;
+  logic signed [18:0] sample_difference_5;
 
   always_ff @(posedge clk) begin
-    sample_re_4 <= equalized_re;
-    sample_im_4 <= equalized_im;
-    sample_re_5 <= sample_re_4;
-    sample_im_5 <= sample_im_4;
+    cos_5 <= cos_4;
+    sin_5 <= sin_4;
+    rotor_difference_5 <= 18'(cos_4) - 18'(sin_4);
+    sample_re_5 <= equalized_re;
+    sample_sum_5 <= 19'(signed'(equalized_re)) + 19'(signed'(equalized_im));
+    sample_difference_5 <= 19'(signed'(equalized_im)) - 19'(signed'(equalized_re));
   end
 
   // Rotation products
-  logic signed [17:0] rotate_re;
-  logic signed [17:0] rotate_im;
-  logic signed [34:0] re_cos_6;
-  logic signed [34:0] im_sin_6;
-  logic signed [34:0] im_cos_6;
-  logic signed [34:0] re_sin_6;
-
-  assign rotate_re = sample_re_5;
-  assign rotate_im = sample_im_5;
+  // z = x' (c - j sn) takes three products: re = common + sin_part and
+  // im = common + cos_part.
+  logic signed [35:0] common_6;
+  logic signed [35:0] sin_part_6;
+  logic signed [35:0] cos_part_6;
 
   always_ff @(posedge clk) begin
-    re_cos_6 <= rotate_re * cos_5;
-    im_sin_6 <= rotate_im * sin_5;
-    im_cos_6 <= rotate_im * cos_5;
-    re_sin_6 <= rotate_re * sin_5;
+    common_6 <= sample_re_5 * rotor_difference_5;
+    sin_part_6 <= sin_5 * sample_sum_5;
+    cos_part_6 <= cos_5 * sample_difference_5;
   end
 
   // Point
-  logic signed [35:0] point_re;
-  logic signed [35:0] point_im;
+  logic signed [36:0] point_re;
+  logic signed [36:0] point_im;
 
-  assign point_re = 36'(re_cos_6) + 36'(im_sin_6);
-  assign point_im = 36'(im_cos_6) - 36'(re_sin_6);
+  assign point_re = 37'(common_6) + 37'(sin_part_6);
+  assign point_im = 37'(common_6) + 37'(cos_part_6);
 
   always_ff @(posedge clk) begin
-    out_re <= zero_pipe[LATENCY-2] ? 16'd0 : saturate(point_re[35:12]);
-    out_im <= zero_pipe[LATENCY-2] ? 16'd0 : saturate(point_im[35:12]);
+    out_re <= zero_pipe[LATENCY-2] ? 16'd0 : saturate(point_re[36:12]);
+    out_im <= zero_pipe[LATENCY-2] ? 16'd0 : saturate(point_im[36:12]);
   end
 
-  function automatic logic [15:0] saturate(input logic signed [23:0] value);
-    if (value > 24'sd32767) begin
+  function automatic logic [15:0] saturate(input logic signed [24:0] value);
+    if (value > 25'sd32767) begin
       saturate = 16'h7fff;
-    end else if (value < -24'sd32768) begin
+    end else if (value < -25'sd32768) begin
       saturate = 16'h8000;
     end else begin
       saturate = value[15:0];

@@ -2,7 +2,7 @@
 // carries them across symbols. We equalize each pilot as it arrives and add it into the
 // lower or upper group sum. At close the two sums give the phase (ATAN2 of their total)
 // and the slope (ATAN2 of the upper group against the lower), and the second-order loop
-// turns them into the correction 17 cycles after close_valid.
+// turns them into the correction 18 cycles after close_valid.
 module eq_pilot_tracker (
   input  logic         clk,
   input  logic         rst,
@@ -26,9 +26,9 @@ module eq_pilot_tracker (
   output logic [15:0]  corr_slope
 );
 
-  localparam int EQUALIZE_LATENCY = 3;
+  localparam int EQUALIZE_LATENCY = 4;
   localparam int ATAN2_LATENCY = 7;
-  localparam int CORRECTION_LATENCY = 17;
+  localparam int CORRECTION_LATENCY = 18;
 
   // Pilot equalization
   logic        pilot_valid;
@@ -222,7 +222,7 @@ module eq_pilot_tracker (
   ) u_atan2_phase (
     .clk      (clk),
     .rst      (rst),
-    .in_valid (close_pipe[4]),
+    .in_valid (close_pipe[5]),
     .in_x     (sum_re_5),
     .in_y     (sum_im_5),
     .out_valid(),
@@ -235,7 +235,7 @@ module eq_pilot_tracker (
   ) u_atan2_slope (
     .clk      (clk),
     .rst      (rst),
-    .in_valid (close_pipe[5]),
+    .in_valid (close_pipe[6]),
     .in_x     (cross_re_6),
     .in_y     (cross_im_6),
     .out_valid(),

@@ -105,6 +105,9 @@ module eq_weight_unit #(
   logic signed [12:0] compensated [2][2][2];
   logic signed [12:0] compensated_s3 [2][2][2];
   logic signed [13:0] signed_sample_s3 [2][2][2];
+  logic signed [13:0] first_sum_s3 [2];
+  logic signed [13:0] first_difference_s3 [2];
+  logic signed [13:0] second_sum_s3 [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -131,6 +134,11 @@ module eq_weight_unit #(
         end
       end
     end
+    for (int r = 0; r < 2; r++) begin
+      first_sum_s3[r]        <= 14'(compensated[0][r][0]) + 14'(compensated[0][r][1]);
+      first_difference_s3[r] <= 14'(compensated[0][r][0]) - 14'(compensated[0][r][1]);
+      second_sum_s3[r]       <= 14'(compensated[1][r][0]) + 14'(compensated[1][r][1]);
+    end
   end
 
   // Stage 4: Gram products and channel
@@ -138,8 +146,10 @@ module eq_weight_unit #(
   // L_t squares away and the products shrink from 15 to 13 bits. Per chain,
   // |h_r0|^2 = |a|^2 + |b|^2 - 2 re(conj(a) b), |h_r1|^2 = |a|^2 + |b|^2 + 2 re(conj(a) b)
   // and conj(h_r0) h_r1 = |a|^2 - |b|^2 + 2j im(conj(a) b), all exact.
+  // conj(a) b takes three products per chain: with c = a_re (b_re + b_im),
+  // re = c - b_im (a_re - a_im) and im = c - b_re (a_re + a_im).
   logic        [24:0] power_s4 [2][2][2];
-  logic signed [25:0] inner_s4 [2][4];
+  logic signed [26:0] inner_s4 [2][3];
   logic signed [14:0] channel_s4 [2][2][2];
 
   always_ff @(posedge clk) begin
@@ -151,10 +161,9 @@ module eq_weight_unit #(
       end
     end
     for (int r = 0; r < 2; r++) begin
-      inner_s4[r][0] <= 26'(compensated_s3[0][r][0] * compensated_s3[1][r][0]);
-      inner_s4[r][1] <= 26'(compensated_s3[0][r][1] * compensated_s3[1][r][1]);
-      inner_s4[r][2] <= 26'(compensated_s3[0][r][0] * compensated_s3[1][r][1]);
-      inner_s4[r][3] <= 26'(compensated_s3[0][r][1] * compensated_s3[1][r][0]);
+      inner_s4[r][0] <= 27'(compensated_s3[0][r][0] * second_sum_s3[r]);
+      inner_s4[r][1] <= 27'(compensated_s3[1][r][1] * first_difference_s3[r]);
+      inner_s4[r][2] <= 27'(compensated_s3[1][r][0] * first_sum_s3[r]);
     end
   end
 
@@ -189,8 +198,8 @@ module eq_weight_unit #(
                      + 28'(power_s4[1][0][0]) + 28'(power_s4[1][0][1]) + 28'(power_s4[1][1][0]) + 28'(power_s4[1][1][1]);
     power_difference = $signed(28'(power_s4[0][0][0]) + 28'(power_s4[0][0][1]) + 28'(power_s4[0][1][0]) + 28'(power_s4[0][1][1])
                      - 28'(power_s4[1][0][0]) - 28'(power_s4[1][0][1]) - 28'(power_s4[1][1][0]) - 28'(power_s4[1][1][1]));
-    inner_real       = 28'(inner_s4[0][0]) + 28'(inner_s4[0][1]) + 28'(inner_s4[1][0]) + 28'(inner_s4[1][1]);
-    inner_imag       = 28'(inner_s4[0][2]) - 28'(inner_s4[0][3]) + 28'(inner_s4[1][2]) - 28'(inner_s4[1][3]);
+    inner_real       = 28'(inner_s4[0][0]) - 28'(inner_s4[0][1]) + 28'(inner_s4[1][0]) - 28'(inner_s4[1][1]);
+    inner_imag       = 28'(inner_s4[0][0]) - 28'(inner_s4[0][2]) + 28'(inner_s4[1][0]) - 28'(inner_s4[1][2]);
     diagonal_sum[0]  = $signed({2'b0, power_total}) - 30'(inner_real <<< 1) + $signed({2'b0, noise_pipe[4], 12'd0});
     diagonal_sum[1]  = $signed({2'b0, power_total}) + 30'(inner_real <<< 1) + $signed({2'b0, noise_pipe[4], 12'd0});
     off_diagonal_sum[0] = 29'(power_difference);
@@ -209,6 +218,10 @@ module eq_weight_unit #(
   logic        [16:0] diagonal_pipe     [6:8][2];
   logic signed [15:0] off_diagonal_pipe [6:8][2];
   logic signed [14:0] channel_pipe      [6:8][2][2][2];
+  logic signed [16:0] off_sum_s8;
+  logic signed [16:0] off_difference_s8;
+  logic signed [15:0] channel_sum_s8        [2][2];
+  logic signed [15:0] channel_difference_s8 [2][2];
 
   always_ff @(posedge clk) begin
     diagonal_pipe[6]     <= diagonal_s5;
@@ -218,6 +231,18 @@ module eq_weight_unit #(
       diagonal_pipe[k]     <= diagonal_pipe[k-1];
       off_diagonal_pipe[k] <= off_diagonal_pipe[k-1];
       channel_pipe[k]      <= channel_pipe[k-1];
+    end
+  end
+
+  // Pre-sums of G01 and the channel for the adjugate products
+  always_ff @(posedge clk) begin
+    off_sum_s8        <= 17'(off_diagonal_pipe[7][0]) + 17'(off_diagonal_pipe[7][1]);
+    off_difference_s8 <= 17'(off_diagonal_pipe[7][0]) - 17'(off_diagonal_pipe[7][1]);
+    for (int r = 0; r < 2; r++) begin
+      for (int s = 0; s < 2; s++) begin
+        channel_sum_s8[r][s]        <= 16'(channel_pipe[7][r][s][0]) + 16'(channel_pipe[7][r][s][1]);
+        channel_difference_s8[r][s] <= 16'(channel_pipe[7][r][s][0]) - 16'(channel_pipe[7][r][s][1]);
+      end
     end
   end
 
@@ -293,31 +318,35 @@ module eq_weight_unit #(
     singular_s9          <= singular_s8;
   end
 
-  // A_sr = D conj(h_rs) - Q conj(h_ro), with o the other stream. For s = 0,
-  // D = G11 and Q = G01; for s = 1, D = G00 and Q = conj(G01). The six products
-  // of each A_sr are, in order: D h re, D h im, Qre ho re, Qre ho im, Gim ho re,
-  // Gim ho im, with Gim = im(G01) and its sign for s = 1 taken in the sum.
-  logic signed [30:0] adjugate_term_s9 [2][2][6];
+  // A_sr = D conj(h_rs) - P with o the other stream, P = G01 conj(h_ro) for s = 0
+  // and conj(G01) conj(h_ro) for s = 1, and D = G11 for s = 0, G00 for s = 1.
+  // P takes three products: with c = h_ro re (G01 re +/- G01 im, plus for s = 0),
+  // re(P) = c -/+ G01 im (h re - h im) and im(P) = c - G01 re (h re + h im).
+  // The four terms of each A_sr are, in order: D h_rs re, D h_rs im, c,
+  // G01 im (h re - h im), G01 re (h re + h im).
+  logic signed [31:0] adjugate_term_s9 [2][2][5];
   logic signed [17:0] diagonal_of [2];
+  logic signed [16:0] off_combined [2];
   logic signed [15:0] off_re;
   logic signed [15:0] off_im;
 
   always_comb begin
-    diagonal_of[0] = $signed({1'b0, diagonal_pipe[8][1]});
-    diagonal_of[1] = $signed({1'b0, diagonal_pipe[8][0]});
-    off_re         = off_diagonal_pipe[8][0];
-    off_im         = off_diagonal_pipe[8][1];
+    diagonal_of[0]  = $signed({1'b0, diagonal_pipe[8][1]});
+    diagonal_of[1]  = $signed({1'b0, diagonal_pipe[8][0]});
+    off_combined[0] = off_sum_s8;
+    off_combined[1] = off_difference_s8;
+    off_re          = off_diagonal_pipe[8][0];
+    off_im          = off_diagonal_pipe[8][1];
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < 2; r++) begin
-        adjugate_term_s9[s][r][0] <= 31'(diagonal_of[s] * channel_pipe[8][r][s][0]);
-        adjugate_term_s9[s][r][1] <= 31'(diagonal_of[s] * channel_pipe[8][r][s][1]);
-        adjugate_term_s9[s][r][2] <= 31'(off_re * channel_pipe[8][r][1-s][0]);
-        adjugate_term_s9[s][r][3] <= 31'(off_re * channel_pipe[8][r][1-s][1]);
-        adjugate_term_s9[s][r][4] <= 31'(off_im * channel_pipe[8][r][1-s][0]);
-        adjugate_term_s9[s][r][5] <= 31'(off_im * channel_pipe[8][r][1-s][1]);
+        adjugate_term_s9[s][r][0] <= 32'(diagonal_of[s] * channel_pipe[8][r][s][0]);
+        adjugate_term_s9[s][r][1] <= 32'(diagonal_of[s] * channel_pipe[8][r][s][1]);
+        adjugate_term_s9[s][r][2] <= 32'(off_combined[s] * channel_pipe[8][r][1-s][0]);
+        adjugate_term_s9[s][r][3] <= 32'(off_im * channel_difference_s8[r][1-s]);
+        adjugate_term_s9[s][r][4] <= 32'(off_re * channel_sum_s8[r][1-s]);
       end
     end
   end
@@ -344,10 +373,10 @@ module eq_weight_unit #(
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
-      adjugate_s10[0][r][0] <= 32'(adjugate_term_s9[0][r][0]) - 32'(adjugate_term_s9[0][r][2]) - 32'(adjugate_term_s9[0][r][5]);
-      adjugate_s10[0][r][1] <= 32'(adjugate_term_s9[0][r][3]) - 32'(adjugate_term_s9[0][r][1]) - 32'(adjugate_term_s9[0][r][4]);
-      adjugate_s10[1][r][0] <= 32'(adjugate_term_s9[1][r][0]) - 32'(adjugate_term_s9[1][r][2]) + 32'(adjugate_term_s9[1][r][5]);
-      adjugate_s10[1][r][1] <= 32'(adjugate_term_s9[1][r][3]) - 32'(adjugate_term_s9[1][r][1]) + 32'(adjugate_term_s9[1][r][4]);
+      adjugate_s10[0][r][0] <= adjugate_term_s9[0][r][0] - adjugate_term_s9[0][r][2] + adjugate_term_s9[0][r][3];
+      adjugate_s10[0][r][1] <= adjugate_term_s9[0][r][4] - adjugate_term_s9[0][r][1] - adjugate_term_s9[0][r][2];
+      adjugate_s10[1][r][0] <= adjugate_term_s9[1][r][0] - adjugate_term_s9[1][r][2] - adjugate_term_s9[1][r][3];
+      adjugate_s10[1][r][1] <= adjugate_term_s9[1][r][4] - adjugate_term_s9[1][r][1] - adjugate_term_s9[1][r][2];
     end
   end
 

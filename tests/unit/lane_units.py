@@ -19,11 +19,11 @@ BENCH = Path(__file__).resolve().parent
 FIRST_CYCLE = 4
 
 LATENCY = {
-    "eq_equalize": 3,
+    "eq_equalize": 4,
     "eq_sincos": 1,
     "eq_atan2": 7,
     "eq_lane": 7,
-    "eq_pilot_tracker": 17,
+    "eq_pilot_tracker": 18,
 }
 
 SOURCES = {
@@ -224,7 +224,7 @@ def test_lane(rng, work, count):
 
 # Tracker
 
-TRACKER_CLOSE_SPACING = 16
+TRACKER_CLOSE_SPACING = 20
 
 
 class TrackerStimulus:
