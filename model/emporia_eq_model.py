@@ -302,6 +302,7 @@ class PilotTracker:
         self.loop = LoopState()
         self.sum_lower = (0, 0)
         self.sum_upper = (0, 0)
+        self.pilot_taken = False
 
     def packet_start(self):
         self.loop.clear()
@@ -310,7 +311,11 @@ class PilotTracker:
         if start:
             self.sum_lower = (0, 0)
             self.sum_upper = (0, 0)
-        if not pilot:
+
+        # A pilot right after a taken pilot is ignored, in event order.
+        taken = pilot and not self.pilot_taken
+        self.pilot_taken = taken
+        if not taken:
             return
         total = (0, 0)
         for stream in range(2):

@@ -30,80 +30,120 @@ module eq_pilot_tracker (
   localparam int ATAN2_LATENCY = 7;
   localparam int CORRECTION_LATENCY = 18;
 
-  // Pilot equalization
-  logic        pilot_valid;
-  logic [17:0] stream0_re;
-  logic [17:0] stream0_im;
-  logic [17:0] stream1_re;
-  logic [17:0] stream1_im;
+  // Both streams go through one equalizer, so the accumulators see a pilot one cycle
+  // after its stream 1 leaves the equalizer.
+  localparam int ACCUMULATE_DELAY = EQUALIZE_LATENCY + 1;
 
-  eq_equalize #(
-    .LATENCY(EQUALIZE_LATENCY)
-  ) u_equalize_stream0 (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (ev_valid && ev_pilot),
-    .in_weights(ev_weights[55:0]),
-    .in_tone   (ev_tone),
-    .out_valid (pilot_valid),
-    .out_re    (stream0_re),
-    .out_im    (stream0_im)
-  );
+  // Pilot spacing
+  // A pilot holds the equalizer for its own cycle and the next, so a pilot event
+  // right after a taken pilot is dropped. The flag only moves on events, which makes
+  // the rule depend on the event order alone.
+  logic pilot_taken;
+  logic take_pilot;
 
-  eq_equalize #(
-    .LATENCY(EQUALIZE_LATENCY)
-  ) u_equalize_stream1 (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (ev_valid && ev_pilot),
-    .in_weights(ev_weights[111:56]),
-    .in_tone   (ev_tone),
-    .out_valid (),
-    .out_re    (stream1_re),
-    .out_im    (stream1_im)
-  );
-
-  // Event flags beside the equalizers
-  logic [EQUALIZE_LATENCY-1:0] start_pipe;
-  logic [EQUALIZE_LATENCY-1:0] upper_pipe;
-  logic [EQUALIZE_LATENCY-1:0] negate0_pipe;
-  logic [EQUALIZE_LATENCY-1:0] negate1_pipe;
+  assign take_pilot = ev_valid && ev_pilot && !pilot_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_pipe <= '0;
+      pilot_taken <= 1'b0;
+    end else if (ev_valid) begin
+      pilot_taken <= take_pilot;
+    end
+  end
+
+  // Stream 1 in the following cycle
+  logic        second_pass;
+  logic [55:0] second_weights;
+  logic [47:0] second_tone;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_pass <= 1'b0;
     end else begin
-      start_pipe <= {start_pipe[EQUALIZE_LATENCY-2:0], ev_valid && ev_start};
+      second_pass <= take_pilot;
     end
   end
 
   always_ff @(posedge clk) begin
-    upper_pipe <= {upper_pipe[EQUALIZE_LATENCY-2:0], ev_upper};
-    negate0_pipe <= {negate0_pipe[EQUALIZE_LATENCY-2:0], ev_sign[0]};
-    negate1_pipe <= {negate1_pipe[EQUALIZE_LATENCY-2:0], ev_sign[1]};
+    if (take_pilot) begin
+      second_weights <= ev_weights[111:56];
+      second_tone <= ev_tone;
+    end
+  end
+
+  // Pilot equalization
+  logic [17:0] equalized_re;
+  logic [17:0] equalized_im;
+
+  eq_equalize #(
+    .LATENCY(EQUALIZE_LATENCY)
+  ) u_equalize (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (take_pilot || second_pass),
+    .in_weights(second_pass ? second_weights : ev_weights[55:0]),
+    .in_tone   (second_pass ? second_tone : ev_tone),
+    .out_valid (),
+    .out_re    (equalized_re),
+    .out_im    (equalized_im)
+  );
+
+  logic [17:0] stream0_re;
+  logic [17:0] stream0_im;
+
+  always_ff @(posedge clk) begin
+    stream0_re <= equalized_re;
+    stream0_im <= equalized_im;
+  end
+
+  // Event flags beside the equalizer
+  logic [ACCUMULATE_DELAY-1:0] start_pipe;
+  logic [ACCUMULATE_DELAY-1:0] taken_pipe;
+  logic [ACCUMULATE_DELAY-1:0] upper_pipe;
+  logic [ACCUMULATE_DELAY-1:0] negate0_pipe;
+  logic [ACCUMULATE_DELAY-1:0] negate1_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_pipe <= '0;
+      taken_pipe <= '0;
+    end else begin
+      start_pipe <= {start_pipe[ACCUMULATE_DELAY-2:0], ev_valid && ev_start};
+      taken_pipe <= {taken_pipe[ACCUMULATE_DELAY-2:0], take_pilot};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upper_pipe <= {upper_pipe[ACCUMULATE_DELAY-2:0], ev_upper};
+    negate0_pipe <= {negate0_pipe[ACCUMULATE_DELAY-2:0], ev_sign[0]};
+    negate1_pipe <= {negate1_pipe[ACCUMULATE_DELAY-2:0], ev_sign[1]};
   end
 
   // Group sums
   // Each pilot is negated as its ones' complement plus a carry-in, so that the two
   // streams and the running sum go through one adder tree per group and part.
+  logic               pilot_valid;
   logic               add_lower;
   logic               add_upper;
   logic               negate0;
   logic               negate1;
+  logic               clear;
   logic signed [22:0] term0_re;
   logic signed [22:0] term0_im;
   logic signed [22:0] term1_re;
   logic signed [22:0] term1_im;
   logic [1:0]         carry_in;
 
-  assign add_lower = pilot_valid && !upper_pipe[EQUALIZE_LATENCY-1];
-  assign add_upper = pilot_valid && upper_pipe[EQUALIZE_LATENCY-1];
-  assign negate0 = negate0_pipe[EQUALIZE_LATENCY-1];
-  assign negate1 = negate1_pipe[EQUALIZE_LATENCY-1];
+  assign pilot_valid = taken_pipe[ACCUMULATE_DELAY-1];
+  assign add_lower = pilot_valid && !upper_pipe[ACCUMULATE_DELAY-1];
+  assign add_upper = pilot_valid && upper_pipe[ACCUMULATE_DELAY-1];
+  assign negate0 = negate0_pipe[ACCUMULATE_DELAY-1];
+  assign negate1 = negate1_pipe[ACCUMULATE_DELAY-1];
+  assign clear = start_pipe[ACCUMULATE_DELAY-1];
   assign term0_re = 23'(signed'(stream0_re)) ^ {23{negate0}};
   assign term0_im = 23'(signed'(stream0_im)) ^ {23{negate0}};
-  assign term1_re = 23'(signed'(stream1_re)) ^ {23{negate1}};
-  assign term1_im = 23'(signed'(stream1_im)) ^ {23{negate1}};
+  assign term1_re = 23'(signed'(equalized_re)) ^ {23{negate1}};
+  assign term1_im = 23'(signed'(equalized_im)) ^ {23{negate1}};
   assign carry_in = 2'(negate0) + 2'(negate1);
 
   logic signed [22:0] lower_re;
@@ -115,10 +155,10 @@ module eq_pilot_tracker (
   logic signed [22:0] upper_base_re;
   logic signed [22:0] upper_base_im;
 
-  assign lower_base_re = start_pipe[EQUALIZE_LATENCY-1] ? '0 : lower_re;
-  assign lower_base_im = start_pipe[EQUALIZE_LATENCY-1] ? '0 : lower_im;
-  assign upper_base_re = start_pipe[EQUALIZE_LATENCY-1] ? '0 : upper_re;
-  assign upper_base_im = start_pipe[EQUALIZE_LATENCY-1] ? '0 : upper_im;
+  assign lower_base_re = clear ? '0 : lower_re;
+  assign lower_base_im = clear ? '0 : lower_im;
+  assign upper_base_re = clear ? '0 : upper_re;
+  assign upper_base_im = clear ? '0 : upper_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -140,7 +180,7 @@ module eq_pilot_tracker (
 
   // Close and packet start timing
   // A close is delayed like the events, so the sums hold its last pilot one cycle after
-  // close_pipe[EQUALIZE_LATENCY-1]. The next symbol's first event lands a cycle later.
+  // close_pipe[ACCUMULATE_DELAY-1]. The next symbol's first event lands a cycle later.
   logic [CORRECTION_LATENCY-1:0] close_pipe;
   logic [CORRECTION_LATENCY-1:0] packet_pipe;
 
@@ -178,6 +218,7 @@ module eq_pilot_tracker (
   end
 
   // Phase sum and group cross product
+  // From here on, a stage suffix counts cycles from close_valid.
   logic signed [16:0] lower_scaled_re;
   logic signed [16:0] lower_scaled_im;
   logic signed [16:0] upper_scaled_re;
@@ -188,33 +229,33 @@ module eq_pilot_tracker (
   assign upper_scaled_re = upper_re[22:6];
   assign upper_scaled_im = upper_im[22:6];
 
-  logic signed [23:0] sum_re_5;
-  logic signed [23:0] sum_im_5;
-  logic signed [31:0] cross_rr_5;
-  logic signed [31:0] cross_ii_5;
-  logic signed [31:0] cross_ir_5;
-  logic signed [31:0] cross_ri_5;
+  logic signed [23:0] sum_re_7;
+  logic signed [23:0] sum_im_7;
+  logic signed [31:0] cross_rr_7;
+  logic signed [31:0] cross_ii_7;
+  logic signed [31:0] cross_ir_7;
+  logic signed [31:0] cross_ri_7;
 
   always_ff @(posedge clk) begin
-    sum_re_5 <= 24'(lower_re) + 24'(upper_re);
-    sum_im_5 <= 24'(lower_im) + 24'(upper_im);
-    cross_rr_5 <= upper_scaled_re * lower_scaled_re;
-    cross_ii_5 <= upper_scaled_im * lower_scaled_im;
-    cross_ir_5 <= upper_scaled_im * lower_scaled_re;
-    cross_ri_5 <= upper_scaled_re * lower_scaled_im;
+    sum_re_7 <= 24'(lower_re) + 24'(upper_re);
+    sum_im_7 <= 24'(lower_im) + 24'(upper_im);
+    cross_rr_7 <= upper_scaled_re * lower_scaled_re;
+    cross_ii_7 <= upper_scaled_im * lower_scaled_im;
+    cross_ir_7 <= upper_scaled_im * lower_scaled_re;
+    cross_ri_7 <= upper_scaled_re * lower_scaled_im;
   end
 
-  logic signed [32:0] cross_re_6;
-  logic signed [32:0] cross_im_6;
+  logic signed [32:0] cross_re_8;
+  logic signed [32:0] cross_im_8;
 
   always_ff @(posedge clk) begin
-    cross_re_6 <= 33'(cross_rr_5) + 33'(cross_ii_5);
-    cross_im_6 <= 33'(cross_ir_5) - 33'(cross_ri_5);
+    cross_re_8 <= 33'(cross_rr_7) + 33'(cross_ii_7);
+    cross_im_8 <= 33'(cross_ir_7) - 33'(cross_ri_7);
   end
 
   // Measured phase and group angle
-  logic [15:0] measured_phase_12;
-  logic [15:0] group_angle_13;
+  logic [15:0] measured_phase_14;
+  logic [15:0] group_angle_15;
 
   eq_atan2 #(
     .WIDTH  (24),
@@ -222,11 +263,11 @@ module eq_pilot_tracker (
   ) u_atan2_phase (
     .clk      (clk),
     .rst      (rst),
-    .in_valid (close_pipe[5]),
-    .in_x     (sum_re_5),
-    .in_y     (sum_im_5),
+    .in_valid (close_pipe[6]),
+    .in_x     (sum_re_7),
+    .in_y     (sum_im_7),
     .out_valid(),
-    .out_angle(measured_phase_12)
+    .out_angle(measured_phase_14)
   );
 
   eq_atan2 #(
@@ -235,27 +276,17 @@ module eq_pilot_tracker (
   ) u_atan2_slope (
     .clk      (clk),
     .rst      (rst),
-    .in_valid (close_pipe[6]),
-    .in_x     (cross_re_6),
-    .in_y     (cross_im_6),
+    .in_valid (close_pipe[7]),
+    .in_x     (cross_re_8),
+    .in_y     (cross_im_8),
     .out_valid(),
-    .out_angle(group_angle_13)
+    .out_angle(group_angle_15)
   );
 
-  // Measured slope
-  // The scale is unsigned 16 bits, so bits 31:16 of the product never need the
-  // saturation that the slope formula allows for.
-  logic signed [32:0] slope_product;
-  logic [15:0]        measured_phase_13;
-  logic [15:0]        measured_phase_14;
-  logic signed [15:0] measured_slope_14;
-
-  assign slope_product = $signed(group_angle_13) * $signed({1'b0, slope_scale_held});
+  logic [15:0] measured_phase_15;
 
   always_ff @(posedge clk) begin
-    measured_phase_13 <= measured_phase_12;
-    measured_phase_14 <= measured_phase_13;
-    measured_slope_14 <= slope_product[31:16];
+    measured_phase_15 <= measured_phase_14;
   end
 
   // Loop state
@@ -265,34 +296,42 @@ module eq_pilot_tracker (
   logic signed [15:0] slope_rate;
 
   // Loop errors
-  logic signed [15:0] phase_error_15;
-  logic signed [16:0] slope_error_15;
-  logic [15:0]        predicted_phase_15;
-  logic signed [15:0] predicted_slope_15;
-
-  always_ff @(posedge clk) begin
-    phase_error_15 <= measured_phase_14 - predicted_phase;
-    slope_error_15 <= 17'(measured_slope_14) - 17'(predicted_slope);
-    predicted_phase_15 <= predicted_phase;
-    predicted_slope_15 <= predicted_slope;
-  end
-
-  // Errors weighted by the clean fraction
-  logic signed [25:0] phase_weighted;
-  logic signed [26:0] slope_weighted;
+  // The predicted slope enters the slope product as one more row of its adder tree,
+  // so the measured slope and its error come out of one stage. The scale is unsigned
+  // 16 bits, so the measured slope never needs the saturation that its formula
+  // allows for, and the row's zero low bits keep the shift exact.
+  logic signed [33:0] slope_difference;
   logic signed [15:0] phase_error_16;
   logic signed [16:0] slope_error_16;
   logic [15:0]        predicted_phase_16;
   logic signed [15:0] predicted_slope_16;
 
-  assign phase_weighted = phase_error_15 * $signed({1'b0, clean_weight});
-  assign slope_weighted = slope_error_15 * $signed({1'b0, clean_weight});
+  assign slope_difference = $signed(group_angle_15) * $signed({1'b0, slope_scale_held})
+                            - (34'(predicted_slope) <<< 16);
 
   always_ff @(posedge clk) begin
-    phase_error_16 <= phase_weighted[23:8];
-    slope_error_16 <= slope_weighted[24:8];
-    predicted_phase_16 <= predicted_phase_15;
-    predicted_slope_16 <= predicted_slope_15;
+    phase_error_16 <= measured_phase_15 - predicted_phase;
+    slope_error_16 <= slope_difference[32:16];
+    predicted_phase_16 <= predicted_phase;
+    predicted_slope_16 <= predicted_slope;
+  end
+
+  // Errors weighted by the clean fraction
+  logic signed [25:0] phase_weighted;
+  logic signed [26:0] slope_weighted;
+  logic signed [15:0] phase_error_17;
+  logic signed [16:0] slope_error_17;
+  logic [15:0]        predicted_phase_17;
+  logic signed [15:0] predicted_slope_17;
+
+  assign phase_weighted = phase_error_16 * $signed({1'b0, clean_weight});
+  assign slope_weighted = slope_error_16 * $signed({1'b0, clean_weight});
+
+  always_ff @(posedge clk) begin
+    phase_error_17 <= phase_weighted[23:8];
+    slope_error_17 <= slope_weighted[24:8];
+    predicted_phase_17 <= predicted_phase_16;
+    predicted_slope_17 <= predicted_slope_16;
   end
 
   // Correction and rate update
@@ -304,20 +343,20 @@ module eq_pilot_tracker (
   logic signed [16:0] phase_rate_sum;
   logic signed [17:0] slope_rate_sum;
 
-  assign phase_step = phase_error_16 >>> kp_held;
-  assign phase_rate_step = phase_error_16 >>> ki_held;
-  assign slope_step = slope_error_16 >>> kp_held;
-  assign slope_rate_step = slope_error_16 >>> ki_held;
-  assign slope_sum = 18'(predicted_slope_16) + 18'(slope_step);
+  assign phase_step = phase_error_17 >>> kp_held;
+  assign phase_rate_step = phase_error_17 >>> ki_held;
+  assign slope_step = slope_error_17 >>> kp_held;
+  assign slope_rate_step = slope_error_17 >>> ki_held;
+  assign slope_sum = 18'(predicted_slope_17) + 18'(slope_step);
   assign phase_rate_sum = 17'(phase_rate) + 17'(phase_rate_step);
   assign slope_rate_sum = 18'(slope_rate) + 18'(slope_rate_step);
 
   always_ff @(posedge clk) begin
     if (coast) begin
-      corr_phase <= predicted_phase_16;
-      corr_slope <= predicted_slope_16;
+      corr_phase <= predicted_phase_17;
+      corr_slope <= predicted_slope_17;
     end else begin
-      corr_phase <= predicted_phase_16 + phase_step;
+      corr_phase <= predicted_phase_17 + phase_step;
       corr_slope <= saturate_18(slope_sum);
     end
   end

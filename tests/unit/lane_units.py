@@ -239,7 +239,8 @@ class TrackerStimulus:
         self.last_packet = -1000
         self.config = (0, 0, 0, 0)
         self.coverage = {"coasting": 0, "with packet start": 0, "extreme pilots": 0, "reset": 0,
-                         "dropped by reset": 0, "rate saturated": 0}
+                         "dropped by reset": 0, "rate saturated": 0, "pilots ignored": 0,
+                         "ignored at symbol start": 0}
 
     def append(self, **row):
         row["config"] = self.config
@@ -298,6 +299,9 @@ class TrackerStimulus:
             tone = random_tone(rng, extreme)
             self.append(valid=True, start=index == 0, pilot=pilot, upper=upper, sign=sign, weights=word,
                         tone=tone)
+            if pilot and self.model.pilot_taken:
+                self.coverage["pilots ignored"] += 1
+                self.coverage["ignored at symbol start"] += index == 0
             self.model.event(index == 0, pilot, upper, sign, word, tone)
 
         # The close comes with the last event or later, and no sooner than
