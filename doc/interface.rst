@@ -233,7 +233,8 @@ words do not count as tones and may come at any time, inside a symbol too.
      - tone index of pilot *i*, for *i* = 0 to 15; pilots 0 to 7 form the lower group
        and 8 to 15 the upper group. A pilot at or past *N* is never received and adds
        nothing. Where several pilots name one tone, the lowest *i* takes it and the
-       others add nothing
+       others add nothing. Pilots must be at least two tones apart (see the pilot
+       tracker in the specification)
 
 Output beat
 ===========

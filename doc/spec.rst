@@ -195,8 +195,10 @@ For each stream *s* of a tone with weights ``w`` and samples ``y0``, ``y1``:
 - ``x_s = w_s0 * y0 + w_s1 * y1`` (complex, exact)
 - ``x'_s = sat_18(x_s >> 6)``, each part
 
-Pilot positions must be at least two tones apart; a pilot whose tone directly follows the
-previous pilot's tone is ignored.
+Pilot positions must be at least two tones apart, because one equalizer serves both
+streams of a pilot in two cycles. A pilot tone that arrives right after the tone of a
+pilot that was taken is ignored, and this also holds across a symbol boundary (a pilot at
+tone 0 right after a symbol that ended on a pilot tone).
 
 For each pilot *i* received in a data symbol, ``c_i`` is the sum over both streams of
 ``x'_s``, negated where ``PILOT_SIGN`` gives -1. ``S_lo`` is the sum of ``c_i`` over
