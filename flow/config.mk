@@ -12,6 +12,10 @@ RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(
 export VERILOG_FILES = $(RTL_FILES)
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SYNTH_HDL_FRONTEND = slang
+# Each unit goes through ABC on its own, which took the design from over 40 minutes of
+# flat mapping to about 15, and gives cell counts by unit.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1041.667
 
