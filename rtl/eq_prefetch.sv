@@ -168,9 +168,7 @@ module eq_prefetch #(
   logic [10:0] scan_base;
   logic [3:0]  scan_run;
   logic        scan_ended;
-  logic [10:0] window_base;
-  logic [3:0]  queued_run;
-  logic [3:0]  window_length;
+  logic [2:0]  window_first;
 
   always_comb begin
     logic found;
@@ -199,35 +197,52 @@ module eq_prefetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      window_base <= '0;
-      queued_run <= '0;
-      window_length <= '0;
-    end else begin
-      window_base <= scan_base;
-      queued_run <= scan_run;
-      window_length <= (!scan_ended || scan_run > 4'd8) ? 4'd8 : scan_run;
+  // Reorder buffer entries, one per bank, and the tone each one should hold
+  logic [7:0][1:0]  entry_state;
+  logic [7:0][10:0] entry_tag;
+  logic [7:0][10:0] entry_wanted_tone;
+  logic [7:0]       entry_in_window;
+  logic [7:0]       entry_arrived;
+  logic [7:0]       entry_needed;
+
+  logic [7:0][10:0] scan_wanted_tone;
+  logic [7:0]       scan_in_window;
+  logic [7:0]       scan_arrived;
+
+  always_comb begin
+    logic [2:0]  offset;
+    logic [3:0]  length;
+    logic [11:0] sum;
+    length = (!scan_ended || scan_run > 4'd8) ? 4'd8 : scan_run;
+    for (int e = 0; e < 8; e++) begin
+      offset = 3'(e) - scan_base[2:0];
+      sum = {1'b0, scan_base} + 12'(offset);
+      scan_wanted_tone[e] = (sum >= tone_count) ? 11'(sum - tone_count) : sum[10:0];
+      scan_in_window[e] = {1'b0, offset} < length;
+      scan_arrived[e] = {1'b0, offset} < scan_run;
     end
   end
 
-  // Reorder buffer entries, one per bank
-  logic [7:0][1:0]  entry_state;
-  logic [7:0][10:0] entry_tag;
-  logic [7:0][2:0]  entry_offset;
-  logic [7:0][10:0] entry_wanted_tone;
-  logic [7:0]       entry_needed;
-  logic [7:0]       entry_arrived;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_first <= '0;
+      entry_in_window <= '0;
+      entry_arrived <= '0;
+    end else begin
+      window_first <= scan_base[2:0];
+      entry_in_window <= scan_in_window;
+      entry_arrived <= scan_arrived;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_wanted_tone <= scan_wanted_tone;
+  end
 
   always_comb begin
-    logic [11:0] sum;
     for (int e = 0; e < 8; e++) begin
-      entry_offset[e] = 3'(e) - window_base[2:0];
-      sum = {1'b0, window_base} + 12'(entry_offset[e]);
-      entry_wanted_tone[e] = (sum >= tone_count) ? 11'(sum - tone_count) : sum[10:0];
-      entry_needed[e] = {1'b0, entry_offset[e]} < window_length
+      entry_needed[e] = entry_in_window[e]
                         && !(entry_state[e] != ENTRY_FREE && entry_tag[e] == entry_wanted_tone[e]);
-      entry_arrived[e] = {1'b0, entry_offset[e]} < queued_run;
     end
   end
 
@@ -251,7 +266,7 @@ module eq_prefetch #(
     ordinary_found = 1'b0;
     ordinary_entry = '0;
     for (int o = 7; o >= 0; o--) begin
-      e = window_base[2:0] + 3'(o);
+      e = window_first + 3'(o);
       if (entry_needed[e] && !(write_valid && write_bank == e) && !(fetch_valid && fetch_tone[2:0] == e)) begin
         if (entry_arrived[e]) begin
           urgent_found = 1'b1;
