@@ -283,7 +283,7 @@ Symbol buffer and backpressure
 
 The symbol buffer has two halves. A training or data symbol takes a free half at its
 start marker and keeps it until it has been used: an LTF1 until its packet's LTF2 has
-closed, a data symbol until the lanes have read its last tone. A data symbol that finds
+closed or the next LTF1 starts, a data symbol until the lanes have read its last tone. A data symbol that finds
 no free half at its start marker is dropped whole (its tones are not stored and it
 never leaves, but it counts in the symbol number and runs through the tracker). An LTF1
 that finds no free half is dropped and its packet is untrained. LTF2 is never stored.
