@@ -351,7 +351,8 @@ Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
    * - reliability
      - 4 x 256x64, 2 a half
      - four tones of 16 bits, tone ``t mod 4`` in bits ``16 (t mod 4) + 15 : 16 (t mod 4)``,
-       each as ``rel0`` (6:0), ``weak0`` (7), ``rel1`` (14:8), ``weak1`` (15)
+       each in the order of the output beat: ``rel0`` (15:9), ``weak0`` (8), ``rel1`` (7:1),
+       ``weak1`` (0)
      - macro ``(t >> 2) mod 2``, address ``t >> 3``
 
 The banks are single-port. Eight tones in a row fall in eight weight banks, so the
