@@ -361,3 +361,113 @@ one bank that the prefetch needs (distance 8 or 16), the prefetch for a tone tha
 already arrived wins, and the lanes hold their next read for that cycle. The kit's SRAM
 model returns X when ``ce_in`` is low, so every SRAM output is captured in the cycle
 after its read.
+
+Floorplan
+=========
+
+Data flows from west to east, so the block is laid out in that order.
+
+.. code-block:: text
+
+                          north: scan ports
+   +---------+------------------+---------+------------------+-----+
+   | ingress | B B : B B        | weight  | W W : W W        | R   |
+   | config  |                  | unit,   |                  | R   |
+   | clock   |  buffer array    | lanes,  |  weight array    |     |
+   | mux     |                  | tracker |                  | R   |
+   | PLL     | B B : B B        | root    | W W : W W        | R   |
+   +---------+------------------+---------+------------------+-----+
+   west: tone_*        south: ref_clk, rst_n, pll_*       east: out_*
+
+Each array holds eight 256x128 macros standing upright (16.72 x 84 µm) in four columns
+of two. The lower macro of a column sits on the core's bottom edge and the upper one on
+its top edge, mirrored in y so that both bring their pins toward the middle. Columns face
+each other in pairs (MY and R0) across a 16 µm channel, which holds the capture
+registers, the registers that drive the macros' inputs, and the first stage of the read
+merge. An array is then ``4 x 16.72 + 2 x 16 = 98.9`` µm wide. The four 256x64 macros
+stand in one column at the east edge, next to the erasure marker and the egress. Macros
+are only placed in R0, MY, MX or R180, because their pins are on M4 on a vertical edge.
+
+The PLL (36 x 28 µm) is fixed in the southwest corner by its bumps. No cell is placed
+within 4 µm of it, a routing blockage on M1 to M7 covers it and its halo, and the core
+grid stops at the halo. The clock mux is placed right above the halo.
+
+The core's width and height follow from the cell area at 52% utilization and an aspect
+of 2:1. The macros take 26,290 µm² (16 x 1,404.5, 4 x 702.2 and the PLL's 1,008). With
+the cell area of the first synthesis (about 27,100 µm², run ``first-synthesis``), the
+core is ``sqrt((26,290 + 27,100) / 0.52 / 2)``, about 227 µm high and 454 µm wide. That
+is larger than the 360 x 180 µm that the plan assumed from 50,000 cells, and it is fixed
+again from the measured cell area at RTL freeze. The west, center and east regions share
+what the two arrays and the reliability column leave, 30%, 50% and 20%.
+
+Ports are spread evenly along their edges: the tone link on the west edge, the decoder
+link on the east edge, ``ref_clk``, ``rst_n`` and the PLL straps on the south edge
+east of the PLL, and the scan ports on the north edge.
+
+Clock tree
+==========
+
+Insertion from the PLL output pin to every flop and SRAM clock pin is at most 350 ps at
+every corner, with at most 80 ps of skew. The farthest sinks are more than 500 µm of wire
+from the PLL in the southwest corner, so the stock tree builder would not meet the limit.
+The tree is a trunk from the PLL to a root in the center region on M6 and M7 at double
+width and spacing, an H-tree from the root to the arrays and regions, and the stock tree
+builder for the leaves only. The mux, trunk, H-tree, leaf buffers and clock gates are
+SLVT, a few hundred cells. The estimate is 30 ps for the mux, 90 for the trunk, 110 for
+the H-tree, 35 for the leaves and 45 for the clock gate, 310 ps, or 326 ps with the 5%
+derate. The wider die adds about 20 ps of trunk, which still fits.
+
+The flops are balanced within 30 ps of each other. The SRAM clock pins arrive 25 to 40
+ps before the flops' mean at SS and at least 12 ps before it at FF, so the whole spread
+stays within 80 ps and the macros' 55 ps input hold is met with few buffers. The port
+registers stay at the flops' mean, because the FFT and decoder blocks are balanced to
+it.
+
+Budgets
+=======
+
+Latency
+-------
+
+The bound is 40 cycles. The measured path is 32 cycles with ``out_ready`` high: 3 cycles
+from the port to the pilot event, 4 to equalize the last pilot, 18 from the symbol's
+close to the tracker's correction (ingress and tracker overlap by a few cycles), 7 in the
+lane and about 3 through the readout, the egress FIFO and the output register. The worst
+case seen by the bench is 36 cycles, for the first symbol after a reset and for data that
+follows LTF2 at once in a 16-tone plan.
+
+Timing
+------
+
+The period is 1,041.7 ps at SS, 0.63 V and 100 °C, with 30 ps of setup uncertainty and
+10 ps of hold uncertainty and 5% on-chip variation. The SRAMs have a typical view only,
+so they carry a 10% derate, which makes a read about 240 ps. A read is one stage from the
+macro to its channel register, then a second stage of wire and the read merge. Every
+stage holds one multiplier, one adder tree or one table at most.
+
+Area
+----
+
+The cell count is the specification's largest open item. The first synthesis gave
+221,034 cells with two lanes and 201,611 with one (run ``first-synthesis``), against
+about 50,000 planned. The weight unit alone holds 59 multipliers, because a 2x2 MMSE
+inverse is formed for one tone in every cycle. SLVT cells are at most 25% of all cells
+(9.9% after synthesis).
+
+Power and IR drop
+-----------------
+
+The drop must stay within 2% (14 mV at 0.7 V) on VDD, VSS, VDDPLL and VSSPLL. The SRAMs
+are taken at 2.0 mW for each 256x128 and 1.2 mW for each 256x64 accessed every cycle
+(36.8 mW in all), the PLL at 4 mW on its own supplies, and the logic at its simulated
+power. Sign-off adds the kit model's own clock energy, up to 2.7 mW more for a macro
+whose clock runs every cycle. The logic power is taken over the part of the
+``drain_overlap`` run in which a symbol arrives while the lanes drain the previous one,
+because that is the working power that the grid sees for microseconds at a time, not
+the average over the mostly idle symbol period.
+
+The grid runs from M1 and M2 rails through M5, M6 and M7 straps to M8 and M9, and
+signals stay on M1 to M7. VDD and VSS bumps are assumed in two interleaved arrays with
+50 µm between the bumps of one rail, each a 16 µm pad fed to the M9 straps beneath it.
+VDDPLL and VSSPLL have one bump each above the PLL, on M9 straps that drop to its M8
+pins. The integration notes repeat the bump assumption.
