@@ -25,3 +25,9 @@ name = "bbpll"
 lef = "views/bbpll.lef"
 lib = { slow = "views/bbpll_ss.lib", typical = "views/bbpll_tt.lib", fast = "views/bbpll_ff.lib" }
 model = ["views/bbpll_model.sv"]
+
+# The grid sees the power of a symbol arriving while the previous one drains, for
+# microseconds at a time, so the IR run takes its activity from that case.
+[power]
+workload = "case=drain_overlap"
+mode = "func"
