@@ -60,7 +60,8 @@ to it, the chip's budget must leave the block its 2%.
 Hand-off views
 ==============
 
-``make`` builds the GDS, the LEF abstract, the Liberty timing model, the netlist and
-SPEF, and the SDC of each mode. The PLL has its own LEF (36 x 28 µm, signal pins on its
+The block's GDS, LEF abstract, Liberty timing model, netlist, SPEF and SDC of each mode
+come from the routed flow, which does not exist yet: the flow now ends at placement, so
+none of these views is delivered. The PLL has its own LEF (36 x 28 µm, signal pins on its
 north edge on M4, supplies on M8) and Liberty views at SS, TT and FF, with lock valid
 300 ps after the ``ref_clk`` edge.
