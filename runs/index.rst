@@ -1,0 +1,50 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Figures at SS in
+the ``func`` mode unless the row says otherwise. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (µm²)
+     - record
+   * - flat synthesis, ``LANES`` = 2 and 1
+     - ``fe7e1d1``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27,100 and 24,760
+     - ``first-synthesis.rst``
+   * - hierarchical synthesis with Booth multipliers
+     - ``fab1333``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 54,900 (with macros)
+     - ``first-synthesis.rst``
+   * - mutants, first draw
+     - ``fab1333``
+     - function
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants-erasure-slice.rst``
