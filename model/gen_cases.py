@@ -446,13 +446,16 @@ def blanking():
     n = 256
     pilots = spread_pilots(n, 24)
 
-    # b1, b2, thresholds, data blanking; the limits are inclusive
+    # b1, b2, thresholds, data blanking and the idle cycles before each data symbol.
+    # The limits are inclusive. In the first packet the symbol at b = 200 follows the
+    # one at b = 0 at once, so its blanking reaches the tracker while the loop still
+    # weights the error of the symbol before.
     packets = [
-        (0, 64, 0x804008, [64, 0, 200, 255]),
-        (0, 255, 0x804008, [0, 64]),
-        (64, 32, thresholds_value(40, 64, 32), [32, 33, 0]),
+        (0, 64, 0x804008, [64, 0, 200, 255], [64, 164, 0, 164]),
+        (0, 255, 0x804008, [0, 64], [64, 164]),
+        (64, 32, thresholds_value(40, 64, 32), [32, 33, 0], [64, 164, 164]),
     ]
-    for index, (blank1, blank2, thresholds, data_blanks) in enumerate(packets):
+    for index, (blank1, blank2, thresholds, data_blanks, gaps) in enumerate(packets):
         radio = Radio(seed=500 + index, tone_count=n)
         case.burst(packet_config(n, 7, pilots, thresholds=thresholds, slope_scale=0xFFFF))
         ltf1, ltf2 = radio.training(0, blank1, blank2)
@@ -460,7 +463,7 @@ def blanking():
         case.symbol(ltf2, LTF2, blank=blank2)
         for k, blank in enumerate(data_blanks):
             samples = radio.data(pilots, phase=0.02 * k, slope=150, blank=blank)
-            case.symbol(samples, DATA, blank=blank, at=case.cycle + 64 + (0 if k == 0 else 100))
+            case.symbol(samples, DATA, blank=blank, at=case.cycle + gaps[k])
         case.wait_beats(16)
     case.end()
     return case
@@ -572,17 +575,18 @@ def malformed():
     case.symbol(radio.data(pilots), DATA, at=case.cycle + 64)
     case.wait_beats(8)
 
-    # A data symbol between LTF1 and LTF2
+    # A data symbol between LTF1 and LTF2. An LTF2 right after its LTF1 always starts
+    # an even number of cycles after it, so here and in the recovery packet the start
+    # markers before LTF2 are an odd number of cycles apart.
     case.symbol(ltf1, LTF1, at=case.cycle + 8)
-    case.symbol(radio.data(pilots), DATA, at=case.cycle + 64)
-    case.wait_beats(8)
-    case.symbol(ltf2, LTF2)
+    start = case.symbol(radio.data(pilots), DATA, at=case.cycle + 64)
+    case.symbol(ltf2, LTF2, at=start + n + 401)
     case.symbol(radio.data(pilots), DATA, at=case.cycle + 64)
     case.wait_beats(8)
 
     # Recovery
     case.symbol(ltf1, LTF1, at=case.cycle + 8)
-    case.symbol(ltf2, LTF2)
+    case.symbol(ltf2, LTF2, at=case.cycle + 1)
     case.symbol(radio.data(pilots, phase=0.06), DATA, at=case.cycle + 64)
     case.end()
     return case
@@ -662,9 +666,11 @@ def tracking():
     case.symbol(ltf1, LTF1, at=case.cycle + 8)
     case.symbol(ltf2, LTF2)
     first = case.cycle + 1
-    for k in range(6):
+    # The last two slopes turn the upper pilot group by more than an eighth of a turn
+    # against the lower one, so the slope's arctangent takes its swapped octant.
+    slopes = [400, 900, 1800, 3500, 6800, 11000]
+    for k, slope in enumerate(slopes):
         phase = 0.03 + 0.025 * k + 0.004 * k * k
-        slope = 400 + 120 * k
         case.symbol(radio.data(pilots, pilot_sign=pilot_sign, phase=phase, slope=slope), DATA,
                     at=first + k * (n + 64))
     case.end()
