@@ -687,6 +687,10 @@ def small_plan():
         ltf1, ltf2 = radio.training(0)
         case.symbol(ltf1, LTF1, at=case.cycle + 8)
         case.symbol(ltf2, LTF2)
+
+        # Keep the idle cycle after LTF2. With a 16-tone plan and none, the first data
+        # tones reach the prefetch in the cycle that their weights are written, and
+        # they leave with the old weight words.
         start = case.symbol(radio.data(pilots, phase=0.01), DATA, at=case.cycle + 1)
         start = case.symbol(radio.data(pilots)[:1], DATA, at=start + n + 64)
         start = case.symbol(radio.data(pilots, phase=0.02), DATA, at=start + n + 64)
