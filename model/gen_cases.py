@@ -686,12 +686,13 @@ def small_plan():
         case.burst(packet_config(n, distance, pilots, slope_scale=0xFFFF), at=case.cycle + 2)
         ltf1, ltf2 = radio.training(0)
         case.symbol(ltf1, LTF1, at=case.cycle + 8)
-        case.symbol(ltf2, LTF2)
+        training_start = case.symbol(ltf2, LTF2)
 
-        # Keep the idle cycle after LTF2. With a 16-tone plan and none, the first data
-        # tones reach the prefetch in the cycle that their weights are written, and
-        # they leave with the old weight words.
-        start = case.symbol(radio.data(pilots, phase=0.01), DATA, at=case.cycle + 1)
+        # Start the first data symbol N + 32 cycles after the LTF2 start marker, the
+        # shortest spacing that the link rules promise. With a 16-tone plan and less,
+        # the first data tones can reach the prefetch before their weights are
+        # written, and they leave with the old weight words.
+        start = case.symbol(radio.data(pilots, phase=0.01), DATA, at=training_start + n + 32)
         start = case.symbol(radio.data(pilots)[:1], DATA, at=start + n + 64)
         start = case.symbol(radio.data(pilots, phase=0.02), DATA, at=start + n + 64)
         case.wait_beats(4)

@@ -25,7 +25,7 @@ module emporia_eq #(
 );
 
   // Delays of the arithmetic units
-  localparam int WEIGHT_LATENCY = 13;
+  localparam int WEIGHT_LATENCY = 17;
   localparam int LANE_LATENCY = 7;
   localparam int TRACKER_LATENCY = 18;
   localparam int EGRESS_DEPTH = 16;
