@@ -302,9 +302,9 @@ Link rules
   needs only ``N + 64`` cycles between the start markers of two data symbols, with
   ``out_ready`` high, to lose none, and ``N + 32`` cycles from an LTF2 start marker to
   the next data symbol's is always enough, because the last weights are written about
-  16 cycles after LTF2's last tone. A data tone that arrives before its weight has been
-  written is equalized with the old weight word. Shorter gaps can work, and the 16-tone
-  bench case sends data one idle cycle after LTF2.
+  20 cycles after LTF2's last tone. A data tone that arrives before its weight has been
+  written is equalized with the old weight word. The 16-tone bench case uses exactly
+  this spacing.
 - A data symbol keeps its half until its last beat has been read out, so the decoder
   may hold ``out_ready`` low as long as every data symbol has left before the start
   marker of the data symbol after the next one. Past that, that symbol finds no free

@@ -31,3 +31,7 @@ model = ["views/bbpll_model.sv"]
 [power]
 workload = "case=drain_overlap"
 mode = "func"
+
+[[timing.analog_port]]
+name = ["pll_enable", "pll_trim"]
+reason = "static straps from the always-on domain that go straight to the PLL, which has no timing arcs on them"

@@ -28,6 +28,9 @@ set_timing_derate -late 1.05
 # The SRAMs have a typical view only, so they carry twice the derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+# The PLL's views carry one figure at every corner, so they count as a typical view too.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */bbpll]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */bbpll]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -55,9 +58,7 @@ set_input_delay {*}$at_clk_bb -max 420 [get_ports {scan_in[*]}]
 set_input_delay {*}$at_clk_bb -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$at_clk_bb -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$at_clk_bb -min 0 [get_ports {scan_out[*]}]
-# scan_clk only reaches the clock mux input that scan_mode blocks here. The delay only gives
-# the port a clock.
-set_input_delay -clock clk_bb 0 [get_ports scan_clk]
+# scan_clk only reaches the clock mux input that scan_mode blocks here, so it gets no delay.
 
 # Reset, south edge
 # rst_n asserts asynchronously and releases through the reset synchronizer. Its path to the
@@ -67,11 +68,12 @@ set_max_delay $period_bb -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # PLL straps, south edge
-# The straps are static and the PLL has no arcs on them. The delay only gives the ports a clock.
-set_input_delay -clock clk_ref 0 [get_ports {pll_enable pll_trim[*]}]
+# The straps are static and go straight to the PLL, which has no arcs on them, so they
+# get no delay and are listed as analog ports in the sign-off configuration.
 
 # PLL lock
 # lock is launched by clk_ref and enters a two-flop synchronizer on clk_bb. Its wire to the
 # first stage is bounded to one period instead of timed between the unrelated clocks.
-set_max_delay $period_bb -ignore_clock_latency -from [get_clocks clk_ref] -through [get_pins u_pll/lock]
-set_false_path -hold -from [get_clocks clk_ref] -through [get_pins u_pll/lock]
+# clk_ref reaches nothing else, so the bound between the two clocks covers only this wire.
+set_max_delay $period_bb -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_bb]
+set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_bb]

@@ -26,6 +26,9 @@ set_timing_derate -late 1.05
 # The SRAMs have a typical view only, so they carry twice the derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+# The PLL's views carry one figure at every corner, so they count as a typical view too.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */bbpll]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */bbpll]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -44,12 +47,10 @@ set_output_delay {*}$at_clk_scan -max 3000 $data_outputs
 set_output_delay {*}$at_clk_scan -min 0 $data_outputs
 
 # PLL straps
-# The straps are static and the PLL has no arcs on them. The delay only gives the ports a clock.
-set_input_delay -clock clk_ref -max 3000 [get_ports {pll_enable pll_trim[*]}]
-set_input_delay -clock clk_ref -min 0 [get_ports {pll_enable pll_trim[*]}]
+# The straps are static and go straight to the PLL, which has no arcs on them.
 
 # PLL lock
 # lock is launched by clk_ref and enters a two-flop synchronizer, clocked by clk_scan in this
 # mode. Its wire to the first stage keeps the functional bound of one clk_bb period.
-set_max_delay 1041.667 -ignore_clock_latency -from [get_clocks clk_ref] -through [get_pins u_pll/lock]
-set_false_path -hold -from [get_clocks clk_ref] -through [get_pins u_pll/lock]
+set_max_delay 1041.667 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_scan]
+set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_scan]
