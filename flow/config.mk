@@ -63,6 +63,9 @@ export BUMP_SIZE_UM = 16
 
 # Placement
 export PLACE_DENSITY = 0.62
+# The timing-driven placer's buffer repair had not finished one pass over 209,000 nets
+# after 35 minutes, so the placement is wire-driven and timing is repaired after it.
+export GPL_TIMING_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 
 # Routing
