@@ -48,3 +48,13 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - -
      - ``mutants-erasure-slice.rst``
+   * - first placement
+     - ``5c0926f``
+     - placement
+     - -904
+     - -422
+     - -15
+     - -
+     - -
+     - 29,255
+     - ``first-placement.rst``

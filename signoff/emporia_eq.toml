@@ -32,6 +32,9 @@ model = ["views/bbpll_model.sv"]
 workload = "case=drain_overlap"
 mode = "func"
 
-[[timing.analog_port]]
+# The specification gives the straps no budget, because they are static. They get the
+# scan shift mode's budget in the functional mode too, so that their port buffers are timed.
+[[timing.port]]
 name = ["pll_enable", "pll_trim"]
-reason = "static straps from the always-on domain that go straight to the PLL, which has no timing arcs on them"
+modes = ["func"]
+input_ns = [0.0, 3.0]

@@ -68,8 +68,10 @@ set_max_delay $period_bb -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # PLL straps, south edge
-# The straps are static and go straight to the PLL, which has no arcs on them, so they
-# get no delay and are listed as analog ports in the sign-off configuration.
+# The straps are static and the PLL has no arcs on them. The delay, as in the shift mode,
+# only gives the ports and their port buffers a clock.
+set_input_delay -clock clk_ref -max 3000 [get_ports {pll_enable pll_trim[*]}]
+set_input_delay -clock clk_ref -min 0 [get_ports {pll_enable pll_trim[*]}]
 
 # PLL lock
 # lock is launched by clk_ref and enters a two-flop synchronizer on clk_bb. Its wire to the

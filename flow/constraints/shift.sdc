@@ -47,7 +47,10 @@ set_output_delay {*}$at_clk_scan -max 3000 $data_outputs
 set_output_delay {*}$at_clk_scan -min 0 $data_outputs
 
 # PLL straps
-# The straps are static and go straight to the PLL, which has no arcs on them.
+# The straps are static and the PLL has no arcs on them. The delay only gives the ports
+# and their port buffers a clock.
+set_input_delay -clock clk_ref -max 3000 [get_ports {pll_enable pll_trim[*]}]
+set_input_delay -clock clk_ref -min 0 [get_ports {pll_enable pll_trim[*]}]
 
 # PLL lock
 # lock is launched by clk_ref and enters a two-flop synchronizer, clocked by clk_scan in this

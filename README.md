@@ -8,24 +8,38 @@ decoder. It is one flat ASAP7 block, `emporia_eq`, clocked at 960 MHz by the bas
 PLL `bbpll` in its southwest corner, with 16 `fakeram_256x128` and 4 `fakeram_256x64`
 macros.
 
-**Status: not signed off.** This is the trial netlist: the RTL, model and testbench are
-complete at full size and pass, and the flow runs through placement. Open items are
-listed in `signoff/pending` and below.
+**Status: not signed off.** This is the trial netlist. The RTL, model and testbench are
+complete at full size and pass, and the flow runs through placement, but the block is
+four times its planned size and misses timing by 904 ps after placement. Open items are
+listed in `signoff/pending` and below. The sign-off checks that the installed command
+does not make (insertion delay and skew, clock slew, the scan shift simulation, the
+four-state reset simulation) are not written yet.
 
 ![placed layout](doc/images/placed.png)
 
 ## Targets and results
 
-| target | specification | measured | from |
+Figures come from the runs named in the last column, recorded in `runs/`.
+
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk_bb` at SS, 0.63 V, 100 C | 1,041.7 ps | see `runs/` | |
-| latency, last tone in to first beat out | at most 40 cycles | 31 cycles (34 worst, cold start) | bench `workload`, RTL |
-| symbol cycles, 2,048 tones | at most 2,100 | 2,048 | bench `workload`, RTL |
-| cells, `LANES` = 2 / 1 | about 50,000 (sign-off ceiling 150,000 logic cells) | 221,034 / 201,611 | first flat synthesis, `runs/` |
-| utilization | 52% | see `runs/` | |
-| insertion delay, skew | at most 350 ps, 80 ps | not measured yet (no clock tree) | |
-| SLVT share | at most 25% of cells | 9.9% after synthesis | first flat synthesis |
-| static IR drop | at most 2% | not measured yet (not routed) | |
+| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | WNS -904 ps, TNS -422 ns after placement (2,888 failing endpoints) | `first-placement`, RTL `5c0926f` |
+| latency, last tone in to first beat out | at most 40 cycles | 32 cycles (36 worst case) | bench `workload` and all runs, RTL `2a70d6e` |
+| symbol cycles, 2,048 tones | at most 2,100 | 2,048 | bench `workload`, RTL `2a70d6e` |
+| cells, `LANES` = 2 / 1 | about 50,000 (sign-off ceiling 150,000 logic cells) | 221,034 / 201,611 flat; 222,772 hierarchical with `LANES` = 2 | `first-synthesis`, `fe7e1d1` and `5c0926f` |
+| utilization, aspect | 52%, 2:1 | 53.9% of a 454 x 227 µm core | `first-placement` |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, `2a70d6e` |
+| insertion delay, skew | at most 350 ps, 80 ps | not measured (no clock tree yet) | |
+| SLVT share | at most 25% of cells | 9.9% after synthesis | `first-synthesis` |
+| static IR drop | at most 2% | not measured (not routed) | |
+
+`LANES` is 2. The rule of taking the value nearest 50,000 cells would give 1, but both
+values are about four times that size, and one lane would miss the 2,100-cycle symbol
+limit, so we kept two lanes and are reducing the arithmetic instead (see
+`runs/first-synthesis.rst`).
+
+The picture above is the placed database of `first-placement` (standard cells
+in black, macros in white with their pins, the PLL in the southwest corner).
 
 ## Layout of the repository
 
