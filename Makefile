@@ -68,3 +68,12 @@ test-model:
 # The test command of a landing
 check:
 	scripts/ci_checks.sh
+
+# Layout picture of the placed database (doc/images/placed.png)
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef views/bbpll.lef
+
+.PHONY: picture
+picture:
+	ODB=$(RESULTS)/3_place.odb DEF=$(WORK_HOME)/placed.def openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(WORK_HOME)/placed.def -rd lefs="$(LEFS)" -rd out=doc/images/placed.png
