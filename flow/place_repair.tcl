@@ -1,0 +1,16 @@
+# Setup repair with placement parasitics, then the placement checks
+#
+# The stock flow first repairs timing after the clock tree. We repair here as well, so
+# that the placed figures show what the RTL leaves after sizing and buffering, and the
+# tree starts from a placement whose long paths are already buffered.
+
+if {$::env(PLACE_REPAIR_TIMING)} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+}
+
+source $::env(FLOW_DIR)/place_checks.tcl
