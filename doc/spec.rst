@@ -31,9 +31,10 @@ symbol, counted from 0 at the start marker. The tone plan has *N* tones
 #. A data symbol is written to a free half of the symbol buffer. As each tone arrives,
    its weight word is fetched ahead of it (the prefetch), its SNR figures go to the
    erasure marker and, for a pilot tone, the equalized pilot goes to the pilot tracker.
-#. When the symbol closes, the tracker completes the phase and slope estimate and the
-   loop update, and the lanes read the symbol in the tone-mapper order, apply the
-   weights, rotate by the estimated phase and scale by the blanking gain.
+#. When the symbol closes, the lanes start to read it in the tone-mapper order and
+   apply the weights while the tracker completes the phase and slope estimate and the
+   loop update. The correction joins each tone at the lanes' rotation, which also
+   scales it by the blanking gain.
 #. The egress pairs each tone's two points with their reliabilities and sends one beat
    for every tone of the plan.
 
@@ -298,9 +299,12 @@ Units and memories
      - job
      - memories
    * - ``eq_ingress``
-     - port register, framing, tone counting, half allocation, training sequence,
-       prefetch with its reorder buffer
+     - port register, framing, tone counting, half allocation, training sequence
      -
+   * - ``eq_prefetch``
+     - weight prefetch with its reorder buffer, events in tone order for the tracker
+       and the erasure marker
+     - flops
    * - ``eq_config``
      - shadow and active registers
      - flops
@@ -316,6 +320,9 @@ Units and memories
    * - ``eq_pilot_tracker``
      - pilot equalization, estimate, loop
      - flops
+   * - ``eq_readout``
+     - tone-mapper order, reads of the three stores, egress credits, beat tags
+     -
    * - ``eq_lane`` (x ``LANES``)
      - weights, rotation and gain, one stream-tone a cycle
      -
@@ -323,7 +330,7 @@ Units and memories
      - reliability and weak flags, two symbols of them
      - 4 x ``fakeram_256x64``
    * - ``eq_egress``
-     - FIFO with credits, output register and skid register
+     - FIFO, reliability join, output register and skid register
      - flops
 
 Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
@@ -361,6 +368,65 @@ one bank that the prefetch needs (distance 8 or 16), the prefetch for a tone tha
 already arrived wins, and the lanes hold their next read for that cycle. The kit's SRAM
 model returns X when ``ce_in`` is low, so every SRAM output is captured in the cycle
 after its read.
+
+Reads across the die
+--------------------
+
+The stores are 100 to 300 µm from the units that read them, across the region
+boundaries of the floorplan. Every signal that crosses from one region to another leaves a
+register and lands in a register, with no logic on the wire, and any decode or merge
+sits at one end. A read therefore takes four cycles from the request register to the
+register beside its consumer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - cycle
+     - register
+     - where and what
+   * - 0
+     - request
+     - at the requester, with the bank already decoded (one select bit a bank), the
+       address and the bits that pick a tone out of the word
+   * - 1
+     - macro inputs
+     - in the array channel beside the macro, after the bank's priority has picked one
+       user
+   * - 2
+     -
+     - the macro reads
+   * - 3
+     - capture
+     - in the channel, with a hit flag per bank that has come along from the select and
+       marks the reader
+   * - 4
+     - landing
+     - beside the consumer, after an OR of the captured words masked by the hit flags
+       and the wire
+
+The weight banks serve the weight unit's write first, then an urgent prefetch, the
+lanes and an ordinary prefetch. No grant travels back. Each write lands in the array a
+cycle after the weight unit presents it, and the readout and the prefetch each hold
+registered copies of what the other users ask of the banks in the same cycle, so both
+work out the bank's choice for themselves. A lane read that loses is sent again in the
+next cycle, before any later read, and takes no further credit. The prefetch avoids
+the write's bank and the lanes' next bank when it picks an ordinary fetch, and its
+reorder buffer sits beside it, so a fetched word reaches the buffer four cycles after
+the fetch.
+
+The other crossings work the same way. The erasure marker takes the prefetch's events
+and the halves' fields into registers before it uses them. The readout keeps a
+registered copy of each half's fields from ingress, and latches the half's blanking
+gain at its close, because ingress may give the half to the next symbol while the last
+tones of this one are still in the lanes. Beats leave the readout only from registers
+(the lane outputs and the tags), and land in the egress at the east edge. There they
+meet their reliability word. The erasure marker reads it with the other stores and
+delays it in the east, so that it is ready 11 cycles after the request, when the beat
+arrives. The readout counts the
+egress credits. Each beat that moves to the output register returns its credit through
+a register in the egress and one in the readout, so a credit is back 15 cycles after
+it was taken, and the 16 FIFO entries keep one beat a cycle.
 
 Floorplan
 =========
@@ -429,12 +495,58 @@ Budgets
 Latency
 -------
 
-The bound is 40 cycles. The measured path is 32 cycles with ``out_ready`` high: 3 cycles
-from the port to the pilot event, 4 to equalize the last pilot, 18 from the symbol's
-close to the tracker's correction (ingress and tracker overlap by a few cycles), 7 in the
-lane and about 3 through the readout, the egress FIFO and the output register. The worst
-case seen by the bench is 36 cycles, for the first symbol after a reset and for data that
-follows LTF2 at once in a 16-tone plan.
+The bound is 40 cycles. The lanes' reads and weight products do not wait for the
+tracker. A closed half issues its first read 12 cycles after the prefetch's close event,
+because the tracker's correction comes a fixed 18 cycles after that event, and the first
+tone then reaches the rotation in the cycle in which the correction appears. That tone
+takes the correction straight from the tracker's register, and later tones take the
+copy that the readout keeps for the half. A half that starts later, after the previous
+symbol's last read, finds the correction already there. The first tone of a half that
+starts as early as it may goes as follows, in cycles after the close event:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - cycle
+     - sample side
+     - correction side
+   * - 13
+     - read requests of the three stores
+     -
+   * - 17
+     - tone and weights beside the lanes
+     -
+   * - 18
+     - weights applied (4 cycles)
+     - correction at the tracker's output
+   * - 19 to 21
+     -
+     - angle, sine and cosine, blanking gain
+   * - 22
+     - rotation products
+     - rotation products
+   * - 23
+     - point
+     -
+   * - 24
+     - beat in the egress landing register
+     -
+   * - 25
+     - ``out_valid``
+     -
+
+From the edge that takes the closing tone, the close event takes 2 cycles (port
+register, ingress, prefetch queue) when the last tone's weight word is already in the
+reorder buffer, so the path is 2 + 18 + 7 = 27 cycles. The rotation takes 5 of them,
+the wire to the egress and the output register one each.
+
+The bench measures 27 cycles in most runs. It measures 31 for the first symbol after a
+reset, whose weight fetch is still under way when its one tone arrives, and 33 in
+``drain_overlap``, where the second symbol arrives while the lanes drain the first. The
+lanes then keep one bank busy, the prefetch falls up to six tones behind, and the last
+tone waits in its queue. Before the reads came off the path, the same runs gave 32, 35
+and 36 cycles.
 
 Timing
 ------

@@ -24,10 +24,12 @@ module emporia_eq #(
   output logic [15:0] scan_out
 );
 
-  // Delays of the arithmetic units
+  // Delays of the arithmetic units, and of a read from a store across the die to the
+  // register beside its consumer
   localparam int WEIGHT_LATENCY = 17;
-  localparam int LANE_LATENCY = 7;
+  localparam int LANE_LATENCY = 6;
   localparam int TRACKER_LATENCY = 18;
+  localparam int READ_LATENCY = 4;
   localparam int EGRESS_DEPTH = 16;
 
   // Clocks and resets
@@ -219,9 +221,9 @@ module emporia_eq #(
   );
 
   // Symbol buffer
-  logic        read_issue;
-  logic        read_half;
-  logic [10:0] read_tone;
+  logic [7:0]  buffer_select;
+  logic [7:0]  buffer_address;
+  logic        buffer_odd;
   logic [47:0] lane_tone_word;
 
   eq_symbol_buffer u_symbol_buffer (
@@ -234,10 +236,10 @@ module emporia_eq #(
     .train_read_half (train_read_half),
     .train_read_tone (train_read_tone),
     .train_read_data (train_read_data),
-    .lane_read_valid (read_issue),
-    .lane_read_half  (read_half),
-    .lane_read_tone  (read_tone),
-    .lane_read_data  (lane_tone_word)
+    .lane_read_select (buffer_select),
+    .lane_read_address(buffer_address),
+    .lane_read_odd    (buffer_odd),
+    .lane_read_data   (lane_tone_word)
   );
 
   // Weight unit
@@ -275,32 +277,29 @@ module emporia_eq #(
   );
 
   // Weight banks and prefetch
-  logic              fetch_valid;
-  logic              fetch_urgent;
-  logic [10:0]       fetch_tone;
-  logic              fetch_grant;
-  logic [7:0][127:0] fetch_word;
-  logic              read_request;
-  logic              read_grant;
-  logic              next_read_valid;
-  logic [2:0]        next_read_bank;
-  logic [127:0]      lane_weight_word;
+  logic [7:0]   fetch_select;
+  logic         fetch_urgent;
+  logic [7:0]   fetch_address;
+  logic [127:0] fetch_word;
+  logic [7:0]   weight_select;
+  logic [7:0]   weight_address;
+  logic         next_read_valid;
+  logic [2:0]   next_read_bank;
+  logic [111:0] lane_weight_word;
 
   eq_weight_banks u_weight_banks (
-    .clk         (clk_bb),
-    .rst         (rst),
-    .write_valid (weight_valid),
-    .write_tone  (weight_tone),
-    .write_word  (weight_word),
-    .fetch_valid (fetch_valid),
-    .fetch_urgent(fetch_urgent),
-    .fetch_tone  (fetch_tone),
-    .fetch_grant (fetch_grant),
-    .fetch_word  (fetch_word),
-    .lane_valid  (read_request),
-    .lane_tone   (read_tone),
-    .lane_grant  (read_grant),
-    .lane_word   (lane_weight_word)
+    .clk          (clk_bb),
+    .rst          (rst),
+    .write_valid  (weight_valid),
+    .write_tone   (weight_tone),
+    .write_word   (weight_word),
+    .fetch_select (fetch_select),
+    .fetch_urgent (fetch_urgent),
+    .fetch_address(fetch_address),
+    .fetch_word   (fetch_word),
+    .lane_select  (weight_select),
+    .lane_address (weight_address),
+    .lane_word    (lane_weight_word)
   );
 
   logic         ev_valid;
@@ -351,10 +350,10 @@ module emporia_eq #(
     .write_tone         (weight_tone),
     .lane_valid         (next_read_valid),
     .lane_bank          (next_read_bank),
-    .fetch_valid        (fetch_valid),
+    .lane_select        (weight_select),
+    .fetch_select       (fetch_select),
     .fetch_urgent       (fetch_urgent),
-    .fetch_tone         (fetch_tone),
-    .fetch_grant        (fetch_grant),
+    .fetch_address      (fetch_address),
     .fetch_word         (fetch_word),
     .kp                 (kp),
     .ki                 (ki),
@@ -422,45 +421,55 @@ module emporia_eq #(
   );
 
   // Erasure marker
+  logic [3:0]  erasure_select;
+  logic [7:0]  erasure_address;
+  logic [1:0]  erasure_slot;
   logic [15:0] erasure_word;
 
-  eq_erasure u_erasure (
+  eq_erasure #(
+    .READ_LATENCY(READ_LATENCY + LANE_LATENCY + 1)
+  ) u_erasure (
     .clk            (clk_bb),
     .rst            (rst),
-    .tone_valid     (ev_valid && ev_stored),
+    .tone_valid     (ev_valid),
+    .tone_stored    (ev_stored),
     .tone_half      (ev_half),
     .tone_index     (ev_index),
     .tone_snr0      (ev_weights[119:112]),
     .tone_snr1      (ev_weights[127:120]),
-    .close_valid    (close_valid && close_stored),
+    .close_valid    (close_valid),
+    .close_stored   (close_stored),
     .half_blank     (half_blank),
     .half_weak_limit(half_weak_limit),
-    .read_valid     (read_issue),
-    .read_half      (read_half),
-    .read_tone      (read_tone),
+    .read_select    (erasure_select),
+    .read_address   (erasure_address),
+    .read_slot      (erasure_slot),
     .read_data      (erasure_word)
   );
 
   // Readout
-  logic                   credit_available;
-  logic                   credit_take;
+  logic                   credit_return;
   logic [LANES-1:0]       lane_in_valid;
   logic [LANES-1:0][55:0] lane_in_weights;
   logic [47:0]            lane_in_tone;
+  logic                   lane_in_zero;
   logic [15:0]            lane_in_phase;
   logic [15:0]            lane_in_slope;
   logic [11:0]            lane_in_offset;
   logic [15:0]            lane_in_gain;
-  logic                   lane_in_zero;
   logic [LANES-1:0]       lane_out_valid;
   logic [LANES-1:0][15:0] lane_out_re;
   logic [LANES-1:0][15:0] lane_out_im;
   logic                   beat_valid;
-  logic [89:0]            beat_data;
+  logic [63:0]            beat_points;
+  logic [9:0]             beat_marks;
 
   eq_readout #(
-    .LANES       (LANES),
-    .LANE_LATENCY(LANE_LATENCY)
+    .LANES          (LANES),
+    .LANE_LATENCY   (LANE_LATENCY),
+    .READ_LATENCY   (READ_LATENCY),
+    .TRACKER_LATENCY(TRACKER_LATENCY),
+    .CREDITS        (EGRESS_DEPTH)
   ) u_readout (
     .clk             (clk_bb),
     .rst             (rst),
@@ -481,31 +490,37 @@ module emporia_eq #(
     .corr_slope      (corr_slope),
     .release_valid   (release_valid),
     .release_half    (release_half),
-    .read_request    (read_request),
-    .read_tone       (read_tone),
-    .read_grant      (read_grant),
-    .read_issue      (read_issue),
-    .read_half       (read_half),
+    .weight_select   (weight_select),
+    .weight_address  (weight_address),
+    .weight_word     (lane_weight_word),
+    .write_valid     (weight_valid),
+    .write_tone      (weight_tone),
+    .fetch_select    (fetch_select),
+    .fetch_urgent    (fetch_urgent),
     .next_read_valid (next_read_valid),
     .next_read_bank  (next_read_bank),
-    .weight_word     (lane_weight_word),
+    .buffer_select   (buffer_select),
+    .buffer_address  (buffer_address),
+    .buffer_odd      (buffer_odd),
     .tone_word       (lane_tone_word),
-    .erasure_word    (erasure_word),
-    .credit_available(credit_available),
-    .credit_take     (credit_take),
+    .erasure_select  (erasure_select),
+    .erasure_address (erasure_address),
+    .erasure_slot    (erasure_slot),
+    .credit_return   (credit_return),
     .lane_in_valid   (lane_in_valid),
     .lane_in_weights (lane_in_weights),
     .lane_in_tone    (lane_in_tone),
+    .lane_in_zero    (lane_in_zero),
     .lane_in_phase   (lane_in_phase),
     .lane_in_slope   (lane_in_slope),
     .lane_in_offset  (lane_in_offset),
     .lane_in_gain    (lane_in_gain),
-    .lane_in_zero    (lane_in_zero),
     .lane_out_valid  (lane_out_valid),
     .lane_out_re     (lane_out_re),
     .lane_out_im     (lane_out_im),
     .beat_valid      (beat_valid),
-    .beat_data       (beat_data)
+    .beat_points     (beat_points),
+    .beat_marks      (beat_marks)
   );
 
   // Lanes
@@ -530,11 +545,11 @@ module emporia_eq #(
       .in_valid  (lane_in_valid[l]),
       .in_weights(lane_in_weights[l]),
       .in_tone   (lane_in_tone),
+      .in_zero   (lane_in_zero),
       .in_phase  (lane_in_phase),
       .in_slope  (lane_in_slope),
       .in_offset (lane_in_offset),
       .in_gain   (lane_in_gain),
-      .in_zero   (lane_in_zero),
       .out_valid (lane_out_valid[l]),
       .out_re    (lane_out_re[l]),
       .out_im    (lane_out_im[l])
@@ -562,9 +577,10 @@ module emporia_eq #(
     .fifo_clk        (clk_egress),
     .rst             (rst),
     .beat_valid      (beat_valid),
-    .beat_data       (beat_data),
-    .credit_take     (credit_take),
-    .credit_available(credit_available),
+    .beat_points     (beat_points),
+    .beat_marks      (beat_marks),
+    .erasure_word    (erasure_word),
+    .credit_return   (credit_return),
     .busy            (egress_busy),
     .out_valid       (out_valid),
     .out_ready       (out_ready),

@@ -1,7 +1,8 @@
-// Output FIFO with credits, and the east port register with its skid register.
-// The readout takes a credit for every beat it starts, so the FIFO can never overflow
-// and the lanes never stall in flight. Only the output register's load enable and the
-// skid register see the raw out_ready, and the FIFO side works from registered state.
+// Output FIFO, and the east port register with its skid register.
+// Beats from the lanes land in a register here and meet their reliability word from the
+// erasure marker next door. The readout counts credits and every beat that moves to the
+// output returns one, so the FIFO never overflows. Only the output register's load
+// enable and the skid register see the raw out_ready.
 module eq_egress #(
   parameter int DEPTH = 16
 ) (
@@ -10,9 +11,10 @@ module eq_egress #(
   input  logic        rst,
 
   input  logic        beat_valid,
-  input  logic [89:0] beat_data,
-  input  logic        credit_take,
-  output logic        credit_available,
+  input  logic [63:0] beat_points,
+  input  logic [9:0]  beat_marks,
+  input  logic [15:0] erasure_word,
+  output logic        credit_return,
   output logic        busy,
 
   output logic        out_valid,
@@ -21,6 +23,31 @@ module eq_egress #(
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
+
+  // Landing registers
+  logic        arrival_valid;
+  logic [63:0] arrival_points;
+  logic [9:0]  arrival_marks;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_points <= beat_points;
+    arrival_marks <= beat_marks;
+  end
+
+  // Untrained and wrong-length symbols leave with reliability 0 and both weak flags.
+  logic        forced;
+  logic [89:0] arrival_beat;
+
+  assign forced = arrival_marks[6] || arrival_marks[5];
+  assign arrival_beat = {arrival_points, forced ? 16'h0101 : erasure_word, arrival_marks};
 
   // Skid register
   logic        skid_valid;
@@ -34,7 +61,6 @@ module eq_egress #(
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS:0]   count;
-  logic [POINTER_BITS:0]   credits;
 
   logic        fifo_empty;
   logic        offer_valid;
@@ -44,15 +70,15 @@ module eq_egress #(
   logic        push;
 
   assign fifo_empty = count == '0;
-  assign offer_valid = !fifo_empty || beat_valid;
-  assign offer_data = fifo_empty ? beat_data : fifo_data[head];
+  assign offer_valid = !fifo_empty || arrival_valid;
+  assign offer_data = fifo_empty ? arrival_beat : fifo_data[head];
   assign take = offer_valid && accept;
   assign pop = take && !fifo_empty;
-  assign push = beat_valid && !(take && fifo_empty);
+  assign push = arrival_valid && !(take && fifo_empty);
 
   always_ff @(posedge fifo_clk) begin
     if (push) begin
-      fifo_data[tail] <= beat_data;
+      fifo_data[tail] <= arrival_beat;
     end
   end
 
@@ -61,7 +87,6 @@ module eq_egress #(
       head <= '0;
       tail <= '0;
       count <= '0;
-      credits <= (POINTER_BITS + 1)'(DEPTH);
     end else begin
       if (push) begin
         tail <= tail + 1'b1;
@@ -74,18 +99,19 @@ module eq_egress #(
       end else if (pop && !push) begin
         count <= count - 1'b1;
       end
-      if (take && !credit_take) begin
-        credits <= credits + 1'b1;
-      end else if (credit_take && !take) begin
-        credits <= credits - 1'b1;
-      end
     end
   end
 
-  assign credit_available = credits != '0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= take;
+    end
+  end
 
-  // The FIFO clock runs only when a beat moves or a credit is taken.
-  assign busy = beat_valid || credit_take || (!fifo_empty && accept);
+  // The FIFO clock runs only when a beat moves.
+  assign busy = arrival_valid || (!fifo_empty && accept);
 
   // Output and skid registers on the raw out_ready
   logic load_output;

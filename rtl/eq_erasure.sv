@@ -2,27 +2,66 @@
 // We take each stored data tone's SNR figures as it leaves the prefetch, subtract the
 // symbol's blanking loss and pack four tones into a word of the half's two 256x64
 // macros (macro (t >> 2) mod 2, address t >> 3). The readout reads them back in
-// tone-mapper order, and forces untrained and wrong-length symbols itself.
-module eq_erasure (
+// tone-mapper order from across the die, and the word waits here until its beat
+// arrives at the egress next door, READ_LATENCY cycles after the read. The egress
+// forces untrained and wrong-length symbols itself.
+module eq_erasure #(
+  parameter int READ_LATENCY = 11
+) (
   input  logic            clk,
   input  logic            rst,
 
   input  logic            tone_valid,
+  input  logic            tone_stored,
   input  logic            tone_half,
   input  logic [10:0]     tone_index,
   input  logic [7:0]      tone_snr0,
   input  logic [7:0]      tone_snr1,
   input  logic            close_valid,
+  input  logic            close_stored,
   input  logic [1:0][7:0] half_blank,
   input  logic [1:0][6:0] half_weak_limit,
 
-  input  logic            read_valid,
-  input  logic            read_half,
-  input  logic [10:0]     read_tone,
+  input  logic [3:0]      read_select,
+  input  logic [7:0]      read_address,
+  input  logic [1:0]      read_slot,
   output logic [15:0]     read_data
 );
 
   import eq_tables_pkg::loss;
+
+  // Landing registers for the inputs from the center and the west
+  logic            arrive_valid;
+  logic            arrive_half;
+  logic [10:0]     arrive_index;
+  logic [7:0]      arrive_snr0;
+  logic [7:0]      arrive_snr1;
+  logic            arrive_close;
+  logic            arrive_tone_stored;
+  logic            arrive_close_stored;
+  logic [1:0][7:0] arrive_blank;
+  logic [1:0][6:0] arrive_weak_limit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrive_valid <= 1'b0;
+      arrive_close <= 1'b0;
+    end else begin
+      arrive_valid <= tone_valid;
+      arrive_close <= close_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_tone_stored <= tone_stored;
+    arrive_close_stored <= close_stored;
+    arrive_half <= tone_half;
+    arrive_index <= tone_index;
+    arrive_snr0 <= tone_snr0;
+    arrive_snr1 <= tone_snr1;
+    arrive_blank <= half_blank;
+    arrive_weak_limit <= half_weak_limit;
+  end
 
   // Blanking loss
   logic        loss_valid;
@@ -38,17 +77,17 @@ module eq_erasure (
       loss_valid <= 1'b0;
       loss_close <= 1'b0;
     end else begin
-      loss_valid <= tone_valid;
-      loss_close <= close_valid;
+      loss_valid <= arrive_valid && arrive_tone_stored;
+      loss_close <= arrive_close && arrive_close_stored;
     end
   end
 
   always_ff @(posedge clk) begin
-    loss_half <= tone_half;
-    loss_index <= tone_index;
-    loss_snr0 <= tone_snr0;
-    loss_snr1 <= tone_snr1;
-    loss_value <= loss(half_blank[tone_half]);
+    loss_half <= arrive_half;
+    loss_index <= arrive_index;
+    loss_snr0 <= arrive_snr0;
+    loss_snr1 <= arrive_snr1;
+    loss_value <= loss(arrive_blank[arrive_half]);
   end
 
   // Reliability and packing
@@ -64,8 +103,8 @@ module eq_erasure (
 
   assign stream0_rel = reliability(loss_snr0, loss_value);
   assign stream1_rel = reliability(loss_snr1, loss_value);
-  assign stream0_weak = stream0_rel < half_weak_limit[loss_half];
-  assign stream1_weak = stream1_rel < half_weak_limit[loss_half];
+  assign stream0_weak = stream0_rel < arrive_weak_limit[loss_half];
+  assign stream1_weak = stream1_rel < arrive_weak_limit[loss_half];
   assign tone_field = {stream0_rel, stream0_weak, stream1_rel, stream1_weak};
 
   logic        pack_valid;
@@ -127,6 +166,7 @@ module eq_erasure (
 
   // Macros, two a half
   logic [3:0][63:0]      capture;
+  logic [3:0]            read_hit;
   logic [63:0]           macro_wdata;
 
   always_ff @(posedge clk) begin
@@ -147,7 +187,7 @@ module eq_erasure (
       logic [63:0] rdata;
 
       assign select_write = write_now && write_half == 1'(h) && write_tone[2] == 1'(m);
-      assign select_read = read_valid && read_half == 1'(h) && read_tone[2] == 1'(m);
+      assign select_read = read_select[2 * h + m];
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -155,11 +195,13 @@ module eq_erasure (
           we <= 1'b0;
           read_pending <= 1'b0;
           read_done <= 1'b0;
+          read_hit[2 * h + m] <= 1'b0;
         end else begin
           ce <= select_write || select_read;
           we <= select_write;
           read_pending <= select_read && !select_write;
           read_done <= read_pending;
+          read_hit[2 * h + m] <= read_done;
         end
       end
 
@@ -167,7 +209,7 @@ module eq_erasure (
         if (select_write) begin
           addr <= write_tone[10:3];
         end else if (select_read) begin
-          addr <= read_tone[10:3];
+          addr <= read_address;
         end
       end
 
@@ -188,15 +230,31 @@ module eq_erasure (
     end
   end
 
-  // Read merge, three cycles after the request
-  logic [2:0][3:0] read_select;
-  logic [63:0]     read_word;
+  // Read merge, three cycles after the request, then the wait for the beat
+  localparam int WAIT = READ_LATENCY - 3;
+
+  logic [2:0][1:0]     slot_pipe;
+  logic [63:0]         read_word;
+  logic [WAIT-1:0][15:0] wait_pipe;
 
   always_ff @(posedge clk) begin
-    read_select <= {read_select[1:0], {read_half, read_tone[2:0]}};
+    slot_pipe <= {slot_pipe[1:0], read_slot};
   end
 
-  assign read_word = capture[read_select[2][3:2]];
-  assign read_data = read_word[16 * read_select[2][1:0] +: 16];
+  always_comb begin
+    read_word = '0;
+    for (int m = 0; m < 4; m++) begin
+      read_word = read_word | (capture[m] & {64{read_hit[m]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_pipe[0] <= read_word[16 * slot_pipe[2] +: 16];
+    for (int stage = 1; stage < WAIT; stage++) begin
+      wait_pipe[stage] <= wait_pipe[stage - 1];
+    end
+  end
+
+  assign read_data = wait_pipe[WAIT-1];
 
 endmodule

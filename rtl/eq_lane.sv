@@ -1,21 +1,22 @@
-// Equalizes and rotates one stream of one tone, latency 7 cycles.
-// The weights are applied in eq_equalize while, in parallel, we form the tone's angle
-// from the phase and slope, look up its sine and cosine and scale them by the blanking
-// gain. The last three stages rotate the equalized sample with three multipliers and
-// saturate the point.
+// Equalizes and rotates one stream of one tone, latency 6 cycles.
+// The sample side (weights, tone) enters a cycle before the rotor side (phase, slope,
+// offset, gain), because the correction reaches the lanes last. While eq_equalize
+// applies the weights, we form the tone's angle, look up its sine and cosine and scale
+// them by the blanking gain. The two sides meet in four rotation products, and the last
+// stage adds them and saturates the point.
 module eq_lane #(
-  parameter int LATENCY = 7
+  parameter int LATENCY = 6
 ) (
   input  logic               clk,
   input  logic               rst,
   input  logic               in_valid,
   input  logic [55:0]        in_weights,
   input  logic [47:0]        in_tone,
+  input  logic               in_zero,
   input  logic [15:0]        in_phase,
   input  logic [15:0]        in_slope,
   input  logic signed [11:0] in_offset,
   input  logic [15:0]        in_gain,
-  input  logic               in_zero,
   output logic               out_valid,
   output logic [15:0]        out_re,
   output logic [15:0]        out_im
@@ -41,8 +42,8 @@ module eq_lane #(
   assign out_valid = valid_pipe[LATENCY-1];
 
   // Weights
-  logic [17:0] equalized_re;
-  logic [17:0] equalized_im;
+  logic signed [17:0] sample_re_4;
+  logic signed [17:0] sample_im_4;
 
   eq_equalize #(
     .LATENCY(EQUALIZE_LATENCY)
@@ -53,22 +54,9 @@ module eq_lane #(
     .in_weights(in_weights),
     .in_tone   (in_tone),
     .out_valid (),
-    .out_re    (equalized_re),
-    .out_im    (equalized_im)
+    .out_re    (sample_re_4),
+    .out_im    (sample_im_4)
   );
-
-  // Input capture
-  logic [15:0]        phase_1;
-  logic signed [15:0] slope_1;
-  logic signed [11:0] offset_1;
-  logic [15:0]        gain_1;
-
-  always_ff @(posedge clk) begin
-    phase_1 <= in_phase;
-    slope_1 <= in_slope;
-    offset_1 <= in_offset;
-    gain_1 <= in_gain;
-  end
 
   // Tone angle
   // The phase enters the slope product as one more row of its adder tree, so this
@@ -78,11 +66,11 @@ module eq_lane #(
   logic [15:0]        angle_2;
   logic [15:0]        gain_2;
 
-  assign angle_product = slope_1 * offset_1 + $signed({4'b0, phase_1, 8'b0});
+  assign angle_product = signed'(in_slope) * in_offset + $signed({4'b0, in_phase, 8'b0});
 
   always_ff @(posedge clk) begin
     angle_2 <= angle_product[23:8];
-    gain_2 <= gain_1;
+    gain_2 <= in_gain;
   end
 
   // Sine and cosine
@@ -120,52 +108,37 @@ module eq_lane #(
     sin_4 <= sin_scaled[28:12];
   end
 
-  // Pre-sums of the rotor and the equalized sample
-  logic signed [16:0] cos_5;
-  logic signed [16:0] sin_5;
-  logic signed [17:0] rotor_difference_5;
-  logic signed [17:0] sample_re_5;
-  logic signed [18:0] sample_sum_5;
-  logic signed [18:0] sample_difference_5;
-
-  always_ff @(posedge clk) begin
-    cos_5 <= cos_4;
-    sin_5 <= sin_4;
-    rotor_difference_5 <= 18'(cos_4) - 18'(sin_4);
-    sample_re_5 <= equalized_re;
-    sample_sum_5 <= 19'(signed'(equalized_re)) + 19'(signed'(equalized_im));
-    sample_difference_5 <= 19'(signed'(equalized_im)) - 19'(signed'(equalized_re));
-  end
-
   // Rotation products
-  // z = x' (c - j sn) takes three products: re = common + sin_part and
-  // im = common + cos_part.
-  logic signed [35:0] common_6;
-  logic signed [35:0] sin_part_6;
-  logic signed [35:0] cos_part_6;
+  // z = x' (c - j sn) as four products, so that no pre-sum stage sits between the
+  // gain and the products.
+  logic signed [34:0] re_cos_5;
+  logic signed [34:0] im_sin_5;
+  logic signed [34:0] im_cos_5;
+  logic signed [34:0] re_sin_5;
 
   always_ff @(posedge clk) begin
-    common_6 <= sample_re_5 * rotor_difference_5;
-    sin_part_6 <= sin_5 * sample_sum_5;
-    cos_part_6 <= cos_5 * sample_difference_5;
+    re_cos_5 <= sample_re_4 * cos_4;
+    im_sin_5 <= sample_im_4 * sin_4;
+    im_cos_5 <= sample_im_4 * cos_4;
+    re_sin_5 <= sample_re_4 * sin_4;
   end
 
   // Point
-  logic signed [36:0] point_re;
-  logic signed [36:0] point_im;
+  logic signed [35:0] point_re;
+  logic signed [35:0] point_im;
 
-  assign point_re = 37'(common_6) + 37'(sin_part_6);
-  assign point_im = 37'(common_6) + 37'(cos_part_6);
+  assign point_re = 36'(re_cos_5) + 36'(im_sin_5);
+  assign point_im = 36'(im_cos_5) - 36'(re_sin_5);
 
   always_ff @(posedge clk) begin
-    out_re <= zero_pipe[LATENCY-2] ? 16'd0 : saturate(point_re[36:12]);
-    out_im <= zero_pipe[LATENCY-2] ? 16'd0 : saturate(point_im[36:12]);
+    out_re <= zero_pipe[LATENCY-2] ? 16'd0 : saturate(point_re[35:12]);
+    out_im <= zero_pipe[LATENCY-2] ? 16'd0 : saturate(point_im[35:12]);
   end
 
-  function automatic logic [15:0] saturate(input logic signed [24:0] value);
-    if (value > 25'sd32767) begin
+  function automatic logic [15:0] saturate(input logic signed [23:0] value);
+    if (value > 24'sd32767) begin
       saturate = 16'h7fff;
-    end else if (value < -25'sd32768) begin
+    end else if (value < -24'sd32768) begin
       saturate = 16'h8000;
     end else begin
       saturate = value[15:0];

@@ -3,7 +3,8 @@
 // is in the reorder buffer, whose entry e holds a tagged word of bank e. We fetch the
 // queued tones and the tones expected next (up to eight, one per bank), queued ones
 // first as urgent reads. A start marker that breaks the tone sequence ends the window
-// until the tones before it have left.
+// until the tones before it have left. A fetch leaves from a register for the banks
+// across the die, and its word is back in the reorder buffer four cycles later.
 module eq_prefetch #(
   parameter int DEPTH = 16
 ) (
@@ -37,11 +38,11 @@ module eq_prefetch #(
   input  logic [10:0]       write_tone,
   input  logic              lane_valid,
   input  logic [2:0]        lane_bank,
-  output logic              fetch_valid,
+  input  logic [7:0]        lane_select,
+  output logic [7:0]        fetch_select,
   output logic              fetch_urgent,
-  output logic [10:0]       fetch_tone,
-  input  logic              fetch_grant,
-  input  logic [7:0][127:0] fetch_word,
+  output logic [7:0]        fetch_address,
+  input  logic [127:0]      fetch_word,
 
   // Loop settings of the active configuration
   input  logic [3:0]        kp,
@@ -107,6 +108,15 @@ module eq_prefetch #(
 
   logic                    push;
   logic                    pop;
+  logic                    head_valid;
+  logic                    head_pre;
+  logic                    head_rest;
+  logic [10:0]             head_index;
+  logic [2:0]              head_entry;
+  logic                    head_ready;
+  logic                    emit_pre;
+  logic                    emit_packet;
+  logic                    emit_tone;
   logic                    item_break;
   logic [11:0]             item_successor;
 
@@ -239,16 +249,58 @@ module eq_prefetch #(
     entry_wanted_tone <= scan_wanted_tone;
   end
 
-  always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      entry_needed[e] = entry_in_window[e]
-                        && !(entry_state[e] != ENTRY_FREE && entry_tag[e] == entry_wanted_tone[e]);
+  // The tone after a full window, for the entry of a head tone that leaves. The window
+  // only shows that entry free a cycle after the pop, and without this step the
+  // four-cycle return leaves the fetches no slack against one tone a cycle.
+  logic [11:0] scan_next_sum;
+  logic [10:0] window_next_tone;
+  logic        window_full;
+  logic        popped;
+  logic [2:0]  popped_entry;
+  logic        step;
+  logic [2:0]  oldest;
+  logic [7:0][10:0] want_tone;
+  logic [7:0]       want_arrived;
+
+  assign scan_next_sum = {1'b0, scan_base} + 12'd8;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_full <= 1'b0;
+      popped <= 1'b0;
+    end else begin
+      window_full <= !scan_ended;
+      popped <= emit_tone;
     end
   end
 
-  // Fetch choice: the oldest arrived tone, else the oldest expected one on a free bank.
-  // The choice is registered before it reaches the banks, so the entry chosen last
-  // cycle is left out of this cycle's choice.
+  always_ff @(posedge clk) begin
+    window_next_tone <= (scan_next_sum >= tone_count) ? 11'(scan_next_sum - tone_count) : scan_next_sum[10:0];
+    popped_entry <= head_entry;
+  end
+
+  assign step = popped && window_full;
+  assign oldest = step ? window_first + 3'd1 : window_first;
+
+  always_comb begin
+    want_tone = entry_wanted_tone;
+    want_arrived = entry_arrived;
+    if (step) begin
+      want_tone[popped_entry] = window_next_tone;
+      want_arrived[popped_entry] = 1'b0;
+    end
+    for (int e = 0; e < 8; e++) begin
+      entry_needed[e] = entry_in_window[e]
+                        && !(entry_state[e] != ENTRY_FREE && entry_tag[e] == want_tone[e]);
+    end
+  end
+
+  // Fetch choice: the oldest arrived tone, else the oldest expected one on a bank that
+  // neither the write nor the lanes take next cycle. The entry chosen last cycle is
+  // left out, because its grant only shows now.
+  logic        fetch_valid;
+  logic [10:0] fetch_tone;
+  logic        fetch_grant;
   logic [2:0]  write_bank;
   logic        urgent_found;
   logic [2:0]  urgent_entry;
@@ -266,9 +318,9 @@ module eq_prefetch #(
     ordinary_found = 1'b0;
     ordinary_entry = '0;
     for (int o = 7; o >= 0; o--) begin
-      e = window_first + 3'(o);
+      e = oldest + 3'(o);
       if (entry_needed[e] && !(write_valid && write_bank == e) && !(fetch_valid && fetch_tone[2:0] == e)) begin
-        if (entry_arrived[e]) begin
+        if (want_arrived[e]) begin
           urgent_found = 1'b1;
           urgent_entry = e;
         end else if (!(lane_valid && lane_bank == e)) begin
@@ -286,15 +338,21 @@ module eq_prefetch #(
     if (rst) begin
       fetch_valid <= 1'b0;
       fetch_urgent <= 1'b0;
+      fetch_select <= '0;
     end else begin
       fetch_valid <= choice_valid;
       fetch_urgent <= urgent_found;
+      fetch_select <= choice_valid ? 8'(1 << choice_entry) : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_tone <= entry_wanted_tone[choice_entry];
+    fetch_tone <= want_tone[choice_entry];
+    fetch_address <= want_tone[choice_entry][10:3];
   end
+
+  // The write went to another bank, and the lanes only win an ordinary fetch.
+  assign fetch_grant = fetch_valid && (fetch_urgent || (lane_select & fetch_select) == '0);
 
   // The banks serve each write a cycle after it is seen here.
   logic        write_served;
@@ -312,25 +370,40 @@ module eq_prefetch #(
     write_served_tone <= write_tone;
   end
 
-  // Returns: the bank's prefetch register loads two cycles after the grant
+  // Returns: the merged word reaches the reorder buffer three cycles after the grant
   logic        return1_valid;
   logic [10:0] return1_tone;
   logic        return2_valid;
   logic [10:0] return2_tone;
+  logic        return3_valid;
+  logic [10:0] return3_tone;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       return1_valid <= 1'b0;
       return2_valid <= 1'b0;
+      return3_valid <= 1'b0;
     end else begin
-      return1_valid <= fetch_valid && fetch_grant;
+      return1_valid <= fetch_grant;
       return2_valid <= return1_valid;
+      return3_valid <= return2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     return1_tone <= fetch_tone;
     return2_tone <= return1_tone;
+    return3_tone <= return2_tone;
+  end
+
+  logic [7:0][127:0] entry_word;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      if (return3_valid && return3_tone[2:0] == 3'(e)) begin
+        entry_word[e] <= fetch_word;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -338,11 +411,11 @@ module eq_prefetch #(
       entry_state <= '0;
       entry_tag <= '0;
     end else begin
-      if (return2_valid && entry_state[return2_tone[2:0]] == ENTRY_PENDING
-          && entry_tag[return2_tone[2:0]] == return2_tone) begin
-        entry_state[return2_tone[2:0]] <= ENTRY_FULL;
+      if (return3_valid && entry_state[return3_tone[2:0]] == ENTRY_PENDING
+          && entry_tag[return3_tone[2:0]] == return3_tone) begin
+        entry_state[return3_tone[2:0]] <= ENTRY_FULL;
       end
-      if (fetch_valid && fetch_grant) begin
+      if (fetch_grant) begin
         entry_state[fetch_tone[2:0]] <= ENTRY_PENDING;
         entry_tag[fetch_tone[2:0]] <= fetch_tone;
       end
@@ -355,23 +428,12 @@ module eq_prefetch #(
   end
 
   // Head of the queue
-  logic        head_valid;
-  logic        head_pre;
-  logic        head_rest;
-  logic [10:0] head_index;
-  logic [2:0]  head_entry;
-  logic        head_ready;
-
   assign head_valid = count != '0;
   assign head_pre = slot_pre_close[head] && !pre_done;
   assign head_rest = slot_tone[head] || slot_packet[head];
   assign head_index = slot_index[head];
   assign head_entry = head_index[2:0];
   assign head_ready = entry_state[head_entry] == ENTRY_FULL && entry_tag[head_entry] == head_index;
-
-  logic emit_pre;
-  logic emit_packet;
-  logic emit_tone;
 
   // A start marker that closes a data symbol gives its close a cycle of its own.
   assign emit_pre = head_valid && head_pre;
@@ -407,7 +469,7 @@ module eq_prefetch #(
     ev_pilot <= slot_pilot[head];
     ev_upper <= slot_upper[head];
     ev_sign <= slot_sign[head];
-    ev_weights <= fetch_word[head_entry];
+    ev_weights <= entry_word[head_entry];
     ev_tone <= slot_samples[head];
     ev_index <= slot_index[head];
     ev_stored <= slot_stored[head];

@@ -1,17 +1,20 @@
 // Readout of closed data symbols in tone-mapper order, and beat assembly.
-// A closed half waits for its correction (matched to it by counting closes and
-// corrections), then we issue one read a cycle, stream by stream with one lane, taking
-// an egress credit per beat and holding whenever a bank is taken by a write or an urgent
-// prefetch. Reads of the weight, symbol and erasure stores return three cycles later
-// into the lanes, and the tags travel beside the lanes to meet their points.
+// A closed half starts its reads a fixed time after its close, so that its first tone
+// reaches the lanes' rotor stage in the cycle the tracker's correction appears. We issue
+// one read a cycle, with an egress credit per beat, into request registers that drive
+// the three stores across the die, and send a weight read again when registered copies
+// of the other bank users show that it lost its bank.
 module eq_readout #(
   parameter int LANES = 2,
-  parameter int LANE_LATENCY = 7
+  parameter int LANE_LATENCY = 6,
+  parameter int READ_LATENCY = 4,
+  parameter int TRACKER_LATENCY = 18,
+  parameter int CREDITS = 16
 ) (
   input  logic                   clk,
   input  logic                   rst,
 
-  // Fields of each half
+  // Fields of each half, from ingress
   input  logic [1:0][3:0]        half_number,
   input  logic [1:0]             half_lost,
   input  logic [1:0]             half_untrained,
@@ -33,48 +36,93 @@ module eq_readout #(
   output logic                   release_valid,
   output logic                   release_half,
 
-  // Reads
-  output logic                   read_request,
-  output logic [10:0]            read_tone,
-  input  logic                   read_grant,
-  output logic                   read_issue,
-  output logic                   read_half,
+  // Weight bank reads, and the other users of the banks
+  output logic [7:0]             weight_select,
+  output logic [7:0]             weight_address,
+  input  logic [111:0]           weight_word,
+  input  logic                   write_valid,
+  input  logic [10:0]            write_tone,
+  input  logic [7:0]             fetch_select,
+  input  logic                   fetch_urgent,
   output logic                   next_read_valid,
   output logic [2:0]             next_read_bank,
-  input  logic [127:0]           weight_word,
+
+  // Symbol buffer and erasure reads
+  output logic [7:0]             buffer_select,
+  output logic [7:0]             buffer_address,
+  output logic                   buffer_odd,
   input  logic [47:0]            tone_word,
-  input  logic [15:0]            erasure_word,
+  output logic [3:0]             erasure_select,
+  output logic [7:0]             erasure_address,
+  output logic [1:0]             erasure_slot,
 
   // Egress credits, one a beat
-  input  logic                   credit_available,
-  output logic                   credit_take,
+  input  logic                   credit_return,
 
-  // Lanes
+  // Lanes, the rotor inputs a cycle after the samples
   output logic [LANES-1:0]       lane_in_valid,
   output logic [LANES-1:0][55:0] lane_in_weights,
   output logic [47:0]            lane_in_tone,
+  output logic                   lane_in_zero,
   output logic [15:0]            lane_in_phase,
   output logic [15:0]            lane_in_slope,
   output logic [11:0]            lane_in_offset,
   output logic [15:0]            lane_in_gain,
-  output logic                   lane_in_zero,
   input  logic [LANES-1:0]       lane_out_valid,
   input  logic [LANES-1:0][15:0] lane_out_re,
   input  logic [LANES-1:0][15:0] lane_out_im,
 
+  // Beats to the egress, without their reliability word
   output logic                   beat_valid,
-  output logic [89:0]            beat_data
+  output logic [63:0]            beat_points,
+  output logic [9:0]             beat_marks
 );
 
   import eq_tables_pkg::gain;
 
-  localparam int READ_LATENCY = 3;
-  localparam int TAG_STAGES = READ_LATENCY + LANE_LATENCY;
+  // Tag stages count from the grant: stage k holds a read k + 1 cycles after it.
+  localparam int FEED = READ_LATENCY - 1;
+  localparam int ROTOR = FEED + 1;
+  localparam int OUT = FEED + LANE_LATENCY;
+  localparam int TAG_STAGES = OUT + 1;
+
+  // A half may start once its first read reaches the rotor no sooner than its
+  // correction. From starting to that rotor stage is ROTOR + 3 cycles, and the close
+  // counter runs from the cycle after the close.
+  localparam int START_DELAY = TRACKER_LATENCY - ROTOR - 4;
+
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+
+  // Landing registers for the fields from ingress
+  logic [1:0][3:0]        copy_number;
+  logic [1:0]             copy_lost;
+  logic [1:0]             copy_untrained;
+  logic [1:0][7:0]        copy_blank;
+  logic [1:0][11:0]       copy_tone_count;
+  logic [1:0][11:0]       copy_distance;
+  logic [1:0][15:0][10:0] copy_pilot_tone;
+  logic [1:0][11:0]       copy_received;
+  logic [1:0]             copy_error;
+
+  always_ff @(posedge clk) begin
+    copy_number <= half_number;
+    copy_lost <= half_lost;
+    copy_untrained <= half_untrained;
+    copy_blank <= half_blank;
+    copy_tone_count <= half_tone_count;
+    copy_distance <= half_distance;
+    copy_pilot_tone <= half_pilot_tone;
+    copy_received <= half_received;
+    copy_error <= half_error;
+  end
 
   // Closed halves in arrival order
   logic [1:0] order_valid;
   logic [1:0] order_half;
   logic       order_pop;
+  logic       close_new;
+
+  assign close_new = close_valid && close_stored;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,7 +133,7 @@ module eq_readout #(
         order_valid <= {1'b0, order_valid[1]};
         order_half <= {1'b0, order_half[1]};
       end
-      if (close_valid && close_stored) begin
+      if (close_new) begin
         if (order_pop ? !order_valid[1] : !order_valid[0]) begin
           order_valid[0] <= 1'b1;
           order_half[0] <= close_half;
@@ -97,14 +145,36 @@ module eq_readout #(
     end
   end
 
+  // Time since the latest close. Closes are at least 20 cycles apart, so an older
+  // half in the queue has always waited long enough.
+  logic [$clog2(START_DELAY + 1)-1:0] settle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= '0;
+    end else if (close_new) begin
+      settle <= START_DELAY[$clog2(START_DELAY + 1)-1:0];
+    end else if (settle != '0) begin
+      settle <= settle - 1'b1;
+    end
+  end
+
   // Corrections, matched by sequence number
   logic [5:0]       close_count;
   logic [5:0]       corr_count;
   logic [1:0][5:0]  half_sequence;
   logic [1:0]       half_waiting;
   logic [1:0]       half_corrected;
+  logic [1:0]       correcting;
   logic [1:0][15:0] half_phase;
   logic [1:0][15:0] half_slope;
+  logic [1:0][15:0] half_gain;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      correcting[h] = corr_valid && half_waiting[h] && half_sequence[h] == corr_count;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,11 +191,11 @@ module eq_readout #(
         corr_count <= corr_count + 6'd1;
       end
       for (int h = 0; h < 2; h++) begin
-        if (corr_valid && half_waiting[h] && half_sequence[h] == corr_count) begin
+        if (correcting[h]) begin
           half_waiting[h] <= 1'b0;
           half_corrected[h] <= 1'b1;
         end
-        if (close_valid && close_stored && close_half == 1'(h)) begin
+        if (close_new && close_half == 1'(h)) begin
           half_sequence[h] <= close_count;
           half_waiting[h] <= 1'b1;
           half_corrected[h] <= 1'b0;
@@ -134,23 +204,74 @@ module eq_readout #(
     end
   end
 
+  // The gain is latched at the close, because ingress may give the half to the next
+  // symbol while the last tones of this one are still in the lanes.
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (corr_valid && half_waiting[h] && half_sequence[h] == corr_count) begin
+      if (correcting[h]) begin
         half_phase[h] <= corr_phase;
         half_slope[h] <= corr_slope;
+      end
+      if (close_new && close_half == 1'(h)) begin
+        half_gain[h] <= gain(copy_blank[h]);
       end
     end
   end
 
-  // Blanking gain of each half
-  logic [1:0][15:0] half_gain;
+  // Registered copies of the other bank users, for the slot of the request now held
+  logic       write_slot;
+  logic [2:0] write_slot_bank;
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      half_gain[h] <= gain(half_blank[h]);
+    if (rst) begin
+      write_slot <= 1'b0;
+    end else begin
+      write_slot <= write_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    write_slot_bank <= write_tone[2:0];
+  end
+
+  // Request registers and their outcome
+  logic        request_valid;
+  logic        request_stream;
+  logic        request_half;
+  logic        request_final;
+  logic        request_beat;
+  logic        request_zero;
+  logic [11:0] request_offset;
+  logic [9:0]  request_marks;
+  logic        refused;
+  logic        granted;
+
+  assign refused = request_valid
+                   && ((write_slot && weight_select[write_slot_bank])
+                       || (fetch_urgent && (fetch_select & weight_select) != '0));
+  assign granted = request_valid && !refused;
+
+  // Credits, returned through the egress's register and our own
+  logic                   credit_back;
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   credit_available;
+  logic                   credit_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_back <= 1'b0;
+      credits <= CREDIT_BITS'(CREDITS);
+    end else begin
+      credit_back <= credit_return;
+      if (credit_take && !credit_back) begin
+        credits <= credits - 1'b1;
+      end else if (credit_back && !credit_take) begin
+        credits <= credits + 1'b1;
+      end
+    end
+  end
+
+  assign credit_available = credits != '0;
 
   // Sequencer
   logic        active;
@@ -162,59 +283,49 @@ module eq_readout #(
   logic [11:0] position;
   logic        stream;
   logic        starting;
+  logic        issue;
   logic        beat_done;
-  logic        last_issue;
+  logic        last_beat;
   logic [11:0] tone_step;
   logic [11:0] tone_next;
 
-  logic head_correcting;
-
-  // Start in the cycle of the matching correction, which the lanes only need three cycles on.
-  assign head_correcting = corr_valid && half_waiting[order_half[0]] && half_sequence[order_half[0]] == corr_count;
-  assign starting = !active && order_valid[0] && (half_corrected[order_half[0]] || head_correcting);
+  assign starting = !active && order_valid[0] && (order_valid[1] || settle == '0);
   assign order_pop = starting;
 
-  assign read_request = active && (stream || credit_available);
-  assign read_tone = tone[10:0];
-  assign read_issue = read_request && read_grant;
-  assign read_half = current_half;
-  assign credit_take = read_issue && !stream;
-
-  assign beat_done = read_issue && (LANES == 2 || stream);
-  assign last_issue = beat_done && position == current_count - 12'd1;
+  assign issue = active && !refused && (stream || credit_available);
+  assign credit_take = issue && !stream;
+  assign beat_done = issue && (LANES == 2 || stream);
+  assign last_beat = position == current_count - 12'd1;
   assign tone_step = tone + current_distance;
   assign tone_next = (tone_step >= current_count) ? offset + 12'd1 : tone_step;
 
-  // The read of the next cycle, for the prefetch to keep off its bank
-  assign next_read_valid = starting || (active && !last_issue);
-  assign next_read_bank = starting ? 3'd0 : (beat_done ? tone_next[2:0] : tone[2:0]);
+  // The bank that the lanes ask for next, for the prefetch to keep off
+  assign next_read_valid = active;
+  assign next_read_bank = tone[2:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
       current_half <= 1'b0;
       stream <= 1'b0;
-      release_valid <= 1'b0;
     end else begin
-      release_valid <= last_issue;
       if (starting) begin
         active <= 1'b1;
         current_half <= order_half[0];
         stream <= 1'b0;
-      end else if (last_issue) begin
+      end else if (beat_done && last_beat) begin
         active <= 1'b0;
       end
-      if (read_issue && LANES == 1) begin
+      if (issue && LANES == 1) begin
         stream <= !stream;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    release_half <= current_half;
     if (starting) begin
-      current_count <= half_tone_count[order_half[0]];
-      current_distance <= half_distance[order_half[0]];
+      current_count <= copy_tone_count[order_half[0]];
+      current_distance <= copy_distance[order_half[0]];
       offset <= '0;
       tone <= '0;
       position <= '0;
@@ -228,91 +339,126 @@ module eq_readout #(
   end
 
   // Tags of each read
-  logic [15:0][10:0] current_pilot_tone;
-  logic              issue_pilot;
-
-  assign current_pilot_tone = half_pilot_tone[current_half];
+  logic issue_pilot;
 
   always_comb begin
     issue_pilot = 1'b0;
     for (int i = 0; i < 16; i++) begin
-      if ({1'b0, current_pilot_tone[i]} == tone) begin
+      if ({1'b0, copy_pilot_tone[current_half][i]} == tone) begin
         issue_pilot = 1'b1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+      weight_select <= '0;
+      buffer_select <= '0;
+      erasure_select <= '0;
+    end else if (!refused) begin
+      request_valid <= issue;
+      weight_select <= issue ? 8'(1 << tone[2:0]) : 8'd0;
+      buffer_select <= issue ? 8'(1 << {current_half, tone[2:1]}) : 8'd0;
+      erasure_select <= issue ? 4'(1 << {current_half, tone[2]}) : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!refused) begin
+      weight_address <= tone[10:3];
+      buffer_address <= tone[10:3];
+      buffer_odd <= tone[0];
+      erasure_address <= tone[10:3];
+      erasure_slot <= tone[1:0];
+      request_stream <= stream;
+      request_half <= current_half;
+      request_final <= last_beat && (LANES == 2 || stream);
+      request_beat <= LANES == 2 || stream;
+      request_zero <= copy_untrained[current_half] || tone >= copy_received[current_half];
+      request_offset <= tone - {1'b0, current_count[11:1]};
+      request_marks <= {position == 12'd0, last_beat, copy_lost[current_half], copy_error[current_half],
+                        copy_untrained[current_half], issue_pilot, copy_number[current_half]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= granted && request_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_half <= request_half;
+  end
+
+  // Tag pipeline from the grant
   logic [TAG_STAGES-1:0]       tag_valid;
+  logic [TAG_STAGES-1:0]       tag_beat;
   logic [TAG_STAGES-1:0]       tag_stream;
-  logic [TAG_STAGES-1:0]       tag_half;
-  logic [TAG_STAGES-1:0]       tag_first;
-  logic [TAG_STAGES-1:0]       tag_last;
-  logic [TAG_STAGES-1:0]       tag_pilot;
-  logic [TAG_STAGES-1:0]       tag_zero;
-  logic [TAG_STAGES-1:0]       tag_lost;
-  logic [TAG_STAGES-1:0]       tag_error;
-  logic [TAG_STAGES-1:0]       tag_untrained;
-  logic [TAG_STAGES-1:0][3:0]  tag_number;
-  logic [TAG_STAGES-1:0][11:0] tag_offset;
-  logic [LANE_LATENCY-1:0][15:0] tag_erasure;
+  logic [ROTOR:0]              tag_half;
+  logic [FEED:0]               tag_zero;
+  logic [ROTOR:0][11:0]        tag_offset;
+  logic [TAG_STAGES-1:0][9:0]  tag_marks;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_valid <= '0;
+      tag_beat <= '0;
     end else begin
-      tag_valid <= {tag_valid[TAG_STAGES-2:0], read_issue};
+      tag_valid <= {tag_valid[TAG_STAGES-2:0], granted};
+      tag_beat <= {tag_beat[TAG_STAGES-2:0], granted && request_beat};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_stream <= {tag_stream[TAG_STAGES-2:0], stream};
-    tag_half <= {tag_half[TAG_STAGES-2:0], current_half};
-    tag_first <= {tag_first[TAG_STAGES-2:0], position == 12'd0};
-    tag_last <= {tag_last[TAG_STAGES-2:0], position == current_count - 12'd1};
-    tag_pilot <= {tag_pilot[TAG_STAGES-2:0], issue_pilot};
-    tag_zero <= {tag_zero[TAG_STAGES-2:0], half_untrained[current_half] || tone >= half_received[current_half]};
-    tag_lost <= {tag_lost[TAG_STAGES-2:0], half_lost[current_half]};
-    tag_error <= {tag_error[TAG_STAGES-2:0], half_error[current_half]};
-    tag_untrained <= {tag_untrained[TAG_STAGES-2:0], half_untrained[current_half]};
-    tag_number <= {tag_number[TAG_STAGES-2:0], half_number[current_half]};
-    tag_offset <= {tag_offset[TAG_STAGES-2:0], tone - {1'b0, current_count[11:1]}};
-    tag_erasure <= {tag_erasure[LANE_LATENCY-2:0], erasure_word};
+    tag_stream <= {tag_stream[TAG_STAGES-2:0], request_stream};
+    tag_half <= {tag_half[ROTOR-1:0], request_half};
+    tag_zero <= {tag_zero[FEED-1:0], request_zero};
+    tag_offset <= {tag_offset[ROTOR-1:0], request_offset};
+    tag_marks <= {tag_marks[TAG_STAGES-2:0], request_marks};
   end
 
-  // Lane inputs, when the reads return
-  localparam int FEED = READ_LATENCY - 1;
+  // Read data lands beside the lanes.
+  logic [111:0] weight_landing;
+  logic [47:0]  tone_landing;
 
-  logic feed_half;
-
-  assign feed_half = tag_half[FEED];
+  always_ff @(posedge clk) begin
+    weight_landing <= weight_word;
+    tone_landing <= tone_word;
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_feed
     assign lane_in_valid[l] = tag_valid[FEED];
     if (LANES == 2) begin : g_stream
-      assign lane_in_weights[l] = weight_word[56 * l +: 56];
+      assign lane_in_weights[l] = weight_landing[56 * l +: 56];
     end else begin : g_alternate
-      assign lane_in_weights[l] = tag_stream[FEED] ? weight_word[111:56] : weight_word[55:0];
+      assign lane_in_weights[l] = tag_stream[FEED] ? weight_landing[111:56] : weight_landing[55:0];
     end
   end
 
-  assign lane_in_tone = tone_word;
-  assign lane_in_phase = half_phase[feed_half];
-  assign lane_in_slope = half_slope[feed_half];
-  assign lane_in_offset = tag_offset[FEED];
-  assign lane_in_gain = half_gain[feed_half];
+  assign lane_in_tone = tone_landing;
   assign lane_in_zero = tag_zero[FEED];
 
-  // Beat assembly
-  localparam int OUT = TAG_STAGES - 1;
+  // Rotor inputs. The first tone of a half that started as early as it may meets its
+  // correction in the cycle that the tracker presents it, so it takes it straight
+  // from the tracker's register.
+  logic rotor_half;
 
-  logic [31:0] point0;
-  logic [31:0] point1;
-  logic [15:0] erasure_field;
+  assign rotor_half = tag_half[ROTOR];
+  assign lane_in_phase = half_corrected[rotor_half] ? half_phase[rotor_half] : corr_phase;
+  assign lane_in_slope = half_corrected[rotor_half] ? half_slope[rotor_half] : corr_slope;
+  assign lane_in_offset = tag_offset[ROTOR];
+  assign lane_in_gain = half_gain[rotor_half];
+
+  // Beats leave from registers only, because the egress is at the east edge.
+  assign beat_valid = tag_beat[OUT];
+  assign beat_marks = tag_marks[OUT];
 
   if (LANES == 2) begin : g_pair
-    assign beat_valid = lane_out_valid[0];
-    assign point0 = {lane_out_re[0], lane_out_im[0]};
-    assign point1 = {lane_out_re[1], lane_out_im[1]};
+    assign beat_points = {lane_out_re[0], lane_out_im[0], lane_out_re[1], lane_out_im[1]};
   end else begin : g_single
     logic [31:0] held_point;
 
@@ -321,15 +467,7 @@ module eq_readout #(
         held_point <= {lane_out_re[0], lane_out_im[0]};
       end
     end
-    assign beat_valid = lane_out_valid[0] && tag_stream[OUT];
-    assign point0 = held_point;
-    assign point1 = {lane_out_re[0], lane_out_im[0]};
+    assign beat_points = {held_point, lane_out_re[0], lane_out_im[0]};
   end
-
-  // Untrained and wrong-length symbols leave with reliability 0 and both weak flags.
-  assign erasure_field = (tag_error[OUT] || tag_untrained[OUT]) ? 16'h0101 : tag_erasure[LANE_LATENCY-1];
-
-  assign beat_data = {point0, point1, erasure_field, tag_first[OUT], tag_last[OUT], tag_lost[OUT],
-                      tag_error[OUT], tag_untrained[OUT], tag_pilot[OUT], tag_number[OUT]};
 
 endmodule

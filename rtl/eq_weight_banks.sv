@@ -1,8 +1,8 @@
 // Weight store of eight single-port banks, tone t in bank t mod 8 at address t >> 3.
 // Each bank serves, in this order, the weight unit's write, an urgent prefetch, the
-// lanes and an ordinary prefetch. Inputs are registered beside the macros and every
-// read lands in a per-bank register the cycle after it, so read data is available
-// three cycles after the request.
+// lanes and an ordinary prefetch, and the requesters work out the same outcome from
+// registered copies, so no grant goes back. Reads land in a capture register beside the
+// macro, and their merge leaves the array for a register beside the consumer.
 module eq_weight_banks (
   input  logic              clk,
   input  logic              rst,
@@ -11,19 +11,18 @@ module eq_weight_banks (
   input  logic [10:0]       write_tone,
   input  logic [127:0]      write_word,
 
-  input  logic              fetch_valid,
+  input  logic [7:0]        fetch_select,
   input  logic              fetch_urgent,
-  input  logic [10:0]       fetch_tone,
-  output logic              fetch_grant,
-  output logic [7:0][127:0] fetch_word,
+  input  logic [7:0]        fetch_address,
+  output logic [127:0]      fetch_word,
 
-  input  logic              lane_valid,
-  input  logic [10:0]       lane_tone,
-  output logic              lane_grant,
-  output logic [127:0]      lane_word
+  input  logic [7:0]        lane_select,
+  input  logic [7:0]        lane_address,
+  output logic [111:0]      lane_word
 );
 
-  // Writes wait a cycle here, so the prefetch knows each cycle's write a cycle ahead.
+  // Writes land here a cycle after the weight unit, which tells the requesters each
+  // cycle's write a cycle ahead.
   logic         write_pending;
   logic [10:0]  write_pending_tone;
   logic [127:0] write_pending_word;
@@ -37,13 +36,11 @@ module eq_weight_banks (
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      write_pending_tone <= write_tone;
-      write_pending_word <= write_word;
-    end
+    write_pending_tone <= write_tone;
+    write_pending_word <= write_word;
   end
 
-  // Arbitration
+  // Priority
   logic [7:0] select_write;
   logic [7:0] select_urgent;
   logic [7:0] select_lane;
@@ -52,15 +49,11 @@ module eq_weight_banks (
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       select_write[b] = write_pending && write_pending_tone[2:0] == 3'(b);
-      select_urgent[b] = fetch_valid && fetch_urgent && fetch_tone[2:0] == 3'(b) && !select_write[b];
-      select_lane[b] = lane_valid && lane_tone[2:0] == 3'(b) && !select_write[b] && !select_urgent[b];
-      select_fetch[b] = fetch_valid && fetch_tone[2:0] == 3'(b) && !select_write[b]
-                        && (fetch_urgent || !select_lane[b]);
+      select_urgent[b] = fetch_select[b] && fetch_urgent && !select_write[b];
+      select_lane[b] = lane_select[b] && !select_write[b] && !select_urgent[b];
+      select_fetch[b] = fetch_select[b] && !select_write[b] && (fetch_urgent || !lane_select[b]);
     end
   end
-
-  assign fetch_grant = |select_fetch;
-  assign lane_grant = |select_lane;
 
   // Macro input registers
   logic [7:0]      bank_ce;
@@ -89,9 +82,9 @@ module eq_weight_banks (
       if (select_write[b]) begin
         bank_addr[b] <= write_pending_tone[10:3];
       end else if (select_fetch[b]) begin
-        bank_addr[b] <= fetch_tone[10:3];
+        bank_addr[b] <= fetch_address;
       end else if (select_lane[b]) begin
-        bank_addr[b] <= lane_tone[10:3];
+        bank_addr[b] <= lane_address;
       end
     end
     if (write_pending) begin
@@ -113,43 +106,43 @@ module eq_weight_banks (
     );
   end
 
-  // Capture registers, loaded only in the cycle after a read
+  // Capture registers, loaded only in the cycle after a read, with the reader beside them
   logic [7:0]        fetch_done;
   logic [7:0]        lane_done;
-  logic [7:0][127:0] lane_capture;
+  logic [7:0]        fetch_hit;
+  logic [7:0]        lane_hit;
+  logic [7:0][127:0] capture;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_done <= '0;
       lane_done <= '0;
+      fetch_hit <= '0;
+      lane_hit <= '0;
     end else begin
       fetch_done <= fetch_read;
       lane_done <= lane_read;
+      fetch_hit <= fetch_done;
+      lane_hit <= lane_done;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      if (fetch_done[b]) begin
-        fetch_word[b] <= bank_rdata[b];
-      end
-      if (lane_done[b]) begin
-        lane_capture[b] <= bank_rdata[b];
+      if (fetch_done[b] || lane_done[b]) begin
+        capture[b] <= bank_rdata[b];
       end
     end
   end
 
-  // Lane read merge
-  logic [2:0] lane_bank_1;
-  logic [2:0] lane_bank_2;
-  logic [2:0] lane_bank_3;
-
-  always_ff @(posedge clk) begin
-    lane_bank_1 <= lane_tone[2:0];
-    lane_bank_2 <= lane_bank_1;
-    lane_bank_3 <= lane_bank_2;
+  // Read merges
+  always_comb begin
+    fetch_word = '0;
+    lane_word = '0;
+    for (int b = 0; b < 8; b++) begin
+      fetch_word = fetch_word | (capture[b] & {128{fetch_hit[b]}});
+      lane_word = lane_word | (capture[b][111:0] & {112{lane_hit[b]}});
+    end
   end
-
-  assign lane_word = lane_capture[lane_bank_3];
 
 endmodule

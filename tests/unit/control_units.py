@@ -94,6 +94,8 @@ def erasure_case(rng, tones_wanted):
             line(tone=(half, t, snr[0], snr[1]), close=(t == count - 1 and not late_close))
         if late_close:
             line(close=True)
+        # the last word reaches its macro three cycles after the close
+        line()
         line()
 
         order = list(range(count))

@@ -1,30 +1,45 @@
 // Unit bench for eq_erasure, driven by control_units.py
 module eq_erasure_tb;
 
+  localparam int READ_LATENCY = 11;
+
   logic            clk = 1'b0;
   logic            rst = 1'b1;
   logic            tone_valid = 1'b0;
+  logic            tone_stored = 1'b1;
   logic            tone_half = 1'b0;
   logic [10:0]     tone_index = '0;
   logic [7:0]      tone_snr0 = '0;
   logic [7:0]      tone_snr1 = '0;
   logic            close_valid = 1'b0;
+  logic            close_stored = 1'b1;
   logic [1:0][7:0] half_blank = '0;
   logic [1:0][6:0] half_weak_limit = '0;
   logic            read_valid = 1'b0;
   logic            read_half = 1'b0;
   logic [10:0]     read_tone = '0;
+  logic [3:0]      read_select;
+  logic [7:0]      read_address;
+  logic [1:0]      read_slot;
   logic [15:0]     read_data;
 
-  eq_erasure dut (.*);
+  // The read as the readout's registers would hold it
+  assign read_select = read_valid ? 4'(1 << {read_half, read_tone[2]}) : 4'd0;
+  assign read_address = read_tone[10:3];
+  assign read_slot = read_tone[1:0];
+
+  eq_erasure #(
+    .READ_LATENCY(READ_LATENCY)
+  ) dut (.*);
 
   always #5 clk = ~clk;
 
   int         stimulus;
   int         results;
   int         cycle = 0;
+  int         drain = 0;
   string      path;
-  logic [2:0] read_pipe = '0;
+  logic [READ_LATENCY-1:0] read_pipe = '0;
   logic [12:0] fields [13];
 
   initial begin
@@ -36,8 +51,8 @@ module eq_erasure_tb;
 
   // Line k of the stimulus is driven in cycle k + 4
   always @(posedge clk) begin
-    if (read_pipe[2]) $fwrite(results, "%0d %h\n", cycle, read_data);
-    read_pipe <= {read_pipe[1:0], read_valid};
+    if (read_pipe[READ_LATENCY-1]) $fwrite(results, "%0d %h\n", cycle, read_data);
+    read_pipe <= {read_pipe[READ_LATENCY-2:0], read_valid};
     cycle <= cycle + 1;
     rst <= cycle < 3;
     if (cycle >= 3) begin
@@ -56,8 +71,14 @@ module eq_erasure_tb;
         read_half <= fields[11][0];
         read_tone <= fields[12][10:0];
       end else begin
-        $fclose(results);
-        $finish;
+        tone_valid <= 1'b0;
+        close_valid <= 1'b0;
+        read_valid <= 1'b0;
+        drain <= drain + 1;
+        if (drain == READ_LATENCY) begin
+          $fclose(results);
+          $finish;
+        end
       end
     end
   end

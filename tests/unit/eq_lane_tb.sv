@@ -6,11 +6,11 @@ module eq_lane_tb;
   logic               in_valid = 1'b0;
   logic [55:0]        in_weights = '0;
   logic [47:0]        in_tone = '0;
+  logic               in_zero = 1'b0;
   logic [15:0]        in_phase = '0;
   logic [15:0]        in_slope = '0;
   logic signed [11:0] in_offset = '0;
   logic [15:0]        in_gain = '0;
-  logic               in_zero = 1'b0;
   logic               out_valid;
   logic [15:0]        out_re;
   logic [15:0]        out_im;
@@ -40,8 +40,12 @@ module eq_lane_tb;
     results = $fopen(path, "w");
   end
 
-  // Line k of the stimulus is driven in cycle k + 4
+  // Line k of the stimulus is driven in cycle k + 4, and its rotor fields in cycle k + 5
   always @(posedge clk) begin
+    in_phase <= phase;
+    in_slope <= slope;
+    in_offset <= offset;
+    in_gain <= gain;
     if (out_valid) $fwrite(results, "%0d %h %h\n", cycle, out_re, out_im);
     cycle <= cycle + 1;
     rst <= cycle < 3;
@@ -51,10 +55,6 @@ module eq_lane_tb;
         in_valid <= valid;
         in_weights <= weights;
         in_tone <= tone;
-        in_phase <= phase;
-        in_slope <= slope;
-        in_offset <= offset;
-        in_gain <= gain;
         in_zero <= zero;
       end else begin
         in_valid <= 1'b0;

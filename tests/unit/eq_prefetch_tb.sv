@@ -29,17 +29,20 @@ module eq_prefetch_tb;
   logic              lane_valid = 1'b0;
   logic [10:0]       lane_tone = '0;
   logic [2:0]        lane_bank;
-
-  assign lane_bank = lane_tone[2:0];
+  logic [7:0]        lane_select;
+  logic [7:0]        lane_address;
   logic [11:0]       tone_count = 12'd2048;
 
-  logic              fetch_valid;
+  // The lanes' request as the readout's registers would hold it
+  assign lane_bank = lane_tone[2:0];
+  assign lane_select = lane_valid ? 8'(1 << lane_tone[2:0]) : 8'd0;
+  assign lane_address = lane_tone[10:3];
+
+  logic [7:0]        fetch_select;
   logic              fetch_urgent;
-  logic [10:0]       fetch_tone;
-  logic              fetch_grant;
-  logic [7:0][127:0] fetch_word;
-  logic              lane_grant;
-  logic [127:0]      lane_word;
+  logic [7:0]        fetch_address;
+  logic [127:0]      fetch_word;
+  logic [111:0]      lane_word;
   logic              ev_valid;
   logic              ev_start;
   logic              ev_pilot;
@@ -62,20 +65,18 @@ module eq_prefetch_tb;
   logic [7:0]        tracker_coast_limit;
 
   eq_weight_banks u_banks (
-    .clk         (clk),
-    .rst         (rst),
-    .write_valid (write_valid),
-    .write_tone  (write_tone),
-    .write_word  (write_word),
-    .fetch_valid (fetch_valid),
-    .fetch_urgent(fetch_urgent),
-    .fetch_tone  (fetch_tone),
-    .fetch_grant (fetch_grant),
-    .fetch_word  (fetch_word),
-    .lane_valid  (lane_valid),
-    .lane_tone   (lane_tone),
-    .lane_grant  (lane_grant),
-    .lane_word   (lane_word)
+    .clk          (clk),
+    .rst          (rst),
+    .write_valid  (write_valid),
+    .write_tone   (write_tone),
+    .write_word   (write_word),
+    .fetch_select (fetch_select),
+    .fetch_urgent (fetch_urgent),
+    .fetch_address(fetch_address),
+    .fetch_word   (fetch_word),
+    .lane_select  (lane_select),
+    .lane_address (lane_address),
+    .lane_word    (lane_word)
   );
 
   eq_prefetch dut (

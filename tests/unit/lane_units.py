@@ -22,7 +22,7 @@ LATENCY = {
     "eq_equalize": 4,
     "eq_sincos": 1,
     "eq_atan2": 7,
-    "eq_lane": 7,
+    "eq_lane": 6,
     "eq_pilot_tracker": 18,
 }
 
