@@ -50,6 +50,23 @@ check-floorplan-fails:
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_bad_floorplan \
 	  ODB=$(WORK_HOME)/bad_floorplan.odb
 
+# Clock tree on the placed design, and the project's clock figures at every corner and mode
+cts: place
+	$(ORFS) cts
+
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES := func shift
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+.PHONY: cts clock-report
+clock-report:
+	@status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  CORNER=$$corner MODE=$$mode ODB=$(CLOCK_ODB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl \
+	    > $(WORK_HOME)/clock_$${corner}_$${mode}.log 2>&1 || status=1; \
+	  grep -E "^(insertion|skew|register|sram|clock_slew|sinks|FAIL|ERROR|clock-report)" $(WORK_HOME)/clock_$${corner}_$${mode}.log; \
+	done; done; exit $$status
+
+ci-flow: export PLACE_REPAIR_TIMING = 0
 ci-flow: place
 
 clean-flow:
@@ -77,3 +94,23 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/
 picture:
 	ODB=$(RESULTS)/3_place.odb DEF=$(WORK_HOME)/placed.def openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(WORK_HOME)/placed.def -rd lefs="$(LEFS)" -rd out=doc/images/placed.png
+
+# Four-state reset simulation (Icarus)
+RESET_BUILD ?= build/reset_four_state
+
+.PHONY: reset-four-state reset-four-state-fails
+
+reset-four-state:
+	python3 scripts/reset_four_state.py --build $(RESET_BUILD) --lanes $(LANES)
+
+# The check must fail on clock gates that the core reset does not open. Exit status 1 is
+# a failed check, so a setup error (2) or a time-out (3) does not pass here.
+reset-four-state-fails:
+	python3 scripts/reset_four_state.py --build $(RESET_BUILD)-bad --lanes $(LANES) --gate-without-reset; \
+	  test $$? -eq 1
+
+# Scan shift through every chain of the placed database, then the exit from test mode
+.PHONY: scan-shift
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py --odb $(RESULTS)/3_place.odb \
+	  --chains $(WORK_HOME)/reports/asap7/emporia_eq/base/3_scan_chains.rpt --work $(WORK_HOME)/scan_shift

@@ -291,9 +291,10 @@ that finds no free half is dropped and its packet is untrained. LTF2 is never st
 The fields that a readout needs travel with the half: *N*, *D*, *b*, ``WEAK_LIMIT``,
 the pilot positions, the correction, the number of tones received, and the markers.
 
-Closed data symbols leave in the order in which they arrived. The lanes start a symbol
-once it has closed, the tracker has its correction, and the previous symbol has been
-read.
+Closed data symbols leave in the order in which they arrived. The lanes start reading a
+symbol a fixed 11 cycles after it has closed, once the previous symbol has been read, and
+its first tone meets the tracker's correction at the rotation. A symbol that starts later
+takes the correction kept with its half.
 
 Link rules
 ----------

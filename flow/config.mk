@@ -47,6 +47,10 @@ export CORE_UTILIZATION_TOLERANCE = 3
 export CORE_ASPECT = 2
 export CORE_MARGIN_UM = 2.16
 -include $(WORK_HOME)/outline.mk
+# ABC buffers high fanout nets with chains of small buffers, up to twenty in a row on the
+# weight unit's reciprocal (900 ps after placement). They go at the floorplan, and the
+# placed design is buffered again from real distances.
+export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # The lock synchronizer, the reset synchronizer and its two release flops stay off the chains.
 export SCAN_EXCLUDE = u_lock_sync.* u_reset_sync.*
@@ -66,7 +70,21 @@ export PLACE_DENSITY = 0.62
 # The timing-driven placer's buffer repair had not finished one pass over 209,000 nets
 # after 35 minutes, so the placement is wire-driven and timing is repaired after it.
 export GPL_TIMING_DRIVEN = 0
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+# The placed database is repaired for setup, except in CI, which checks constraints and
+# legality only.
+export PLACE_REPAIR_TIMING ?= 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Clock tree
+# A placed trunk and H-tree carry the clock to eight taps, and the tree builder takes
+# the leaves under the taps and the four gated nets (flow/clock_tree.tcl).
+CLOCK_TAPS = $(foreach tap,0 1 2 3 4 5 6 7,clock_tap_$(tap)_out)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
+export CTS_ARGS = -clk_nets {$(CLOCK_TAPS) clk_weight clk_lanes clk_tracker clk_egress} \
+  -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2

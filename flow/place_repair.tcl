@@ -6,7 +6,10 @@
 
 if {$::env(PLACE_REPAIR_TIMING)} {
   estimate_parasitics -placement
-  repair_timing_helper -setup
+  # A full repair of every endpoint took over 20 minutes at this size and stalled on
+  # paths that only the RTL can shorten, so it works on the worst tenth and stops.
+  set ::env(TNS_END_PERCENT) 10
+  repair_timing_helper -setup -max_iterations 1500
   detailed_placement
   estimate_parasitics -placement
   report_worst_slack -max -digits 1

@@ -7,6 +7,9 @@ module reset_four_state_tb;
   localparam int RESET_EDGES = 8;
   localparam int TONES = 16;
   localparam int EGRESS_DEPTH = 16;
+  localparam int LANE_STAGES = 6;
+  localparam int EQUALIZE_STAGES = 3;
+  localparam int WEIGHT_STAGES = 17;
   localparam int WAIT_LIMIT = 3000;
   localparam realtime WATCHDOG_NS = 20000.0;
 
@@ -54,7 +57,8 @@ module reset_four_state_tb;
   wire clk = dut.clk_bb;
 
   // Fault reporting
-  // A message is printed the first time that it comes up in a scenario.
+  // A fault is printed the first time that its subject comes up in a scenario, so a
+  // signal whose unknown bits keep moving is printed once.
   string scenario = "power-up";
   int    faults = 0;
   int    scenario_faults = 0;
@@ -62,16 +66,20 @@ module reset_four_state_tb;
   int    scenario_start = 0;
   string reported [$];
 
-  task automatic fault(input string message);
+  task automatic report(input string subject, input string message);
     faults++;
     scenario_faults++;
     foreach (reported[i]) begin
-      if (reported[i] == message) begin
+      if (reported[i] == subject) begin
         return;
       end
     end
-    reported.push_back(message);
+    reported.push_back(subject);
     $display("FAULT %.3f ns %s: %s", $realtime, scenario, message);
+  endtask
+
+  task automatic fault(input string message);
+    report(message, message);
   endtask
 
   task automatic end_scenario(input string next);
@@ -85,14 +93,73 @@ module reset_four_state_tb;
 
   task automatic known(input string name, input logic unknown, input string value);
     if (unknown) begin
-      fault($sformatf("%s is unknown (%s)", name, value));
+      report(name, $sformatf("%s is unknown (%s)", name, value));
     end
   endtask
 
   `define KNOWN(signal) known(`"signal`", $isunknown(signal), $sformatf("%b", signal));
 
+  // Flags of the generated banks, macros and lanes, gathered for the check
+  logic [7:0]                            buffer_ce;
+  logic [7:0]                            buffer_we;
+  logic [7:0]                            buffer_read_pending;
+  logic [7:0]                            buffer_read_done;
+  logic [7:0]                            buffer_lane_pending;
+  logic [7:0]                            buffer_lane_done;
+  logic [3:0]                            erasure_ce;
+  logic [3:0]                            erasure_we;
+  logic [3:0]                            erasure_read_pending;
+  logic [3:0]                            erasure_read_done;
+  logic [LANES-1:0][LANE_STAGES-1:0]     lane_valid_pipe;
+  logic [LANES-1:0][EQUALIZE_STAGES-1:0] lane_equalize_pipe;
+  logic [LANES-1:0]                      lane_equalize_valid;
+  logic [LANES-1:0]                      lane_sincos_valid;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar b = 0; b < 4; b++) begin : g_buffer_bank
+      assign buffer_ce[4 * h + b] = dut.u_symbol_buffer.g_half[h].g_bank[b].ce;
+      assign buffer_we[4 * h + b] = dut.u_symbol_buffer.g_half[h].g_bank[b].we;
+      assign buffer_read_pending[4 * h + b] = dut.u_symbol_buffer.g_half[h].g_bank[b].read_pending;
+      assign buffer_read_done[4 * h + b] = dut.u_symbol_buffer.g_half[h].g_bank[b].read_done;
+      assign buffer_lane_pending[4 * h + b] = dut.u_symbol_buffer.g_half[h].g_bank[b].lane_pending;
+      assign buffer_lane_done[4 * h + b] = dut.u_symbol_buffer.g_half[h].g_bank[b].lane_done;
+    end
+    for (genvar m = 0; m < 2; m++) begin : g_erasure_macro
+      assign erasure_ce[2 * h + m] = dut.u_erasure.g_half[h].g_part[m].ce;
+      assign erasure_we[2 * h + m] = dut.u_erasure.g_half[h].g_part[m].we;
+      assign erasure_read_pending[2 * h + m] = dut.u_erasure.g_half[h].g_part[m].read_pending;
+      assign erasure_read_done[2 * h + m] = dut.u_erasure.g_half[h].g_part[m].read_done;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign lane_valid_pipe[l] = dut.g_lane[l].u_lane.valid_pipe;
+    assign lane_equalize_pipe[l] = dut.g_lane[l].u_lane.u_equalize.valid_pipe;
+    assign lane_equalize_valid[l] = dut.g_lane[l].u_lane.u_equalize.out_valid;
+    assign lane_sincos_valid[l] = dut.g_lane[l].u_lane.u_sincos.out_valid;
+
+    // A copy narrower than its pipe would hide the last stages from the check.
+    initial begin
+      if ($bits(dut.g_lane[l].u_lane.valid_pipe) != LANE_STAGES
+          || $bits(dut.g_lane[l].u_lane.u_equalize.valid_pipe) != EQUALIZE_STAGES) begin
+        $fatal(1, "lane %0d has valid pipes of %0d and %0d stages, the harness copies %0d and %0d", l,
+               $bits(dut.g_lane[l].u_lane.valid_pipe), $bits(dut.g_lane[l].u_lane.u_equalize.valid_pipe),
+               LANE_STAGES, EQUALIZE_STAGES);
+      end
+    end
+  end
+
+  initial begin
+    if (dut.u_weight_unit.LATENCY != WEIGHT_STAGES) begin
+      $fatal(1, "the weight unit has %0d valid stages, the harness checks %0d",
+             dut.u_weight_unit.LATENCY, WEIGHT_STAGES);
+    end
+  end
+
   // Checked signals
   task automatic check_known();
+    logic stage;
+
     // Ports
     `KNOWN(out_valid)
     `KNOWN(scan_out)
@@ -102,15 +169,19 @@ module reset_four_state_tb;
     `KNOWN(dut.lock_synced)
 
     // Clock gates
+    `KNOWN(dut.u_weight_gate.enable)
     `KNOWN(dut.u_weight_gate.hold_count)
     `KNOWN(dut.u_weight_gate.open)
     `KNOWN(dut.clk_weight)
+    `KNOWN(dut.u_tracker_gate.enable)
     `KNOWN(dut.u_tracker_gate.hold_count)
     `KNOWN(dut.u_tracker_gate.open)
     `KNOWN(dut.clk_tracker)
+    `KNOWN(dut.u_lane_gate.enable)
     `KNOWN(dut.u_lane_gate.hold_count)
     `KNOWN(dut.u_lane_gate.open)
     `KNOWN(dut.clk_lanes)
+    `KNOWN(dut.u_egress_gate.enable)
     `KNOWN(dut.u_egress_gate.hold_count)
     `KNOWN(dut.u_egress_gate.open)
     `KNOWN(dut.clk_egress)
@@ -140,24 +211,19 @@ module reset_four_state_tb;
     `KNOWN(dut.item_valid)
 
     // Symbol buffer
-    `KNOWN(dut.u_symbol_buffer.g_half[0].g_bank[0].ce)
-    `KNOWN(dut.u_symbol_buffer.g_half[0].g_bank[1].ce)
-    `KNOWN(dut.u_symbol_buffer.g_half[0].g_bank[2].ce)
-    `KNOWN(dut.u_symbol_buffer.g_half[0].g_bank[3].ce)
-    `KNOWN(dut.u_symbol_buffer.g_half[1].g_bank[0].ce)
-    `KNOWN(dut.u_symbol_buffer.g_half[1].g_bank[1].ce)
-    `KNOWN(dut.u_symbol_buffer.g_half[1].g_bank[2].ce)
-    `KNOWN(dut.u_symbol_buffer.g_half[1].g_bank[3].ce)
-    `KNOWN(dut.u_symbol_buffer.g_half[0].g_bank[0].read_done)
-    `KNOWN(dut.u_symbol_buffer.g_half[0].g_bank[1].read_done)
-    `KNOWN(dut.u_symbol_buffer.g_half[0].g_bank[2].read_done)
-    `KNOWN(dut.u_symbol_buffer.g_half[0].g_bank[3].read_done)
-    `KNOWN(dut.u_symbol_buffer.g_half[1].g_bank[0].read_done)
-    `KNOWN(dut.u_symbol_buffer.g_half[1].g_bank[1].read_done)
-    `KNOWN(dut.u_symbol_buffer.g_half[1].g_bank[2].read_done)
-    `KNOWN(dut.u_symbol_buffer.g_half[1].g_bank[3].read_done)
+    `KNOWN(buffer_ce)
+    `KNOWN(buffer_we)
+    `KNOWN(buffer_read_pending)
+    `KNOWN(buffer_read_done)
+    `KNOWN(buffer_lane_pending)
+    `KNOWN(buffer_lane_done)
+    `KNOWN(dut.u_symbol_buffer.lane_hit)
 
     // Weight unit and banks
+    for (int k = 1; k <= WEIGHT_STAGES; k++) begin
+      stage = dut.u_weight_unit.valid_pipe[k];
+      known($sformatf("dut.u_weight_unit.valid_pipe[%0d]", k), $isunknown(stage), $sformatf("%b", stage));
+    end
     `KNOWN(dut.weight_valid)
     `KNOWN(dut.u_weight_banks.write_pending)
     `KNOWN(dut.u_weight_banks.bank_ce)
@@ -166,22 +232,30 @@ module reset_four_state_tb;
     `KNOWN(dut.u_weight_banks.lane_read)
     `KNOWN(dut.u_weight_banks.fetch_done)
     `KNOWN(dut.u_weight_banks.lane_done)
-    `KNOWN(dut.fetch_grant)
-    `KNOWN(dut.read_grant)
+    `KNOWN(dut.u_weight_banks.fetch_hit)
+    `KNOWN(dut.u_weight_banks.lane_hit)
 
     // Prefetch
     `KNOWN(dut.u_prefetch.head)
     `KNOWN(dut.u_prefetch.tail)
     `KNOWN(dut.u_prefetch.count)
     `KNOWN(dut.u_prefetch.arrive_next)
+    `KNOWN(dut.u_prefetch.pre_done)
+    `KNOWN(dut.u_prefetch.window_first)
+    `KNOWN(dut.u_prefetch.window_full)
+    `KNOWN(dut.u_prefetch.popped)
     `KNOWN(dut.u_prefetch.entry_state)
+    `KNOWN(dut.u_prefetch.entry_tag)
     `KNOWN(dut.u_prefetch.entry_in_window)
     `KNOWN(dut.u_prefetch.entry_arrived)
+    `KNOWN(dut.u_prefetch.entry_needed)
+    `KNOWN(dut.u_prefetch.fetch_valid)
+    `KNOWN(dut.u_prefetch.fetch_grant)
     `KNOWN(dut.u_prefetch.write_served)
     `KNOWN(dut.u_prefetch.return1_valid)
     `KNOWN(dut.u_prefetch.return2_valid)
-    `KNOWN(dut.u_prefetch.pre_done)
-    `KNOWN(dut.fetch_valid)
+    `KNOWN(dut.u_prefetch.return3_valid)
+    `KNOWN(dut.fetch_select)
     `KNOWN(dut.fetch_urgent)
     `KNOWN(dut.ev_valid)
     `KNOWN(dut.close_valid)
@@ -190,10 +264,14 @@ module reset_four_state_tb;
     // Pilot tracker
     `KNOWN(dut.u_pilot_tracker.pilot_taken)
     `KNOWN(dut.u_pilot_tracker.second_pass)
+    `KNOWN(dut.u_pilot_tracker.u_equalize.valid_pipe)
+    `KNOWN(dut.u_pilot_tracker.u_equalize.out_valid)
     `KNOWN(dut.u_pilot_tracker.start_pipe)
     `KNOWN(dut.u_pilot_tracker.taken_pipe)
     `KNOWN(dut.u_pilot_tracker.close_pipe)
     `KNOWN(dut.u_pilot_tracker.packet_pipe)
+    `KNOWN(dut.u_pilot_tracker.u_atan2_phase.valid_pipe)
+    `KNOWN(dut.u_pilot_tracker.u_atan2_slope.valid_pipe)
     `KNOWN(dut.u_pilot_tracker.coast)
     `KNOWN(dut.u_pilot_tracker.predicted_phase)
     `KNOWN(dut.u_pilot_tracker.phase_rate)
@@ -203,47 +281,63 @@ module reset_four_state_tb;
 
     // Readout
     `KNOWN(dut.u_readout.order_valid)
+    `KNOWN(dut.u_readout.order_half)
+    `KNOWN(dut.u_readout.settle)
     `KNOWN(dut.u_readout.close_count)
     `KNOWN(dut.u_readout.corr_count)
+    `KNOWN(dut.u_readout.half_sequence)
     `KNOWN(dut.u_readout.half_waiting)
     `KNOWN(dut.u_readout.half_corrected)
+    `KNOWN(dut.u_readout.write_slot)
+    `KNOWN(dut.u_readout.credit_back)
+    `KNOWN(dut.u_readout.credits)
+    `KNOWN(dut.u_readout.credit_available)
+    `KNOWN(dut.u_readout.credit_take)
     `KNOWN(dut.u_readout.active)
+    `KNOWN(dut.u_readout.current_half)
     `KNOWN(dut.u_readout.stream)
+    `KNOWN(dut.u_readout.starting)
+    `KNOWN(dut.u_readout.issue)
+    `KNOWN(dut.u_readout.request_valid)
+    `KNOWN(dut.u_readout.refused)
+    `KNOWN(dut.u_readout.granted)
     `KNOWN(dut.u_readout.tag_valid)
+    `KNOWN(dut.u_readout.tag_beat)
+    `KNOWN(dut.weight_select)
+    `KNOWN(dut.buffer_select)
+    `KNOWN(dut.erasure_select)
     `KNOWN(dut.release_valid)
-    `KNOWN(dut.read_request)
-    `KNOWN(dut.read_issue)
     `KNOWN(dut.next_read_valid)
-    `KNOWN(dut.credit_take)
     `KNOWN(dut.lane_in_valid)
     `KNOWN(dut.beat_valid)
 
     // Lanes
-    `KNOWN(dut.g_lane[0].u_lane.valid_pipe)
-    `KNOWN(dut.g_lane[0].u_lane.u_equalize.valid_pipe)
+    `KNOWN(lane_valid_pipe)
+    `KNOWN(lane_equalize_pipe)
+    `KNOWN(lane_equalize_valid)
+    `KNOWN(lane_sincos_valid)
     `KNOWN(dut.lane_out_valid)
 
     // Erasure marker
+    `KNOWN(dut.u_erasure.arrive_valid)
+    `KNOWN(dut.u_erasure.arrive_close)
     `KNOWN(dut.u_erasure.loss_valid)
     `KNOWN(dut.u_erasure.loss_close)
     `KNOWN(dut.u_erasure.pack_valid)
-    `KNOWN(dut.u_erasure.g_half[0].g_part[0].ce)
-    `KNOWN(dut.u_erasure.g_half[0].g_part[1].ce)
-    `KNOWN(dut.u_erasure.g_half[1].g_part[0].ce)
-    `KNOWN(dut.u_erasure.g_half[1].g_part[1].ce)
-    `KNOWN(dut.u_erasure.g_half[0].g_part[0].read_done)
-    `KNOWN(dut.u_erasure.g_half[0].g_part[1].read_done)
-    `KNOWN(dut.u_erasure.g_half[1].g_part[0].read_done)
-    `KNOWN(dut.u_erasure.g_half[1].g_part[1].read_done)
+    `KNOWN(erasure_ce)
+    `KNOWN(erasure_we)
+    `KNOWN(erasure_read_pending)
+    `KNOWN(erasure_read_done)
+    `KNOWN(dut.u_erasure.read_hit)
 
     // Egress
+    `KNOWN(dut.u_egress.arrival_valid)
     `KNOWN(dut.u_egress.head)
     `KNOWN(dut.u_egress.tail)
     `KNOWN(dut.u_egress.count)
-    `KNOWN(dut.u_egress.credits)
     `KNOWN(dut.u_egress.skid_valid)
+    `KNOWN(dut.credit_return)
     `KNOWN(dut.egress_busy)
-    `KNOWN(dut.credit_available)
   endtask
 
   // Every clock gate must pass an edge that is taken in core reset.

@@ -24,11 +24,11 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | WNS -904 ps, TNS -422 ns after placement (2,888 failing endpoints) | `first-placement`, RTL `5c0926f` |
-| latency, last tone in to first beat out | at most 40 cycles | 32 cycles (36 worst case) | bench `workload` and all runs, RTL `2a70d6e` |
-| symbol cycles, 2,048 tones | at most 2,100 | 2,048 | bench `workload`, RTL `2a70d6e` |
+| latency, last tone in to first beat out | at most 40 cycles | 27 cycles (33 worst case, `drain_overlap`) | bench `workload` and all runs, RTL `ebcc480` |
+| symbol cycles, 2,048 tones | at most 2,100 | 2,048 | bench `workload`, RTL `ebcc480` |
 | cells, `LANES` = 2 / 1 | about 50,000 (sign-off ceiling 150,000 logic cells) | 221,034 / 201,611 flat; 222,772 hierarchical with `LANES` = 2 | `first-synthesis`, `fe7e1d1` and `5c0926f` |
 | utilization, aspect | 52%, 2:1 | 53.9% of a 454 x 227 µm core | `first-placement` |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, `2a70d6e` |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, `ebcc480` |
 | insertion delay, skew | at most 350 ps, 80 ps | not measured (no clock tree yet) | |
 | SLVT share | at most 25% of cells | 9.9% after synthesis | `first-synthesis` |
 | static IR drop | at most 2% | not measured (not routed) | |
