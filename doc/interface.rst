@@ -299,9 +299,15 @@ takes the correction kept with its half.
 Link rules
 ----------
 
-- Symbols of any kind start at least 13,056 cycles (13.6 µs) apart. The block itself
-  needs only ``N + 64`` cycles between the start markers of two data symbols, with
-  ``out_ready`` high, to lose none, and ``N + 32`` cycles from an LTF2 start marker to
+- Symbols of any kind start at least 13,056 cycles (13.6 µs) apart, and at that period
+  no data symbol is lost with ``out_ready`` high. Closer data symbols are accepted as long
+  as a half is free at each start marker, which is a matter of how long the readout takes.
+  With two lanes a readout takes about ``N + 2`` cycles, but up to ``N + 283`` where
+  the tone-mapper distance is a multiple of 8 and the next symbol arrives meanwhile,
+  because the arriving tones' urgent prefetches then win the lanes' bank. With one lane it
+  takes ``2N + 2`` cycles and up to about ``2N + 650``, because the lane reads each weight
+  word once for each stream. A symbol that finds no free half is dropped as above.
+  ``N + 32`` cycles from an LTF2 start marker to
   the next data symbol's is always enough, because the last weights are written about
   20 cycles after LTF2's last tone. A data tone that arrives before its weight has been
   written is equalized with the old weight word. The 16-tone bench case uses exactly

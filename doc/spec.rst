@@ -40,7 +40,13 @@ symbol, counted from 0 at the start marker. The tone plan has *N* tones
 
 With ``LANES`` = 2 each lane computes one stream of every tone, so one beat leaves each
 cycle while ``out_ready`` is high. With ``LANES`` = 1 the lane computes both streams of
-a tone in two cycles, and a beat leaves every other cycle. The beats are the same.
+a tone in two cycles, and a beat leaves every other cycle. The beats are the same, as
+long as the data symbols are far enough apart that none is dropped. One lane reads a
+symbol in 2N + 2 cycles, and in up to 2N + 630 cycles at N = 2048 while the next symbol
+arrives, because the lanes then lose reads to the prefetch of the arriving tones. With
+one lane the start markers of two data symbols must therefore be about 2N + 650 cycles
+apart to lose none. The 13,056-cycle symbol period of the link rules gives that at every
+N, but a spacing chosen for two lanes does not.
 
 Arithmetic conventions
 ======================
