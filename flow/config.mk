@@ -53,7 +53,7 @@ export CORE_MARGIN_UM = 2.16
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # The lock synchronizer, the reset synchronizer and its two release flops stay off the chains.
-export SCAN_EXCLUDE = u_lock_sync.* u_reset_sync.*
+export SCAN_EXCLUDE = u_lock_sync/* u_reset_sync/*
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -76,14 +76,11 @@ export PLACE_REPAIR_TIMING ?= 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree
-# A placed trunk and H-tree carry the clock to eight taps, and the tree builder takes
-# the leaves under the taps and the four gated nets (flow/clock_tree.tcl).
-CLOCK_TAPS = $(foreach tap,0 1 2 3 4 5 6 7,clock_tap_$(tap)_out)
+# A placed trunk and H-tree carry the clock to eight taps, the clock gates are copied
+# for each tap, and the tree builder takes only the leaves under the taps and the gated
+# nets, which flow/clock_tree.tcl names in CTS_ARGS.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
-export CTS_ARGS = -clk_nets {$(CLOCK_TAPS) clk_weight clk_lanes clk_tracker clk_egress} \
-  -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing

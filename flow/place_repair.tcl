@@ -4,6 +4,9 @@
 # that the placed figures show what the RTL leaves after sizing and buffering, and the
 # tree starts from a placement whose long paths are already buffered.
 
+# Chains by location, before any repair sees the scan nets
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 if {$::env(PLACE_REPAIR_TIMING)} {
   estimate_parasitics -placement
   # A full repair of every endpoint took over 20 minutes at this size and stalled on

@@ -219,6 +219,177 @@ if {$stitched == 0} {
   fail "$chains scan chains for [llength $chain_inputs] scan_in ports"
 }
 
+# Chain rules, once scan_out is driven by the chains
+# Scan nets may pass through buffers, which timing repair and hold fixing insert.
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $iterm
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend scan_flops $inst
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+    lappend plain_flops $inst
+  }
+}
+set chain_ports [lsort -dictionary [lmap bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set bterm
+}]]
+set driven 0
+foreach bterm $chain_ports {
+  if {[regexp {/QN$} [scan_source [$bterm getNet]]]} {
+    incr driven
+  }
+}
+set synchronizer {^(u_lock_sync|u_reset_sync)[./]}
+if {$driven == 0} {
+  puts "chain rules: scan_out is not driven by chains yet"
+} else {
+  if {[llength $chain_ports] != 16} {
+    fail "[llength $chain_ports] scan_out ports, not 16"
+  }
+  set on_chain [dict create]
+  set lengths {}
+  for {set chain 0} {$chain < [llength $chain_ports]} {incr chain} {
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    if {$in_term eq "NULL" || [$in_term getNet] eq "NULL"} {
+      fail "scan_in\[$chain\] heads no chain"
+      continue
+    }
+    set loads [scan_loads [$in_term getNet]]
+    set length 0
+    set last ""
+    while 1 {
+      if {[llength $loads] != 1} {
+        fail "chain $chain has [llength $loads] successors after [expr {$last eq "" ? "scan_in" : $last}]"
+        break
+      }
+      set load [lindex $loads 0]
+      if {[string match scan_out* [$load getName]]} {
+        if {[$load getName] ne "scan_out\[$chain\]"} {
+          fail "chain $chain ends at [$load getName]"
+        }
+        break
+      }
+      set inst [$load getInst]
+      set last [$inst getName]
+      if {[dict exists $on_chain $last]} {
+        fail "$last is reached twice, from chains [dict get $on_chain $last] and $chain"
+        break
+      }
+      dict set on_chain $last $chain
+      incr length
+      set loads [scan_loads [[$inst findITerm QN] getNet]]
+    }
+    lappend lengths $length
+    if {[regexp $synchronizer $last]} {
+      fail "chain $chain ends on the synchronizer flop $last"
+    }
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  puts "chain lengths: $lengths"
+  if {$longest - $shortest > 1} {
+    fail "chain lengths range from $shortest to $longest"
+  }
+  set missing 0
+  foreach inst $scan_flops {
+    if {![dict exists $on_chain [$inst getName]]} {
+      if {[incr missing] <= 5} {
+        fail "[$inst getName] is on no chain"
+      }
+    }
+  }
+  puts "scan flops on no chain: $missing of [llength $scan_flops]"
+
+  # Every core flop is a scan flop, and no synchronizer flop is one
+  foreach inst $plain_flops {
+    if {![regexp $synchronizer [$inst getName]]} {
+      fail "[$inst getName] ([[$inst getMaster] getName]) is not a scan flop"
+    }
+  }
+  foreach inst $scan_flops {
+    if {[regexp $synchronizer [$inst getName]]} {
+      fail "synchronizer flop [$inst getName] is on a chain"
+    }
+  }
+
+  set enable_sources [dict create]
+  set off_enable 0
+  foreach inst $scan_flops {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} {
+      set source ""
+    } elseif {[dict exists $enable_sources $net]} {
+      set source [dict get $enable_sources $net]
+    } else {
+      set source [scan_source $net]
+      dict set enable_sources $net $source
+    }
+    if {$source ne "scan_en"} {
+      if {[incr off_enable] <= 5} {
+        fail "[$inst getName]/SE comes from [expr {$source eq "" ? "nothing" : $source}], not scan_en"
+      }
+    }
+  }
+  puts "scan flops with SE off scan_en: $off_enable"
+}
+
 if {[llength $failures]} {
   puts "Floorplan check failed: [llength $failures] problems"
   exit 1
