@@ -24,7 +24,7 @@ set quarter_y [expr {($core_y1 - $core_y0) / 4.0}]
 # average of the lower layers.
 set_wire_rc -clock -layer M5
 
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set tree_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 
 # Macro outlines with their halo, where no buffer can stand
@@ -104,11 +104,11 @@ $mux setPlacementStatus PLACED
 lassign [$mux getLocation] mux_x mux_y
 set mux_x [expr {$mux_x / double($dbu)}]
 set mux_y [expr {$mux_y / double($dbu)}]
+# The early tree's five stages took 180 ps, almost all of it in the buffers, so the trunk
+# has three stronger ones.
 set trunk_points [list \
-  [list $mux_x [expr {($mux_y + $center_y) / 2.0}]] \
   [list $mux_x $center_y] \
-  [list [expr {$mux_x + ($center_x - $mux_x) / 3.0}] $center_y] \
-  [list [expr {$mux_x + 2.0 * ($center_x - $mux_x) / 3.0}] $center_y]]
+  [list [expr {($mux_x + $center_x) / 2.0}] $center_y]]
 set net $source_net
 set index 0
 foreach point $trunk_points {
@@ -130,7 +130,7 @@ foreach side_x {-1 1} {
       set x3 [expr {$x1 + $side_tap * $quarter_x / 2.0}]
       set tap_name clock_tap_[llength $taps]
       set tap_net [clock_buffer $tap_name $tree_master $x3 $y2 $net2]
-      lappend taps [list $tap_net $x3 $y2]
+      lappend taps [list $tap_net $x3 $y2 $net2]
     }
   }
 }
@@ -149,16 +149,93 @@ proc clock_nearest_tap {taps x y} {
   return $best
 }
 
-# Registers and clock gates to their nearest tap
-set ::clock_taps $taps
-foreach iterm $sinks {
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  $iterm connect [clock_nearest_tap $taps $x $y]
+proc clock_nearest_index {taps x y} {
+  set best 0
+  set best_distance 1e30
+  set index 0
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
 }
+
+proc clock_center {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Registers to their nearest tap
+set ::clock_taps $taps
+set gates {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    continue
+  }
+  $iterm connect [clock_nearest_tap $taps {*}[clock_center $inst]]
+}
+
+# Clock gates: one copy for each tap that has registers of the gate, fed from the
+# tap's input beside the tap buffer, so that no gated tree is deeper than one leaf tree.
+# The early tree had each gate at the bottom of a leaf tree and 6,909 registers under
+# the weight unit's gate, 120 to 150 ps deeper than the ungated registers.
+set gated_nets {}
+foreach gate $gates {
+  set gate_name [$gate getName]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set index [clock_nearest_index $taps {*}[clock_center [$iterm getInst]]]
+    dict lappend groups $index $iterm
+  }
+  set enable_net [[$gate findITerm ENA] getNet]
+  set test_net [[$gate findITerm SE] getNet]
+  set first 1
+  foreach index [lsort -integer [dict keys $groups]] {
+    lassign [lindex $taps $index] tap_net tap_x tap_y feed_net
+    if {$first} {
+      set copy $gate
+      set copy_net $gated_net
+      set first 0
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] ${gate_name}_tap$index]
+      set copy_net [odb::dbNet_create $block [$gated_net getName]_tap$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm ENA] connect $enable_net
+      [$copy findITerm SE] connect $test_net
+      [$copy findITerm GCLK] connect $copy_net
+      foreach iterm [dict get $groups $index] {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    [$copy findITerm CLK] disconnect
+    [$copy findITerm CLK] connect $feed_net
+    lassign [clock_free_point [expr {$tap_x + 2.0}] [expr {$tap_y + 2.0}]] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    lappend gated_nets [$copy_net getName]
+    puts "[$copy getName] on [$feed_net getName]: [llength [dict get $groups $index]] registers"
+  }
+}
+
 foreach tap $taps {
   set net [lindex $tap 0]
   puts "[$net getName]: [expr {[llength [$net getITerms]] - 1}] sinks"
 }
 puts "Clock: [llength $sinks] sinks on eight taps, [llength $::clock_sram_pins] SRAM clock pins held back"
+
+# The tree builder takes the tap nets and every gated net.
+set tap_names [lmap tap $taps {[lindex $tap 0] getName}]
+set ::env(CTS_ARGS) [list -clk_nets [concat $tap_names $gated_nets] \
+  -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}]

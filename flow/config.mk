@@ -47,11 +47,7 @@ export CORE_UTILIZATION_TOLERANCE = 3
 export CORE_ASPECT = 2
 export CORE_MARGIN_UM = 2.16
 -include $(WORK_HOME)/outline.mk
-# ABC buffers high fanout nets with chains of small buffers, up to twenty in a row on the
-# weight unit's reciprocal (900 ps after placement). They go at the floorplan, and the
-# placed design is buffered again from real distances.
-export REMOVE_ABC_BUFFERS = 1
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 # The lock synchronizer, the reset synchronizer and its two release flops stay off the chains.
 export SCAN_EXCLUDE = u_lock_sync/* u_reset_sync/*
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl

@@ -6,7 +6,7 @@ if {[ord::get_db_block] eq "NULL"} {
 set started [clock milliseconds]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Scan flops by center, and plain flops left off the chains
 set flops {}

@@ -75,6 +75,45 @@ that the clock plan does not hold on this die, for three reasons:
   registers are late, not because the SRAMs are early. The lead follows once the leaves
   are shallow.
 
+A second run on the same placement put the findings to work: a trunk of three BUFx24
+stages, and a copy of each clock gate for every tap that has registers of its unit, fed
+from the tap's input beside the tap buffer (18 gates in place of 4). The tree builder
+then takes the tap nets and the 18 gated nets.
+
+.. list-table:: Second tree, SS, ``func``
+   :header-rows: 1
+
+   * - point
+     - first tree (ps)
+     - second tree (ps)
+   * - clock mux output
+     - 38
+     - 51
+   * - root buffer output
+     - 218
+     - 230
+   * - tap outputs
+     - 342 to 369
+     - 364 to 409
+   * - gated clock outputs
+     - 476 and later
+     - 359 to 387
+   * - insertion, latest register
+     - 729
+     - 593
+   * - skew
+     - 400
+     - 242
+
+The gates now switch about as early as the taps, so the gated registers are no longer
+the latest. The latest registers are now ungated capture registers in the weight
+array's channels, 185 ps below their tap. The trunk did not get faster: the mux now
+drives the large input of a BUFx24 through 80 µm of wire (179 ps of slew at its output),
+and the trunk buffers' own delay is about 40 ps each. What remains is the depth of the
+leaf trees under the taps and the trunk's first stage. More taps with fewer registers
+each, a small buffer right at the mux, and taps placed in the arrays' channels are the
+next steps. Insertion and skew stay open items.
+
 The shift mode reports only the 7,969 ungated registers, because OpenSTA passes no
 clock edge through an ICG cell whose test enable is held at 1; the script lists every
 register without an arrival and fails, as it should. The SLVT share of the clocked
