@@ -47,8 +47,8 @@ see ``tb/README.rst``).
      - serious
      - SLVT mux, trunk, H-tree, leaf buffers and clock gates, and an early tree on the
        placed floorplan to check the estimate.
-     - early clock tree run in ``runs/``; the insertion script at every corner once
-       the tree is built
+     - run ``early-clock-tree`` with ``make clock-report`` at every corner and mode
+       (open: 593 ps of insertion at SS on the second tree)
    * - DR-5
      - Configuration read live lets the next packet's words change the distance or plan
        of a symbol being read, and a noise word during LTF2 splits one packet's
@@ -63,8 +63,8 @@ see ``tb/README.rst``).
        high.
      - moderate
      - The core reset forces every clock gate open.
-     - bench ``resets`` (reset with beats waiting and ``out_ready`` low); four-state
-       reset simulation
+     - bench ``resets`` (reset with beats waiting and ``out_ready`` low);
+       ``make reset-four-state`` (egress full and idle, gates closed), in CI
    * - DR-7
      - An egress that advances on a registered ``out_ready`` repeats a beat or offers
        one only every other cycle.
@@ -85,7 +85,8 @@ see ``tb/README.rst``).
      - moderate
      - SRAM clock pins 25 to 40 ps ahead of the flops' mean at SS, at least 12 ps at FF,
        flops within 30 ps.
-     - the skew script at every corner, once the tree is built
+     - ``make clock-report`` at every corner (open: the lead is -7 to 121 ps on the
+       second early tree)
    * - DR-10
      - Sign-off adds the specified SRAM power to the kit model's clock energy, up to
        about 4.7 mW a 256x128 macro.
@@ -110,7 +111,8 @@ see ``tb/README.rst``).
      - minor
      - ``scan_mode`` holds the reset synchronizer in reset, so leaving test mode ends
        with a full synchronized reset.
-     - bench ``resets`` (``scan_mode`` pulse); scan shift simulation once chains exist
+     - bench ``resets`` (``scan_mode`` pulse); ``make scan-shift``, which ends by
+       leaving test mode
    * - R2-1
      - A data symbol blanked by 25% leaves every point at 0.75 of its size, which the
        decoder slices wrongly and cannot correct.
@@ -130,7 +132,8 @@ see ``tb/README.rst``).
      - moderate
      - Two plain ``clk_bb`` flops, outside the scan chains, follow the synchronizer, so
        the core reset asserts and releases synchronously.
-     - sign-off crossing and timing checks; bench ``resets``
+     - sign-off crossing and timing checks; bench ``resets``; the floorplan check's
+       chain rules (the synchronizer exclusion had matched no flop until ``49fe8bd``)
    * - R2-4
      - A short LTF2 leaves half of the old packet's weights in use with high
        reliability.
