@@ -66,6 +66,19 @@ clock-report:
 	  grep -E "^(insertion|skew|register|sram|clock_slew|sinks|FAIL|ERROR|clock-report)" $(WORK_HOME)/clock_$${corner}_$${mode}.log; \
 	done; done; exit $$status
 
+# Whole sign-off: the flow to GDS, the sign-off command in both modes and every corner,
+# and the project's own scripts. Every part runs, and any failure fails the target.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(ORFS) finish || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/slvt_share.tcl || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory reset-four-state || status=1; \
+	signoff run signoff/emporia_eq.toml || status=1; \
+	exit $$status
+
 ci-flow: export PLACE_REPAIR_TIMING = 0
 ci-flow: place
 
@@ -111,6 +124,7 @@ reset-four-state-fails:
 
 # Scan shift through every chain of the placed database, then the exit from test mode
 .PHONY: scan-shift
+SCAN_ODB ?= $(RESULTS)/3_place.odb
 scan-shift:
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py --odb $(RESULTS)/3_place.odb \
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py --odb $(SCAN_ODB) \
 	  --chains $(WORK_HOME)/reports/asap7/emporia_eq/base/3_scan_chains.rpt --work $(WORK_HOME)/scan_shift

@@ -12,3 +12,17 @@ foreach iterm $::clock_sram_pins {
   puts "[[$iterm getInst] getName] clock on [$tap getName]"
 }
 estimate_parasitics -placement
+
+# Timing repair on the built tree, with the port budgets against the registers' real mean
+# arrival. The early-tree runs leave it out with CLOCK_TREE_REPAIR=0.
+if {$::env(CLOCK_TREE_REPAIR)} {
+  set ::clock_tree_built 1
+  source $::env(FUNCTIONAL_SDC)
+  estimate_parasitics -placement
+  repair_timing_helper
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}

@@ -77,7 +77,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # nets, which flow/clock_tree.tcl names in CTS_ARGS.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
+# The stock repair after the tree is replaced by our own in clock_tree_post.tcl, which
+# first recomputes the port budgets from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_REPAIR ?= 1
+export FUNCTIONAL_SDC = $(FLOW_DIR)/constraints/func.sdc
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export MIN_ROUTING_LAYER = M2
