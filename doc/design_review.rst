@@ -145,9 +145,11 @@ see ``tb/README.rst``).
      - Sign-off power averaged over the sustained workload is about a sixth of the
        power while a burst arrives during a drain, so the IR figure is optimistic.
      - moderate
-     - The power window for IR is the part of the ``drain_overlap`` run in which a
-       burst arrives while the lanes drain, and the grid is sized from that power.
-     - sign-off IR check on that window, once routed
+     - The IR run takes its power over the first overlap of the ``drain_overlap``
+       run, in which the second data symbol of the packet at distance 20 arrives while
+       the first drains (``power.from_ns`` and ``power.to_ns``), and the grid is sized
+       from that power.
+     - sign-off power and IR checks on that window, once routed
    * - R2-6
      - A start marker inside an open symbol restarts the count, so the open symbol
        vanishes and the decoder's count slips.

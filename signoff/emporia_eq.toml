@@ -31,6 +31,9 @@ model = ["views/bbpll_model.sv"]
 [power]
 workload = "case=drain_overlap"
 mode = "func"
+# Bench time in which the first packet's second data symbol arrives while its first drains (distance 20)
+from_ns = 6920.0
+to_ns = 9034.0
 
 # The specification gives the straps no budget, because they are static. They get the
 # scan shift mode's budget in the functional mode too, so that their port buffers are timed.
