@@ -34,13 +34,14 @@ place: floorplan
 
 # Every mode's constraints on the placed database: no unconstrained endpoint and no
 # name that matches nothing
+CHECK_ODB ?= $(RESULTS)/3_place.odb
 check-constraints:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=3_check_func MODE=func
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=3_check_shift MODE=shift
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=3_check_func MODE=func ODB=$(CHECK_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=3_check_shift MODE=shift ODB=$(CHECK_ODB)
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
-	  ODB=$(RESULTS)/3_place.odb
+	  ODB=$(CHECK_ODB)
 
 # The floorplan check must reject a database with a rotated SRAM, a cell in the PLL halo
 # and a tone pin on the east edge.
@@ -79,8 +80,14 @@ signoff:
 	signoff run signoff/emporia_eq.toml || status=1; \
 	exit $$status
 
-ci-flow: export PLACE_REPAIR_TIMING = 0
-ci-flow: place
+# CI takes the flow through global placement, stitches the chains on that database and
+# checks it. The resizer after it has taken from 7 to over 30 minutes at this size.
+CI_ODB := $(WORK_HOME)/3_3_place_gp_stitched.odb
+ci-flow: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_3_scan_stitch \
+	  ODB=$(RESULTS)/3_3_place_gp.odb OUT=$(CI_ODB) SCAN_REPORT=$(WORK_HOME)/3_3_scan_chains.rpt
+	$(MAKE) --no-print-directory check-constraints check-floorplan CHECK_ODB=$(CI_ODB)
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(WORK_HOME)/outline.mk

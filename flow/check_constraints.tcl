@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # OpenSTA only warns when a name matches nothing, so the object queries are made to fail.

@@ -7,6 +7,7 @@ set excluded $::env(SCAN_EXCLUDE)
 
 set swapped 0
 set kept {}
+set scan_insts {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive vt]} continue
@@ -38,8 +39,27 @@ foreach inst [$block getInsts] {
   }
   [$scan_inst findITerm SE] connect $scan_enable
   [$scan_inst findITerm SI] connect [dict get $nets QN]
+  lappend scan_insts $scan_inst
   incr swapped
 }
+
+# Scan enable tree, one buffer for every 256 flops in name order, so each unit's flops
+# share buffers. Left as one net of 20,000 pins, the resizer spent over 20 minutes in its
+# parasitics without finishing.
+set enable_master [$db findMaster BUFx4_ASAP7_75t_L]
+set ordered [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $scan_insts]
+set group 0
+for {set first 0} {$first < [llength $scan_insts]} {incr first 256} {
+  set buffer [odb::dbInst_create $block $enable_master scan_enable_buffer_$group]
+  set net [odb::dbNet_create $block scan_enable_$group]
+  [$buffer findITerm A] connect $scan_enable
+  [$buffer findITerm Y] connect $net
+  foreach inst [lrange $ordered $first [expr {$first + 255}]] {
+    [$inst findITerm SE] connect $net
+  }
+  incr group
+}
+puts "Scan enable: $group buffers of 256 flops at most"
 
 puts "Scan swap: $swapped flops to SDFH, [llength $kept] kept plain"
 foreach name $kept {

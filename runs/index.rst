@@ -58,3 +58,43 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - 29,255
      - ``first-placement.rst``
+   * - placement with repair of the worst tenth, RTL before the read rework
+     - ``e4d905d``
+     - placement
+     - -322
+     - -136
+     - -
+     - -
+     - -
+     - -
+     - ``early-clock-tree.rst``
+   * - early clock tree, trunk of five stages
+     - ``e4d905d``
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``early-clock-tree.rst``
+   * - early clock tree, three-stage trunk and gate copies
+     - ``e4d905d``
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``early-clock-tree.rst``
+   * - removal of ABC's buffers, all and then the arithmetic units' (two runs, stopped)
+     - ``ebcc480``
+     - placement, resizer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``second-placement.rst``

@@ -49,7 +49,7 @@ step reset-four-state-fails make reset-four-state-fails
 step function signoff_run build/signoff-ci --only lock,design,bench,mutants,coverage
 step flow make ci-flow
 step floorplan-check-fails make check-floorplan-fails
-step early signoff_run build/signoff-early --early build/flow/results/asap7/emporia_eq/base/3_place.odb
+step early signoff_run build/signoff-early --early build/flow/3_3_place_gp_stitched.odb
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"

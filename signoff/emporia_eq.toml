@@ -41,3 +41,16 @@ to_ns = 9034.0
 name = ["pll_enable", "pll_trim"]
 modes = ["func"]
 input_ns = [0.0, 3.0]
+
+# Once stitched, the chains' end flops are clocked by clk_bb in the functional mode too,
+# so the scan ports take the functional edges' budgets there (north edge, as the tone
+# input and the decoder output).
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.470]

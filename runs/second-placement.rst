@@ -1,0 +1,74 @@
+=============================================
+Second placement: reads across the die
+=============================================
+
+The first placement (``first-placement.rst``) failed by up to 904 ps on requests that
+crossed the die in one cycle: the readout's tone counter to the buffer banks' address
+registers, the prefetch's requests and the combinational grant back from the weight
+banks, the erasure marker and the egress credits. Commit ``ebcc480`` reworked these
+paths. Every read of the buffer, weight and erasure stores now leaves a request register
+at its source, lands in the bank's own input registers, is captured and merged beside
+the macros and lands again in a register beside its consumer. Bank outcomes are worked
+out at each requester from registered copies of the other requests, so no grant crosses
+the die. To keep the 40-cycle latency, the readout no longer waits for the tracker: it
+starts a closed half 11 cycles after the close, and the correction joins at the lanes'
+rotation. The bench's latency fell from 32 to 27 cycles (36 to 33 at worst).
+
+Path list of the placement before the rework (RTL ``e4d905d``, after ``repair_design``,
+no timing repair), worst endpoint by source and destination unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - endpoints
+     - worst (ps)
+   * - weight unit, weight unit
+     - 918
+     - -938
+   * - readout, symbol buffer
+     - 80
+     - -837
+   * - readout, prefetch
+     - 111
+     - -735
+   * - readout, erasure
+     - 41
+     - -688
+   * - readout, egress
+     - 5
+     - -536
+   * - prefetch, prefetch
+     - 137
+     - -356
+   * - ingress, prefetch
+     - 84
+     - -217
+   * - tracker, tracker
+     - 68
+     - -189
+   * - lane, lane
+     - 41
+     - -148
+   * - reset synchronizer, erasure
+     - 7
+     - -126
+
+The weight unit's worst path is not logic. ABC buffered each bit of the 11-bit
+reciprocal, which feeds 32 partial-product multipliers, with a chain of twenty BUFx2 in
+a row, so the path spends 1,690 of its 1,918 ps in buffers::
+
+   u_weight_unit/recip_s14[9]$_SDFF_PP0_/QN   59 ps
+   20 x BUFx2_ASAP7_75t_SL, fanout 8 to 10    1,686 ps
+   AOI221, OA21, INV, AO22                    173 ps
+   u_weight_unit/byte_product_s15[1][288]/D   -938 ps slack
+
+Two runs removed ABC's buffers at the floorplan, so that the placed design would be
+buffered from real distances: first every buffer (``REMOVE_ABC_BUFFERS``), then only
+the trees of up to 600 loads inside the arithmetic units. Both runs stopped making
+progress in ``repair_design`` at about 200,000 of 230,000 nets, inside the parasitic
+reduction of one net (``sta::ReduceToPiElmore::reduceElmoreDfs``), and were stopped
+after more than 20 minutes. The flow keeps ABC's buffers, and the reciprocal needs
+copies of its register in the RTL, one for each group of multipliers.
+
+RESULTS_SECTION

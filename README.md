@@ -8,12 +8,11 @@ decoder. It is one flat ASAP7 block, `emporia_eq`, clocked at 960 MHz by the bas
 PLL `bbpll` in its southwest corner, with 16 `fakeram_256x128` and 4 `fakeram_256x64`
 macros.
 
-**Status: not signed off.** This is the trial netlist. The RTL, model and testbench are
-complete at full size and pass, and the flow runs through placement, but the block is
-four times its planned size and misses timing by 904 ps after placement. Open items are
-listed in `signoff/pending` and below. The sign-off checks that the installed command
-does not make (insertion delay and skew, clock slew, the scan shift simulation, the
-four-state reset simulation) are not written yet.
+**Status: not signed off.** The RTL, model and testbench are complete at full size and
+pass, and the flow runs through placement, scan stitching and an early clock tree. The
+block is four times its planned size, misses timing after placement, and its early
+clock tree misses the insertion and skew limits. It has not been routed. Open items are
+listed in `signoff/pending` and under "Open items" below.
 
 ![placed layout](doc/images/placed.png)
 
@@ -23,14 +22,18 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | WNS -904 ps, TNS -422 ns after placement (2,888 failing endpoints) | `first-placement`, RTL `5c0926f` |
-| latency, last tone in to first beat out | at most 40 cycles | 27 cycles (33 worst case, `drain_overlap`) | bench `workload` and all runs, RTL `ebcc480` |
+| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | PLACED_FIGURE | PLACED_RUN |
+| latency, last tone in to first beat out | at most 40 cycles | 27 cycles (33 worst case, `drain_overlap`) | bench, all runs, RTL `ebcc480` |
 | symbol cycles, 2,048 tones | at most 2,100 | 2,048 | bench `workload`, RTL `ebcc480` |
-| cells, `LANES` = 2 / 1 | about 50,000 (sign-off ceiling 150,000 logic cells) | 221,034 / 201,611 flat; 222,772 hierarchical with `LANES` = 2 | `first-synthesis`, `fe7e1d1` and `5c0926f` |
-| utilization, aspect | 52%, 2:1 | 53.9% of a 454 x 227 µm core | `first-placement` |
+| cells, `LANES` = 2 / 1 | about 50,000 (sign-off ceiling 150,000 logic cells) | 234,329 with `LANES` = 2 (hierarchical, RTL `ebcc480`); first synthesis 221,034 / 201,611 flat | `first-synthesis`, `fe7e1d1`; this session's synthesis of `ebcc480` |
+| utilization, aspect | 52%, 2:1 | UTIL_FIGURE | PLACED_RUN |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, `ebcc480` |
-| insertion delay, skew | at most 350 ps, 80 ps | not measured (no clock tree yet) | |
-| SLVT share | at most 25% of cells | 9.9% after synthesis | `first-synthesis` |
+| coverage | 90% of lines and branches | 97.2% of lines, 95.6% of branches | `signoff --only coverage`, RTL `ebcc480` |
+| insertion delay, skew at SS | at most 350 ps, 80 ps | 593 ps, 242 ps on the second early tree | `early-clock-tree`, RTL `e4d905d` |
+| SRAM clock lead at SS | 25 to 40 ps | -7 to 121 ps on the second early tree | `early-clock-tree` |
+| SLVT share | at most 25% of cells | 23.0% with the early tree | `early-clock-tree` |
+| scan chains | 16, equal length | 16 chains of 1,237 and 1,238 flops | `scan_stitch.tcl` on the placement of `e4d905d` |
+| four-state reset simulation | no control signal unknown after reset | passes, `LANES` = 2 and 1 | `make reset-four-state`, `8949de9` |
 | static IR drop | at most 2% | not measured (not routed) | |
 
 `LANES` is 2. The rule of taking the value nearest 50,000 cells would give 1, but both
@@ -38,8 +41,37 @@ values are about four times that size, and one lane would miss the 2,100-cycle s
 limit, so we kept two lanes and are reducing the arithmetic instead (see
 `runs/first-synthesis.rst`).
 
-The picture above is the placed database of `first-placement` (standard cells
-in black, macros in white with their pins, the PLL in the southwest corner).
+The picture above is the placed database of PICTURE_RUN (standard cells in black, macros
+in white with their pins, the PLL in the southwest corner).
+
+## Open items
+
+Each has its figure in `signoff/pending` or in the run named.
+
+- The cell count is about 4.7 times the plan. The weight unit alone forms a 2x2 MMSE
+  inverse every cycle with 59 multipliers (101,537 cells).
+- Setup after placement misses the period (see the table). The reads across the die
+  were cut into wire stages in `ebcc480`.
+- The early clock tree's insertion (593 ps) and skew (242 ps) are over their limits,
+  because the leaf trees under the eight taps are too deep (`runs/early-clock-tree.rst`).
+- Routing, GDS, the hand-off views, IR drop and `make signoff` have not been run.
+- The scan shift simulation passed only on a placement with the synchronizer exclusion
+  emulated. The flow's exclusion had matched no flop until `49fe8bd`, and the simulation
+  has not yet run on a flow-built stitched database. It takes about 25 minutes in Icarus,
+  so it is part of `make signoff`, not CI.
+- With `LANES` = 1, the bench runs `blanking`, `tracking`, `malformed` and
+  `config_midpacket` fail. Their data symbols are spaced for two lanes, closer than one
+  lane can read them (about 2N + 650 cycles), so a symbol is dropped, as the
+  specification says it must be, while the expected beats assume none is. One lane
+  also reads each weight word once for each stream.
+- With two lanes, data symbols closer than the 13,056-cycle period can be dropped when
+  the tone-mapper distance is a multiple of 8, because a readout then takes up to
+  N + 283 cycles (the interface's link rules give the figures).
+- Four mutants survive in the tracker and the clock gates, and one in the readout flips
+  a bit that is always overwritten before it is read.
+- The IR-drop power window (6,920 to 9,034 ns of `drain_overlap`) is a fixed time and
+  must be measured again whenever that case is regenerated.
+
 
 ## Layout of the repository
 
@@ -60,13 +92,17 @@ in black, macros in white with their pins, the PLL in the southwest corner).
 
 The project needs the installed `signoff` command (sign-off of every check that it
 makes), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
-OpenROAD, Verilator and Python 3 with NumPy and pytest. Only `SIGNOFF PASS` from
+OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy and pytest. Only `SIGNOFF PASS` from
 `signoff run signoff/emporia_eq.toml` counts as signed off.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model tests, case freshness, unit tests, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, the floorplan check against a bad database, and `signoff run --early` on the placed database |
+| `make check` | the test command: model tests, case freshness, unit tests, the four-state reset simulation and its failing case, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, scan stitching on that database and its checks, the floorplan check against a bad database, and `signoff run --early` on the stitched database |
 | `make cases` | rewrites `tests/cases` from the model |
-| `make synth`, `make floorplan`, `make place` | flow stages, into `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts` | flow stages, into `build/flow` |
+| `make clock-report` | insertion, skew, register spread, SRAM lead and clock slew at SS, TT and FF in both modes |
+| `make scan-shift` | shifts every chain of the stitched netlist in Icarus and checks the exit from test mode |
+| `make reset-four-state` | the four-state reset simulation in Icarus |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own scripts (not yet run to completion) |
