@@ -46,7 +46,7 @@ check-floorplan:
 # The floorplan check must reject a database with a rotated SRAM, a cell in the PLL halo
 # and a tone pin on the east edge.
 check-floorplan-fails:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=3_bad_floorplan \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=3_bad_floorplan ODB=$(CHECK_ODB) \
 	  OUT=$(WORK_HOME)/bad_floorplan.odb
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_bad_floorplan \
 	  ODB=$(WORK_HOME)/bad_floorplan.odb

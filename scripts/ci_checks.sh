@@ -48,7 +48,7 @@ step reset-four-state make reset-four-state
 step reset-four-state-fails make reset-four-state-fails
 step function signoff_run build/signoff-ci --only lock,design,bench,mutants,coverage
 step flow make ci-flow
-step floorplan-check-fails make check-floorplan-fails
+step floorplan-check-fails make check-floorplan-fails CHECK_ODB="$PWD/build/flow/3_3_place_gp_stitched.odb"
 step early signoff_run build/signoff-early --early build/flow/3_3_place_gp_stitched.odb
 
 if [ ${#failures[@]} -gt 0 ]; then

@@ -1,6 +1,6 @@
 # A placed database that breaks the floorplan rules four ways, for the floorplan check to reject
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set pll [$block findInst u_pll]
