@@ -98,3 +98,13 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - -
      - ``second-placement.rst``
+   * - placement of the reworked reads, ABC's buffers kept (stopped in the resizer)
+     - ``ebcc480``
+     - placement, resizer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``second-placement.rst``

@@ -71,4 +71,44 @@ reduction of one net (``sta::ReduceToPiElmore::reduceElmoreDfs``), and were stop
 after more than 20 minutes. The flow keeps ABC's buffers, and the reciprocal needs
 copies of its register in the RTL, one for each group of multipliers.
 
-RESULTS_SECTION
+The placement of ``ebcc480`` itself did not finish. With ABC's buffers kept, and with
+the scan enable split over 81 buffers (``eff3291``), the resizer again stopped making
+progress, at about 227,000 of 238,000 nets, in the same parasitic reduction, and was
+stopped after the session's time ran out. The net has not been identified: the only
+nets of more than 500 pins are the scan enable and the clocks, the same as in the run of
+``e4d905d`` whose resizer finished in 7 minutes. So the placed figures of the reworked
+reads are still open, and the flow in CI now stops at global placement, which it
+reaches in about 10 minutes.
+
+Run figures, SS, ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, run
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+   * - ``5c0926f``, first placement
+     - after ``repair_design``
+     - -904
+     - -422
+     - 2,888
+   * - ``e4d905d``, weight unit pipelined
+     - after ``repair_design``
+     - -938
+     - -354
+     - 1,683
+   * - ``e4d905d``
+     - after repair of the worst tenth
+     - -322
+     - -136
+     - not counted
+   * - ``ebcc480``, reads reworked
+     - resizer stopped
+     - -
+     - -
+     - -
+
+Nothing in this record was routed, and hold was not looked at.

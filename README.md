@@ -22,11 +22,11 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | PLACED_FIGURE | PLACED_RUN |
+| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | WNS -322 ps, TNS -136 ns after placement with repair of the worst tenth of endpoints; the reworked RTL `ebcc480` is not placed yet | `early-clock-tree` (placement part), RTL `e4d905d` |
 | latency, last tone in to first beat out | at most 40 cycles | 27 cycles (33 worst case, `drain_overlap`) | bench, all runs, RTL `ebcc480` |
 | symbol cycles, 2,048 tones | at most 2,100 | 2,048 | bench `workload`, RTL `ebcc480` |
 | cells, `LANES` = 2 / 1 | about 50,000 (sign-off ceiling 150,000 logic cells) | 234,329 with `LANES` = 2 (hierarchical, RTL `ebcc480`); first synthesis 221,034 / 201,611 flat | `first-synthesis`, `fe7e1d1`; this session's synthesis of `ebcc480` |
-| utilization, aspect | 52%, 2:1 | UTIL_FIGURE | PLACED_RUN |
+| utilization, aspect | 52%, 2:1 | 54.1% of a 457.9 x 229.0 µm core | `early-clock-tree` (placement part), RTL `e4d905d` |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, `ebcc480` |
 | coverage | 90% of lines and branches | 97.2% of lines, 95.6% of branches | `signoff --only coverage`, RTL `ebcc480` |
 | insertion delay, skew at SS | at most 350 ps, 80 ps | 593 ps, 242 ps on the second early tree | `early-clock-tree`, RTL `e4d905d` |
@@ -41,7 +41,7 @@ values are about four times that size, and one lane would miss the 2,100-cycle s
 limit, so we kept two lanes and are reducing the arithmetic instead (see
 `runs/first-synthesis.rst`).
 
-The picture above is the placed database of PICTURE_RUN (standard cells in black, macros
+The picture above is the placed database of `first-placement` (standard cells in black, macros
 in white with their pins, the PLL in the southwest corner).
 
 ## Open items
@@ -51,7 +51,10 @@ Each has its figure in `signoff/pending` or in the run named.
 - The cell count is about 4.7 times the plan. The weight unit alone forms a 2x2 MMSE
   inverse every cycle with 59 multipliers (101,537 cells).
 - Setup after placement misses the period (see the table). The reads across the die
-  were cut into wire stages in `ebcc480`.
+  were cut into wire stages in `ebcc480`, but that RTL has not been placed: in three
+  runs the resizer stopped making progress at about 227,000 of 238,000 nets, in one
+  net's parasitics (`runs/second-placement.rst`). The weight unit's reciprocal still
+  carries a chain of twenty buffers from ABC.
 - The early clock tree's insertion (593 ps) and skew (242 ps) are over their limits,
   because the leaf trees under the eight taps are too deep (`runs/early-clock-tree.rst`).
 - Routing, GDS, the hand-off views, IR drop and `make signoff` have not been run.
