@@ -489,6 +489,14 @@ SLVT, a few hundred cells. The estimate is 30 ps for the mux, 90 for the trunk, 
 the H-tree, 35 for the leaves and 45 for the clock gate, 310 ps, or 326 ps with the 5%
 derate. The wider die adds about 20 ps of trunk, which still fits.
 
+The early tree on the placed design did not confirm this estimate (run
+``early-clock-tree``). Its trunk took 180 ps, and each clock gate sat at the bottom of a
+leaf tree with up to 6,909 registers below it, for 729 ps of insertion and 400 ps of
+skew at SS. With a three-stage trunk and a copy of each gate for every tap that has
+registers of its unit, the figures were 593 ps and 242 ps. The leaf trees under the
+eight taps, up to 185 ps deep, are now the largest part, so the tree needs more taps
+with fewer registers each before the floorplan is frozen.
+
 The flops are balanced within 30 ps of each other. The SRAM clock pins arrive 25 to 40
 ps before the flops' mean at SS and at least 12 ps before it at FF, so the whole spread
 stays within 80 ps and the macros' 55 ps input hold is met with few buffers. The port
