@@ -98,11 +98,11 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - -
      - ``second-placement.rst``
-   * - placement of the reworked reads, ABC's buffers kept (stopped in the resizer)
+   * - placement of the reworked reads, repair of the worst tenth
      - ``ebcc480``
-     - placement, resizer
-     - -
-     - -
+     - placement
+     - -199
+     - -128
      - -
      - -
      - -

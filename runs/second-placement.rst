@@ -71,14 +71,51 @@ reduction of one net (``sta::ReduceToPiElmore::reduceElmoreDfs``), and were stop
 after more than 20 minutes. The flow keeps ABC's buffers, and the reciprocal needs
 copies of its register in the RTL, one for each group of multipliers.
 
-The placement of ``ebcc480`` itself did not finish. With ABC's buffers kept, and with
-the scan enable split over 81 buffers (``eff3291``), the resizer again stopped making
-progress, at about 227,000 of 238,000 nets, in the same parasitic reduction, and was
-stopped after the session's time ran out. The net has not been identified: the only
-nets of more than 500 pins are the scan enable and the clocks, the same as in the run of
-``e4d905d`` whose resizer finished in 7 minutes. So the placed figures of the reworked
-reads are still open, and the flow in CI now stops at global placement, which it
-reaches in about 10 minutes.
+A run with ABC's buffers kept was stopped at the same point after 10 minutes, to split
+the scan enable first. The placement of ``ebcc480`` then finished with ABC's buffers kept and the scan enable
+split over 81 buffers (``eff3291``), but its resizer took 17 minutes, against 7 for
+``e4d905d``, most of it in one net's parasitic reduction (the net was not identified;
+the only nets of more than 500 pins are the scan enable and the clocks). The flow in CI
+therefore stops at global placement, which it reaches in about 10 minutes.
+
+The rework did what it was for. After ``repair_design`` no path from the readout to the
+buffer banks, the prefetch, the erasure marker or the egress fails any more:
+
+.. list-table:: ``ebcc480`` after ``repair_design``, worst endpoint by units
+   :header-rows: 1
+
+   * - from, to
+     - endpoints
+     - worst (ps)
+   * - weight unit, weight unit (reciprocal chain)
+     - 1,311
+     - -786
+   * - lane 0, lane 0
+     - 109
+     - -341
+   * - lane 1, lane 1
+     - 93
+     - -299
+   * - ingress, prefetch
+     - 21
+     - -257
+   * - readout, lanes (the half's correction into the angle)
+     - 10 each
+     - -232
+   * - prefetch, prefetch
+     - 107
+     - -131
+   * - ingress, symbol buffer
+     - 233
+     - -130
+   * - tracker, tracker
+     - 47
+     - -129
+
+What is left: the weight unit's reciprocal chain, the lanes' new rotation stage (the
+equalized point times the sine, which now takes the correction straight from the
+tracker), the readout's choice between the live and the kept correction, and the wide
+write data from the ingress port register to the buffer banks.
 
 Run figures, SS, ``func``:
 
@@ -106,9 +143,14 @@ Run figures, SS, ``func``:
      - -136
      - not counted
    * - ``ebcc480``, reads reworked
-     - resizer stopped
-     - -
-     - -
-     - -
+     - after ``repair_design``
+     - -780
+     - -316
+     - 1,996
+   * - ``ebcc480``
+     - after repair of the worst tenth
+     - -199
+     - -128
+     - not counted
 
 Nothing in this record was routed, and hold was not looked at.

@@ -22,7 +22,7 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | WNS -322 ps, TNS -136 ns after placement with repair of the worst tenth of endpoints; the reworked RTL `ebcc480` is not placed yet | `early-clock-tree` (placement part), RTL `e4d905d` |
+| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | WNS -199 ps, TNS -128 ns after placement with repair of the worst tenth of endpoints (-780 ps before repair) | `second-placement`, RTL `ebcc480` |
 | latency, last tone in to first beat out | at most 40 cycles | 27 cycles (33 worst case, `drain_overlap`) | bench, all runs, RTL `ebcc480` |
 | symbol cycles, 2,048 tones | at most 2,100 | 2,048 | bench `workload`, RTL `ebcc480` |
 | cells, `LANES` = 2 / 1 | about 50,000 (sign-off ceiling 150,000 logic cells) | 234,329 with `LANES` = 2 (hierarchical, RTL `ebcc480`); first synthesis 221,034 / 201,611 flat | `first-synthesis`, `fe7e1d1`; this session's synthesis of `ebcc480` |
@@ -50,11 +50,11 @@ Each has its figure in `signoff/pending` or in the run named.
 
 - The cell count is about 4.7 times the plan. The weight unit alone forms a 2x2 MMSE
   inverse every cycle with 59 multipliers (101,537 cells).
-- Setup after placement misses the period (see the table). The reads across the die
-  were cut into wire stages in `ebcc480`, but that RTL has not been placed: in three
-  runs the resizer stopped making progress at about 227,000 of 238,000 nets, in one
-  net's parasitics (`runs/second-placement.rst`). The weight unit's reciprocal still
-  carries a chain of twenty buffers from ABC.
+- Setup after placement misses the period by 199 ps (see the table). The reads across
+  the die no longer fail since `ebcc480`. What fails is the weight unit's reciprocal,
+  which ABC buffers with a chain of twenty buffers, the lanes' rotation stage, and the
+  readout's choice of correction (`runs/second-placement.rst`). The resizer takes 17
+  minutes at this size, so CI stops at global placement.
 - The early clock tree's insertion (593 ps) and skew (242 ps) are over their limits,
   because the leaf trees under the eight taps are too deep (`runs/early-clock-tree.rst`).
 - Routing, GDS, the hand-off views, IR drop and `make signoff` have not been run.
