@@ -153,4 +153,7 @@ Run figures, SS, ``func``:
      - -128
      - not counted
 
-Nothing in this record was routed, and hold was not looked at.
+The placed design uses 54.5% of a 461.2 x 230.6 µm core, and the project's constraint
+and floorplan checks passed on it, with 16 chains of 1,285 flops stitched (the chain
+report of ``flow/scan_stitch.tcl``). Nothing in this record was routed, and hold was not
+looked at.

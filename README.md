@@ -26,7 +26,7 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 | latency, last tone in to first beat out | at most 40 cycles | 27 cycles (33 worst case, `drain_overlap`) | bench, all runs, RTL `ebcc480` |
 | symbol cycles, 2,048 tones | at most 2,100 | 2,048 | bench `workload`, RTL `ebcc480` |
 | cells, `LANES` = 2 / 1 | about 50,000 (sign-off ceiling 150,000 logic cells) | 234,329 with `LANES` = 2 (hierarchical, RTL `ebcc480`); first synthesis 221,034 / 201,611 flat | `first-synthesis`, `fe7e1d1`; this session's synthesis of `ebcc480` |
-| utilization, aspect | 52%, 2:1 | 54.1% of a 457.9 x 229.0 µm core | `early-clock-tree` (placement part), RTL `e4d905d` |
+| utilization, aspect | 52%, 2:1 | 54.5% of a 461.2 x 230.6 µm core | `second-placement`, RTL `ebcc480` |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, `ebcc480` |
 | coverage | 90% of lines and branches | 97.2% of lines, 95.6% of branches | `signoff --only coverage`, RTL `ebcc480` |
 | insertion delay, skew at SS | at most 350 ps, 80 ps | 593 ps, 242 ps on the second early tree | `early-clock-tree`, RTL `e4d905d` |
@@ -41,7 +41,7 @@ values are about four times that size, and one lane would miss the 2,100-cycle s
 limit, so we kept two lanes and are reducing the arithmetic instead (see
 `runs/first-synthesis.rst`).
 
-The picture above is the placed database of `first-placement` (standard cells in black, macros
+The picture above is the placed database of `second-placement` (RTL `ebcc480`) (standard cells in black, macros
 in white with their pins, the PLL in the southwest corner).
 
 ## Open items
