@@ -155,5 +155,8 @@ Run figures, SS, ``func``:
 
 The placed design uses 54.5% of a 461.2 x 230.6 µm core, and the project's constraint
 and floorplan checks passed on it, with 16 chains of 1,285 flops stitched (the chain
-report of ``flow/scan_stitch.tcl``). Nothing in this record was routed, and hold was not
+report of ``flow/scan_stitch.tcl``). ``make scan-shift`` on its netlist passed every
+chain (1,285 bits each, returned inverted, as the chains have odd length) and the exit
+from test mode (``SCAN SHIFT PASS: 16 chains and the exit from test mode``, 1,806 s of
+simulation). Nothing in this record was routed, and hold was not
 looked at.

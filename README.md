@@ -32,7 +32,7 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 | insertion delay, skew at SS | at most 350 ps, 80 ps | 593 ps, 242 ps on the second early tree | `early-clock-tree`, RTL `e4d905d` |
 | SRAM clock lead at SS | 25 to 40 ps | -7 to 121 ps on the second early tree | `early-clock-tree` |
 | SLVT share | at most 25% of cells | 23.0% with the early tree | `early-clock-tree` |
-| scan chains | 16, equal length | 16 chains of 1,237 and 1,238 flops | `scan_stitch.tcl` on the placement of `e4d905d` |
+| scan chains | 16, equal length, shifted through | 16 chains of 1,285 flops; `make scan-shift` passes every chain and the exit from test mode (reset held 4 cycles, `out_valid` low) | `second-placement`, RTL `ebcc480` |
 | four-state reset simulation | no control signal unknown after reset | passes, `LANES` = 2 and 1 | `make reset-four-state`, `8949de9` |
 | static IR drop | at most 2% | not measured (not routed) | |
 
@@ -58,10 +58,9 @@ Each has its figure in `signoff/pending` or in the run named.
 - The early clock tree's insertion (593 ps) and skew (242 ps) are over their limits,
   because the leaf trees under the eight taps are too deep (`runs/early-clock-tree.rst`).
 - Routing, GDS, the hand-off views, IR drop and `make signoff` have not been run.
-- The scan shift simulation passed only on a placement with the synchronizer exclusion
-  emulated. The flow's exclusion had matched no flop until `49fe8bd`, and the simulation
-  has not yet run on a flow-built stitched database. It takes about 25 minutes in Icarus,
-  so it is part of `make signoff`, not CI.
+- The scan shift simulation has run on the placed netlist only (`second-placement`),
+  not on a routed one. It takes about 30 minutes in Icarus, so it is part of
+  `make signoff`, not CI.
 - With `LANES` = 1, the bench runs `blanking`, `tracking`, `malformed` and
   `config_midpacket` fail. Their data symbols are spaced for two lanes, closer than one
   lane can read them (about 2N + 650 cycles), so a symbol is dropped, as the
