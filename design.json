@@ -7,6 +7,7 @@
     "rtl/eq_sram_256x64.sv",
     "rtl/eq_clock_gate.sv",
     "rtl/eq_clock_mux.sv",
+    "rtl/eq_clock_buf.sv",
     "rtl/eq_sync.sv",
     "rtl/eq_reset_sync.sv",
     "rtl/eq_config.sv",

@@ -41,7 +41,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PROJECT_DIR)/views/b
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PROJECT_DIR)/views/bbpll_ff.lib
 
 # Floorplan
-# The outline comes from the synthesized area at the target utilization.
+# The core is sized from the routed area of run fifth-route (about 60,300 um2 of cells,
+# taps and macros) at 52%, about 2:1, which gives a die of about 119,000 um2. The floorplan
+# check holds the utilization of the database it reads to the target.
+export CORE_WIDTH_UM = 482.0
+export CORE_HEIGHT_UM = 241.0
 export CORE_UTILIZATION_TARGET = 52
 export CORE_UTILIZATION_TOLERANCE = 3
 export CORE_ASPECT = 2

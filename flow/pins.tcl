@@ -44,12 +44,14 @@ proc place_edge {names edge low high} {
   }
 }
 
-# West: tone link, above the PLL and its halo
+# West: the FFT block's clock output nearest to the clock mux, then the tone link, above the
+# PLL and its halo
 set west_low [expr {$core_y0 + $pll_height + $pll_halo + 4}]
-place_edge [port_names {tone_valid tone_data[*]}] west $west_low [expr {$::die_y1 - 4}]
+place_edge [port_names {fft_clk tone_valid tone_data[*]}] west $west_low [expr {$::die_y1 - 4}]
 
-# East: decoder link
-place_edge [port_names {out_valid out_ready out_data[*]}] east [expr {$::die_y0 + 4}] [expr {$::die_y1 - 4}]
+# East: the decoder's clock output at the south end, nearest to the clock mux, then the
+# decoder link
+place_edge [port_names {dec_clk out_valid out_ready out_data[*]}] east [expr {$::die_y0 + 4}] [expr {$::die_y1 - 4}]
 
 # South: reference clock, reset and PLL straps, just east of the PLL halo
 set south_low [expr {$core_x0 + $pll_width + $pll_halo}]

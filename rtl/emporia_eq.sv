@@ -12,10 +12,12 @@ module emporia_eq #(
 
   input  logic        tone_valid,
   input  logic [71:0] tone_data,
+  output logic        fft_clk,
 
   output logic        out_valid,
   input  logic        out_ready,
   output logic [89:0] out_data,
+  output logic        dec_clk,
 
   input  logic        scan_clk,
   input  logic        scan_en,
@@ -52,6 +54,19 @@ module emporia_eq #(
     .clk_scan (scan_clk),
     .scan_mode(scan_mode),
     .clk_out  (clk_bb)
+  );
+
+  // Clock outputs to the FFT block (west) and the decoder (east), taken after the mux, so
+  // that they carry scan_clk in scan mode. Each leaves on a branch of its own and is not
+  // balanced to the registers.
+  eq_clock_buf u_fft_clock (
+    .clk    (clk_bb),
+    .clk_out(fft_clk)
+  );
+
+  eq_clock_buf u_dec_clock (
+    .clk    (clk_bb),
+    .clk_out(dec_clk)
   );
 
   eq_sync u_lock_sync (

@@ -27,6 +27,11 @@ puts [format "utilization %.1f%% (target %s +- %s), core %.2f x %.2f um" $utiliz
 if {abs($utilization - $target) > $tolerance} {
   fail [format "utilization %.1f%% is off the %s%% target" $utilization $target]
 }
+set aspect [expr {double([$core dx]) / [$core dy]}]
+puts [format "aspect %.3f (target %s +- 0.1)" $aspect $::env(CORE_ASPECT)]
+if {abs($aspect - $::env(CORE_ASPECT)) > 0.1} {
+  fail [format "aspect %.3f is off the %s target" $aspect $::env(CORE_ASPECT)]
+}
 
 # PLL keep-out: no cell within the halo, no signal wire over the body
 set pll [$block findInst u_pll]
@@ -77,8 +82,8 @@ puts "signal nets over the PLL: $over_pll"
 # Port sides
 set die [$block getDieArea]
 set sides {
-  {tone_*} west
-  {out_*} east
+  {tone_* fft_clk} west
+  {out_* dec_clk} east
   {ref_clk rst_n pll_*} south
   {scan_*} north
 }

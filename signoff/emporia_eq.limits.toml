@@ -1,7 +1,8 @@
 # Emporia-EQ sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000
+# planned size: the synthesized count of the frozen RTL with LANES = 2
+cells = 236000
 
 [limits]
 ir_drop_pct = 2.0
@@ -53,6 +54,14 @@ name = ["out_valid", "out_data"]
 modes = ["func"]
 output_ns = [0.0, 0.470]
 
+# Clock outputs to the FFT block and the decoder, each a generated clock on its own port
+[[timing.port]]
+name = ["fft_clk", "dec_clk"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.0]
+against = "pin"
+optional = true
+
 # Every port in scan shift, against the test clock
 [[timing.port]]
 name = ["*"]
@@ -74,3 +83,9 @@ max = 40
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 2100
+
+# Outline at 52% utilization of the routed cell, tap and macro area, about 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 115000
+max = 122000

@@ -12,6 +12,18 @@ create_clock -name clk_ref -period 25000 [get_ports ref_clk]
 set_clock_uncertainty -setup 30 [get_clocks clk_ref]
 set_clock_uncertainty -hold 10 [get_clocks clk_ref]
 
+# Clock outputs to the FFT block (west) and the decoder (east): clk_bb forwarded behind its
+# own branch from the clock mux. Neither is balanced to the registers.
+create_generated_clock -name fft_clk -source [get_pins u_pll/clk_out] -master_clock clk_bb \
+  -divide_by 1 [get_ports fft_clk]
+create_generated_clock -name dec_clk -source [get_pins u_pll/clk_out] -master_clock clk_bb \
+  -divide_by 1 [get_ports dec_clk]
+set_clock_uncertainty -setup 30 [get_clocks {fft_clk dec_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {fft_clk dec_clk}]
+
+# Every pin on a clock path switches within 100 ps.
+set_max_transition -clock_path 100 [all_clocks]
+
 # Test controls
 # Both are low outside test. scan_mode low selects the PLL clock at the clock mux and the
 # synchronized core reset, and scan_en low keeps the scan flops on their functional inputs.
@@ -54,6 +66,11 @@ set_input_delay {*}$at_clk_bb -min 0 [get_ports out_ready]
 set out_ports [get_ports {out_valid out_data[*]}]
 set_output_delay {*}$at_clk_bb -max 470 $out_ports
 set_output_delay {*}$at_clk_bb -min 0 $out_ports
+
+# Clock outputs, timed at the pin: the forwarded edge arrives within the period.
+set clock_outputs [get_ports {fft_clk dec_clk}]
+set_output_delay -clock clk_bb -max 0 $clock_outputs
+set_output_delay -clock clk_bb -min 0 $clock_outputs
 
 # Scan data, north edge
 # The chains only shift in the shift mode, but their end flops are clocked by clk_bb here.

@@ -10,6 +10,18 @@ create_clock -name clk_ref -period 25000 [get_ports ref_clk]
 set_clock_uncertainty -setup 30 [get_clocks clk_ref]
 set_clock_uncertainty -hold 10 [get_clocks clk_ref]
 
+# Clock outputs to the FFT block and the decoder carry clk_scan through the clock mux, so
+# that the neighbors' chains shift with ours.
+create_generated_clock -name fft_clk -source [get_ports scan_clk] -master_clock clk_scan \
+  -divide_by 1 [get_ports fft_clk]
+create_generated_clock -name dec_clk -source [get_ports scan_clk] -master_clock clk_scan \
+  -divide_by 1 [get_ports dec_clk]
+set_clock_uncertainty -setup 30 [get_clocks {fft_clk dec_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {fft_clk dec_clk}]
+
+# Every pin on a clock path switches within 100 ps.
+set_max_transition -clock_path 100 [all_clocks]
+
 # Test controls
 # scan_mode high selects scan_clk at the clock mux, opens every clock gate and takes the core
 # reset from rst_n. scan_en high selects the scan inputs of every chain flop.
@@ -45,6 +57,11 @@ set_input_delay {*}$at_clk_scan -min 0 $data_inputs
 set data_outputs [get_ports {out_valid out_data[*] scan_out[*]}]
 set_output_delay {*}$at_clk_scan -max 3000 $data_outputs
 set_output_delay {*}$at_clk_scan -min 0 $data_outputs
+
+# Clock outputs, timed at the pin: the forwarded edge arrives within the period.
+set clock_outputs [get_ports {fft_clk dec_clk}]
+set_output_delay -clock clk_scan -max 0 $clock_outputs
+set_output_delay -clock clk_scan -min 0 $clock_outputs
 
 # PLL straps
 # The straps are static and the PLL has no arcs on them. The delay only gives the ports
