@@ -29,6 +29,11 @@ Ports
      - 72
      - west
      - tone word or configuration word (formats below)
+   * - ``fft_clk``
+     - out
+     - 1
+     - west
+     - clock to the FFT block, beside the tone pins (see clock outputs)
    * - ``out_valid``
      - out
      - 1
@@ -44,6 +49,11 @@ Ports
      - 90
      - east
      - beat (format below)
+   * - ``dec_clk``
+     - out
+     - 1
+     - east
+     - clock to the decoder, beside the output pins (see clock outputs)
    * - ``ref_clk``
      - in
      - 1
@@ -94,6 +104,103 @@ A transfer on the input link happens at a rising edge of ``clk_bb`` where
 ``tone_valid`` is high. A beat is transferred at a rising edge where ``out_valid`` and
 ``out_ready`` are both high. Once ``out_valid`` is high, ``out_data`` holds still and
 ``out_valid`` stays high until the beat is transferred.
+
+Clock outputs
+=============
+
+The FFT block and the decoder run on ``clk_bb`` as well, but the PLL sits inside this
+block, so the chip can only clock them from our ports. ``fft_clk`` and ``dec_clk`` are
+both taken from the output of the clock mux, so they carry whatever the mux selects:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - ``scan_mode``
+     - SDC mode
+     - ``fft_clk`` and ``dec_clk``
+   * - low
+     - ``func``
+     - the PLL output, 960 MHz, the same clock as ``clk_bb``
+   * - high
+     - ``shift``
+     - ``scan_clk``, so the neighbors' chains shift with ours
+
+Neither output is balanced to our registers. Each leaves the tree on a branch of its own,
+as early as it can, so its edge reaches the pin after a latency *L* from the PLL output
+pin that is shorter than the mean clock arrival *M* of our registers. The data ports are
+still timed against ``clk_bb`` at *M*. A neighbor that clocks its port registers from our
+output must therefore add *M* - *L* in its own tree to see the edge that our registers
+see. For example, if *L* were 200 ps and *M* 275 ps, the decoder's tree from ``dec_clk``
+to its port registers would have to take 75 ps. In ``shift`` the PLL is not on the path,
+so both are measured from the ``scan_clk`` port instead, which leaves *M* - *L* the same.
+
+The geometry sets how much room that leaves. ``fft_clk`` is about 110 µm from the mux,
+and we expect *M* - *L* of about 150 ps or more there. ``dec_clk`` is about 540 µm from
+the mux, nearly as far as the latest register, so we expect only about 70 to 100 ps, and
+the decoder's tree must fit in it. ``make clock-report`` reports *L* for each output and
+*M* at SS, TT and FF in both modes, and fails where *M* - *L* is under 60 ps at any
+corner.
+
+In the SDC each port carries a generated clock of its own name with a divide ratio of 1,
+whose master is ``clk_bb`` (created on the PLL output pin) in ``func`` and ``clk_scan`` in
+``shift``. The sign-off limits give both ports a budget against the pin itself, with zero
+output delay in both modes, so sign-off times the forwarded edge at the pin. It does not
+see *M* - *L*, which only the clock report measures.
+
+Measured figures
+----------------
+
+The figures below come from ``make clock-report`` on the final database of the run that
+is handed over. No routed database has the clock outputs yet, so none has been measured,
+and the integration must not use any figure until this table is filled in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - corner
+     - mode
+     - *L* ``fft_clk`` (ps)
+     - *L* ``dec_clk`` (ps)
+     - *M* (ps)
+     - smallest *M* - *L* (ps)
+   * - SS
+     - ``func``
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - TT
+     - ``func``
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - FF
+     - ``func``
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - SS
+     - ``shift``
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - TT
+     - ``shift``
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - FF
+     - ``shift``
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 Input link
 ==========

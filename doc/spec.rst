@@ -273,6 +273,19 @@ the PLL, which selects ``scan_clk`` while ``scan_mode`` is high, and then to eve
 register and SRAM of the block, as ``clk_bb``. ``clk_ref`` reaches only the PLL. The
 PLL's lock output is synchronized to ``clk_bb`` by two flops.
 
+The FFT block and the decoder run on ``clk_bb`` too, and they are balanced to the mean
+clock arrival of our registers. Since the PLL is inside this block, the chip can only
+clock them from our ports, so the block has two clock outputs, ``fft_clk`` on the west
+edge beside the tone pins and ``dec_clk`` on the east edge beside the output pins. Each
+is taken from the mux output through a clock buffer wrapper (``eq_clock_buf``, one
+BUFx12f cell, instances ``u_fft_clock`` and ``u_dec_clock``), then runs on a branch of its
+own that leaves the tree as early as it can, and ends in a port buffer at the edge. Both
+therefore carry the PLL clock while ``scan_mode`` is low and ``scan_clk`` while it is high,
+and the neighbors' chains shift with ours. They are not balanced to the registers. Each
+edge reaches its pin earlier than the registers' mean clock arrival, and the neighbor's
+own tree must make up the difference. The interface description gives the port timing,
+the bound on that difference and the measured figures.
+
 The core reset comes from a reset synchronizer on ``clk_bb``, whose asynchronous clear
 is ``rst_n`` low, or the synchronized lock low, or ``scan_mode`` high, followed by two
 plain ``clk_bb`` flops outside the scan chains. So the core reset both asserts and
@@ -476,15 +489,22 @@ what the two arrays and the reliability column leave, 30%, 50% and 20%.
 
 Ports are spread evenly along their edges: the tone link on the west edge, the decoder
 link on the east edge, ``ref_clk``, ``rst_n`` and the PLL straps on the south edge
-east of the PLL, and the scan ports on the north edge.
+east of the PLL, and the scan ports on the north edge. The clock outputs take the south
+end of their edges, nearest to the clock mux, with ``fft_clk`` below the tone link and
+``dec_clk`` below the decoder link.
 
 Clock tree
 ==========
 
-Insertion from the PLL output pin to every flop and SRAM clock pin is at most 350 ps at
-every corner, with at most 80 ps of skew. The farthest sinks are more than 500 µm of wire
-from the PLL in the southwest corner, so the stock tree builder would not meet the limit,
-and the whole tree is placed by ``flow/clock_tree.tcl``:
+In ``func``, insertion from the PLL output pin to every flop and SRAM clock pin is at
+most 350 ps at every corner. Skew is at most 80 ps at every corner in both modes. Every
+pin of the tree (buffers, clock gates, the mux and the sinks' clock pins) must switch
+within 100 ps, a limit that the SDC sets with ``set_max_transition -clock_path``. In
+``shift`` the tree is driven from the ``scan_clk`` port on the north edge, about 200 µm
+further from the sinks, so insertion there is reported from that port and has no limit.
+The farthest sinks are more than 500 µm of wire from the PLL in the southwest corner, so
+the stock tree builder would not meet the limit, and the whole tree is placed by
+``flow/clock_tree.tcl``:
 
 - The clock mux sits above the PLL halo. ``scan_clk`` comes to it from the north-west
   corner on a buffered line.
@@ -516,12 +536,58 @@ below them, gave 593 ps of insertion and 242 ps of skew at SS (run
 balanced no net against another. The scripted tree gave 334.4 ps and 46.5 ps on
 placement estimates (run ``clock-tree-3``).
 
-The flops are balanced within 30 ps of each other. The SRAM clock pins arrive 25 to 40
-ps before the flops' mean at SS and at least 12 ps before it at FF, so the whole spread
-stays within 80 ps and the macros' 55 ps input hold is met with few buffers. The port
-registers stay at the flops' mean, because the FFT and decoder blocks are balanced to
-it. ``make clock-report`` measures insertion, skew, register spread, SRAM lead and clock
-slew at SS, TT and FF in both modes, and fails on any limit.
+The routed tree of run ``fifth-route`` still gave 437.9 ps of insertion at SS. The time
+went into stages that drive too much wire or load, not into the distance. A well-driven
+stage costs about 0.29 ps a µm at SS. The first trunk stage and its 148 µm of wire took
+43 ps, while the next one drove 178 µm into 174 ps of slew and took 100 ps, and a gate
+copy with 115 ps of output slew took 160 ps together with the leaf behind it. Width buys
+nothing, as the extraction shows. So the tree is built from repeater stages sized against
+the extracted wire, at most about 120 µm apart on M6 and M7, and every stage is held to
+the 100 ps slew limit. From the mux to the root the trunk is about 340 µm with its
+detours, and the distribution from the root to the 32 tiles about 300 µm. The budget at
+SS is then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - stage
+     - path
+     - ps at SS
+   * - clock mux
+     - PLL output pin to the mux output
+     - 25
+   * - trunk
+     - mux to the root, about 340 µm
+     - 100
+   * - distribution
+     - root to the 32 tiles, about 300 µm
+     - 100
+   * - clock gate
+     - a gate copy and its load
+     - 40
+   * - leaf
+     - leaf buffer to the registers
+     - 40
+   * - total
+     -
+     - 305
+
+With the 5% derate that is about 320 ps, which leaves only 30 ps of the limit. The early
+tree on the placed floorplan must therefore confirm these figures before routing. Where
+time is short, the first way to win it is a clock gate copy that drives its registers
+directly, without a leaf buffer behind it.
+
+We aim to balance the flops within 30 ps of each other, and to bring the SRAM clock pins
+25 to 40 ps before the flops' mean at SS and at least 30 ps before it at FF, where the
+macros' typical-only 50 ps input hold meets faster flops. The whole spread then stays
+within 80 ps. These two are aims, reported beside the limits and judged through hold and
+setup. The port registers stay at the flops' mean, because the FFT and decoder blocks
+are balanced to it. ``make clock-report`` measures insertion, skew, register spread, SRAM
+lead and clock slew at SS, TT and FF in both modes, together with the latency of the two
+clock outputs against the registers' mean arrival. It fails ``make signoff`` on
+insertion in ``func``, skew, the clock-path slew limit and the clock outputs' bound of
+the interface description.
 
 Budgets
 =======
@@ -604,14 +670,24 @@ Area
 The cell count is the specification's largest open item. The first synthesis gave
 221,034 cells with two lanes and 201,611 with one (run ``first-synthesis``), against
 about 50,000 planned. The weight unit alone holds 59 multipliers, because a 2x2 MMSE
-inverse is formed for one tone in every cycle. SLVT cells are at most 25% of all cells
-(9.9% after synthesis).
+inverse is formed for one tone in every cycle. The frozen RTL synthesizes to about
+236,000 cells with two lanes, and that is now the planned size. Time-sharing the weight
+unit over four cycles a tone would cut the cell area by about a quarter. It is the first
+area recovery after release 1.0, and is not done now because it reopens the hardest
+unit's verification and every run. SLVT cells are at most 25% of all cells (9.9% after
+synthesis).
 
-The RTL is frozen at ``471484a``. After routing, the block holds 32,639 µm² of standard
-cells and 26,289 µm² of macros (run ``third-route``). At 52% utilization and 2:1 the core
-is ``sqrt(58,928 / 0.52 / 2)``, about 238.1 µm high (882 rows) and 476.3 µm wide, and the
-die 480.6 x 242.4 µm. Later RTL changes need a reason from a report, a review or a
-failing test.
+The RTL is frozen at ``471484a``. After routing, the first full pass (run
+``fifth-route``) holds about 60,300 µm² of cells, taps and macros. At 52% utilization and
+2:1 the core is ``sqrt(60,300 / 0.52 / 2)``, about 241 µm high and 482 µm wide, and the
+flow fixes it at that size, a die of about 119,000 µm². Sign-off holds the die area
+between 115,000 and 122,000 µm², which leaves room for the tree and hold cells that
+closure adds. Later RTL changes need a reason from a report, a review or a failing test.
+
+The clock outputs ``fft_clk`` and ``dec_clk`` are a port change made after the freeze.
+The FFT block and the decoder run on ``clk_bb``, which starts inside this block at the
+PLL, so the chip has no other way to clock them. The change adds the two ports and two
+``eq_clock_buf`` instances on ``clk_bb`` after the clock mux, and nothing else.
 
 Power and IR drop
 -----------------

@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = FLOW_HOME / "platforms/asap7/verilog/stdcell"
 CHAINS = 16
+CLOCK_OUTPUTS = ["fft_clk", "dec_clk"]
 
 
 def fail(message):
@@ -43,6 +44,16 @@ def read_lengths(report):
     return [lengths[chain] for chain in range(CHAINS)]
 
 
+# Output ports of the top module that are both in its port list and declared as outputs
+def missing_outputs(text, names):
+    header = re.search(r"^module\s+emporia_eq\s*\((.*?)\);", text, re.MULTILINE | re.DOTALL)
+    if not header:
+        fail("no module emporia_eq in the netlist")
+    listed = set(re.findall(r"[\w$]+", header.group(1)))
+    declared = set(re.findall(r"^\s*output\s+(\w+)\s*;", text, re.MULTILINE))
+    return [name for name in names if name not in listed or name not in declared]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
@@ -52,6 +63,7 @@ def main():
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--compare", type=int, help="bits compared a chain (default: the longest chain)")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds for the simulation run")
+    parser.add_argument("--threads", type=int, default=4, help="OpenROAD threads for the netlist write")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -63,7 +75,7 @@ def main():
         netlist = work / "stitched.v"
         environment = dict(os.environ, ODB_FILE=str(Path(args.odb).resolve()), VERILOG_FILE=str(netlist))
         result = timed("netlist write", times,
-                       ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "4",
+                       ["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(args.threads),
                         str(FLOW_HOME / "scripts/write_verilog.tcl")],
                        env=environment, timeout=1800)
         if result.returncode != 0 or not netlist.exists():
@@ -72,9 +84,16 @@ def main():
     else:
         netlist = Path(args.netlist).resolve()
 
+    text = netlist.read_text()
+
+    # A netlist from before the clock outputs fails here, not after half an hour of shifting.
+    missing = missing_outputs(text, CLOCK_OUTPUTS)
+    if missing:
+        fail(f"{netlist} has no output port {' or '.join(missing)}, so the clock outputs cannot be "
+             "checked against scan_clk. The netlist was written before the ports were added.")
+
     # The kit has RVT models only. LVT and SLVT cells have the same function, so their names
     # are mapped to the RVT models.
-    text = netlist.read_text()
     text = re.sub(r"\b(\w+_ASAP7_75t_)(?:L|SL)\b", r"\1R", text)
     scan_flops = len(re.findall(r"^\s*SDFHx\d_ASAP7_75t_R\s", text, re.MULTILINE))
     if not re.search(r"^\s*wire\s+rst\s*;", text, re.MULTILINE):
@@ -115,18 +134,21 @@ def main():
     result = timed("simulation run", times, command, timeout=args.timeout)
     log.write_text(result.stdout + result.stderr)
     lines = result.stdout.splitlines()
-    verdicts = [line for line in lines if re.match(r"chain\s+\d+: (PASS|FAIL)", line) or line.startswith("exit:")]
+    verdicts = [line for line in lines
+                if re.match(r"(chain\s+\d+|clock \w+): (PASS|FAIL)", line) or line.startswith("exit:")]
     for line in verdicts:
         print(line)
     for name, seconds in times:
         print(f"{name}: {seconds:.0f} s")
     passes = [line for line in verdicts if re.match(r"chain\s+\d+: PASS", line)]
+    clock_passes = [line for line in verdicts if re.match(r"clock \w+: PASS", line)]
     final = [line for line in lines if line.startswith("SCAN SHIFT ")]
     if result.returncode != 0 or len(final) != 1:
         print("\n".join(lines[-20:]))
         fail(f"the simulation ended without a verdict (exit code {result.returncode}), see {log}")
-    if len(passes) != CHAINS or not final[0].startswith("SCAN SHIFT PASS"):
-        fail(f"{len(passes)} of {CHAINS} chains pass, {final[0].removeprefix('SCAN SHIFT FAIL: ')}")
+    if len(passes) != CHAINS or len(clock_passes) != len(CLOCK_OUTPUTS) or not final[0].startswith("SCAN SHIFT PASS"):
+        fail(f"{len(passes)} of {CHAINS} chains and {len(clock_passes)} of {len(CLOCK_OUTPUTS)} clock outputs pass, "
+             f"{final[0].removeprefix('SCAN SHIFT FAIL: ')}")
     print(final[0])
 
 

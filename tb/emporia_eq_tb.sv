@@ -8,6 +8,7 @@ module emporia_eq_tb;
   localparam int MISMATCH_LIMIT = 5;
   localparam int DRAIN_LIMIT = 100000;
   localparam int IDLE_DRAIN = 512;
+  localparam int CLOCK_WINDOW = 64;
   localparam logic [95:0] EMPTY_LINE = {96{1'b1}};
   localparam logic [95:0] SEPARATOR = {4'h0, {92{1'b1}}};
 
@@ -26,9 +27,11 @@ module emporia_eq_tb;
   logic [3:0]  pll_trim = 4'd0;
   logic        tone_valid = 1'b0;
   logic [71:0] tone_data = '0;
+  logic        fft_clk;
   logic        out_valid;
   logic        out_ready = 1'b0;
   logic [89:0] out_data;
+  logic        dec_clk;
   logic        scan_clk = 1'b0;
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b0;
@@ -42,9 +45,11 @@ module emporia_eq_tb;
     .pll_trim   (pll_trim),
     .tone_valid (tone_valid),
     .tone_data  (tone_data),
+    .fft_clk    (fft_clk),
     .out_valid  (out_valid),
     .out_ready  (out_ready),
     .out_data   (out_data),
+    .dec_clk    (dec_clk),
     .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
@@ -608,6 +613,71 @@ module emporia_eq_tb;
     reset_busy = 1'b0;
   end
 
+  // Clock outputs
+  // Both ports carry the mux output, so each must follow the clock that scan_mode selects,
+  // level for level and edge for edge. Rising edges are counted over windows of the selected
+  // clock, and a mode change closes the window early.
+  int     source_edges = 0;
+  int     fft_edges = 0;
+  int     dec_edges = 0;
+  bit     window_scan = 1'b0;
+  bit     counting = 1'b0;
+  longint clk_bb_checked = 0;
+  longint scan_clk_checked = 0;
+
+  task automatic close_clock_window();
+    string source = window_scan ? "scan_clk" : "clk_bb";
+    if (fft_edges != source_edges)
+      fail($sformatf("fft_clk made %0d rising edges in a window of %0d on %s", fft_edges, source_edges, source));
+    if (dec_edges != source_edges)
+      fail($sformatf("dec_clk made %0d rising edges in a window of %0d on %s", dec_edges, source_edges, source));
+    if (window_scan)
+      scan_clk_checked += source_edges;
+    else
+      clk_bb_checked += source_edges;
+    source_edges = 0;
+    fft_edges = 0;
+    dec_edges = 0;
+    window_scan = scan_mode;
+  endtask
+
+  always @(posedge released_once) begin
+    source_edges = 0;
+    fft_edges = 0;
+    dec_edges = 0;
+    window_scan = scan_mode;
+    counting = 1'b1;
+  end
+
+  always @(posedge fft_clk)
+    fft_edges++;
+
+  always @(posedge dec_clk)
+    dec_edges++;
+
+  always @(fft_clk or dec_clk)
+    if (released_once && ($isunknown(fft_clk) || $isunknown(dec_clk)))
+      fail($sformatf("clock outputs unknown after reset (fft_clk %b, dec_clk %b)", fft_clk, dec_clk));
+
+  always @(core_clk) begin
+    string source;
+    #0.05;
+    if (counting) begin
+      source = scan_mode ? "scan_clk" : "clk_bb";
+      if (fft_clk !== core_clk || dec_clk !== core_clk)
+        fail($sformatf("fft_clk %b and dec_clk %b where %s is %b", fft_clk, dec_clk, source, core_clk));
+      if (core_clk) begin
+        source_edges++;
+        if (source_edges == CLOCK_WINDOW)
+          close_clock_window();
+      end
+    end
+  end
+
+  always @(scan_mode)
+    if (counting)
+      close_clock_window();
+
   // Stimulus, one step per cycle
   // Most noise words are one-tone data symbols, because one that gets through leaves a
   // whole symbol of beats behind it.
@@ -741,8 +811,13 @@ module emporia_eq_tb;
     if (!drops_any && drops != drops_allowed)
       fail($sformatf("%0d data symbol(s) dropped, %0d expected", drops, drops_allowed));
 
+    close_clock_window();
+    if (clk_bb_checked == 0)
+      fail("no clk_bb edge was checked on the clock outputs");
+
     $display("beats %0d, resets %0d, first accesses after reset %0d, dropped symbols %0d",
              beats_checked, reset_commands, first_accesses, drops);
+    $display("clock outputs follow %0d clk_bb and %0d scan_clk edges", clk_bb_checked, scan_clk_checked);
     if (latency_max >= 0)
       $display("FIGURE latency_cycles %0d", latency_max);
     if (symbol_cycles_max >= 0)

@@ -24,9 +24,11 @@ module reset_four_state_tb;
   logic [3:0]  pll_trim = 4'd0;
   logic        tone_valid = 1'b0;
   logic [71:0] tone_data = '0;
+  logic        fft_clk;
   logic        out_valid;
   logic        out_ready = 1'b0;
   logic [89:0] out_data;
+  logic        dec_clk;
   logic        scan_clk = 1'b0;
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b1;
@@ -42,9 +44,11 @@ module reset_four_state_tb;
     .pll_trim  (pll_trim),
     .tone_valid(tone_valid),
     .tone_data (tone_data),
+    .fft_clk   (fft_clk),
     .out_valid (out_valid),
     .out_ready (out_ready),
     .out_data  (out_data),
+    .dec_clk   (dec_clk),
     .scan_clk  (scan_clk),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
@@ -163,6 +167,8 @@ module reset_four_state_tb;
     // Ports
     `KNOWN(out_valid)
     `KNOWN(scan_out)
+    `KNOWN(fft_clk)
+    `KNOWN(dec_clk)
 
     // Reset and lock
     `KNOWN(dut.rst)
@@ -352,6 +358,28 @@ module reset_four_state_tb;
   logic checking = 1'b0;
   int   beats = 0;
 
+  // Clock outputs
+  // The edge monitor sees them only at its samples, so a glitch or a stretch of X between
+  // edges is caught here, on every change.
+  always @(fft_clk or dec_clk) begin
+    if (checking) begin
+      known("fft_clk", $isunknown(fft_clk), $sformatf("%b", fft_clk));
+      known("dec_clk", $isunknown(dec_clk), $sformatf("%b", dec_clk));
+    end
+  end
+
+  task automatic check_clock_outputs(input logic level);
+    if (fft_clk !== level) report("fft_clk level", $sformatf("fft_clk is %b where clk_bb is %b", fft_clk, level));
+    if (dec_clk !== level) report("dec_clk level", $sformatf("dec_clk is %b where clk_bb is %b", dec_clk, level));
+  endtask
+
+  always @(negedge clk) begin
+    #0.05;
+    if (checking) begin
+      check_clock_outputs(1'b0);
+    end
+  end
+
   always @(posedge clk) begin
     logic        in_reset;
     logic        transfer;
@@ -371,6 +399,7 @@ module reset_four_state_tb;
     if (checking) begin
       checked_cycles++;
       check_known();
+      check_clock_outputs(1'b1);
       if (transfer) begin
         beats++;
         known("out_data of a beat", $isunknown(beat), $sformatf("%h", beat));

@@ -19,9 +19,11 @@ module scan_shift_tb;
   logic [3:0]  pll_trim = 4'd0;
   logic        tone_valid = 1'b0;
   logic [71:0] tone_data = '0;
+  logic        fft_clk;
   logic        out_valid;
   logic        out_ready = 1'b1;
   logic [89:0] out_data;
+  logic        dec_clk;
   logic        scan_clk = 1'b0;
   logic        scan_en = 1'b1;
   logic        scan_mode = 1'b1;
@@ -35,9 +37,11 @@ module scan_shift_tb;
     .pll_trim   (pll_trim),
     .tone_valid (tone_valid),
     .tone_data  (tone_data),
+    .fft_clk    (fft_clk),
     .out_valid  (out_valid),
     .out_ready  (out_ready),
     .out_data   (out_data),
+    .dec_clk    (dec_clk),
     .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
@@ -133,6 +137,49 @@ module scan_shift_tb;
     end
   endtask
 
+  // Clock outputs while shifting
+  // Both must make exactly the rising edges of scan_clk and match its level in the middle of
+  // each phase.
+  bit          shifting = 1'b0;
+  int unsigned scan_edges = 0;
+  int unsigned fft_edges = 0;
+  int unsigned dec_edges = 0;
+  int unsigned fft_wrong = 0;
+  int unsigned dec_wrong = 0;
+  int unsigned level_samples = 0;
+
+  always @(posedge fft_clk) begin
+    if (shifting) begin
+      fft_edges++;
+    end
+  end
+
+  always @(posedge dec_clk) begin
+    if (shifting) begin
+      dec_edges++;
+    end
+  end
+
+  task automatic sample_clock_outputs();
+    level_samples++;
+    if (fft_clk !== scan_clk) begin
+      fft_wrong++;
+    end
+    if (dec_clk !== scan_clk) begin
+      dec_wrong++;
+    end
+  endtask
+
+  task automatic check_clock_output(string name, int unsigned edges, int unsigned wrong);
+    if (edges == scan_edges && wrong == 0) begin
+      $display("clock %s: PASS, %0d rising edges for %0d of scan_clk", name, edges, scan_edges);
+      return;
+    end
+    $display("clock %s: FAIL, %0d rising edges for %0d of scan_clk, level wrong in %0d of %0d samples",
+             name, edges, scan_edges, wrong, level_samples);
+    failures++;
+  endtask
+
   // The shift takes 10 ns a cycle and the exit under 100 ns.
   initial begin
     wait (cycles != 0);
@@ -177,21 +224,28 @@ module scan_shift_tb;
 
     // Shift: inputs change and outputs are sampled with scan_clk low
     #20;
+    shifting = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen[chain][cycle] = scan_out[chain];
         sent[chain][cycle] = next_bit(chain);
         scan_in[chain] = sent[chain][cycle];
       end
-      #5 scan_clk = 1'b1;
-      #5 scan_clk = 1'b0;
+      #2.5 sample_clock_outputs();
+      #2.5 scan_clk = 1'b1;
+      scan_edges++;
+      #2.5 sample_clock_outputs();
+      #2.5 scan_clk = 1'b0;
       if (cycle % 1000 == 999) begin
         $display("%0d cycles shifted at %0t", cycle + 1, $time);
       end
     end
+    shifting = 1'b0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       check_chain(chain);
     end
+    check_clock_output("fft_clk", fft_edges, fft_wrong);
+    check_clock_output("dec_clk", dec_edges, dec_wrong);
 
     // Leave test mode
     // The core reset follows rst_n until scan_mode falls, and then holds for the synchronizer.
@@ -237,7 +291,7 @@ module scan_shift_tb;
     end
 
     if (failures == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains and the exit from test mode", CHAINS);
+      $display("SCAN SHIFT PASS: %0d chains, both clock outputs and the exit from test mode", CHAINS);
     end else begin
       $display("SCAN SHIFT FAIL: %0d failures", failures);
     end

@@ -27,6 +27,15 @@ module INVx2_ASAP7_75t_SL (
 
 endmodule
 
+module BUFx12f_ASAP7_75t_SL (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = A;
+
+endmodule
+
 module AO22x2_ASAP7_75t_SL (
   input  logic A1,
   input  logic A2,
