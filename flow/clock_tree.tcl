@@ -18,81 +18,11 @@ set center_y [expr {($core_y0 + $core_y1) / 2.0}]
 set_wire_rc -clock -h_resistance 1.45e-2 -h_capacitance 0.135 \
   -v_resistance 1.45e-2 -v_capacitance 0.135
 
-# Power straps on M6 (horizontal) and M7 (vertical). A cell on a wide net stands in the
-# middle of a gap between strap pairs: with a pin beside a strap, the global router found no room
-# for the wide rule there and dropped it (GRT-0273).
-proc clock_strap_gaps {layer_name vertical} {
-  set block [ord::get_db_block]
-  set spans {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer_name} continue
-        if {$vertical} {
-          lappend spans [list [$sbox xMin] [$sbox xMax]]
-        } else {
-          lappend spans [list [$sbox yMin] [$sbox yMax]]
-        }
-      }
-    }
-  }
-  set merged {}
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span low high
-    if {[llength $merged] && $low <= [lindex $merged end 1]} {
-      lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
-    } else {
-      lappend merged [list $low $high]
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set middles {}
-  for {set index 1} {$index < [llength $merged]} {incr index} {
-    set low [lindex $merged [expr {$index - 1}] 1]
-    set high [lindex $merged $index 0]
-    if {$high - $low >= 2 * $dbu} {
-      lappend middles [expr {($low + $high) / 2.0 / $dbu}]
-    }
-  }
-  return $middles
-}
-set ::clock_gaps_x [clock_strap_gaps M7 1]
-set ::clock_gaps_y [clock_strap_gaps M6 0]
-if {[llength $::clock_gaps_x] < 2 || [llength $::clock_gaps_y] < 2} {
-  error "Clock tree: no M6 and M7 straps found in the power grid"
-}
-
-# Index of the gap middle nearest to a coordinate
-proc clock_gap_index {middles value} {
-  set best 0
-  set index 0
-  foreach middle $middles {
-    if {abs($middle - $value) < abs([lindex $middles $best] - $value)} {
-      set best $index
-    }
-    incr index
-  }
-  return $best
-}
-
-# Points for count cells of one wide net around x y: columns and rows of gap middles, so
-# that no two of them share a routing cell.
-proc clock_gap_points {x y count columns} {
-  set rows [expr {($count + $columns - 1) / $columns}]
-  set column0 [expr {[clock_gap_index $::clock_gaps_x $x] - ($columns - 1) / 2}]
-  set row0 [expr {[clock_gap_index $::clock_gaps_y $y] - ($rows - 1) / 2}]
-  set column0 [expr {max(0, min($column0, [llength $::clock_gaps_x] - $columns))}]
-  set row0 [expr {max(0, min($row0, [llength $::clock_gaps_y] - $rows))}]
-  set points {}
-  for {set index 0} {$index < $count} {incr index} {
-    lappend points [list [lindex $::clock_gaps_x [expr {$column0 + $index % $columns}]] \
-      [lindex $::clock_gaps_y [expr {$row0 + $index / $columns}]]]
-  }
-  return $points
-}
-
-set buffer [$db findMaster BUFx24_ASAP7_75t_SL]
+# Repeaters: BUFx16f, which is faster than BUFx24 into one span of wire. Star buffers,
+# tile feeds and taps are BUFx12, whose input is half as large, so the buffers at a hub
+# load the span before them less.
+set buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
+set star_master [$db findMaster BUFx12_ASAP7_75t_SL]
 set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set enable_master [$db findMaster BUFx4f_ASAP7_75t_L]
@@ -158,14 +88,16 @@ proc clock_place {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Points for count cells of one net at a hub: gap middles beside the hub's nearest
-# free point, or the free point nearest to a gap middle that lies in a macro's halo
-proc clock_wide_points {x y count} {
+# Points for count cells of one net at a hub: two columns, two rows apart, around the
+# hub's nearest free point. The hub's own wire joins their inputs, and spread over the
+# power strap gaps it added up to 40 um to each star net.
+proc clock_hub_points {x y count} {
   lassign [clock_free_point $x $y] x y
-  set columns [expr {$count >= 8 ? 4 : ($count >= 2 ? 2 : 1)}]
   set points {}
-  foreach point [clock_gap_points $x $y $count $columns] {
-    lappend points [clock_free_point {*}$point]
+  for {set index 0} {$index < $count} {incr index} {
+    set column [expr {$index % 2 ? 1.6 : -1.6}]
+    set row [expr {($index / 2 - ($count - 1) / 4.0) * 0.54}]
+    lappend points [clock_free_point [expr {$x + $column}] [expr {$y + $row}]]
   }
   return $points
 }
@@ -255,10 +187,13 @@ set source_net [$block findNet clk_bb]
 set flops {}
 set srams {}
 set gates {}
+set outputs {}
 foreach iterm [$source_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
+  if {[$inst getName] in {u_fft_clock/u_cell u_dec_clock/u_cell}} {
+    lappend outputs $inst
+  } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
     lappend srams $iterm
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
@@ -315,23 +250,40 @@ for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
 }
 $iterm connect $net
 
-# Trunk: north from the mux, then east along the middle of the die to the center
-set rise [expr {$center_y - $mux_y}]
-set half_trunk [expr {($rise + $center_x - $mux_x) / 2.0}]
-set net [clock_cell clock_trunk_0 $buffer \
-  {*}[lindex [clock_wide_points [expr {$mux_x + 1.5}] $mux_y 1] 0] $source_net]
-if {$half_trunk <= $rise} {
-  set point [clock_wide_points [expr {$mux_x + 1.5}] [expr {$mux_y + $half_trunk}] 1]
-} else {
-  set point [clock_wide_points [expr {$mux_x + $half_trunk - $rise}] $center_y 1]
+# Repeaters along an L-shaped path, first along y, then along x, no more than step um
+# apart. The first stands at the start, unless first is 1 and the input's driver takes the
+# first span. Returns the last repeater's output net.
+proc clock_line {prefix master from to input_net step {first 0}} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  set net $input_net
+  for {set index $first} {$index < $count} {incr index} {
+    set along [expr {$index * $length / $count}]
+    if {$along <= $rise} {
+      set point [list $x0 [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * $along}]]
+    } else {
+      set point [list [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * ($along - $rise)}] $y1]
+    }
+    set net [clock_cell ${prefix}_$index $master {*}[lindex [clock_hub_points {*}$point 1] 0] $net]
+  }
+  return $net
 }
-set net [clock_cell clock_trunk_1 $buffer {*}[lindex $point 0] $net]
+
+# Trunk: north from the mux, then east along the middle of the die to the center, a
+# repeater every 115 um at most. A stage that drove 178 um into eight loads took 100 ps
+# and left 174 ps of slew at SS (run fifth-route).
+set net [clock_line clock_trunk $buffer [list [expr {$mux_x + 1.5}] $mux_y] \
+  [list $center_x $center_y] $source_net 115.0]
 
 # Stars: the core splits in x, y, x, y and x into 32 tiles. At the center one buffer for
-# each of the eight regions of the third split, and at each region's center one buffer for
-# each of its four tiles, so every tile's feed has the same length of wire.
+# each half, at each half's center one for each of its four regions, and at each region's
+# center one for each of its four tiles, so no star wire is longer than about 120 um and
+# every tile's feed has the same length of wire.
 set axes {x y x y x}
-set stops {0 3 5}
+set stops {0 1 3 5}
 set current [list [list [list $core_x0 $core_y0 $core_x1 $core_y1] $net]]
 for {set stop 0} {$stop < [llength $stops] - 1} {incr stop} {
   set level [lindex $stops $stop]
@@ -345,10 +297,11 @@ for {set stop 0} {$stop < [llength $stops] - 1} {incr stop} {
     foreach axis [lrange $axes $level [expr {$level + $depth - 1}]] {
       set regions [concat {*}[lmap part $regions {clock_halves $part $axis}]]
     }
-    set points [clock_wide_points [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] \
+    set points [clock_hub_points [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] \
       [llength $regions]]
     foreach part $regions point $points {
-      set output_net [clock_cell clock_star${level}_$index $buffer {*}$point $input_net]
+      set master $star_master
+      set output_net [clock_cell clock_star${level}_$index $master {*}$point $input_net]
       lappend next [list $part $output_net]
       incr index
     }
@@ -369,68 +322,195 @@ proc clock_tile_of {x y} {
   return 0
 }
 
-# Registers by tile and domain: free, or the gate they sit behind
+# Registers that capture from an input port within three cells: the chain heads behind
+# scan_in and the tone and ready registers. They hold from ports timed at the mean arrival,
+# and behind a late gate copy the chain heads missed hold by up to 98 ps (run fifth-route).
+proc clock_port_registers {patterns} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set front {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend front [$bterm getNet]
+        break
+      }
+    }
+  }
+  for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] in {D SI}} {
+            dict set found [$inst getName] 1
+          }
+        } elseif {[$master getType] ne "BLOCK"} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+set early [clock_port_registers {scan_in* tone_* out_ready}]
+
+# Registers by tile and domain: free, or the gate they sit behind; the port registers
+# apart
 set groups [dict create]
 foreach iterm $flops {
   lassign [clock_center $iterm] x y
-  dict lappend groups "[clock_tile_of $x $y] free" [list $iterm $x $y]
+  set kind [expr {[dict exists $early [[$iterm getInst] getName]] ? "early" : "late"}]
+  dict lappend groups "[clock_tile_of $x $y] free $kind" [list $iterm $x $y]
 }
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [clock_center $iterm] x y
-    dict lappend groups "[clock_tile_of $x $y] [$gate getName]" [list $iterm $x $y]
+    set kind [expr {[dict exists $early [[$iterm getInst] getName]] ? "early" : "late"}]
+    dict lappend groups "[clock_tile_of $x $y] [$gate getName] $kind" [list $iterm $x $y]
     $iterm disconnect
   }
 }
 
-# Leaf clusters of at most 40 registers within 30 um. A gated group of 40 registers or
-# fewer becomes leaf-level gate copies under the tile's free taps, because a tap of its
-# own would be far too early and cannot be slowed enough.
+# Leaf clusters of at most 32 registers within 30 um. A gated cluster gets a gate copy of
+# its own that drives its registers, so no gated register sits behind two stages below the
+# tap; a gate copy with 115 ps of output slew and the leaf behind it took 160 ps at SS
+# (run fifth-route).
 set tile_clusters [dict create]
 dict for {key items} $groups {
-  lassign $key tile domain
-  set owner $domain
-  if {$domain ne "free" && [llength $items] <= 40 && [dict exists $groups "$tile free"]} {
-    set owner free
-  }
-  foreach cluster [clock_bisect $items 40 30.0] {
+  lassign $key tile domain kind
+  foreach cluster [clock_bisect $items 32 30.0] {
     set pins [lmap item $cluster {lindex $item 0}]
     set points [lmap item $cluster {lrange $item 1 2}]
-    dict lappend tile_clusters "$tile $owner" [list $domain $pins {*}[clock_centroid $points]]
+    dict lappend tile_clusters $tile [list $domain $kind $pins {*}[clock_centroid $points]]
   }
 }
 
-# Taps at the tile center, eight leaves each
+proc clock_leaf {name domain input_net x y} {
+  if {$domain eq "free"} {
+    return [clock_cell $name $::clock_leaf_master $x $y $input_net]
+  }
+  return [clock_gate_copy $domain [string map {clock_ {}} $name] $input_net $x $y]
+}
+set ::clock_leaf_master $leaf_master
+
+# Taps at the middle of their eight leaves. The port registers' leaves take the fastest
+# size later; one a whole stage ahead put them 60 ps before the mean, past the 80 ps skew.
 set tap_index 0
 set leaf_index 0
-dict for {key clusters} $tile_clusters {
-  lassign $key tile domain
+set early_index 0
+set ::clock_early_leaves {}
+dict for {tile clusters} $tile_clusters {
   lassign [lindex $::clock_tiles $tile] region feed
-  lassign $region x0 y0 x1 y1
-  set tap_x [expr {($x0 + $x1) / 2.0}]
-  set tap_y [expr {($y0 + $y1) / 2.0}]
+  set taps {}
   foreach part [clock_bisect $clusters 8] {
-    if {$domain eq "free"} {
-      set tap_net [clock_cell clock_tap_$tap_index $buffer $tap_x $tap_y $feed]
-    } else {
-      set tap_net [clock_gate_copy $domain $tap_index $feed $tap_x $tap_y]
+    lappend taps [list $part {*}[clock_centroid [lmap cluster $part {lrange $cluster end-1 end}]]]
+  }
+
+  # A feed drives four taps at most. A dense tile's feed with 17 loads over 109 um had
+  # 182 ps of slew at its far end on the placement estimate; further feeds stand beside the
+  # first one at the region's center.
+  set feed_inst [[$feed getFirstOutput] getInst]
+  set feed_input [[$feed_inst findITerm A] getNet]
+  lassign [clock_center [$feed_inst findITerm A]] feed_x feed_y
+  set group_index 0
+  foreach group [clock_bisect $taps 4] {
+    set group_feed $feed
+    if {$group_index > 0} {
+      set group_feed [clock_cell [$feed_inst getName]_$group_index [$feed_inst getMaster] \
+        $feed_x [expr {$feed_y + 0.54 * $group_index}] $feed_input]
     }
-    incr tap_index
-    foreach cluster $part {
-      lassign $cluster leaf_domain pins x y
-      if {$leaf_domain eq $domain} {
-        set leaf_net [clock_cell clock_leaf_$leaf_index $leaf_master $x $y $tap_net]
-      } else {
-        set leaf_net [clock_gate_copy $leaf_domain leaf$leaf_index $tap_net $x $y]
+    incr group_index
+    foreach tap $group {
+      lassign $tap part tap_x tap_y
+      set tap_net [clock_cell clock_tap_$tap_index $star_master $tap_x $tap_y $group_feed]
+      incr tap_index
+      foreach cluster $part {
+        lassign $cluster domain kind pins x y
+        if {$kind eq "early"} {
+          set leaf_net [clock_leaf clock_early_$early_index $domain $tap_net $x $y]
+          lappend ::clock_early_leaves [[[$leaf_net getFirstOutput] getInst] getName]
+          incr early_index
+        } else {
+          set leaf_net [clock_leaf clock_leaf_$leaf_index $domain $tap_net $x $y]
+          incr leaf_index
+        }
+        foreach pin $pins {
+          $pin connect $leaf_net
+        }
       }
-      foreach pin $pins {
-        $pin connect $leaf_net
-      }
-      incr leaf_index
     }
   }
+}
+
+# A region star whose hub holds more than five feeds gets a second buffer beside it, and
+# each drives its own wire to half of them. With ten feeds on one wire its far end had
+# 104 ps of slew on the placement estimate, over the SDC's 100 ps clock-path limit.
+set star_copies 0
+foreach inst [$block getInsts] {
+  if {![string match clock_star1_* [$inst getName]]} continue
+  set output_net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $loads] <= 5} continue
+  lassign [clock_center [$inst findITerm A]] x y
+  set copy_net [clock_cell [$inst getName]_copy [$inst getMaster] $x [expr {$y + 0.54}] \
+    [[$inst findITerm A] getNet]]
+  foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  incr star_copies
+}
+puts "Clock tree: $star_copies region stars doubled"
+
+# Clock outputs: the wrapper's buffer beside the mux drives the first span, then a
+# repeater every 110 um at most up to the port's buffer at the edge. The wrappers hang on
+# the first trunk buffer's output, since the mux (AO22x2) took 12 ps more with them as its
+# loads on the placement estimate.
+set trunk_start [$block findNet clock_trunk_0_out]
+set output_index 0
+foreach inst $outputs {
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $trunk_start
+  clock_place $inst [expr {$mux_x + 4.0}] [expr {$mux_y + 1.5 * $output_index}]
+  set name [lindex [split [$inst getName] /] 0]
+  set port_net [[$inst findITerm Y] getNet]
+  set load ""
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set load $iterm
+    }
+  }
+  [$inst findITerm Y] disconnect
+  if {$load eq ""} {
+    set bterm [lindex [$port_net getBTerms] 0]
+    lassign [$bterm getFirstPinLocation] found x y
+    set port_buffer [odb::dbInst_create $block $buffer clock_${name}_port]
+    clock_place $port_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    [$port_buffer findITerm Y] connect $port_net
+    set load [$port_buffer findITerm A]
+  } else {
+    $load disconnect
+    odb::dbNet_destroy $port_net
+  }
+  lassign [clock_center $load] x y
+  set line_net [odb::dbNet_create $block clock_${name}_line]
+  $line_net setSigType CLOCK
+  [$inst findITerm Y] connect $line_net
+  $load connect [clock_line clock_${name} $buffer [list [expr {$mux_x + 3.0}] $mux_y] \
+    [list $x $y] $line_net 110.0 1]
+  incr output_index
 }
 
 # SRAM clock pins: a driver beside each pin on its tile's feed, one stage ahead of the
@@ -503,8 +583,8 @@ foreach gate $gates {
   }
 }
 
-puts "Clock tree: $tap_index taps and tap-level gates, $leaf_index leaves,\
-  $sram_index SRAM drivers and $enable_buffers enable buffers"
+puts "Clock tree: $tap_index taps, $leaf_index leaves, $early_index port-register leaves,\
+  $sram_index SRAM drivers, [llength $outputs] clock outputs and $enable_buffers enable buffers"
 
 set_propagated_clock [all_clocks]
 

@@ -104,12 +104,39 @@ proc clock_resize {inst master} {
   }
 }
 
+# A feed slowed by a small or slow buffer gave the gate copies on it up to 91.5 ps of clock
+# slew at TT (run third-route), against sign-off's 60 ps, and small gate copies left up to
+# 109 ps at their registers (run fifth-route). Every stage's load pins are held to 70 ps at
+# the slow corner, about 56 ps at TT, below the SDC's clock-path limit of 100 ps.
+proc clock_slew_cost {inst} {
+  set cost 0.0
+  foreach iterm [clock_loads $inst] {
+    if {[dict exists $::clock_sink_pin $iterm]} {
+      set pin [dict get $::clock_sink_pin $iterm]
+    } else {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set slew [get_property $pin slew_max]
+    set cost [expr {$cost + 8.0 * max(0.0, $slew - 70.0)}]
+  }
+  return $cost
+}
+# A larger input slows the stage before, whose other loads share the net.
+proc clock_input_slew_cost {inst} {
+  set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  return [clock_slew_cost [$driver getInst]]
+}
+
 proc clock_size {inst cost_command masters} {
   set best ""
   set best_cost 1e30
   foreach master $masters {
     clock_resize $inst $master
-    set cost [{*}$cost_command]
+    set cost [expr {[{*}$cost_command] + [clock_slew_cost $inst] + [clock_input_slew_cost $inst]}]
     if {$cost < $best_cost} {
       set best $master
       set best_cost $cost
@@ -118,9 +145,9 @@ proc clock_size {inst cost_command masters} {
   clock_resize $inst $best
 }
 
-# Candidates share one input load, so that a choice leaves the cells on the same net alone.
-# The smaller DC gates have the clock pin of ICGx8DC and slow a gated group in SL, which
-# scales with the corners like the rest of the tree.
+# A candidate's input load changes the stage before it, so that stage's slew counts in the
+# cost. The smaller DC gates have the clock pin of ICGx8DC and slow a gated group in SL,
+# which scales with the corners like the rest of the tree.
 proc clock_flavors {names} {
   set masters {}
   foreach name $names {
@@ -130,7 +157,7 @@ proc clock_flavors {names} {
   }
   return $masters
 }
-set ::buffer_masters [clock_flavors {BUFx24 BUFx16f BUFx12f}]
+set ::buffer_masters [clock_flavors {BUFx24 BUFx16f BUFx12f BUFx12}]
 set ::gate_masters [concat [clock_flavors {ICGx8DC}] \
   {ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx2p67DC_ASAP7_75t_SL}]
 proc clock_masters {inst} {
@@ -142,6 +169,7 @@ set feeds {}
 set taps [dict create]
 set leaves [dict create]
 set sram_drivers {}
+set early_leaves [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -151,6 +179,8 @@ foreach inst [$block getInsts] {
     lappend sram_drivers $inst
   } elseif {[string match clock_tap_* $name]} {
     dict set taps $inst [clock_sinks $inst]
+  } elseif {$name in $::clock_early_leaves} {
+    dict set early_leaves $inst [clock_sinks $inst]
   } elseif {[string match clock_leaf_* $name]} {
     dict set leaves $inst [clock_sinks $inst]
   } elseif {[string match ICG* $master]} {
@@ -178,11 +208,13 @@ dict for {inst pins} $taps {
 }
 puts "Clock sizing: targets $targets after [expr {[clock seconds] - $start}] s"
 
-# SRAM lead: 32 ps at the slow corner, in proportion at the others
-set slowest [tcl::mathfunc::max {*}[dict values $targets]]
+# SRAM lead: 36 ps at the slow corner and 38 at the fast one. The macros' 50 ps hold comes
+# from a typical view, and a 12 ps lead at FF left their inputs about 20 ps short of hold.
+# With a target of 32 ps at FF the sizing reached only 20 to 28 ps there.
+set sram_leads {slow 36.0 fast 38.0}
 set sram_targets [dict create]
 dict for {corner target} $targets {
-  dict set sram_targets $corner [expr {$target - 32.0 * $target / $slowest}]
+  dict set sram_targets $corner [expr {$target - [dict get $sram_leads $corner]}]
 }
 
 # Tile feeds: the latest tap of the tile at the target, and the tile's SRAMs no later than
@@ -206,21 +238,10 @@ proc clock_feed_cost {feed groups srams targets sram_targets} {
       set cost [expr {$cost + 4.0 * max(0.0, $arrival - [dict get $sram_targets $corner] - 4.0)}]
     }
   }
-  return [expr {$cost + [clock_slew_cost $feed]}]
-}
-
-# A feed slowed by a small or slow buffer gave the gate copies on it up to 91.5 ps of clock
-# slew at TT (run third-route), against sign-off's 60 ps. Its load pins are held to 70 ps
-# at the slow corner, about 56 ps at TT.
-proc clock_slew_cost {inst} {
-  set cost 0.0
-  foreach iterm [clock_loads $inst] {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set slew [get_property $pin slew_max]
-    set cost [expr {$cost + 8.0 * max(0.0, $slew - 70.0)}]
-  }
   return $cost
 }
+
+set feed_masters $::buffer_masters
 foreach inst $feeds {
   set groups {}
   set srams {}
@@ -233,7 +254,7 @@ foreach inst $feeds {
     }
   }
   if {[llength $groups]} {
-    clock_size $inst [list clock_feed_cost $inst $groups $srams $targets $sram_targets] $::buffer_masters
+    clock_size $inst [list clock_feed_cost $inst $groups $srams $targets $sram_targets] $feed_masters
   }
 }
 
@@ -246,6 +267,11 @@ dict for {inst pins} $leaves {
 }
 dict for {inst pins} $taps {
   clock_size $inst [list clock_cost $pins $targets] [clock_masters $inst]
+}
+
+# The port registers' leaves take the fastest size.
+dict for {inst pins} $early_leaves {
+  clock_size $inst [list clock_cost $pins {}] [clock_masters $inst]
 }
 
 # SRAM drivers may take any size. Their input load changes the feed by 2 fF at most.
@@ -271,8 +297,16 @@ source $::env(FUNCTIONAL_SDC)
 estimate_parasitics -placement
 
 # Timing repair on the built tree. The tree runs leave it out with CLOCK_TREE_REPAIR=0.
+# Hold is repaired in a call of its own. The resizer counts each endpoint it visits as a
+# pass, and with 20,235 failing endpoints its default limit of 10,000 passes ended the
+# repair after one sweep, at -78.3 ps (RSZ-0064, run fifth-route).
 if {$::env(CLOCK_TREE_REPAIR)} {
-  repair_timing_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold -max_passes 1000000
+  set hold_slack [sta::worst_slack_cmd min]
+  if {$hold_slack < 0.0} {
+    error [format "Hold repair after the tree ended at %.1f ps" [expr {$hold_slack * 1e12}]]
+  }
   detailed_placement
   estimate_parasitics -placement
   report_worst_slack -max -digits 1
