@@ -35,6 +35,10 @@ VDD = [
   ["M9", 424.360, 24.160],
   ["M9", 428.360, 24.160],
   ["M9", 432.360, 24.160],
+  ["M9", 470.360, 24.160],
+  ["M9", 474.360, 24.160],
+  ["M9", 478.360, 24.160],
+  ["M9", 482.360, 24.160],
   ["M9", 70.360, 34.160],
   ["M9", 74.360, 34.160],
   ["M9", 78.360, 34.160],
@@ -67,6 +71,10 @@ VDD = [
   ["M9", 424.360, 34.160],
   ["M9", 428.360, 34.160],
   ["M9", 432.360, 34.160],
+  ["M9", 470.360, 34.160],
+  ["M9", 474.360, 34.160],
+  ["M9", 478.360, 34.160],
+  ["M9", 482.360, 34.160],
   ["M9", 20.360, 74.160],
   ["M9", 24.360, 74.160],
   ["M9", 28.360, 74.160],
@@ -103,6 +111,10 @@ VDD = [
   ["M9", 424.360, 74.160],
   ["M9", 428.360, 74.160],
   ["M9", 432.360, 74.160],
+  ["M9", 470.360, 74.160],
+  ["M9", 474.360, 74.160],
+  ["M9", 478.360, 74.160],
+  ["M9", 482.360, 74.160],
   ["M9", 20.360, 84.160],
   ["M9", 24.360, 84.160],
   ["M9", 28.360, 84.160],
@@ -139,6 +151,10 @@ VDD = [
   ["M9", 424.360, 84.160],
   ["M9", 428.360, 84.160],
   ["M9", 432.360, 84.160],
+  ["M9", 470.360, 84.160],
+  ["M9", 474.360, 84.160],
+  ["M9", 478.360, 84.160],
+  ["M9", 482.360, 84.160],
   ["M9", 20.360, 124.160],
   ["M9", 24.360, 124.160],
   ["M9", 28.360, 124.160],
@@ -175,6 +191,10 @@ VDD = [
   ["M9", 424.360, 124.160],
   ["M9", 428.360, 124.160],
   ["M9", 432.360, 124.160],
+  ["M9", 470.360, 124.160],
+  ["M9", 474.360, 124.160],
+  ["M9", 478.360, 124.160],
+  ["M9", 482.360, 124.160],
   ["M9", 20.360, 134.160],
   ["M9", 24.360, 134.160],
   ["M9", 28.360, 134.160],
@@ -211,6 +231,10 @@ VDD = [
   ["M9", 424.360, 134.160],
   ["M9", 428.360, 134.160],
   ["M9", 432.360, 134.160],
+  ["M9", 470.360, 134.160],
+  ["M9", 474.360, 134.160],
+  ["M9", 478.360, 134.160],
+  ["M9", 482.360, 134.160],
   ["M9", 20.360, 174.160],
   ["M9", 24.360, 174.160],
   ["M9", 28.360, 174.160],
@@ -247,6 +271,10 @@ VDD = [
   ["M9", 424.360, 174.160],
   ["M9", 428.360, 174.160],
   ["M9", 432.360, 174.160],
+  ["M9", 470.360, 174.160],
+  ["M9", 474.360, 174.160],
+  ["M9", 478.360, 174.160],
+  ["M9", 482.360, 174.160],
   ["M9", 20.360, 184.160],
   ["M9", 24.360, 184.160],
   ["M9", 28.360, 184.160],
@@ -283,6 +311,10 @@ VDD = [
   ["M9", 424.360, 184.160],
   ["M9", 428.360, 184.160],
   ["M9", 432.360, 184.160],
+  ["M9", 470.360, 184.160],
+  ["M9", 474.360, 184.160],
+  ["M9", 478.360, 184.160],
+  ["M9", 482.360, 184.160],
   ["M9", 20.360, 224.160],
   ["M9", 24.360, 224.160],
   ["M9", 28.360, 224.160],
@@ -319,6 +351,50 @@ VDD = [
   ["M9", 424.360, 224.160],
   ["M9", 428.360, 224.160],
   ["M9", 432.360, 224.160],
+  ["M9", 470.360, 224.160],
+  ["M9", 474.360, 224.160],
+  ["M9", 478.360, 224.160],
+  ["M9", 482.360, 224.160],
+  ["M9", 20.360, 234.160],
+  ["M9", 24.360, 234.160],
+  ["M9", 28.360, 234.160],
+  ["M9", 32.360, 234.160],
+  ["M9", 70.360, 234.160],
+  ["M9", 74.360, 234.160],
+  ["M9", 78.360, 234.160],
+  ["M9", 82.360, 234.160],
+  ["M9", 120.360, 234.160],
+  ["M9", 124.360, 234.160],
+  ["M9", 128.360, 234.160],
+  ["M9", 132.360, 234.160],
+  ["M9", 170.360, 234.160],
+  ["M9", 174.360, 234.160],
+  ["M9", 178.360, 234.160],
+  ["M9", 182.360, 234.160],
+  ["M9", 220.360, 234.160],
+  ["M9", 224.360, 234.160],
+  ["M9", 228.360, 234.160],
+  ["M9", 232.360, 234.160],
+  ["M9", 270.360, 234.160],
+  ["M9", 274.360, 234.160],
+  ["M9", 278.360, 234.160],
+  ["M9", 282.360, 234.160],
+  ["M9", 320.360, 234.160],
+  ["M9", 324.360, 234.160],
+  ["M9", 328.360, 234.160],
+  ["M9", 332.360, 234.160],
+  ["M9", 370.360, 234.160],
+  ["M9", 374.360, 234.160],
+  ["M9", 378.360, 234.160],
+  ["M9", 382.360, 234.160],
+  ["M9", 420.360, 234.160],
+  ["M9", 424.360, 234.160],
+  ["M9", 428.360, 234.160],
+  ["M9", 432.360, 234.160],
+  ["M9", 470.360, 234.160],
+  ["M9", 474.360, 234.160],
+  ["M9", 478.360, 234.160],
+  ["M9", 482.360, 234.160],
 ]
 VSS = [
   ["M9", 45.360, 49.160],
