@@ -1,8 +1,8 @@
 # Cuts a proof scope out of emporia_eq: the kept instances and the glue between them. Every
 # signal that the scope reads from a removed instance becomes an input, and every signal
 # that a removed instance or a block port read from the scope becomes an output.
-# Environment: SOURCES (files), SCOPE (instance names), NAME (module name), OUT (RTLIL file)
-# and EXPOSE (non-empty to expose every register).
+# Environment: SOURCES (files), SCOPE (instance names), NAME (module name) and OUT (RTLIL
+# file).
 
 yosys read_slang {*}$::env(SOURCES) --top emporia_eq --keep-hierarchy --threads 1
 yosys hierarchy -check -top emporia_eq
@@ -31,11 +31,11 @@ yosys setundef -undriven -expose
 yosys cd
 yosys flatten
 
-# For an induction proof every register is compared, so it becomes an output as well.
-if {$::env(EXPOSE) != ""} {
-  yosys opt_clean
-  yosys expose -dff emporia_eq/w:*
-}
+# Every register becomes an output as well, since the proofs compare them. Arrays are
+# mapped to registers first, or their words would stay hidden.
+yosys memory_map
+yosys opt_clean
+yosys expose -dff emporia_eq/w:*
 
 yosys hierarchy -top emporia_eq
 yosys opt_clean

@@ -6,9 +6,10 @@ MUTANT_TIMEOUT ?= 900
 .PHONY: mutant-proofs mutant-proofs-fails
 
 mutant-proofs:
-	python3 tests/mutants/prove.py 2 6 13 19 24 --build $(MUTANT_BUILD) --timeout $(MUTANT_TIMEOUT) --jobs 4
+	python3 tests/mutants/prove.py 2 6 24 settle --build $(MUTANT_BUILD) --timeout $(MUTANT_TIMEOUT) --jobs 4
 
-# The same check must refute a mutant that inverts the top bit of the tracker's phase.
+# The same checks must refute a tracker whose phase is half a turn off and one that never
+# settles.
 mutant-proofs-fails:
-	python3 tests/mutants/prove.py bad --build $(MUTANT_BUILD)-fails --timeout $(MUTANT_TIMEOUT) \
+	python3 tests/mutants/prove.py bad bad_settle --build $(MUTANT_BUILD)-fails --timeout $(MUTANT_TIMEOUT) \
 	  --expect REFUTED
