@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, by reading
-concrete cases through it. A second review of the plan later added cases R2-1 to R2-6.
+concrete cases through it. A second review of the plan later added cases R2-1 to R2-6, and the review after the
+first full pass R3-1 to R3-6.
 Each row gives the failing case, its severity, the fix now in the specification, and
 the test or run that covers it. Bench runs are named by their case (``+case=NAME``,
 see ``tb/README.rst``).
@@ -160,3 +161,53 @@ see ``tb/README.rst``).
      - moderate
      - A start marker first closes the open symbol as a wrong-length symbol.
      - bench ``malformed``
+   * - R3-1
+     - ``dec_clk`` leaves about 540 µm from the mux, nearly as far as the latest
+       register, so the decoder's own tree has only *M* - *L* of about 75 to 95 ps at SS
+       (60 to 76 ps at FF), and the port's zero budget at the pin never shows it.
+     - serious
+     - ``dec_clk`` branches off the first trunk buffer beside the mux, with a repeater
+       every 110 µm. ``make clock-report`` prints *L* and *M* of both outputs at every
+       corner and mode and fails where *M* - *L* is under 60 ps; the integration notes
+       give both.
+     - ``make clock-report`` in ``make signoff``; the tree stage of ``closure-tree``
+       (*M* - *L* at ``dec_clk`` 109.9 / 96.8 / 89.8 ps at SS / TT / FF on estimates)
+   * - R3-2
+     - The frozen RTL has 235,960 cells against about 50,000 in the requirements, and
+       the weight unit alone 100,515.
+     - serious
+     - None in this release. The count is the planned size; the README states the
+       deviation and its cause. Time-sharing the weight unit over four cycles a tone is
+       the first area recovery after release 1.0.
+     - sign-off ``size`` check against the planned 236,000 cells; the README's cells row
+   * - R3-3
+     - The trunk budget was taken from a stage's cell delay without its wire, so the
+       SS budget of 305 ps (320 ps derated) has only 30 ps to spare.
+     - moderate
+     - The tree is rebuilt from repeater stages at most 115 to 130 µm apart, judged on
+       the placement estimate before routing. The estimate reached 398.7 ps at SS, so
+       the limit is missed and stays open with its cause.
+     - ``runs/closure-tree.rst`` (stage-by-stage path before and after); the routed
+       clock report
+   * - R3-4
+     - A 350 ps insertion limit cannot hold in ``shift``, where the tree starts at the
+       ``scan_clk`` port about 200 µm from the mux.
+     - moderate
+     - The insertion limit applies in ``func``. In ``shift`` insertion is reported from
+       ``scan_clk`` without a limit; skew and clock-path slew are held in both modes.
+     - ``make clock-report`` in both modes
+   * - R3-5
+     - The outline was sized from the area before routing, so it would be at 53.2%
+       before closure adds anything.
+     - moderate
+     - The core is fixed at 482.0 x 241.1 µm (the 52% outline of the routed area of
+       ``fifth-route``), a die of 119,358 µm².
+     - sign-off ``die_area_um2`` goal (115,000 to 122,000 µm²); the floorplan check's
+       utilization and aspect
+   * - R3-6
+     - A 12 ps SRAM lead at FF leaves about 2,500 macro input pins about 20 ps short of
+       the macros' typical-only 50 ps hold.
+     - moderate
+     - The tree's sizing aims the SRAM drivers 36 ps ahead of the registers at SS and
+       38 ps at FF, and hold is repaired at every corner.
+     - hold at FF in sign-off; the SRAM lead in ``make clock-report``

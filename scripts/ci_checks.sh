@@ -47,6 +47,7 @@ step unit-control python3 tests/unit/control_units.py
 step reset-four-state make reset-four-state
 step reset-four-state-fails make reset-four-state-fails
 step mutant-proofs-fails make mutant-proofs-fails
+step pll-views python3 scripts/check_views.py --pll views --work build/pll_check
 step function signoff_run build/signoff-ci --only lock,design,bench,mutants,coverage
 step flow make ci-flow
 step floorplan-check-fails make check-floorplan-fails CHECK_ODB="$PWD/build/flow/3_3_place_gp_stitched.odb"

@@ -4,10 +4,15 @@ design = "design.json"
 # times its stock time-out.
 patience = 4
 
+# The final database is the ECO stage's (flow variant eco); -D variant=base judges the
+# routed database before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/emporia_eq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/emporia_eq/base/6_final.odb"
-gds = "build/flow/results/asap7/emporia_eq/base/6_final.gds"
+odb = "build/flow/results/asap7/emporia_eq/$variant/6_final.odb"
+gds = "build/flow/results/asap7/emporia_eq/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
