@@ -233,7 +233,8 @@ foreach term {A2 B2} {
 }
 
 # The scan clock's port buffer stands in the north-west corner, about 190 um above the
-# mux. Its line gets a buffer every 70 um at most, the last one beside the mux.
+# mux. Its line gets a buffer every 70 um at most, the last one beside the mux. With BUFx4f
+# there, the line reached 96 ps of slew at SS on the estimate, against the 100 ps limit.
 set iterm [$mux findITerm B1]
 set net [$iterm getNet]
 set driver [$net getFirstOutput]
@@ -245,7 +246,7 @@ set count [expr {max(1, int(ceil(abs($top_y - $mux_y) / 70.0)))}]
 $iterm disconnect
 for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
   set y [expr {$mux_y + 3.0 + $index * ($top_y - $mux_y) / $count}]
-  set net [clock_cell clock_scan_line_$index [$db findMaster BUFx4f_ASAP7_75t_SL] \
+  set net [clock_cell clock_scan_line_$index [$db findMaster BUFx12f_ASAP7_75t_SL] \
     [expr {$mux_x - 1.0}] $y $net]
 }
 $iterm connect $net

@@ -67,6 +67,11 @@ export BUMP_SIZE_UM = 16
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Design repair aims below the slew and capacitance limits. At the limits themselves,
+# scan-enable leaves of up to 85 SE pins reached 0.37 ns of slew after routing (run
+# fifth-route), against 0.32 ns.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # The timing-driven placer's buffer repair had not finished one pass over 209,000 nets
 # after 35 minutes, so the placement is wire-driven and timing is repaired after it.
 export GPL_TIMING_DRIVEN = 0
