@@ -60,14 +60,21 @@ CLOCK_MODES := func shift
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 # Extracted parasitics for each corner, with CORNER in the path (placement estimates if empty)
 CLOCK_SPEF ?=
+CLOCK_LOGS ?= $(WORK_HOME)
 .PHONY: cts clock-report
 clock-report:
-	@status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	@mkdir -p $(CLOCK_LOGS); status=0; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  log=$(CLOCK_LOGS)/clock_$${corner}_$${mode}.log; \
 	  CORNER=$$corner MODE=$$mode ODB=$(CLOCK_ODB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    SPEF=$$(echo "$(CLOCK_SPEF)" | sed "s/CORNER/$$corner/") \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl \
-	    > $(WORK_HOME)/clock_$${corner}_$${mode}.log 2>&1 || status=1; \
-	  grep -E "^(insertion|skew|register|sram|clock_slew|sinks|FAIL|ERROR|clock-report)" $(WORK_HOME)/clock_$${corner}_$${mode}.log; \
+	    > $$log 2>&1 || status=1; \
+	  grep -E "^(clock-report|sinks|insertion|skew|register|sram|clock_slew|clock_output|FAIL|ERROR)" $$log; \
+	  if ! grep -q "^clock-report PASS" $$log; then \
+	    status=1; \
+	    grep -q "^clock-report FAIL" $$log || echo "ERROR clock-report ($$corner $$mode) ended without a result, see $$log"; \
+	  fi; \
 	done; done; exit $$status
 
 # Routing, then the final database, its GDS and the final report
@@ -78,18 +85,55 @@ route: cts
 gds: route
 	$(ORFS) finish
 
-# Whole sign-off: the flow to GDS, the sign-off command in both modes and every corner,
-# and the project's own scripts. Every part runs, and any failure fails the target.
-.PHONY: signoff
+# Parasitics of a routed database for the ECO stage (one SPEF serves every corner)
+SPEF_ODB ?= $(RESULTS)/6_final.odb
+SPEF_OUT ?= $(WORK_HOME)/eco/6_final.spef
+.PHONY: spef
+spef:
+	mkdir -p $(dir $(SPEF_OUT))
+	ODB=$(abspath $(SPEF_ODB)) SPEF=$(abspath $(SPEF_OUT)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/extract.tcl \
+	  > $(basename $(SPEF_OUT)).log 2>&1 || { tail -5 $(basename $(SPEF_OUT)).log; exit 1; }
+
+# The ECO stage on the routed database, then the flow's final report and GDS of its result
+# as the flow variant eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/emporia_eq/eco
+.PHONY: eco-final
+eco-final:
+	$(MAKE) --no-print-directory spef SPEF_ODB=$(RESULTS)/6_final.odb SPEF_OUT=$(WORK_HOME)/eco/6_final.spef
+	$(MAKE) --no-print-directory eco ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(WORK_HOME)/eco/6_final.spef \
+	  ECO_OUT=$(WORK_HOME)/eco/6_eco.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(WORK_HOME)/eco/6_eco.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(WORK_HOME)/eco/6_eco.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/bumps.csv $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Whole sign-off: the flow to GDS, the ECO stage, the sign-off command in both modes and
+# every corner on the ECO's database, and the project's own scripts beside it. Every part
+# runs, and any failure fails the target.
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+.PHONY: signoff signoff-checks
 signoff: gds
+	$(MAKE) --no-print-directory eco-final
 	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
+	( signoff run signoff/emporia_eq.toml -D variant=eco --record > $(WORK_HOME)/signoff_run.log 2>&1; \
+	  echo $$? > $(WORK_HOME)/signoff_run.status ) & \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	wait; tail -3 $(WORK_HOME)/signoff_run.log; \
+	test "$$(cat $(WORK_HOME)/signoff_run.status)" = 0 || status=1; \
+	exit $$status
+
+# The project's own scripts on the final database, which run beside the sign-off command
+signoff-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(FINAL_ODB) VIEWS_GDS=$(ECO_RESULTS)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) \
 	  CLOCK_SPEF=$(CURDIR)/$(VIEWS)/emporia_eq_CORNER.spef || status=1; \
-	ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/slvt_share.tcl || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/slvt_share.tcl || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory reset-four-state || status=1; \
-	signoff run signoff/emporia_eq.toml || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \
 	exit $$status
 
 # CI takes the flow through global placement, stitches the chains on that database and
@@ -157,3 +201,4 @@ scan-shift:
 include flow/handoff.mk
 include flow/eco.mk
 include tests/mutants/mutants.mk
+include tests/clock/clock.mk

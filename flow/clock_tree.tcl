@@ -502,8 +502,11 @@ foreach inst $outputs {
     [$port_buffer findITerm Y] connect $port_net
     set load [$port_buffer findITerm A]
   } else {
+    # The flow's port buffer (BUFx2 in LVT) added about 60 ps to L and left 66 ps of
+    # slew at the port.
     $load disconnect
     odb::dbNet_destroy $port_net
+    [$load getInst] swapMaster $buffer
   }
   lassign [clock_center $load] x y
   set line_net [odb::dbNet_create $block clock_${name}_line]
