@@ -2,6 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Cores of the sign-off command in make signoff, which runs beside the project's own checks
+SIGNOFF_JOBS ?= 8
 LANES ?= 2
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/emporia_eq/base
@@ -117,7 +119,7 @@ FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 signoff: gds
 	$(MAKE) --no-print-directory eco-final
 	@status=0; \
-	( signoff run signoff/emporia_eq.toml -D variant=eco --record > $(WORK_HOME)/signoff_run.log 2>&1; \
+	( signoff run signoff/emporia_eq.toml -D variant=eco -j $(SIGNOFF_JOBS) --record > $(WORK_HOME)/signoff_run.log 2>&1; \
 	  echo $$? > $(WORK_HOME)/signoff_run.status ) & \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	wait; tail -3 $(WORK_HOME)/signoff_run.log; \

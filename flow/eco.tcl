@@ -31,6 +31,18 @@ proc report_corners {label parasitics} {
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
+# Worst hold slack in ps over a set of endpoint pins, at any corner
+proc port_hold_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 if {$::env(ECO_STEP) eq "repair"} {
 
   # Libraries by corner
@@ -59,10 +71,13 @@ if {$::env(ECO_STEP) eq "repair"} {
   foreach corner {SS TT FF} {
     read_spef -corner $corner [string map [list CORNER $corner] $::env(ECO_SPEF)]
   }
+  # The constraints are those of the flow that built ECO_ODB. A newer checkout's SDC can
+  # name ports that the database does not have (fft_clk and dec_clk for fifth-route).
   source $platform/setRC.tcl
-  set ::env(FLOW_DIR) $project/flow
+  set sdc [file normalize $::env(ECO_SDC)]
+  set ::env(FLOW_DIR) [file dirname [file dirname $sdc]]
   set ::clock_tree_built 1
-  read_sdc $project/flow/constraints/flow.sdc
+  read_sdc $sdc
   set_dont_use $::env(DONT_USE_CELLS)
 
   report_corners before "extracted (SPEF of every net)"
@@ -143,12 +158,28 @@ if {$::env(ECO_STEP) eq "repair"} {
   # a routed block has no room for rebuffering long paths.
   repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 1000 -sequence vt_swap,sizeup,swap
 
+  # Registers behind the data input ports
+  # The shift mode takes the port budgets through the scan_clk line, whose early and late
+  # derates leave these paths 14.1, 10.0 and 6.1 ps worse at SS, TT and FF than in func
+  # (fifth-route sign-off). Paths between registers time the same in both modes. These
+  # registers get 15 ps more hold uncertainty while the repair runs. A pin's uncertainty
+  # replaces the clock's 10 ps, so it is set to 25 ps.
+  set port_ends [get_fanout -from [get_ports {tone_valid tone_data[*] out_ready scan_in[*]}] \
+    -flat -endpoints_only]
+  set port_clock_pins [get_pins -of_objects [get_cells -of_objects $port_ends] -filter "is_clock==1"]
+  set_clock_uncertainty -hold 25 $port_clock_pins
+  puts [format "eco port registers %d, endpoints %d, hold_ws_ps %.1f with the shift allowance" \
+    [llength $port_clock_pins] [llength $port_ends] [port_hold_slack $port_ends]]
+
   # Hold comes last, because the setup pass speeds up short paths too. Run after the hold
   # repair, it left 32 hold endpoints at up to -15 ps at FF on the third-route database.
   # Hold is repaired to 15 ps at every corner, which binds at FF. Sign-off times
   # each corner on a fresh extraction, and the new nets are only estimated here. Hold
   # inside the block also read 4 to 6 ps worse in flat timing than alone.
-  repair_timing -hold -hold_margin 15 -setup_margin 0
+  # The resizer counts every endpoint it visits as a pass, so with its default of 10,000
+  # passes a repair that starts with more failing endpoints makes one sweep and stops
+  # (RSZ-0064 after the tree in fifth-route, with 20,235 endpoints and one buffer each).
+  repair_timing -hold -hold_margin 15 -setup_margin 0 -max_passes 1000000
   rename design_is_routed {}
   rename eco_design_is_routed design_is_routed
 
@@ -233,6 +264,8 @@ if {$::env(ECO_STEP) eq "repair"} {
   foreach net $rerouted {
     est::estimate_parasitic_net [sta::find_net [$net getName]]
   }
+  puts [format "eco after port_registers hold_ws_ps %.1f with the shift allowance" [port_hold_slack $port_ends]]
+  unset_clock_uncertainty -hold $port_clock_pins
   report_corners after "extracted, except placement estimates for the nets of new, resized and swapped cells"
 
   write_db $placed_odb
@@ -249,8 +282,10 @@ if {![grt::have_routes]} {
 
 # A pin named by the router as without access point (DRT-1231) gets its net routed afresh
 # too. Such pins sat on nets that the ECO had not touched.
+# The router prints the database's names, whose brackets carry backslashes, so the list
+# is split on white space and not read as a Tcl list.
 if {[info exists ::env(ECO_REROUTE_PINS)]} {
-  foreach pin_name $::env(ECO_REROUTE_PINS) {
+  foreach pin_name [regexp -all -inline {\S+} $::env(ECO_REROUTE_PINS)] {
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "ECO_REROUTE_PINS: no connected pin $pin_name"

@@ -56,12 +56,15 @@ the placed database of `third-placement`.
 
 ## RTL freeze
 
-The RTL is frozen at `471484a`. The routed block holds 32,639 µm² of standard cells
-(the tree, hold buffers and taps included) and 26,289 µm² of macros, 58,928 µm² in all
-(run `third-route`). At 52% utilization and an aspect of 2:1 that gives a core of about
-476.3 x 238.1 µm (882 rows), and a die of 480.6 x 242.4 µm with the 2.16 µm margin,
-against the 462.8 x 231.4 µm core that the flow derives from the synthesized area now.
-A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at `471484a`. One port change came after the freeze, in `2467e12`:
+the clock outputs `fft_clk` (west edge) and `dec_clk` (east edge). The FFT block and the
+decoder run on `clk_bb`, which starts at the PLL inside this block, so the chip can only
+clock them from our ports. Each is taken after the clock mux through a clock buffer
+wrapper (`eq_clock_buf`) and a port buffer, and carries a generated clock in both modes.
+Synthesis of `2467e12` gives 55,571 µm² of cells and macros. The core is fixed at
+482.0 x 241.1 µm, the 52% outline of the routed cell, tap and macro area of run
+`fifth-route` (about 60,300 µm²), with a die of 486.3 x 245.4 µm (119,358 µm²). A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
@@ -150,11 +153,14 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy and pytest. Only `SI
 | `make check` | the test command: model tests, case freshness, unit tests, the four-state reset simulation and its failing case, the mutant proofs' failing case, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, scan stitching on that database and its checks, the floorplan check against a bad database, and `signoff run --early` on the stitched database |
 | `make cases` | rewrites `tests/cases` from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | flow stages, into `build/flow` |
-| `make views` | hand-off views of the final database (GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes) into `build/views`; fails on a missing view or stale IR sources |
+| `make views` | hand-off views of the final database into `build/views`: GDS with the PLL, netlist, abstract LEF (supply pins on M8 and M9), Liberty at SS, TT and FF (one corner a session, with the link ports' timing against `fft_clk` and `dec_clk`), SPEF, SDC of both modes, the port table per corner and the PLL's views; `scripts/check_views.py` then fails a missing, empty or stale view, ports that differ from the netlist's, and PLL views off the requirements (`make views-check-fails` shows it rejecting nine bad inputs) |
 | `make bump-sources` | writes sign-off's IR sources (`signoff/emporia_eq_bumps.toml`) from the bump map and grid of a database |
-| `make clock-report` | insertion, skew, register spread, SRAM lead and clock slew at SS, TT and FF in both modes |
-| `make eco` | post-route repair of a routed database (`ECO_ODB`, per-corner `ECO_SPEF`, `ECO_OUT`): setup by Vt swap, sizing and pin swap, hold to 15 ps at every corner, held legalization, incremental routing and fill; fails on errors, unread reports or routing violations left. Its routing step has not yet run to the end |
+| `make pin-table` | writes the pin table of the integration notes from a database |
+| `make clock-report` | at SS, TT and FF in both modes: insertion (from the PLL pin in `func`, limit 350 ps; from `scan_clk` in `shift`, no limit), skew (limit 80 ps), the slew at every clock-tree pin (limit 100 ps), *L* and *M* of `fft_clk` and `dec_clk` (fails where *M* - *L* is under 60 ps), register spread and SRAM lead against the plan's aims |
+| `make spef` | extracts a routed database (`SPEF_ODB`, `SPEF_OUT`); the kit has one rule set, so one SPEF serves every corner |
+| `make eco` | post-route repair of a routed database (`ECO_ODB`, `ECO_SPEF`, `ECO_OUT`): hold at port registers and chain heads first, setup by Vt swap, sizing and pin swap, hold at every corner, held legalization, incremental routing and fill; fails on errors, unread reports, hold left after the repair or routing violations |
+| `make eco-final` | `make spef` and `make eco` on the flow's final database, then its final report and GDS as the flow variant `eco` |
 | `make scan-shift` | shifts every chain of the stitched netlist in Icarus and checks the exit from test mode |
 | `make reset-four-state` | the four-state reset simulation in Icarus |
 | `make mutant-proofs` | own equivalence proofs of the mutants that the testbench leaves alive; `make mutant-proofs-fails` shows that they refute a mutant that changes an output |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the project's own scripts (run as separate stages in `fifth-route`, not yet as one command from a clean checkout) |
+| `make signoff` | the flow to GDS, `make eco-final`, then the whole sign-off run on the ECO's database (`-D variant=eco`) beside the project's own scripts on it: views, clock report, SLVT share, scan shift, four-state reset simulation and floorplan check |
