@@ -178,3 +178,23 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - 0 (router), 0 (deck)
      - 33,608 cells, 26,289 macros
      - ``fifth-route.rst``
+   * - closure tree, trials of the rebuilt tree on placement estimates
+     - ``2467e12``, tree ``948a8f6``
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``closure-tree.rst``
+   * - closure, first run on the 52% outline (machine shut down in detailed routing)
+     - ``2467e12``, tree ``948a8f6``
+     - global route
+     - -43.6 (tree stage)
+     - -12.5 (tree stage)
+     - +19.8 (tree stage, estimates)
+     - 0
+     - -
+     - -
+     - ``closure.rst``
