@@ -135,10 +135,13 @@ see. For example, if *L* were 200 ps and *M* 275 ps, the decoder's tree from ``d
 to its port registers would have to take 75 ps. In ``shift`` the PLL is not on the path,
 so both are measured from the ``scan_clk`` port instead, which leaves *M* - *L* the same.
 
-The geometry sets how much room that leaves. ``fft_clk`` is about 110 µm from the mux,
-and we expect *M* - *L* of about 150 ps or more there. ``dec_clk`` is about 540 µm from
-the mux, nearly as far as the latest register, so we expect only about 70 to 100 ps, and
-the decoder's tree must fit in it. ``make clock-report`` reports *L* for each output and
+The geometry sets how much room that leaves. Both outputs branch off the first trunk
+buffer after the mux. ``fft_clk`` is the lowest pin of the west edge, a few µm from the
+PLL and the mux, so its branch is short and *M* - *L* is large (275.6 ps at SS on the
+placement estimate of run ``closure``). ``dec_clk`` is the lowest pin of the east edge,
+about 480 µm from the mux, nearly as far as the latest register, and its branch needs
+repeaters every 110 µm, so *M* - *L* is only about 90 to 110 ps (109.3 / 96.2 / 89.1 ps
+at SS / TT / FF in the same run), and the decoder's tree must fit in it. ``make clock-report`` reports *L* for each output and
 *M* at SS, TT and FF in both modes, and fails where *M* - *L* is under 60 ps at any
 corner.
 
