@@ -314,9 +314,14 @@ arrival. Their trees must give that delay at every corner, within the skew that 
 can afford on the link. The project's clock report fails where *M - L* is under
 60 ps at any corner.
 
-The plan expects *M - L* of about 150 ps or more for ``fft_clk``, which is about 110 µm
-from the mux, and only about 70 to 100 ps for ``dec_clk``, which is about 540 µm away and
-nearly as late as the latest register. The decoder's tree must fit in that.
+Both outputs branch off the first trunk buffer after the mux. ``fft_clk`` is the lowest
+pin of the west edge, a few µm from the PLL and the mux, so *M - L* is large there (227.7
+to 309.6 ps). ``dec_clk`` is the lowest pin of the east edge, about 480 µm from the mux,
+and its branch has a repeater every 110 µm, so it leaves the decoder 99.4 ps at FF and
+142.3 ps at SS. The decoder's tree must fit in that. The figures below are
+``make clock-report`` on the routed database of run ``sixth-route`` before its ECO stage,
+which changes no clock cell; they are extracted, and the SRAMs' typical-only views do not
+enter them.
 
 .. list-table:: Clock outputs, *L* and *M* in ps from the PLL output pin (``func``) or
    the ``scan_clk`` pin (``shift``)
@@ -330,47 +335,47 @@ nearly as late as the latest register. The decoder's tree must fit in that.
      - *M - L* ``dec_clk``
      - run
    * - SS, ``func``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 87.7
+     - 255.0
+     - 397.4
+     - 309.7
+     - 142.4
+     - ``sixth-route``, routed, before the ECO stage
    * - TT, ``func``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 67.5
+     - 209.3
+     - 324.3
+     - 256.8
+     - 115.0
+     - ``sixth-route``, routed, before the ECO stage
    * - FF, ``func``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 57.0
+     - 185.3
+     - 284.7
+     - 227.7
+     - 99.4
+     - ``sixth-route``, routed, before the ECO stage
    * - SS, ``shift``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 206.1
+     - 373.3
+     - 515.7
+     - 309.6
+     - 142.4
+     - ``sixth-route``, routed, before the ECO stage
    * - TT, ``shift``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 157.5
+     - 299.3
+     - 414.3
+     - 256.8
+     - 115.0
+     - ``sixth-route``, routed, before the ECO stage
    * - FF, ``shift``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - 132.2
+     - 260.5
+     - 359.9
+     - 227.7
+     - 99.4
+     - ``sixth-route``, routed, before the ECO stage
 
 The figures come from ``make clock-report`` on the release run's final database. Run
 ``fifth-route`` had no clock outputs, and its tree has been rebuilt since, so none of its

@@ -137,11 +137,11 @@ so both are measured from the ``scan_clk`` port instead, which leaves *M* - *L* 
 
 The geometry sets how much room that leaves. Both outputs branch off the first trunk
 buffer after the mux. ``fft_clk`` is the lowest pin of the west edge, a few µm from the
-PLL and the mux, so its branch is short and *M* - *L* is large (275.6 ps at SS on the
-placement estimate of run ``closure``). ``dec_clk`` is the lowest pin of the east edge,
-about 480 µm from the mux, nearly as far as the latest register, and its branch needs
-repeaters every 110 µm, so *M* - *L* is only about 90 to 110 ps (109.3 / 96.2 / 89.1 ps
-at SS / TT / FF in the same run), and the decoder's tree must fit in it. ``make clock-report`` reports *L* for each output and
+PLL and the mux, so its branch is short and *M* - *L* is large (309.6 ps at SS, routed,
+run ``sixth-route``). ``dec_clk`` is the lowest pin of the east edge, about 480 µm from
+the mux, nearly as far as the latest register, and its branch needs repeaters every
+110 µm, so *M* - *L* is only about 100 to 140 ps (142.3 / 115.1 / 99.4 ps at SS / TT /
+FF in the same run), and the decoder's tree must fit in it. ``make clock-report`` reports *L* for each output and
 *M* at SS, TT and FF in both modes, and fails where *M* - *L* is under 60 ps at any
 corner.
 
@@ -154,9 +154,10 @@ see *M* - *L*, which only the clock report measures.
 Measured figures
 ----------------
 
-The figures below come from ``make clock-report`` on the final database of the run that
-is handed over. No routed database has the clock outputs yet, so none has been measured,
-and the integration must not use any figure until this table is filled in.
+The figures below come from ``make clock-report`` on the routed and extracted database
+of run ``sixth-route`` before its ECO stage (commit ``1074db6``), which changes no clock
+cell. The clock tree misses its insertion and skew limits at SS (see the README), so
+these figures will move when the tree does.
 
 .. list-table::
    :header-rows: 1
@@ -170,40 +171,40 @@ and the integration must not use any figure until this table is filled in.
      - smallest *M* - *L* (ps)
    * - SS
      - ``func``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 87.7
+     - 255.0
+     - 397.4
+     - 142.4
    * - TT
      - ``func``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 67.5
+     - 209.3
+     - 324.3
+     - 115.0
    * - FF
      - ``func``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 57.0
+     - 185.3
+     - 284.7
+     - 99.4
    * - SS
      - ``shift``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 206.1
+     - 373.3
+     - 515.7
+     - 142.4
    * - TT
      - ``shift``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 157.5
+     - 299.3
+     - 414.3
+     - 115.0
    * - FF
      - ``shift``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 132.2
+     - 260.5
+     - 359.9
+     - 99.4
 
 Input link
 ==========

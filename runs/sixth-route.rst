@@ -1,0 +1,165 @@
+===================================================
+Sixth route: one ``make signoff`` from a clean clone
+===================================================
+
+``make signoff NUM_CORES=12`` on a clean clone of ``1074db6`` (RTL ``2467e12`` with the
+clock outputs, core fixed at 482.0 x 241.1 µm, the rebuilt tree of ``948a8f6`` with the
+clock outputs' port buffers as BUFx16f, design repair 20% inside the slew and capacitance
+limits, the ECO stage of ``1074db6``), with ``build`` linked to a folder of its own. It
+was started at 06:52 UTC; the continuous-integration run of the same commit ran beside
+it for its first 40 minutes and slowed synthesis and placement.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 16 min (ABC beside the CI run's)
+     - 235,983 cells, 55,057.7 µm² with the macros
+   * - floorplan and placement
+     - 44 min (detailed placement with its repair 24 min)
+     - setup WNS -77.7 ps, TNS -25.9 ns at SS on placement estimates; utilization
+       50.1% of 482.00 x 241.11 µm, aspect 1.999; 16 chains of 1,342 or 1,343
+       registers, no scan register off a chain; both modes' constraints check clean;
+       the floorplan check passes
+   * - clock tree
+     - 57 min
+     - setup repair -157.6 to -43.2 ps (TNS -13.6 ns, 786 endpoints) in 34 min; hold
+       repair of 17,797 endpoints to +20.0 ps with 2,943 hold buffers in 12 min, in one
+       call
+   * - global routing
+     - 22 min
+     - no overflow, 19.5% of the routing resources, 2,073,015 µm of wire; no antenna
+       violation
+   * - detailed routing
+     - 82 min (26.0 GB peak)
+     - 68,751 violations after the first pass, 0 after the last; 1,665,991 µm of wire,
+       2,642,150 vias
+   * - fill, final report, GDS
+     - 7 min
+     - 60,499 µm² of cells, taps and macros, 52% of the core; 275,741 cells with taps
+       and macros, 357,715 fill cells
+
+Routed database before the ECO stage
+====================================
+
+The project's own checks on ``base/6_final.odb``, beside the ECO stage:
+
+- SLVT share 23.7% (61,612 of 260,446 cells; limit 25). The tree has 1,431 cells,
+  1,232 of them SLVT.
+- Floorplan check passes: utilization 52.1% of 482.00 x 241.11 µm, aspect 1.999, every
+  scan register on a chain, every scan enable on ``scan_en``.
+
+Clock report, routed and extracted (``make clock-report`` with the SPEF of
+``make spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - insertion (ps)
+     - mean *M* (ps)
+     - skew (ps)
+     - spread (ps)
+     - SRAM lead (ps)
+     - worst clock-path slew (ps)
+     - ``fft_clk`` *L*, *M* - *L* (ps)
+     - ``dec_clk`` *L*, *M* - *L* (ps)
+   * - SS ``func``
+     - 439.6 (fail)
+     - 397.4
+     - 96.2 (fail)
+     - 79.0
+     - 16.7 to 54.0
+     - 112.4 (fail)
+     - 87.7, 309.6
+     - 255.0, 142.3
+   * - TT ``func``
+     - 361.1 (fail)
+     - 324.3
+     - 81.0 (fail)
+     - 68.8
+     - 10.8 to 44.2
+     - 106.2 (fail)
+     - 67.5, 256.8
+     - 209.3, 115.1
+   * - FF ``func``
+     - 317.1
+     - 284.7
+     - 71.6
+     - 62.7
+     - 7.3 to 39.2
+     - 105.4 (fail)
+     - 57.0, 227.7
+     - 185.3, 99.4
+   * - SS ``shift``
+     - 557.9 (no limit)
+     - 515.7
+     - 96.2 (fail)
+     - 79.0
+     - 16.7 to 54.0
+     - 112.4 (fail)
+     - 206.1, 309.6
+     - 373.3, 142.3
+   * - TT ``shift``
+     - 451.1 (no limit)
+     - 414.3
+     - 81.0 (fail)
+     - 68.8
+     - 10.8 to 44.2
+     - 106.2 (fail)
+     - 157.5, 256.8
+     - 299.3, 115.1
+   * - FF ``shift``
+     - 392.2 (no limit)
+     - 359.9
+     - 71.6
+     - 62.7
+     - 7.3 to 39.2
+     - 105.4 (fail)
+     - 132.2, 227.7
+     - 260.5, 99.4
+
+Routing cost the tree 40 ps at SS: 399.9 ps of insertion and 56.1 ps of skew on the
+estimate of the tree stage in run ``closure`` (same tree, same placement flow), 439.6
+and 96.2 ps routed. The worst clock-path slew is at ``clock_tap_191/A``, at the end of
+the region star net ``clock_star3_17_out``, at every corner. *M* - *L* holds at both
+outputs at every corner and mode (99.4 ps at the least, ``dec_clk`` at FF), so the
+decoder's tree has room.
+
+Timing of the routed database, as the ECO stage read it (OpenROAD, every net from the
+SPEF of ``make spef``, the flow's constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+   * - SS
+     - -547.7
+     - -71.16
+     - +3.5
+   * - TT
+     - -144.0
+     - -2.15
+     - -3.6
+   * - FF
+     - +59.5
+     - 0
+     - -11.1
+
+1,135 endpoints failed setup and 12 hold. The worst path, from
+``u_weight_unit/det_exponent_s16[0]`` to ``u_weight_unit/out_word[1]``, runs through
+small cells whose routed loads are large: an AO21x1 drives 41.2 fF at 668 ps of slew
+and takes 271 ps, an OA21x2 28.9 fF at 240 ps, an AO21x1 15.2 fF at 238 ps. On the
+placement estimate after the tree stage the worst endpoint of the whole block was at
+-43.2 ps. The cause
+(long routes of these nets, or their placement after the tree stage's repair) was not
+traced further in this run.

@@ -9,15 +9,15 @@ PLL `bbpll` in its southwest corner, with 16 `fakeram_256x128` and 4 `fakeram_25
 macros.
 
 **Status: not signed off.** The RTL, model and testbench are complete at full size and
-pass, and the RTL is frozen at `471484a`. The flow runs from RTL to GDS at one commit,
-and the whole sign-off run on the routed block (run `fifth-route`) ends in SIGNOFF FAIL
-with 19 checks passing, among them the bench and gate-level simulation, equivalence,
-LVS, DRC, routing, the clock checks, power and IR drop. Setup misses by 70 ps at SS, hold
-by up to 98 ps on scan-data pins, 499 pins exceed the slew limit, the block is 4.7 times
-its planned size, and four mutants survive. The RTL comparison failed on one register
-array, which is now listed under `[[retimed]]` and passes on the same database in a run
-of that check alone. The flow's own clock report misses insertion at SS and TT. Open
-items are listed in `signoff/pending` and under "Open items" below.
+pass. The RTL is frozen at `471484a`, with one port change since (the clock outputs,
+`2467e12`). One `make signoff` from a clean clone of `1074db6` (run `sixth-route`) took
+the flow to a routed database with no routing violations and the ECO stage through its
+repair; the run was still going when these figures were taken, so it has no verdict of
+its own yet. The whole sign-off run on its routed database before the ECO stage
+(`-D variant=base`) is given below. The clock tree misses its insertion limit (439.6 ps
+at SS routed, against 350), its skew limit at SS and TT and the 100 ps clock-path slew at
+one tap input, and setup misses at SS and TT on the routed database before the ECO stage.
+Open items are listed in `signoff/pending` and under "Open items" below.
 
 ![routed layout](doc/images/routed.png)
 
