@@ -27,31 +27,32 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; failed rtl, and routing, drc and clocks on stale pending rows only; open mutants, size, slack, electrical. `--only rtl` with the corrected list passes | `fifth-route`, `d87cfb0` |
-| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | WNS -70.2 ps, TNS -13.5 ns routed (726 endpoints); met at TT and FF and in `shift`. After placement -58.3 ps | `fifth-route`, `d87cfb0` |
-| hold, every corner and mode | WNS 0 | -84.3 / -70.2 / -68.5 ps at SS / TT / FF in `func`, -98.4 / -80.2 / -74.5 ps in `shift`, worst from `scan_in` into chain heads | `fifth-route`, `d87cfb0` |
-| latency, last tone in to first beat out | at most 40 cycles | 32 cycles (37 worst case, `drain_overlap`) | bench, all runs, RTL `471484a` |
-| symbol cycles, 2,048 tones | at most 2,100 | 2,048 | bench `workload`, RTL `471484a` |
-| cells, `LANES` = 2 / 1 | about 50,000 (sign-off ceiling 150,000 logic cells) | 235,960 with `LANES` = 2 (220,855 logic cells, buffers and ties aside); first synthesis 221,034 / 201,611 flat | `fifth-route`, RTL `471484a`; `first-synthesis`, `fe7e1d1` |
-| utilization, aspect | 52%, 2:1 | 56.3% of a 462.8 x 231.4 µm core after routing (33,608 µm² of cells, 26,289 µm² of macros) | `fifth-route`, RTL `471484a` |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; own proofs show 2 of the 5 survivors equivalent, 3 undecided (see Open items) | `fifth-route`, RTL `471484a` |
-| coverage | 90% of lines and branches | 97.35% of lines, 95.68% of branches | `fifth-route`, RTL `471484a` |
-| insertion delay, skew | at most 350 ps, 80 ps | routed: 437.9 / 375.4 / 348.8 ps and 67.1 / 65.6 / 76.5 ps at SS / TT / FF | `fifth-route`, `d87cfb0` |
-| SRAM clock lead at SS | 25 to 40 ps | routed 11.2 to 41.2 ps (5.0 to 42.2 ps at FF) | `fifth-route`, `d87cfb0` |
-| clock-pin slew at TT | at most 60 ps | 49.1 ps; port registers within 22.6 ps of the mean (at most 52.1) | `fifth-route`, `d87cfb0` |
-| SLVT share | at most 25% of cells | 23.2% (60,462 of 260,662 cells) | `fifth-route`, `d87cfb0` |
-| scan chains | 16, equal length, shifted through | 16 chains of 1,342 or 1,343 flops; `make scan-shift` passes every chain and the exit from test mode on the routed netlist (29 minutes in Icarus) | `fifth-route`, `d87cfb0` |
-| four-state reset simulation | no control signal unknown after reset | passes, `LANES` = 2 and 1 | `make reset-four-state`, `8949de9` |
-| static IR drop | at most 2% | VDD 1.10%, VSS 1.09%, VDDPLL 0.29%, VSSPLL 0.15% | `fifth-route`, `d87cfb0` |
-| power, `drain_overlap` window | grid sized for about 130 mW on VDD | 157.3 mW (96.0 mW of it in the macros) | `fifth-route`, `d87cfb0` |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF_BASE | `sixth-route` before ECO, `1074db6` |
+| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | routed -547.7 ps, TNS -71.2 ns (1,135 endpoints), TT -144.0 ps, FF +59.5 ps; the ECO stage's repair reads -55.1 / +142.1 / +215.2 ps on estimates for the nets it changes | `sixth-route` before ECO, `1074db6` |
+| hold, every corner and mode | WNS 0 | routed +3.5 / -3.6 / -11.1 ps at SS / TT / FF (12 endpoints); after the ECO stage's repair at least +15.0 ps at every corner on estimates | `sixth-route` before ECO, `1074db6` |
+| latency, last tone in to first beat out | at most 40 cycles | 32 cycles (37 worst case, `drain_overlap`) | sign-off `bench`, `sixth-route`, `1074db6` |
+| symbol cycles, 2,048 tones | at most 2,100 | 2,048 | sign-off `bench` (`workload`), `sixth-route`, `1074db6` |
+| cells | about 50,000; planned size 236,000 in the locked limits | 235,983 after synthesis with `LANES` = 2; 275,741 routed with taps and macros | `sixth-route`, `1074db6` |
+| die area, utilization, aspect | 115,000 to 122,000 µm², 52%, 2:1 | die 486.3 x 245.4 µm (119,358 µm²); 52.1% of a 482.0 x 241.1 µm core routed; aspect 1.999 | `sixth-route` before ECO, `1074db6` |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; all five survivors equivalent at the ports by own proofs (see Open items) | sign-off `mutants`, `sixth-route`, `1074db6` |
+| coverage | 90% of lines and branches | 97.35% of lines, 95.68% of branches | sign-off `coverage`, `sixth-route`, `1074db6` |
+| insertion delay, skew | at most 350 ps, 80 ps | routed 439.6 / 361.1 / 317.1 ps and 96.2 / 81.0 / 71.6 ps at SS / TT / FF | `make clock-report`, `sixth-route` before ECO, `1074db6` |
+| clock-path slew | at most 100 ps | 112.4 / 106.2 / 105.4 ps at one tap input (`clock_tap_191/A`) at SS / TT / FF | `make clock-report`, `sixth-route` before ECO, `1074db6` |
+| clock outputs, *M* - *L* | at least 60 ps | `fft_clk` 227.7 to 309.6 ps, `dec_clk` 99.4 to 142.3 ps over every corner and mode | `make clock-report`, `sixth-route` before ECO, `1074db6` |
+| SRAM clock lead | 25 to 40 ps at SS, at least 30 at FF | 16.7 to 54.0 ps at SS, 7.3 to 39.2 ps at FF | `make clock-report`, `sixth-route` before ECO, `1074db6` |
+| SLVT share | at most 25% of cells | 23.7% (61,612 of 260,446 cells) | `sixth-route` before ECO, `1074db6` |
+| scan chains | 16, equal length, shifted through | 16 chains of 1,342 or 1,343 flops; `make scan-shift` passes every chain, both clock outputs and the exit from test mode on the routed netlist | `sixth-route` before ECO, `1074db6` |
+| four-state reset simulation | no control signal unknown after reset | passes, `LANES` = 2 and 1, with both clock outputs never unknown | `make reset-four-state`, CI of `1074db6` |
+| static IR drop | at most 2% | IR_BASE | `sixth-route` before ECO, `1074db6` |
+| power, `drain_overlap` window | grid sized for about 130 mW on VDD | POWER_BASE | `sixth-route` before ECO, `1074db6` |
 
 `LANES` is 2. The rule of taking the value nearest 50,000 cells would give 1, but both
 values are about four times that size, and one lane would miss the 2,100-cycle symbol
 limit, so we kept two lanes and are reducing the arithmetic instead (see
 `runs/first-synthesis.rst`).
 
-The picture above is the routed database of `fifth-route` (RTL `471484a`), scaled from
-the flow's final report image by `make picture-routed`. `doc/images/placed.png` shows
+The picture above is the routed database of `sixth-route` (commit `1074db6`) before its
+ECO stage, scaled from the flow's final report image by `make picture-routed`. `doc/images/placed.png` shows
 the placed database of `third-placement`.
 
 ## RTL freeze
@@ -70,45 +71,32 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Each has its figure in `signoff/pending` or in the run named.
 
-- The cell count is about 4.7 times the plan (235,960 after synthesis). The weight unit
-  alone forms a 2x2 MMSE inverse every cycle with 59 multipliers (100,515 cells).
-- The clock tree misses its insertion limit at SS and TT: 437.9 / 375.4 / 348.8 ps at
-  SS / TT / FF routed (run `fifth-route`), with skew within 80 ps at every corner but a
-  register spread of 60 to 65 ps against 30 and an SRAM lead a few picoseconds outside its
-  window. The mux and trunk to the center take 200 ps at SS against the plan's 120 ps,
-  because the extraction gives M6 and M7 wires about 14 ohm/µm at any width. The plan's
-  double width (0.064 µm) is not a legal M6 or M7 width, and the global router could not
-  carry a 0.16 µm rule beside the star cells, so the clock nets route without a rule.
-- Hold misses by up to 98 ps (shift, SS) on scan-data pins and port registers that the
-  hold repair after the tree left (`RSZ-0064`), and setup by 70 ps at SS. The post-route
-  ECO stage (`make eco`) took hold at FF from -74 ps to -15 ps on the `third-route`
-  database on estimates, with hold repaired before setup, but its routing step has not yet
-  run to the end, and it has not run on the `fifth-route` database.
-- Slew misses at 499 pins at SS, most of them the clock gates' test enables on the
-  `scan_mode` port net, which port buffering skips. The tree script now buffers that net
-  (`159ef7b`), which has not been run through the flow yet. `scan_en` itself is buffered
-  since the flow's constraints leave it free.
-- The sign-off comparison with the RTL reported 1,586 differing registers of the weight
-  unit in `third-route`. Synthesis drops the always-zero bit lanes of `term_low_s10` and
-  `byte_product_s15`, so their flops are numbered after the shortened word, joins
-  `diagonal_log_s14` into one word, and moves `det_mantissa_s13[3:0]` into the reciprocal
-  table's read register, from which `recip_s14` is loaded. These registers are listed
-  under `[[retimed]]`. With `recip_s14` left out of the list, the whole run of
-  `fifth-route` still found 96 of its bits different; with it, `signoff run --only rtl`
-  passes on the same database (777 s). The entry matches this synthesis, and 707 compare
-  points rest on the check's random runs only.
-- The functional Liberty views have no timing arcs on the data ports, because `clk_bb`
-  starts at the PLL's output inside the block and no port carries it. The port budgets
-  are in the hand-off SDC.
+- Setup at SS and TT on the routed database (run `sixth-route` before its ECO stage):
+  -547.7 ps at SS. The worst paths are in the weight unit, where the detailed router left
+  long detours on nets of small cells (`u_weight_unit/_016788_`: 222.7 µm of wire and
+  39.7 fF for pins about 40 µm apart). After the tree stage the worst endpoint was at
+  -43.2 ps on placement estimates. Why these nets detour (congestion in the weight unit,
+  or the router's pin access there) has not been traced. The ECO stage's repair reads
+  -55.1 ps at SS on estimates for the nets it reroutes; its routing and the sign-off run
+  of its result had not ended when these figures were taken.
+- The clock tree misses its insertion limit (439.6 ps at SS routed, against 350), its
+  skew limit at SS and TT (96.2 and 81.0 ps, against 80) and the 100 ps clock-path slew
+  at one tap input (112.4 ps at SS). Routing added 40 ps to the latest arrival and 40 ps
+  of skew against the placement estimate. The mux and trunk to the center take 125 ps
+  at SS and each of the three star stages 44 to 82 ps, because the kit's M6 and M7 wire
+  (about 14.5 ohm/µm at any width) slows every span's edge. `runs/closure-tree.rst`
+  gives the trials of the rebuilt tree; none reached 350 ps at SS on estimates.
+- The cell count is about 4.7 times the requirements' 50,000 (235,983 after synthesis;
+  the locked limits take it as the planned size). The weight unit alone forms a 2x2
+  MMSE inverse every cycle with 59 multipliers (100,515 cells).
 - The mutant bar is missed by one: 25 of 30 in the draw over all modules (the bar is
   26), 19 of 20 in control logic. The sign-off command's equivalence proof of each
-  survivor stops at a fixed 20 s of CPU, which its patience setting does not raise, so
-  none is decided at this size (tried again with signoff 1.6d). Our own proofs stand in
-  (`make mutant-proofs`, `tests/mutants/README.rst`). They prove survivors 6 (the blank
-  limit's reset) and 24 (the readout's `order_half` bit) equivalent at the scope of their
-  units, and leave 2 (the tracker's slope saturation), 13 and 19 (the tracker's clock
-  gate held open) undecided after 900 s each, so the target fails. By reasoning, the
-  saturation is never reached and an open gate changes no register that is read.
+  survivor runs under a 20 s CPU limit (`prlimit --cpu=20` in each proof's command),
+  which its patience setting does not raise, so none is decided at this size (tried
+  again in the CI run of `1074db6`). Our own proofs stand in (`make mutant-proofs`,
+  `tests/mutants/README.rst`): survivors 2, 6 and 25 are proved equivalent at the scope of
+  their units, and a settle check with the reset argument shows that 13 and 20 change no
+  port, so no test can catch any of the five.
 - With `LANES` = 1, the bench runs `blanking`, `tracking`, `malformed` and
   `config_midpacket` fail. Their data symbols are spaced for two lanes, closer than one
   lane can read them (about 2N + 650 cycles), so a symbol is dropped, as the
@@ -121,8 +109,40 @@ Each has its figure in `signoff/pending` or in the run named.
   must be measured again whenever that case is regenerated. The IR sources in
   `signoff/emporia_eq_bumps.toml` follow the outline and must be made again with
   `make bump-sources` when it changes.
-- The scan shift simulation takes about 26 minutes in Icarus on the routed netlist, so
+- The scan shift simulation takes about 30 minutes in Icarus on the routed netlist, so
   it is part of `make signoff`, not CI.
+- One `make signoff` from a clean clone has not yet run to its end within a session:
+  run `sixth-route` took 3 h 55 min to the routed database and GDS, and its ECO stage,
+  views and sign-off run were still going when these figures were taken. The whole
+  sign-off run of the routed database before the ECO stage ran beside it.
+
+## Release 1.0
+
+Release 1.0 is **not signed off**. It carries the figures of run `sixth-route`, whose
+flow ran from commit `1074db6`; its best finished database is the routed one before the
+ECO stage (`build/flow/results/asap7/emporia_eq/base/6_final.odb`), and the figures in
+the table above come from it. The misses are listed under "Open items" and in
+`signoff/pending`. `signoff run signoff/emporia_eq.toml --release` has not been run on a
+final database yet, so the release has no release verdict.
+
+The hand-off files are written into `build/views` by `make views` (part of
+`make signoff`), from the final database of the flow, or from any routed database with
+`VIEWS_ODB` and `VIEWS_GDS`:
+
+| file | content |
+|---|---|
+| `emporia_eq.gds` | layout, with the SRAMs and the PLL as cells for the chip's merge |
+| `emporia_eq.v` | netlist, SRAMs and PLL as instances |
+| `emporia_eq.lef` | abstract: outline, pins with layer and place, supply pins on M8 and M9, obstructions on M1 to M7 |
+| `emporia_eq_SS.lib`, `_TT.lib`, `_FF.lib` | timing model of `func` at each corner, with the link ports' arcs against `fft_clk` and `dec_clk` |
+| `emporia_eq_SS_clock_ports.csv`, `_TT`, `_FF` | the link ports' timing against the clock outputs as a table |
+| `emporia_eq_SS.spef`, `_TT.spef`, `_FF.spef` | parasitics |
+| `emporia_eq_func.sdc`, `emporia_eq_shift.sdc` | hand-off constraints of each mode |
+| `emporia_eq_pins.rst`, `emporia_eq_macros.csv`, `emporia_eq_bumps.csv` | pin table, macro places, bump map |
+| `bbpll.lef`, `bbpll_ss.lib`, `_tt.lib`, `_ff.lib`, `bbpll_model.sv` | the PLL's views |
+
+`doc/integration.rst` tells the chip team how to place, connect, time and power the
+block.
 
 ## Layout of the repository
 
