@@ -10,13 +10,14 @@ and 16 ``fakeram_256x128`` and 4 ``fakeram_256x64`` macros. The chip carries two
 instances, one per radio. These notes give what the chip needs to place, connect, time
 and power one instance.
 
-Every measured figure names the run that made it. The release run (commit ``2467e12``,
-with the clock outputs ``fft_clk`` and ``dec_clk`` and a 482 x 241 µm core) has been
-placed but not yet routed. Its floorplan and placement figures are given with its commit,
-and its routed figures stand as "pending" in the tables below. Figures of run
-``fifth-route`` (RTL ``471484a``, flow ``d87cfb0``, a 462.8 x 231.4 µm core and no clock
-outputs) are given only where they still show the scale, and are marked as such. Figures
-that rest on the SRAMs' typical-only views are estimates and are marked so.
+Every measured figure names the run that made it. The release run is ``sixth-route``
+(commit ``1074db6``: the clock outputs ``fft_clk`` and ``dec_clk`` and a 482 x 241 µm
+core), taken by one ``make signoff`` from a clean clone. Its figures here come from its
+routed database before the ECO stage, which was the best finished database when these
+notes were written; the block is not signed off (see the README). Figures of run
+``fifth-route`` (RTL ``471484a``, a 462.8 x 231.4 µm core and no clock outputs) are
+given only where they still show the scale, and are marked as such. Figures that rest on
+the SRAMs' typical-only views are estimates and are marked so.
 
 Placing the block
 =================
@@ -377,9 +378,11 @@ enter them.
      - 99.4
      - ``sixth-route``, routed, before the ECO stage
 
-The figures come from ``make clock-report`` on the release run's final database. Run
-``fifth-route`` had no clock outputs, and its tree has been rebuilt since, so none of its
-figures hold here.
+The figures come from ``make clock-report`` on the release run's routed database with
+its extracted parasitics. The ECO stage after it changes no clock cell, but it reroutes
+nets beside the tree, so the final database's figures can differ by a few picoseconds.
+The tree misses the block's own insertion limit at SS (439.6 ps against 350) and its
+skew limit at SS and TT, which does not change what the neighbors must do: add *M - L*.
 
 Port timing
 ===========
