@@ -171,7 +171,9 @@ see ``tb/README.rst``).
        corner and mode and fails where *M* - *L* is under 60 ps; the integration notes
        give both.
      - ``make clock-report`` in ``make signoff``; the tree stage of ``closure-tree``
-       (*M* - *L* at ``dec_clk`` 109.9 / 96.8 / 89.8 ps at SS / TT / FF on estimates)
+       (*M* - *L* at ``dec_clk`` 109.9 / 96.8 / 89.8 ps at SS / TT / FF on estimates);
+       routed in ``sixth-route``: 142.3 / 115.1 / 99.4 ps in ``func``, the same in
+       ``shift``
    * - R3-2
      - The frozen RTL has 235,960 cells against about 50,000 in the requirements, and
        the weight unit alone 100,515.
@@ -188,7 +190,8 @@ see ``tb/README.rst``).
        the placement estimate before routing. The estimate reached 398.7 ps at SS, so
        the limit is missed and stays open with its cause.
      - ``runs/closure-tree.rst`` (stage-by-stage path before and after); the routed
-       clock report
+       clock report of ``sixth-route`` (439.6 ps at SS, 40 ps more than on the
+       estimate; open in ``signoff/pending``)
    * - R3-4
      - A 350 ps insertion limit cannot hold in ``shift``, where the tree starts at the
        ``scan_clk`` port about 200 µm from the mux.
@@ -210,4 +213,7 @@ see ``tb/README.rst``).
      - moderate
      - The tree's sizing aims the SRAM drivers 36 ps ahead of the registers at SS and
        38 ps at FF, and hold is repaired at every corner.
-     - hold at FF in sign-off; the SRAM lead in ``make clock-report``
+     - hold at FF in sign-off; the SRAM lead in ``make clock-report`` (routed in
+       ``sixth-route``: 7.3 to 39.2 ps at FF, under the aim of 30 ps for some SRAMs;
+       hold at FF -11.1 ps on 12 endpoints, port registers of the tone link, before the
+       ECO stage)
