@@ -163,3 +163,36 @@ placement estimate after the tree stage the worst endpoint of the whole block wa
 -43.2 ps. The cause
 (long routes of these nets, or their placement after the tree stage's repair) was not
 traced further in this run.
+
+ECO stage
+=========
+
+The repair step on ``base/6_final.odb`` with the SPEF of ``make spef`` took 23 min
+(12.0 GB): 459 new cells, 202 resized, 3,253 Vt swaps in place, and 2,402 nets unrouted
+for the router. Before it, 260 port registers read -26.5 ps of hold with the ``shift``
+mode's 15 ps allowance; after it, 15.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup before / after (ps)
+     - hold before / after (ps)
+   * - SS
+     - -547.7 / -55.1
+     - +3.5 / +28.6
+   * - TT
+     - -144.0 / +142.1
+     - -3.6 / +21.1
+   * - FF
+     - +59.5 / +215.2
+     - -11.1 / +15.0
+
+The "after" figures take placement estimates for the nets that the repair changed,
+which are also the detoured nets of the worst paths, so they are optimistic until the
+new routes are extracted. ``make eco-repair-check`` passed (hold met at every corner,
+setup at SS not worse), and the route step started. Its first attempt stopped after
+51 min, in the router's first pass, with ``DRT-1231`` (no access point) on
+``u_ingress/train_pipe_samples[53]/SE``, a pin on a net that the repair had not touched.
+``make eco-route`` then unrouted that pin's net as well and started again; that attempt
+had not ended when this record was written.
