@@ -467,20 +467,20 @@ longer and meet both.
      - outputs latest / earliest at ``dec_clk``
      - run
    * - SS
-     - pending
-     - pending
-     - pending
-     - pending
+     - -18.4 / 278.5
+     - 347.8 / 3.6
+     - 479.5 / 198.0
+     - ``sixth-route``, routed, before the ECO stage
    * - TT
-     - pending
-     - pending
-     - pending
-     - pending
+     - -53.9 / 227.9
+     - 242.6 / 14.8
+     - 344.6 / 148.1
+     - ``sixth-route``, routed, before the ECO stage
    * - FF
-     - pending
-     - pending
-     - pending
-     - pending
+     - -72.0 / 205.2
+     - 189.7 / 24.0
+     - 271.7 / 118.8
+     - ``sixth-route``, routed, before the ECO stage
 
 Resets
 ======
@@ -755,12 +755,10 @@ it rejects a bad input of each kind.
 What was not checked
 ====================
 
-- No view has been made from the release run yet. ``make views`` ran on the routed
-  database of ``fifth-route``, which has no clock outputs. The port timing against the
-  clock outputs and its Liberty arcs were tried at SS and FF on that database with the two
-  ports joined to existing clock nets in the session, and at SS on the release run's
-  database after the clock tree, with parasitics estimated from placement. Neither gives
-  figures for these notes.
+- The views were made by ``make views`` from the routed database of run ``sixth-route``
+  before its ECO stage, and ``scripts/check_views.py`` passed on them (the ten reserved
+  ``tone_data[57:48]`` bits have no path). No view has been made from the ECO stage's
+  database yet, and the block is not signed off.
 - The arcs against the clock outputs were read at the chip level only in OpenSTA, on a
   small netlist with one FFT and one decoder register around the stand-in's model. No
   chip-level timing has been run, and no other timer has read the Liberty.
