@@ -28,8 +28,8 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | whole sign-off run | SIGNOFF PASS | SIGNOFF_BASE | `sixth-route` before ECO, `1074db6` |
-| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | routed, sign-off's reports: -547.7 ps at SS (TNS -71.2 ns, 1,135 endpoints), -144.0 ps at TT, +59.5 ps at FF; `shift` +695.6 / +702.4 ps at SS / FF; the ECO stage's repair reads -55.1 / +142.1 / +215.2 ps on estimates for the nets it changes | `sixth-route` before ECO, `1074db6` |
-| hold, every corner and mode | WNS 0 | routed, sign-off's reports: +2.7 / -4.0 / -11.1 ps at SS / TT / FF in `func` (the worst on the tone link's port registers at FF), -9.9 / - / -19.8 ps in `shift` (TT not yet read); after the ECO stage's repair at least +15.0 ps at every corner on estimates | `sixth-route` before ECO, `1074db6` |
+| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | routed, sign-off's reports: -547.7 ps at SS (TNS -71.2 ns, 1,136 of 45,856 endpoints), -144.0 ps at TT, +59.5 ps at FF; `shift` +695.6 / +702.4 ps at SS / FF; the ECO stage's repair reads -55.1 / +142.1 / +215.2 ps on estimates for the nets it changes | `sixth-route` before ECO, `1074db6` |
+| hold, every corner and mode | WNS 0 | routed, sign-off's reports: +2.7 / -4.0 / -11.1 ps at SS / TT / FF in `func` (the worst on the tone link's port registers at FF), -9.9 / -14.7 / -19.8 ps in `shift`, every miss on the tone link's port registers (12 endpoints at FF in `func`, 18 in `shift`); after the ECO stage's repair at least +15.0 ps at every corner on estimates | `sixth-route` before ECO, `1074db6` |
 | latency, last tone in to first beat out | at most 40 cycles | 32 cycles (37 worst case, `drain_overlap`) | sign-off `bench`, `sixth-route`, `1074db6` |
 | symbol cycles, 2,048 tones | at most 2,100 | 2,048 | sign-off `bench` (`workload`), `sixth-route`, `1074db6` |
 | cells | about 50,000; planned size 236,000 in the locked limits | 235,983 after synthesis with `LANES` = 2; 275,741 routed with taps and macros | `sixth-route`, `1074db6` |
