@@ -198,3 +198,13 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - -
      - ``closure.rst``
+   * - sixth route, one ``make signoff`` from a clean clone (ECO route and sign-off not ended)
+     - ``1074db6`` (RTL ``2467e12``)
+     - GDS, ECO repair; sign-off of the routed database in progress
+     - -547.7
+     - -71.2
+     - +2.7 (SS), -11.1 (FF), -19.8 (shift FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 60,499 cells, taps and macros
+     - ``sixth-route.rst``

@@ -14,7 +14,8 @@ pass. The RTL is frozen at `471484a`, with one port change since (the clock outp
 the flow to a routed database with no routing violations and the ECO stage through its
 repair; the run was still going when these figures were taken, so it has no verdict of
 its own yet. The whole sign-off run on its routed database before the ECO stage
-(`-D variant=base`) is given below. The clock tree misses its insertion limit (439.6 ps
+(`-D variant=base`) ran beside it and had not ended either; the checks it had finished
+are given below. The clock tree misses its insertion limit (439.6 ps
 at SS routed, against 350), its skew limit at SS and TT and the 100 ps clock-path slew at
 one tap input, and setup misses at SS and TT on the routed database before the ECO stage.
 Open items are listed in `signoff/pending` and under "Open items" below.
@@ -27,7 +28,7 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | SIGNOFF_BASE | `sixth-route` before ECO, `1074db6` |
+| whole sign-off run | SIGNOFF PASS | not ended when this was written. Of its checks, design, bench, coverage, structure, equiv, gatesim, rtl, lvs, crossings, power, placement, drc, parasitics and corners passed; slack, electrical and mutants are open on pending rows; size failed only on the then stale size row (the check itself passes and the row is removed); IR drop, clocks, the constraint checks, routing, grid and the rest were still running | `sixth-route` before ECO, `1074db6` |
 | setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | routed, sign-off's reports: -547.7 ps at SS (TNS -71.2 ns, 1,136 of 45,856 endpoints), -144.0 ps at TT, +59.5 ps at FF; `shift` +695.6 / +702.4 ps at SS / FF; the ECO stage's repair reads -55.1 / +142.1 / +215.2 ps on estimates for the nets it changes | `sixth-route` before ECO, `1074db6` |
 | hold, every corner and mode | WNS 0 | routed, sign-off's reports: +2.7 / -4.0 / -11.1 ps at SS / TT / FF in `func` (the worst on the tone link's port registers at FF), -9.9 / -14.7 / -19.8 ps in `shift`, every miss on the tone link's port registers (12 endpoints at FF in `func`, 18 in `shift`); after the ECO stage's repair at least +15.0 ps at every corner on estimates | `sixth-route` before ECO, `1074db6` |
 | latency, last tone in to first beat out | at most 40 cycles | 32 cycles (37 worst case, `drain_overlap`) | sign-off `bench`, `sixth-route`, `1074db6` |
@@ -43,8 +44,8 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 | SLVT share | at most 25% of cells | 23.7% (61,612 of 260,446 cells) | `sixth-route` before ECO, `1074db6` |
 | scan chains | 16, equal length, shifted through | 16 chains of 1,342 or 1,343 flops; `make scan-shift` passes every chain, both clock outputs and the exit from test mode on the routed netlist | `sixth-route` before ECO, `1074db6` |
 | four-state reset simulation | no control signal unknown after reset | passes, `LANES` = 2 and 1, with both clock outputs never unknown | `make reset-four-state`, CI of `1074db6` |
-| static IR drop | at most 2% | IR_BASE | `sixth-route` before ECO, `1074db6` |
-| power, `drain_overlap` window | grid sized for about 130 mW on VDD | POWER_BASE | `sixth-route` before ECO, `1074db6` |
+| static IR drop | at most 2% | not yet read: the IR check of the run below was still running; `fifth-route` read VDD 1.10%, VSS 1.09% on the smaller core | `sixth-route` before ECO, `1074db6` |
+| power, `drain_overlap` window | grid sized for about 130 mW on VDD | sign-off `power` passes; the figure is written with the run's report, which had not ended | `sixth-route` before ECO, `1074db6` |
 
 `LANES` is 2. The rule of taking the value nearest 50,000 cells would give 1, but both
 values are about four times that size, and one lane would miss the 2,100-cycle symbol
