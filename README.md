@@ -175,18 +175,20 @@ On a machine with the tools above (OpenROAD-flow-scripts is looked for in
 `/opt/orfs/flow`; set `FLOW_HOME` if it lies elsewhere):
 
 1. Clone the repository. Everything the flow writes goes to `build/`. It takes about
-   60 GB for a whole run, so on a small disk make `build` a link to a roomy folder
+   15 GB by the time of the ECO stage and the sign-off run of `sixth-route`, so on a small
+   disk make `build` a link to a roomy folder
    before the first command (`ln -s /var/cache/emporia-build build`); a missing `build/`
    is created by the commands.
 2. `make check` runs the test command (about 30 minutes at 8 cores; `.ci/run` installs
    pytest and rsync first where they are missing and then runs it).
 3. `make gds` takes the flow from the RTL to the routed database and its GDS in
-   `build/flow/results/asap7/emporia_eq/base` (about 3.5 hours at 12 cores; detailed
-   routing needs about 25 GB, so give a machine with less memory some swap).
+   `build/flow/results/asap7/emporia_eq/base` (3 h 55 min at 12 cores in run `sixth-route`;
+   detailed routing needs about 26 GB, so give a machine with less memory some swap).
    `make views` then writes the hand-off views of that database into `build/views`.
 4. `make signoff` does all of it in one command: the flow to GDS, the ECO stage and its
    final database, the views of that database, the whole sign-off run and the project's
-   own checks (about 6.5 hours at 12 cores, `make signoff NUM_CORES=12`). The flow runs
+   own checks (`make signoff NUM_CORES=12`; over six hours, and not yet seen to end within
+   one session). The flow runs
    repeat exactly at a fixed `NUM_CORES`; the figures in this README name theirs.
 
 ## Commands
