@@ -56,6 +56,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 export SCAN_EXCLUDE = u_lock_sync/* u_reset_sync/*
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# Global placement density in the channels between facing SRAM columns, in percent
+export CHANNEL_MAX_DENSITY = 20
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PLL_HALO_UM = 4

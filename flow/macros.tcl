@@ -106,6 +106,29 @@ place_array $buffer_banks $buffer_x
 set weight_x [expr {$buffer_x + $array_width + $center_width}]
 place_array $weight_banks $weight_x
 
+# Channel density
+# The placer filled the channels to 30 to 50% with logic that has no pin on their SRAMs,
+# and nets between two channels then went round the banks on M2 to M4, up to 220 um of
+# wire for pins 40 um apart (run sixth-route). A soft blockage caps the global placer's
+# density there. Legalization, the tree and the repair steps ignore it.
+proc channel_blockage {left right} {
+  set block [ord::get_db_block]
+  set left_box [$left getBBox]
+  set right_box [$right getBBox]
+  set blockage [odb::dbBlockage_create $block [$left_box xMax] \
+    [expr {min([$left_box yMin], [$right_box yMin])}] [$right_box xMin] \
+    [expr {max([$left_box yMax], [$right_box yMax])}]]
+  $blockage setSoft
+  $blockage setMaxDensity $::env(CHANNEL_MAX_DENSITY)
+}
+
+foreach banks [list $buffer_banks $weight_banks] {
+  foreach {left right} {0 1 2 3 4 5 6 7} {
+    channel_blockage [lindex $banks $left] [lindex $banks $right]
+  }
+}
+puts "Channel blockages: [llength [$block getBlockages]], at most $::env(CHANNEL_MAX_DENSITY)% placed"
+
 # Reliability column, pins facing east toward the erasure marker and egress, with the
 # same middle gap as the arrays
 # The lowest read pin of a bank is 48 nm above its edge, so two abutted banks left the
