@@ -26,6 +26,7 @@ set star_master [$db findMaster BUFx12_ASAP7_75t_SL]
 set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set enable_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set enable_upper_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 
 # Macro outlines with their halo, where no clock cell can stand. The rows stop 2 um from
 # an SRAM (MACRO_ROWS_HALO_X, which this stage no longer sees).
@@ -102,12 +103,12 @@ proc clock_hub_points {x y count} {
   return $points
 }
 
-proc clock_cell {name master x y input_net} {
+proc clock_cell {name master x y input_net {type CLOCK}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   clock_place $inst $x $y
   set output_net [odb::dbNet_create $block ${name}_out]
-  $output_net setSigType CLOCK
+  $output_net setSigType $type
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
   return $output_net
@@ -254,7 +255,7 @@ $iterm connect $net
 # Repeaters along an L-shaped path, first along y, then along x, no more than step um
 # apart. The first stands at the start, unless first is 1 and the input's driver takes the
 # first span. Returns the last repeater's output net.
-proc clock_line {prefix master from to input_net step {first 0}} {
+proc clock_line {prefix master from to input_net step {first 0} {type CLOCK}} {
   lassign $from x0 y0
   lassign $to x1 y1
   set rise [expr {abs($y1 - $y0)}]
@@ -268,7 +269,8 @@ proc clock_line {prefix master from to input_net step {first 0}} {
     } else {
       set point [list [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * ($along - $rise)}] $y1]
     }
-    set net [clock_cell ${prefix}_$index $master {*}[lindex [clock_hub_points {*}$point 1] 0] $net]
+    set net [clock_cell ${prefix}_$index $master {*}[lindex [clock_hub_points {*}$point 1] 0] $net \
+      $type]
   }
   return $net
 }
@@ -455,6 +457,28 @@ dict for {tile clusters} $tile_clusters {
   }
 }
 
+# SRAM clock pins: a driver beside each pin, one stage ahead of the registers' leaves.
+# The drivers of a tile hang on a copy of its feed buffer. On the feed itself they were
+# loads beyond its four taps, and the route to one tap ran through their branch: 112.4 ps
+# of slew at clock_tap_191/A at SS (run sixth-route).
+set sram_index 0
+set sram_feeds [dict create]
+foreach iterm $srams {
+  lassign [clock_center $iterm] x y
+  set tile [clock_tile_of $x $y]
+  if {![dict exists $sram_feeds $tile]} {
+    set feed_driver [[lindex [lindex $::clock_tiles $tile] 1] getFirstOutput]
+    set feed_inst [$feed_driver getInst]
+    lassign [clock_center [$feed_inst findITerm A]] feed_x feed_y
+    dict set sram_feeds $tile [clock_cell [$feed_inst getName]_sram [$feed_inst getMaster] \
+      $feed_x [expr {$feed_y + 0.54}] [[$feed_inst findITerm A] getNet]]
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  $iterm connect [clock_cell clock_sram_$sram_index $buffer [expr {$pin_x / double($dbu)}] \
+    [expr {$pin_y / double($dbu)}] [dict get $sram_feeds $tile]]
+  incr sram_index
+}
+
 # A region star whose hub holds more than five feeds gets a second buffer beside it, and
 # each drives its own wire to half of them. With ten feeds on one wire its far end had
 # 104 ps of slew on the placement estimate, over the SDC's 100 ps clock-path limit.
@@ -517,18 +541,6 @@ foreach inst $outputs {
   incr output_index
 }
 
-# SRAM clock pins: a driver beside each pin on its tile's feed, one stage ahead of the
-# registers' leaves
-set sram_index 0
-foreach iterm $srams {
-  lassign [clock_center $iterm] x y
-  lassign [lindex $::clock_tiles [clock_tile_of $x $y]] region feed
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  $iterm connect [clock_cell clock_sram_$sram_index $buffer [expr {$pin_x / double($dbu)}] \
-    [expr {$pin_y / double($dbu)}] $feed]
-  incr sram_index
-}
-
 # Feeds of tiles without sinks
 foreach tile $::clock_tiles {
   set feed [lindex $tile 1]
@@ -539,7 +551,7 @@ foreach tile $::clock_tiles {
 }
 
 # Enable fanout of the gate copies: buffers over groups of at most eight loads
-proc clock_enable_tree {net master prefix} {
+proc clock_enable_tree {net master upper_master prefix} {
   set block [ord::get_db_block]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -547,11 +559,12 @@ proc clock_enable_tree {net master prefix} {
     lappend loads [list $iterm {*}[clock_center $iterm]]
   }
   set count 0
+  set level_master $master
   while {[llength $loads] > 8} {
     set next {}
     foreach group [clock_bisect $loads 8] {
       lassign [clock_centroid [lmap load $group {lrange $load end-1 end}]] x y
-      set inst [odb::dbInst_create $block $master ${prefix}_$count]
+      set inst [odb::dbInst_create $block $level_master ${prefix}_$count]
       clock_place $inst $x $y
       set output_net [odb::dbNet_create $block ${prefix}_${count}_out]
       foreach load $group {
@@ -566,13 +579,55 @@ proc clock_enable_tree {net master prefix} {
       [lindex $load 0] connect $net
     }
     set loads $next
+    set level_master $upper_master
+  }
+
+  # The top buffers stood up to 484 um from the root's driver on one wire, with 0.95 ns of
+  # slew at their inputs at SS (run sixth-route). Where one is over 60 um away, a buffer
+  # beside the driver takes the loads, and each far one gets a line of repeaters from it.
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set root [clock_center $driver]
+  } else {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found root_x root_y
+    set dbu [$block getDbUnitsPerMicron]
+    set root [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+  }
+  set far 0
+  foreach load $loads {
+    lassign $load iterm x y
+    if {abs($x - [lindex $root 0]) + abs($y - [lindex $root 1]) > 60.0} {
+      incr far
+    }
+  }
+  if {$far == 0} {
+    return $count
+  }
+  foreach load $loads {
+    [lindex $load 0] disconnect
+  }
+  set root_net [clock_cell ${prefix}_root $upper_master {*}$root $net SIGNAL]
+  incr count
+  set line 0
+  foreach load $loads {
+    lassign $load iterm x y
+    set length [expr {abs($x - [lindex $root 0]) + abs($y - [lindex $root 1])}]
+    if {$length <= 60.0} {
+      $iterm connect $root_net
+      continue
+    }
+    $iterm connect [clock_line ${prefix}_line_$line $upper_master $root [list $x $y] $root_net \
+      100.0 1 SIGNAL]
+    incr count [expr {max(1, int(ceil($length / 100.0))) - 1}]
+    incr line
   }
   return $count
 }
 set enable_buffers 0
 foreach gate $gates {
   set enable_net [[$gate findITerm ENA] getNet]
-  incr enable_buffers [clock_enable_tree $enable_net $enable_master [$gate getName]_enable]
+  incr enable_buffers [clock_enable_tree $enable_net $enable_master $enable_upper_master \
+    [$gate getName]_enable]
 }
 
 # Test enables of the gates. They are the scan_mode port's own net, which port buffering
@@ -583,7 +638,8 @@ foreach gate $gates {
   set test_net [[$gate findITerm SE] getNet]
   if {$test_net ne "NULL" && ![dict exists $test_nets [$test_net getName]]} {
     dict set test_nets [$test_net getName] 1
-    incr enable_buffers [clock_enable_tree $test_net $enable_master [$gate getName]_test]
+    incr enable_buffers [clock_enable_tree $test_net $enable_master $enable_upper_master \
+      [$gate getName]_test]
   }
 }
 

@@ -160,9 +160,53 @@ SPEF of ``make spef``, the flow's constraints):
 small cells whose routed loads are large: an AO21x1 drives 41.2 fF at 668 ps of slew
 and takes 271 ps, an OA21x2 28.9 fF at 240 ps, an AO21x1 15.2 fF at 238 ps. On the
 placement estimate after the tree stage the worst endpoint of the whole block was at
--43.2 ps. The cause
-(long routes of these nets, or their placement after the tree stage's repair) was not
-traced further in this run.
+-43.2 ps. The cause is traced below.
+
+Cause of the long routes
+------------------------
+
+The detours come from placement and global routing, not from the detailed router. The
+net ``u_weight_unit/_016788_`` is driven from the channel between weight banks 0 and 1
+(AO21x1 at x = 344.3 µm, y = 52.7 µm) and loads three gates in the channel between banks
+2 and 3 (x = 384.5 µm). Banks 1 and 2 stand between them and block M1 to M4 up to
+y = 86.2 µm. The net's guides in ``5_1_grt.odb`` climb the channel to y = 92.3 µm, run
+east on M4 above the banks and come back down, which is the 222.7 µm that the router
+followed.
+
+Cell area in the eight channels of ``3_place.odb``, against the rows in each channel
+(read by a probe script on the database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel (x, µm)
+     - lower half
+     - upper half
+     - on SRAM pin nets
+   * - 99.1 to 115.1 (buffer array)
+     - 16%
+     - 19%
+     - 4 to 5%
+   * - 148.6 to 164.6 (buffer array)
+     - 25%
+     - 36%
+     - 3 to 4%
+   * - 331.8 to 347.8 (weight array)
+     - 34%
+     - 44%
+     - 0 to 1%
+   * - 381.2 to 397.2 (weight array)
+     - 53%
+     - 31%
+     - 8 to 10%
+
+The global placer treats a channel like any other row space, so the weight unit's
+arithmetic spread into the weight array's channels, and nets between two channels have
+to go round the banks. Of the 146 nets behind the 508 slew misses at SS, 119 have a pin
+in the channel at x = 381.2 to 397.2 µm, and 85 join it to the channel at 331.8 to
+347.8 µm. The fix is a soft placement blockage on each channel that caps the global
+placer's density there at 20% (``4d3443f``), which leaves room for the registers on the
+SRAM pins. It is tried in run ``seventh-route``.
 
 ECO stage
 =========
