@@ -204,3 +204,14 @@ include flow/handoff.mk
 include flow/eco.mk
 include tests/mutants/mutants.mk
 include tests/clock/clock.mk
+
+# Cell area in the channels between facing SRAM columns, and detours and timing at global
+# routing (runs/sixth-route.rst)
+PROBE_ODB ?= $(RESULTS)/3_place.odb
+.PHONY: channel-occupancy route-probe
+channel-occupancy:
+	ODB=$(abspath $(PROBE_ODB)) openroad -exit -no_init -no_splash -threads 1 scripts/channel_occupancy.tcl
+
+route-probe:
+	ODB=$(abspath $(RESULTS)/5_1_grt.odb) SDC=$(abspath $(RESULTS)/5_1_grt.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init -no_splash -threads 2 scripts/route_probe.tcl

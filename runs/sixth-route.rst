@@ -174,7 +174,7 @@ east on M4 above the banks and come back down, which is the 222.7 µm that the r
 followed.
 
 Cell area in the eight channels of ``3_place.odb``, against the rows in each channel
-(read by a probe script on the database):
+(``make channel-occupancy``):
 
 .. list-table::
    :header-rows: 1
@@ -182,29 +182,30 @@ Cell area in the eight channels of ``3_place.odb``, against the rows in each cha
    * - channel (x, µm)
      - lower half
      - upper half
-     - on SRAM pin nets
+     - on SRAM signal nets, lower / upper
    * - 99.1 to 115.1 (buffer array)
      - 16%
      - 19%
-     - 4 to 5%
+     - 4% / 5%
    * - 148.6 to 164.6 (buffer array)
-     - 25%
-     - 36%
-     - 3 to 4%
+     - 24%
+     - 35%
+     - 2% / 4%
    * - 331.8 to 347.8 (weight array)
      - 34%
-     - 44%
-     - 0 to 1%
+     - 45%
+     - 0% / 1%
    * - 381.2 to 397.2 (weight array)
      - 53%
      - 31%
-     - 8 to 10%
+     - 8% / 10%
 
 The global placer treats a channel like any other row space, so the weight unit's
 arithmetic spread into the weight array's channels, and nets between two channels have
 to go round the banks. Of the 146 nets behind the 508 slew misses at SS, 119 have a pin
 in the channel at x = 381.2 to 397.2 µm, and 85 join it to the channel at 331.8 to
-347.8 µm. The fix is a soft placement blockage on each channel that caps the global
+347.8 µm. At global routing, ``make route-probe`` counts 300 nets whose guides reach over
+1.5 times their pins' extent. The fix is a soft placement blockage on each channel that caps the global
 placer's density there at 20% (``4d3443f``), which leaves room for the registers on the
 SRAM pins. It is tried in run ``seventh-route``.
 
@@ -238,5 +239,10 @@ new routes are extracted. ``make eco-repair-check`` passed (hold met at every co
 setup at SS not worse), and the route step started. Its first attempt stopped after
 51 min, in the router's first pass, with ``DRT-1231`` (no access point) on
 ``u_ingress/train_pipe_samples[53]/SE``, a pin on a net that the repair had not touched.
-``make eco-route`` then unrouted that pin's net as well and started again; that attempt
-had not ended when this record was written.
+``make eco-route`` then unrouted that pin's net as well and started again. The session
+that ran it ended during its pin access step, so ``make eco-route`` was started once more
+on the same repaired database, with the pin from the first attempt's log (its net
+``net3246`` unrouted as well). That attempt passed in 67 min (26.1 GB peak): 18,528
+violations after the first pass, 971, 470 and 16 after the next three, 0 after the fifth;
+1,664,714 µm of wire and 2,644,439 vias. The flow's final report and GDS of the ECO
+database (``FLOW_VARIANT=eco``) took 8 min.

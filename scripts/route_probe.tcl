@@ -1,0 +1,57 @@
+# Global-route detours and timing of a database with global routes (ODB, SDC)
+
+set platform $::env(PLATFORM_DIR)
+foreach vt {LVT RVT SLVT} {
+  foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt SS]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty [file dirname [info script]]/../views/bbpll_ss.lib
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# Detours
+# A net counts as detoured where its guides reach over 1.5 times its pins' extent plus 5 um.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set nets 0
+set detoured 0
+set long 0
+set long_detoured 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} continue
+  set pins [$net getTermBBox]
+  set pin_extent [expr {([$pins dx] + [$pins dy]) / double($dbu)}]
+  set x0 [$pins xMin]
+  set y0 [$pins yMin]
+  set x1 [$pins xMax]
+  set y1 [$pins yMax]
+  foreach guide $guides {
+    set box [$guide getBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set guide_extent [expr {($x1 - $x0 + $y1 - $y0) / double($dbu)}]
+  set over [expr {$guide_extent > 1.5 * $pin_extent + 5.0}]
+  incr nets
+  incr detoured $over
+  if {$pin_extent > 20.0} {
+    incr long
+    incr long_detoured $over
+  }
+}
+puts "route-probe nets $nets detoured $detoured, over 20 um $long detoured $long_detoured"
+
+# Timing at SS with the global routes
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts [format "route-probe setup_wns_ps %.1f tns_ns %.1f" [sta::worst_slack -max] [expr {[sta::total_negative_slack -max] / 1000.0}]]
+report_check_types -max_slew -max_capacitance -violators
