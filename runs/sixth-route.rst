@@ -246,3 +246,68 @@ on the same repaired database, with the pin from the first attempt's log (its ne
 violations after the first pass, 971, 470 and 16 after the next three, 0 after the fifth;
 1,664,714 µm of wire and 2,644,439 vias. The flow's final report and GDS of the ECO
 database (``FLOW_VARIANT=eco``) took 8 min.
+
+ECO database
+============
+
+Beside the router of run ``seventh-route``, the sign-off command ran twice on the ECO
+database (``-D variant=eco``), from the same clone moved on to ``a2fe7ca`` for its
+``signoff/pending``: once with ``--record`` and once with ``--release``. The project's own
+checks ran with ``make signoff-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO stage
+     - ECO database
+   * - setup WNS, ``func`` SS / TT / FF (ps)
+     - -547.7 / -144.0 / +59.5
+     - -414.6 / -102.9 / +79.1
+   * - setup TNS, ``func`` SS (ns), failing endpoints SS / TT
+     - -71.2, 1,136 / 53
+     - -44.4, 836 / 24
+   * - setup WNS, ``shift`` SS / TT / FF (ps)
+     - +695.6 / - / +702.4
+     - +695.6 / +700.7 / +702.4
+   * - hold WNS, ``func`` SS / TT / FF (ps)
+     - +2.7 / -4.0 / -11.1
+     - +29.8 / +21.5 / +10.5
+   * - hold WNS, ``shift`` SS / TT / FF (ps)
+     - -9.9 / -14.7 / -19.8
+     - +29.8 / +18.8 / +6.6
+   * - pins over the slew limit, SS / TT / FF
+     - 508 / 155 / 139
+     - 327 / 123 / 111
+   * - pins over the capacitance limit
+     - 2
+     - 1
+   * - clock insertion, skew at SS (ps)
+     - 439.6, 96.2
+     - 440.7, 97.1
+   * - worst clock-path slew at SS (ps)
+     - 112.4
+     - 112.9
+   * - SLVT share
+     - 23.7%
+     - 24.8% (64,747 of 260,905)
+
+The ECO stage met hold in both modes at every corner and took 133 ps off the worst setup
+path, but its rerouted nets went round the banks again, so setup at SS and TT and the
+slew limit stay missed. The worst path now runs from
+``u_weight_unit/det_exponent_s16[3]`` to ``out_word[77]``::
+
+     10   53.5807    0.1599    0.0857    1.0321 v u_weight_unit/_187237_/Y (BUFx3_ASAP7_75t_SL)
+      1   38.2772    0.3319    0.0969    1.4020 v u_weight_unit/_188267_/Y (AO21x1_ASAP7_75t_SL)
+      1    0.7099    0.0358    0.2730    1.6750 v u_weight_unit/_188269_/Y (OA211x2_ASAP7_75t_R)
+
+It spends about 700 ps in eight buffer stages of the exponent's fanout (ten loads each,
+up to 54 fF) and 273 ps behind the AO21x1 that drives 38.3 fF of detoured wire. Of the
+327 slew misses at SS, 263 are in the weight unit and 13 on the clock gates' enable and
+test-enable buffers (0.95 ns at ``u_weight_gate/u_cell_test_145/A``).
+
+``make views`` passed on the ECO database (``scripts/check_views.py``; the ten reserved
+``tone_data[57:48]`` bits have no path). ``make clock-report`` failed on insertion, skew
+and the one clock-path slew as before. The SLVT share, ``make scan-shift`` (16 chains,
+both clock outputs, the exit from test mode), ``make reset-four-state`` and the floorplan
+check (52.1%, aspect 1.999) passed.
