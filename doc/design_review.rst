@@ -172,8 +172,8 @@ see ``tb/README.rst``).
        give both.
      - ``make clock-report`` in ``make signoff``; the tree stage of ``closure-tree``
        (*M* - *L* at ``dec_clk`` 109.9 / 96.8 / 89.8 ps at SS / TT / FF on estimates);
-       routed in ``sixth-route``: 142.3 / 115.1 / 99.4 ps in ``func``, the same in
-       ``shift``
+       on the ECO database of ``sixth-route``: 142.5 / 115.2 / 99.5 ps in ``func``, the
+       same in ``shift``
    * - R3-2
      - The frozen RTL has 235,960 cells against about 50,000 in the requirements, and
        the weight unit alone 100,515.
@@ -189,9 +189,9 @@ see ``tb/README.rst``).
      - The tree is rebuilt from repeater stages at most 115 to 130 µm apart, judged on
        the placement estimate before routing. The estimate reached 398.7 ps at SS, so
        the limit is missed and stays open with its cause.
-     - ``runs/closure-tree.rst`` (stage-by-stage path before and after); the routed
-       clock report of ``sixth-route`` (439.6 ps at SS, 40 ps more than on the
-       estimate; open in ``signoff/pending``)
+     - ``runs/closure-tree.rst`` (stage-by-stage path before and after); the clock
+       report of the ECO database of ``sixth-route`` (440.7 ps at SS, 41 ps more than on
+       the estimate; open in ``signoff/pending``)
    * - R3-4
      - A 350 ps insertion limit cannot hold in ``shift``, where the tree starts at the
        ``scan_clk`` port about 200 µm from the mux.
@@ -213,7 +213,6 @@ see ``tb/README.rst``).
      - moderate
      - The tree's sizing aims the SRAM drivers 36 ps ahead of the registers at SS and
        38 ps at FF, and hold is repaired at every corner.
-     - hold at FF in sign-off; the SRAM lead in ``make clock-report`` (routed in
-       ``sixth-route``: 7.3 to 39.2 ps at FF, under the aim of 30 ps for some SRAMs;
-       hold at FF -11.1 ps on 12 endpoints, port registers of the tone link, before the
-       ECO stage)
+     - hold at FF in sign-off; the SRAM lead in ``make clock-report`` (ECO database of
+       ``sixth-route``: 6.9 to 39.2 ps at FF, under the aim of 30 ps for some SRAMs;
+       hold met at FF in both modes, +10.5 ps in ``func`` and +6.6 ps in ``shift``)

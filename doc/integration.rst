@@ -13,11 +13,10 @@ and power one instance.
 Every measured figure names the run that made it. The release run is ``sixth-route``
 (commit ``1074db6``: the clock outputs ``fft_clk`` and ``dec_clk`` and a 482 x 241 µm
 core), taken by one ``make signoff`` from a clean clone. Its figures here come from its
-routed database before the ECO stage, which was the best finished database when these
-notes were written; the block is not signed off (see the README). Figures of run
-``fifth-route`` (RTL ``471484a``, a 462.8 x 231.4 µm core and no clock outputs) are
-given only where they still show the scale, and are marked as such. Figures that rest on
-the SRAMs' typical-only views are estimates and are marked so.
+ECO database, the best finished database; the block is not signed off (see the README).
+Figures of run ``fifth-route`` (RTL ``471484a``, a 462.8 x 231.4 µm core and no clock
+outputs) are given only where they still show the scale, and are marked as such. Figures
+that rest on the SRAMs' typical-only views are estimates and are marked so.
 
 Placing the block
 =================
@@ -316,13 +315,12 @@ can afford on the link. The project's clock report fails where *M - L* is under
 60 ps at any corner.
 
 Both outputs branch off the first trunk buffer after the mux. ``fft_clk`` is the lowest
-pin of the west edge, a few µm from the PLL and the mux, so *M - L* is large there (227.7
-to 309.6 ps). ``dec_clk`` is the lowest pin of the east edge, about 480 µm from the mux,
-and its branch has a repeater every 110 µm, so it leaves the decoder 99.4 ps at FF and
-142.3 ps at SS. The decoder's tree must fit in that. The figures below are
-``make clock-report`` on the routed database of run ``sixth-route`` before its ECO stage,
-which changes no clock cell; they are extracted, and the SRAMs' typical-only views do not
-enter them.
+pin of the west edge, a few µm from the PLL and the mux, so *M - L* is large there (227.8
+to 309.8 ps). ``dec_clk`` is the lowest pin of the east edge, about 480 µm from the mux,
+and its branch has a repeater every 110 µm, so it leaves the decoder 99.5 ps at FF and
+142.5 ps at SS. The decoder's tree must fit in that. The figures below are
+``make clock-report`` on the ECO database of run ``sixth-route``, extracted; the SRAMs'
+typical-only views do not enter them.
 
 .. list-table:: Clock outputs, *L* and *M* in ps from the PLL output pin (``func``) or
    the ``scan_clk`` pin (``shift``)
@@ -338,50 +336,47 @@ enter them.
    * - SS, ``func``
      - 87.7
      - 255.0
-     - 397.4
-     - 309.7
-     - 142.4
-     - ``sixth-route``, routed, before the ECO stage
+     - 397.5
+     - 309.8
+     - 142.5
+     - ``sixth-route``, ECO database
    * - TT, ``func``
      - 67.5
-     - 209.3
-     - 324.3
-     - 256.8
-     - 115.0
-     - ``sixth-route``, routed, before the ECO stage
+     - 209.2
+     - 324.5
+     - 256.9
+     - 115.2
+     - ``sixth-route``, ECO database
    * - FF, ``func``
      - 57.0
      - 185.3
-     - 284.7
-     - 227.7
-     - 99.4
-     - ``sixth-route``, routed, before the ECO stage
+     - 284.8
+     - 227.8
+     - 99.5
+     - ``sixth-route``, ECO database
    * - SS, ``shift``
      - 206.1
-     - 373.3
-     - 515.7
-     - 309.6
-     - 142.4
-     - ``sixth-route``, routed, before the ECO stage
+     - 373.4
+     - 515.9
+     - 309.8
+     - 142.5
+     - ``sixth-route``, ECO database
    * - TT, ``shift``
-     - 157.5
+     - 157.6
      - 299.3
-     - 414.3
-     - 256.8
-     - 115.0
-     - ``sixth-route``, routed, before the ECO stage
+     - 414.5
+     - 256.9
+     - 115.2
+     - ``sixth-route``, ECO database
    * - FF, ``shift``
      - 132.2
      - 260.5
-     - 359.9
-     - 227.7
-     - 99.4
-     - ``sixth-route``, routed, before the ECO stage
+     - 360.0
+     - 227.8
+     - 99.5
+     - ``sixth-route``, ECO database
 
-The figures come from ``make clock-report`` on the release run's routed database with
-its extracted parasitics. The ECO stage after it changes no clock cell, but it reroutes
-nets beside the tree, so the final database's figures can differ by a few picoseconds.
-The tree misses the block's own insertion limit at SS (439.6 ps against 350) and its
+The tree misses the block's own insertion limit at SS (440.7 ps against 350) and its
 skew limit at SS and TT, which does not change what the neighbors must do: add *M - L*.
 
 Port timing
@@ -467,20 +462,20 @@ longer and meet both.
      - outputs latest / earliest at ``dec_clk``
      - run
    * - SS
-     - -18.4 / 278.5
-     - 347.8 / 3.6
-     - 479.5 / 198.0
-     - ``sixth-route``, routed, before the ECO stage
+     - -16.5 / 228.9
+     - 346.0 / 2.0
+     - 480.0 / 195.8
+     - ``sixth-route``, ECO database
    * - TT
-     - -53.9 / 227.9
-     - 242.6 / 14.8
-     - 344.6 / 148.1
-     - ``sixth-route``, routed, before the ECO stage
+     - -51.8 / 192.1
+     - 241.4 / 13.6
+     - 345.0 / 146.2
+     - ``sixth-route``, ECO database
    * - FF
-     - -72.0 / 205.2
-     - 189.7 / 24.0
-     - 271.7 / 118.8
-     - ``sixth-route``, routed, before the ECO stage
+     - -69.7 / 177.9
+     - 188.7 / 21.9
+     - 272.0 / 117.1
+     - ``sixth-route``, ECO database
 
 Resets
 ======
@@ -660,25 +655,26 @@ must leave the block its 2%.
 
    * - figure (estimate)
      - run ``fifth-route``
-     - release run
+     - ``sixth-route``, ECO database
    * - power at TT in the window
      - 157.3 mW, 96.0 mW of it in the macros
-     - pending
+     - 160.3 mW, 96.6 mW of it in the macros
    * - IR drop VDD
      - 1.10% (7.67 mV)
-     - pending
+     - 0.96% (6.75 mV)
    * - IR drop VSS
      - 1.09% (7.62 mV)
-     - pending
+     - 1.10% (7.68 mV)
    * - IR drop VDDPLL
      - 0.29% (2.05 mV)
-     - pending
+     - 0.29% (2.05 mV)
    * - IR drop VSSPLL
      - 0.15% (1.08 mV)
-     - pending
+     - 0.15% (1.08 mV)
 
 The ``fifth-route`` figures are those of a smaller core with the same grid and bump
-pitch. They show the scale, and the release run replaces them.
+pitch. Sign-off took the ``sixth-route`` figures statically, with ideal supplies at the
+392 VDD, 288 VSS and 8 points each of VDDPLL and VSSPLL in its power sources.
 
 Keep-outs and routing layers
 ============================
@@ -755,10 +751,9 @@ it rejects a bad input of each kind.
 What was not checked
 ====================
 
-- The views were made by ``make views`` from the routed database of run ``sixth-route``
-  before its ECO stage, and ``scripts/check_views.py`` passed on them (the ten reserved
-  ``tone_data[57:48]`` bits have no path). No view has been made from the ECO stage's
-  database yet, and the block is not signed off.
+- The views were made by ``make views`` from the ECO database of run ``sixth-route``, and
+  ``scripts/check_views.py`` passed on them (the ten reserved ``tone_data[57:48]`` bits
+  have no path). The block is not signed off, so a later database will replace them.
 - The arcs against the clock outputs were read at the chip level only in OpenSTA, on a
   small netlist with one FFT and one decoder register around the stand-in's model. No
   chip-level timing has been run, and no other timer has read the Liberty.

@@ -198,9 +198,9 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - -
      - ``closure.rst``
-   * - sixth route, one ``make signoff`` from a clean clone (ECO route and sign-off not ended)
+   * - sixth route, one ``make signoff`` from a clean clone, before the ECO stage
      - ``1074db6`` (RTL ``2467e12``)
-     - GDS, ECO repair; sign-off of the routed database in progress
+     - GDS, ECO repair
      - -547.7
      - -71.2
      - +2.7 (SS), -11.1 (FF), -19.8 (shift FF)
@@ -208,3 +208,23 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - 0 (router), 0 (deck)
      - 60,499 cells, taps and macros
      - ``sixth-route.rst``
+   * - sixth route, ECO database and its sign-off (SIGNOFF OPEN)
+     - flow ``1074db6``, sign-off ``a2fe7ca``
+     - ECO GDS, sign-off
+     - -414.6
+     - -44.4
+     - +29.8 (SS), +10.5 (FF), +6.6 (shift FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 276,200 cells with taps and macros
+     - ``sixth-route.rst``
+   * - seventh route, channel blockages and tree fixes (routing not ended)
+     - ``a2fe7ca`` (synthesis of ``sixth-route``)
+     - global route
+     - -97.3 (global routes)
+     - -52.7 (global routes)
+     - +20.0 (tree stage, estimates)
+     - 0
+     - -
+     - -
+     - ``seventh-route.rst``

@@ -239,8 +239,8 @@ new routes are extracted. ``make eco-repair-check`` passed (hold met at every co
 setup at SS not worse), and the route step started. Its first attempt stopped after
 51 min, in the router's first pass, with ``DRT-1231`` (no access point) on
 ``u_ingress/train_pipe_samples[53]/SE``, a pin on a net that the repair had not touched.
-``make eco-route`` then unrouted that pin's net as well and started again. The session
-that ran it ended during its pin access step, so ``make eco-route`` was started once more
+``make eco-route`` then unrouted that pin's net as well and started again. The machine
+stopped during its pin access step, so ``make eco-route`` was started once more
 on the same repaired database, with the pin from the first attempt's log (its net
 ``net3246`` unrouted as well). That attempt passed in 67 min (26.1 GB peak): 18,528
 violations after the first pass, 971, 470 and 16 after the next three, 0 after the fifth;
@@ -252,8 +252,23 @@ ECO database
 
 Beside the router of run ``seventh-route``, the sign-off command ran twice on the ECO
 database (``-D variant=eco``), from the same clone moved on to ``a2fe7ca`` for its
-``signoff/pending``: once with ``--record`` and once with ``--release``. The project's own
-checks ran with ``make signoff-checks``.
+``signoff/pending``: once with ``--record`` (``-j 8``, 2 h 56 min) and once with
+``--release``. The project's own checks ran with ``make signoff-checks``.
+
+The recorded run ended in SIGNOFF OPEN. Slack, electrical and mutants are open on their
+pending rows, and the 24 other checks that had something to judge passed, among them
+DRC (245 of 1,225 windows sampled, 153,521 markers in the 18 rules that stock blocks
+break, not judged), LVS, IR drop, power, grid, routing, clocks and the constraint checks.
+Lock had nothing to compare in that clone, which has no ``../shared``.
+
+::
+
+   SIGNOFF OPEN emporia_eq (not signed off): 24 passed; open: mutants, slack, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Power in the ``drain_overlap`` window at TT is 160.3 mW, 96.6 mW of it in the macros
+(an estimate, since the SRAM views are typical-only). Static IR drop is 0.96% on VDD,
+1.10% on VSS, 0.29% on VDDPLL and 0.15% on VSSPLL, against 2%.
 
 .. list-table::
    :header-rows: 1

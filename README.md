@@ -10,15 +10,17 @@ macros.
 
 **Status: not signed off.** The RTL, model and testbench are complete at full size and
 pass. The RTL is frozen at `471484a`, with one port change since (the clock outputs,
-`2467e12`). One `make signoff` from a clean clone of `1074db6` (run `sixth-route`) took
-the flow to a routed database with no routing violations and the ECO stage through its
-repair; the run was still going when these figures were taken, so it has no verdict of
-its own yet. The whole sign-off run on its routed database before the ECO stage
-(`-D variant=base`) ran beside it and had not ended either; the checks it had finished
-are given below. The clock tree misses its insertion limit (439.6 ps
-at SS routed, against 350), its skew limit at SS and TT and the 100 ps clock-path slew at
-one tap input, and setup misses at SS and TT on the routed database before the ECO stage.
-Open items are listed in `signoff/pending` and under "Open items" below.
+`2467e12`). The best finished database is the ECO database of run `sixth-route` (one
+`make signoff` from a clean clone of `1074db6`, whose ECO route was finished after a
+machine stop). Its sign-off run ends in SIGNOFF OPEN: hold, DRC, LVS, IR drop, the bench and 19
+other checks pass, while setup at SS and TT, the slew limit and the mutant bar stay
+open on pending rows. The clock tree misses its insertion limit (440.7 ps at SS, against 350), its skew
+limit at SS and TT and the 100 ps clock-path slew at one tap input. The setup and slew
+misses come from nets that global routing sent round the SRAM banks. Run
+`seventh-route` (`a2fe7ca`) keeps logic out of the channels between the banks and has no
+such detour, no slew miss and -97.3 ps of setup at SS on its global routes; it had not
+finished routing when these figures were taken. Open items are listed in
+`signoff/pending` and under "Open items" below.
 
 ![routed layout](doc/images/routed.png)
 
@@ -28,32 +30,32 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | not ended when this was written. Of its checks, design, bench, coverage, structure, equiv, gatesim, rtl, lvs, crossings, power, placement, drc, parasitics and corners passed; slack, electrical and mutants are open on pending rows; size failed only on the then stale size row (the check itself passes and the row is removed); IR drop, clocks, the constraint checks, routing, grid and the rest were still running | `sixth-route` before ECO, `1074db6` |
-| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | routed, sign-off's reports: -547.7 ps at SS (TNS -71.2 ns, 1,136 of 45,856 endpoints), -144.0 ps at TT, +59.5 ps at FF; `shift` +695.6 / +702.4 ps at SS / FF; the ECO stage's repair reads -55.1 / +142.1 / +215.2 ps on estimates for the nets it changes | `sixth-route` before ECO, `1074db6` |
-| hold, every corner and mode | WNS 0 | routed, sign-off's reports: +2.7 / -4.0 / -11.1 ps at SS / TT / FF in `func` (the worst on the tone link's port registers at FF), -9.9 / -14.7 / -19.8 ps in `shift`, every miss on the tone link's port registers (12 endpoints at FF in `func`, 18 in `shift`); after the ECO stage's repair at least +15.0 ps at every corner on estimates | `sixth-route` before ECO, `1074db6` |
-| latency, last tone in to first beat out | at most 40 cycles | 32 cycles (37 worst case, `drain_overlap`) | sign-off `bench`, `sixth-route`, `1074db6` |
-| symbol cycles, 2,048 tones | at most 2,100 | 2,048 | sign-off `bench` (`workload`), `sixth-route`, `1074db6` |
-| cells | about 50,000; planned size 236,000 in the locked limits | 235,983 after synthesis with `LANES` = 2; 275,741 routed with taps and macros | `sixth-route`, `1074db6` |
-| die area, utilization, aspect | 115,000 to 122,000 µm², 52%, 2:1 | die 486.3 x 245.4 µm (119,358 µm²); 52.1% of a 482.0 x 241.1 µm core routed; aspect 1.999 | `sixth-route` before ECO, `1074db6` |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; all five survivors equivalent at the ports by own proofs (see Open items) | sign-off `mutants`, `sixth-route`, `1074db6` |
-| coverage | 90% of lines and branches | 97.35% of lines, 95.68% of branches | sign-off `coverage`, `sixth-route`, `1074db6` |
-| insertion delay, skew | at most 350 ps, 80 ps | routed 439.6 / 361.1 / 317.1 ps and 96.2 / 81.0 / 71.6 ps at SS / TT / FF | `make clock-report`, `sixth-route` before ECO, `1074db6` |
-| clock-path slew | at most 100 ps | 112.4 / 106.2 / 105.4 ps at one tap input (`clock_tap_191/A`) at SS / TT / FF | `make clock-report`, `sixth-route` before ECO, `1074db6` |
-| clock outputs, *M* - *L* | at least 60 ps | `fft_clk` 227.7 to 309.6 ps, `dec_clk` 99.4 to 142.3 ps over every corner and mode | `make clock-report`, `sixth-route` before ECO, `1074db6` |
-| SRAM clock lead | 25 to 40 ps at SS, at least 30 at FF | 16.7 to 54.0 ps at SS, 7.3 to 39.2 ps at FF | `make clock-report`, `sixth-route` before ECO, `1074db6` |
-| SLVT share | at most 25% of cells | 23.7% (61,612 of 260,446 cells) | `sixth-route` before ECO, `1074db6` |
-| scan chains | 16, equal length, shifted through | 16 chains of 1,342 or 1,343 flops; `make scan-shift` passes every chain, both clock outputs and the exit from test mode on the routed netlist | `sixth-route` before ECO, `1074db6` |
-| four-state reset simulation | no control signal unknown after reset | passes, `LANES` = 2 and 1, with both clock outputs never unknown | `make reset-four-state`, CI of `1074db6` |
-| static IR drop | at most 2% | not yet read: the IR check of the run below was still running; `fifth-route` read VDD 1.10%, VSS 1.09% on the smaller core | `sixth-route` before ECO, `1074db6` |
-| power, `drain_overlap` window | grid sized for about 130 mW on VDD | sign-off `power` passes; the figure is written with the run's report, which had not ended | `sixth-route` before ECO, `1074db6` |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass (among them design, bench, coverage, equiv, gatesim, rtl, crossings, drc, lvs, ir, power, grid, routing, clocks, sdc, goals); slack, electrical and mutants are open on pending rows; lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in this run | `sixth-route` ECO database, flow `1074db6` |
+| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | -414.6 ps at SS (TNS -44.4 ns, 836 of 45,856 endpoints), -102.9 ps at TT, +79.1 ps at FF; `shift` +695.6 / +700.7 / +702.4 ps at SS / TT / FF. On global routes, `seventh-route` reads -97.3 ps at SS (`sixth-route` -572.5 ps) | `sixth-route` ECO database, flow `1074db6`; `seventh-route`, `a2fe7ca` |
+| hold, every corner and mode | WNS 0 | met: +29.8 / +21.5 / +10.5 ps at SS / TT / FF in `func`, +29.8 / +18.8 / +6.6 ps in `shift` | `sixth-route` ECO database, flow `1074db6` |
+| latency, last tone in to first beat out | at most 40 cycles | 32 cycles (37 worst case, `drain_overlap`) | sign-off `bench`, `sixth-route` ECO database |
+| symbol cycles, 2,048 tones | at most 2,100 | 2,048 | sign-off `bench` (`workload`), `sixth-route` ECO database |
+| cells | about 50,000; planned size 236,000 in the locked limits | 235,983 after synthesis with `LANES` = 2 (sign-off `size` passes); 276,200 routed with taps and macros | `sixth-route`, `1074db6` |
+| die area, utilization, aspect | 115,000 to 122,000 µm², 52%, 2:1 | die 486.3 x 245.4 µm (119,358 µm²); 52.1% of a 482.0 x 241.1 µm core routed; aspect 1.999 | `sixth-route` ECO database, flow `1074db6` |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; all five survivors equivalent at the ports by own proofs (see Open items) | sign-off `mutants`, `sixth-route` ECO database |
+| coverage | 90% of lines and branches | 97.35% of lines, 95.68% of branches | sign-off `coverage`, `sixth-route` ECO database |
+| insertion delay, skew | at most 350 ps, 80 ps | 440.7 / 362.0 / 317.8 ps and 97.1 / 81.7 / 72.1 ps at SS / TT / FF | `make clock-report`, `sixth-route` ECO database |
+| clock-path slew | at most 100 ps | 112.9 / 106.6 / 105.8 ps at one tap input (`clock_tap_191/A`) at SS / TT / FF | `make clock-report`, `sixth-route` ECO database |
+| clock outputs, *M* - *L* | at least 60 ps | `fft_clk` 227.8 to 309.8 ps, `dec_clk` 99.5 to 142.5 ps over every corner and mode | `make clock-report`, `sixth-route` ECO database |
+| SRAM clock lead | 25 to 40 ps at SS, at least 30 at FF | 16.1 to 53.9 ps at SS, 6.9 to 39.2 ps at FF | `make clock-report`, `sixth-route` ECO database |
+| SLVT share | at most 25% of cells | 24.8% (64,747 of 260,905 cells) | `sixth-route` ECO database |
+| scan chains | 16, equal length, shifted through | 16 chains of 1,342 or 1,343 flops; `make scan-shift` passes every chain, both clock outputs and the exit from test mode on the routed netlist | `sixth-route` ECO database |
+| four-state reset simulation | no control signal unknown after reset | passes, `LANES` = 2 and 1, with both clock outputs never unknown | `make reset-four-state`, `sixth-route` ECO database and CI |
+| static IR drop | at most 2% | sign-off `ir` passes: VDD 0.96% (6.75 mV), VSS 1.10% (7.68 mV), VDDPLL 0.29%, VSSPLL 0.15% | `sixth-route` ECO database |
+| power, `drain_overlap` window | grid sized for about 130 mW on VDD | 160.3 mW at TT, 96.6 mW of it in the macros (estimate, typical-only SRAM views); sign-off `power` passes | `sixth-route` ECO database |
 
 `LANES` is 2. The rule of taking the value nearest 50,000 cells would give 1, but both
 values are about four times that size, and one lane would miss the 2,100-cycle symbol
 limit, so we kept two lanes and are reducing the arithmetic instead (see
 `runs/first-synthesis.rst`).
 
-The picture above is the routed database of `sixth-route` (commit `1074db6`) before its
-ECO stage, scaled from the flow's final report image by `make picture-routed`. `doc/images/placed.png` shows
+The picture above is the ECO database of `sixth-route` (flow `1074db6`), scaled from the
+flow's final report image by `make picture-routed`. `doc/images/placed.png` shows
 the placed database of `third-placement`.
 
 ## RTL freeze
@@ -72,21 +74,28 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Each has its figure in `signoff/pending` or in the run named.
 
-- Setup at SS and TT on the routed database (run `sixth-route` before its ECO stage):
-  -547.7 ps at SS. The worst paths are in the weight unit, where the detailed router left
-  long detours on nets of small cells (`u_weight_unit/_016788_`: 222.7 µm of wire and
-  39.7 fF for pins about 40 µm apart). After the tree stage the worst endpoint was at
-  -43.2 ps on placement estimates. Why these nets detour (congestion in the weight unit,
-  or the router's pin access there) has not been traced. The ECO stage's repair reads
-  -55.1 ps at SS on estimates for the nets it reroutes; its routing and the sign-off run
-  of its result had not ended when these figures were taken.
-- The clock tree misses its insertion limit (439.6 ps at SS routed, against 350), its
-  skew limit at SS and TT (96.2 and 81.0 ps, against 80) and the 100 ps clock-path slew
-  at one tap input (112.4 ps at SS). Routing added 40 ps to the latest arrival and 40 ps
-  of skew against the placement estimate. The mux and trunk to the center take 125 ps
-  at SS and each of the three star stages 44 to 82 ps, because the kit's M6 and M7 wire
-  (about 14.5 ohm/µm at any width) slows every span's edge. `runs/closure-tree.rst`
-  gives the trials of the rebuilt tree; none reached 350 ps at SS on estimates.
+- Setup at SS and TT and the slew limit on the routed database: -414.6 ps at SS and
+  327 slew misses on the ECO database of run `sixth-route`. The cause is traced in
+  `runs/sixth-route.rst`. The placer filled the channels between facing SRAM columns
+  with arithmetic of the weight unit, and 300 nets between two channels were globally
+  routed round the banks (`u_weight_unit/_016788_`: 222.7 µm of wire for pins 40 µm
+  apart). The ECO stage's rerouting went the same way. Soft blockages now cap the global
+  placer at 20% in the channels (`4d3443f`). Run `seventh-route` then has no detoured
+  net, no slew or capacitance miss and -97.3 ps of setup at SS on its global routes,
+  against -572.5 ps for `sixth-route` (`runs/seventh-route.rst`). Its detailed routing,
+  ECO stage and sign-off had not ended when these figures were taken.
+- The clock gates' enable and test-enable trees had root wires of up to 490 µm (0.95 ns
+  of slew at `u_weight_gate/u_cell_test_145/A`). The tree script now puts a root buffer
+  and repeater lines on them (`a2fe7ca`), not yet read on a routed database.
+- The clock tree misses its insertion limit (440.7 ps at SS on the ECO database, against
+  350), its skew limit at SS and TT (97.1 and 81.7 ps, against 80) and the 100 ps
+  clock-path slew at one tap input (112.9 ps at SS). Routing added 40 ps to the latest
+  arrival and 40 ps of skew against the placement estimate. The mux and trunk to the
+  center take 125 ps at SS and each of the three star stages 44 to 82 ps, because the
+  kit's M6 and M7 wire (about 14.5 ohm/µm at any width) slows every span's edge.
+  `runs/closure-tree.rst` gives the trials of the rebuilt tree; none reached 350 ps at SS
+  on estimates. The slew miss comes from two SRAM clock drivers on that tap's feed; they
+  now hang on a copy of the feed (`a2fe7ca`), not yet read routed.
 - The cell count is about 4.7 times the requirements' 50,000 (235,983 after synthesis;
   the locked limits take it as the planned size). The weight unit alone forms a 2x2
   MMSE inverse every cycle with 59 multipliers (100,515 cells).
@@ -94,7 +103,7 @@ Each has its figure in `signoff/pending` or in the run named.
   26), 19 of 20 in control logic. The sign-off command's equivalence proof of each
   survivor runs under a 20 s CPU limit (`prlimit --cpu=20` in each proof's command),
   which its patience setting does not raise, so none is decided at this size (tried
-  again in the CI run of `1074db6`). Our own proofs stand in (`make mutant-proofs`,
+  again in the CI runs of `1074db6` and `f043adc`, with signoff 1.6d). Our own proofs stand in (`make mutant-proofs`,
   `tests/mutants/README.rst`): survivors 2, 6 and 25 are proved equivalent at the scope of
   their units, and a settle check with the reset argument shows that 13 and 20 change no
   port, so no test can catch any of the five.
@@ -112,35 +121,37 @@ Each has its figure in `signoff/pending` or in the run named.
   `make bump-sources` when it changes.
 - The scan shift simulation takes about 30 minutes in Icarus on the routed netlist, so
   it is part of `make signoff`, not CI.
-- One `make signoff` from a clean clone has not yet run to its end within a session:
-  run `sixth-route` took 3 h 55 min to the routed database and GDS, and its ECO stage,
-  views and sign-off run were still going when these figures were taken. The whole
-  sign-off run of the routed database before the ECO stage ran beside it.
+- One `make signoff` from a clean clone has not yet run to its end without a stop.
+  Run `sixth-route` took 3 h 55 min to the routed database and GDS. Its ECO route was
+  stopped when the machine shut down and was finished afterwards (67 min, 0 violations),
+  and the sign-off runs and the project's checks of the ECO database were then run by
+  hand in the same clone, as `make signoff` runs them.
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. It carries the figures of run `sixth-route`, whose
-flow ran from commit `1074db6`; its best finished database is the routed one before the
-ECO stage (`build/flow/results/asap7/emporia_eq/base/6_final.odb`), and the figures in
-the table above come from it. The misses are listed under "Open items" and in
-`signoff/pending`. `signoff run signoff/emporia_eq.toml --release` has not been run on a
-final database yet, so the release has no release verdict.
+Release 1.0 is **not signed off**. It carries the ECO database of run `sixth-route`
+(`build/flow/results/asap7/emporia_eq/eco/6_final.odb`, flow and RTL of commit `1074db6`),
+the best finished database, and the figures in the table above come from it.
+`signoff run signoff/emporia_eq.toml -D variant=eco --release` was started on that
+database after the recorded run and had not ended when this was written, so the release
+has no release verdict yet. Under the release bars every open item fails, so it cannot
+pass while `signoff/pending` holds rows. The misses are listed under "Open items" and in `signoff/pending`.
 
 The hand-off files are written into `build/views` by `make views` (part of
 `make signoff`), from the final database of the flow, or from any routed database with
 `VIEWS_ODB` and `VIEWS_GDS`:
 
-| file | content |
-|---|---|
-| `emporia_eq.gds` | layout, with the SRAMs and the PLL as cells for the chip's merge |
-| `emporia_eq.v` | netlist, SRAMs and PLL as instances |
-| `emporia_eq.lef` | abstract: outline, pins with layer and place, supply pins on M8 and M9, obstructions on M1 to M7 |
-| `emporia_eq_SS.lib`, `_TT.lib`, `_FF.lib` | timing model of `func` at each corner, with the link ports' arcs against `fft_clk` and `dec_clk` |
-| `emporia_eq_SS_clock_ports.csv`, `_TT`, `_FF` | the link ports' timing against the clock outputs as a table |
-| `emporia_eq_SS.spef`, `_TT.spef`, `_FF.spef` | parasitics |
-| `emporia_eq_func.sdc`, `emporia_eq_shift.sdc` | hand-off constraints of each mode |
-| `emporia_eq_pins.rst`, `emporia_eq_macros.csv`, `emporia_eq_bumps.csv` | pin table, macro places, bump map |
-| `bbpll.lef`, `bbpll_ss.lib`, `_tt.lib`, `_ff.lib`, `bbpll_model.sv` | the PLL's views |
+| file | content | size, `sixth-route` ECO database |
+|---|---|---|
+| `emporia_eq.gds` | layout, with the SRAMs and the PLL as cells for the chip's merge | 376.5 MB |
+| `emporia_eq.v` | netlist, SRAMs and PLL as instances | 50.7 MB |
+| `emporia_eq.lef` | abstract: outline, pins with layer and place, supply pins on M8 and M9, obstructions on M1 to M7 | 50.2 kB |
+| `emporia_eq_SS.lib`, `_TT.lib`, `_FF.lib` | timing model of `func` at each corner, with the link ports' arcs against `fft_clk` and `dec_clk` | 85.7 to 85.8 kB each |
+| `emporia_eq_SS_clock_ports.csv`, `_TT`, `_FF` | the link ports' timing against the clock outputs as a table | 9.5 kB each |
+| `emporia_eq_SS.spef`, `_TT.spef`, `_FF.spef` | parasitics | 424.7 MB each |
+| `emporia_eq_func.sdc`, `emporia_eq_shift.sdc` | hand-off constraints of each mode | 78.1 kB, 76.7 kB |
+| `emporia_eq_pins.rst`, `emporia_eq_macros.csv`, `emporia_eq_bumps.csv` | pin table, macro places, bump map | 11.3 kB, 1.7 kB, 2.2 kB |
+| `bbpll.lef`, `bbpll_ss.lib`, `_tt.lib`, `_ff.lib`, `bbpll_model.sv` | the PLL's views | 1.4 to 2.6 kB |
 
 `doc/integration.rst` tells the chip team how to place, connect, time and power the
 block.
@@ -187,8 +198,8 @@ On a machine with the tools above (OpenROAD-flow-scripts is looked for in
    `make views` then writes the hand-off views of that database into `build/views`.
 4. `make signoff` does all of it in one command: the flow to GDS, the ECO stage and its
    final database, the views of that database, the whole sign-off run and the project's
-   own checks (`make signoff NUM_CORES=12`; over six hours, and not yet seen to end within
-   one session). The flow runs
+   own checks (`make signoff NUM_CORES=12`; over six hours, and not yet seen to end
+   without a stop). The flow runs
    repeat exactly at a fixed `NUM_CORES`; the figures in this README name theirs.
 
 ## Commands
@@ -208,4 +219,5 @@ On a machine with the tools above (OpenROAD-flow-scripts is looked for in
 | `make scan-shift` | shifts every chain of the stitched netlist in Icarus and checks the exit from test mode |
 | `make reset-four-state` | the four-state reset simulation in Icarus |
 | `make mutant-proofs` | own equivalence proofs of the mutants that the testbench leaves alive; `make mutant-proofs-fails` shows that they refute a mutant that changes an output |
+| `make channel-occupancy`, `make route-probe` | reports: cell area in the channels between facing SRAM columns of a placed database (`PROBE_ODB`), and detoured nets, setup and slew at SS on the global routes of `5_1_grt.odb` |
 | `make signoff` | the flow to GDS, `make eco-final`, then the whole sign-off run on the ECO's database (`-D variant=eco`) beside the project's own scripts on it: views, clock report, SLVT share, scan shift, four-state reset simulation and floorplan check |
