@@ -213,6 +213,10 @@ PROBE_ODB ?= $(RESULTS)/3_place.odb
 channel-occupancy:
 	ODB=$(abspath $(PROBE_ODB)) openroad -exit -no_init -no_splash -threads 1 scripts/channel_occupancy.tcl
 
+# A routed database is timed with its SPEF (make spef) in place of the global routes.
+PROBE_ROUTE_ODB ?= $(RESULTS)/5_1_grt.odb
+PROBE_SDC ?= $(RESULTS)/5_1_grt.sdc
+PROBE_SPEF ?=
 route-probe:
-	ODB=$(abspath $(RESULTS)/5_1_grt.odb) SDC=$(abspath $(RESULTS)/5_1_grt.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ODB=$(abspath $(PROBE_ROUTE_ODB)) SDC=$(abspath $(PROBE_SDC)) SPEF=$(PROBE_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -exit -no_init -no_splash -threads 2 scripts/route_probe.tcl

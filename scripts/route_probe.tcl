@@ -1,4 +1,5 @@
-# Global-route detours and timing of a database with global routes (ODB, SDC)
+# Global-route detours and timing of a database with global routes (ODB, SDC), or of a
+# routed one with its extracted parasitics (SPEF)
 
 set platform $::env(PLATFORM_DIR)
 foreach vt {LVT RVT SLVT} {
@@ -50,8 +51,12 @@ foreach net [$block getNets] {
 }
 puts "route-probe nets $nets detoured $detoured, over 20 um $long detoured $long_detoured"
 
-# Timing at SS with the global routes
+# Timing at SS
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -global_routing
+}
 puts [format "route-probe setup_wns_ps %.1f tns_ns %.1f" [sta::worst_slack -max] [expr {[sta::total_negative_slack -max] / 1000.0}]]
 report_check_types -max_slew -max_capacitance -violators
