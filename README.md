@@ -156,6 +156,11 @@ The hand-off files are written into `build/views` by `make views` (part of
 `doc/integration.rst` tells the chip team how to place, connect, time and power the
 block.
 
+A clean clone of `f043adc`, run as a new user with an empty `HOME`, passed `.ci/run`
+(`make check`, 13 of 13 steps in 40 min) and then
+`make views VIEWS_ODB=.../eco/6_final.odb VIEWS_GDS=.../eco/6_final.gds NUM_CORES=4`
+on the ECO database (34 min), with the file sizes above.
+
 ## Layout of the repository
 
 | folder | contents |
