@@ -44,6 +44,11 @@ Stages
      - 30 min
      - no overflow after one extra iteration (``sixth-route``: nine), 18.9% of the
        routing resources, 2,016,797 µm of wire (``sixth-route``: 2,073,015 µm)
+   * - detailed routing
+     - not ended when this record was written (started 16:09 UTC, at 8 threads beside
+       two sign-off runs)
+     - 70,083 violations after the first pass and 9,404 after the second
+       (``sixth-route``: 68,751 and 9,047); the third pass was running
 
 Global routing
 ==============
@@ -71,3 +76,12 @@ The detours are gone at global routing, and with them the slew and capacitance m
 In ``sixth-route`` the worst endpoint lost 530 ps from the tree stage to global routing,
 here 62 ps. The hold repair after the tree inserted 2.5 times as many buffers for about
 the same number of endpoints and the same area (+2.4%). We have not traced why.
+
+Not done yet
+============
+
+The detailed routing, the ECO stage, the views and the sign-off run of this
+``make signoff`` had not ended when this record was written, so no routed or signed-off
+figure of this run exists yet. The clock-path slew at ``clock_tap_191`` and the enable
+trees' slew are fixed only on placement estimates (28.5 ps at that tap, no enable pin
+over the limit), and the routed clock report will tell.

@@ -266,6 +266,12 @@ Lock had nothing to compare in that clone, which has no ``../shared``.
    SIGNOFF OPEN emporia_eq (not signed off): 24 passed; open: mutants, slack, electrical;
    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+The release run (``-j 6``, started beside the recorded one) had not printed its verdict
+when this record was written. By the power check (7,432 s), slack, electrical and mutants
+had failed under the release bars, in which an open item fails, and lock, design, bench,
+size, coverage, structure, equiv, placement, lvs, grid, macros, gatesim, crossings, rtl,
+drc, parasitics, corners and power had passed.
+
 Power in the ``drain_overlap`` window at TT is 160.3 mW, 96.6 mW of it in the macros
 (an estimate, since the SRAM views are typical-only). Static IR drop is 0.96% on VDD,
 1.10% on VSS, 0.29% on VDDPLL and 0.15% on VSSPLL, against 2%.
