@@ -259,7 +259,7 @@ The recorded run ended in SIGNOFF OPEN. Slack, electrical and mutants are open o
 pending rows, and the 24 other checks that had something to judge passed, among them
 DRC (245 of 1,225 windows sampled, 153,521 markers in the 18 rules that stock blocks
 break, not judged), LVS, IR drop, power, grid, routing, clocks and the constraint checks.
-Lock had nothing to compare in that clone, which has no ``../shared``.
+Lock found no locked copy to compare with in that clone.
 
 ::
 
