@@ -12,10 +12,10 @@ macros.
 pass. The RTL is frozen at `471484a`, with one port change since (the clock outputs,
 `2467e12`). The best finished database is the ECO database of run `sixth-route` (one
 `make signoff` from a clean clone of `1074db6`, whose ECO route was finished after a
-machine stop). Its sign-off run ends in SIGNOFF OPEN: hold, DRC, LVS, IR drop, the bench and 19
-other checks pass, while setup at SS and TT, the slew limit and the mutant bar stay
-open on pending rows. The clock tree misses its insertion limit (440.7 ps at SS, against 350), its skew
-limit at SS and TT and the 100 ps clock-path slew at one tap input. The setup and slew
+machine stop). Its sign-off run ends in SIGNOFF OPEN. Hold is met, and 24 checks pass,
+DRC, LVS, IR drop and the bench among them, while setup at SS and TT, the slew limit and
+the mutant bar stay open on pending rows. The clock tree misses its insertion limit
+(440.7 ps at SS, against 350), its skew limit at SS and TT and the 100 ps clock-path slew at one tap input. The setup and slew
 misses come from nets that global routing sent round the SRAM banks. Run
 `seventh-route` (`a2fe7ca`) keeps logic out of the channels between the banks and has no
 such detour, no slew miss and -97.3 ps of setup at SS on its global routes; it had not
