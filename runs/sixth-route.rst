@@ -30,7 +30,7 @@ Stages
    * - clock tree
      - 57 min
      - setup repair -157.6 to -43.2 ps (TNS -13.6 ns, 786 endpoints) in 34 min; hold
-       repair of 17,797 endpoints to +20.0 ps with 2,943 hold buffers in 12 min, in one
+       repair of 17,797 endpoints to +20.0 ps in 12 min (18,773 hold buffers in ``4_cts.odb``; the repair's message named 2,943), in one
        call
    * - global routing
      - 22 min
@@ -266,11 +266,20 @@ Lock found no locked copy to compare with in that clone.
    SIGNOFF OPEN emporia_eq (not signed off): 24 passed; open: mutants, slack, electrical;
    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The release run (``-j 6``, started beside the recorded one) had not printed its verdict
-when this record was written. By the power check (7,432 s), slack, electrical and mutants
-had failed under the release bars, in which an open item fails, and lock, design, bench,
-size, coverage, structure, equiv, placement, lvs, grid, macros, gatesim, crossings, rtl,
-drc, parasitics, corners and power had passed.
+The first release run (``-j 6``, started beside the recorded one) was stopped with the
+machine after its power check (7,432 s), before its verdict. It was run again from the
+start in the same clone (``signoff run signoff/emporia_eq.toml -D variant=eco -j 6
+--release``, 2 h 46 min, beside the detailed routing of ``seventh-route``) and ended in
+SIGNOFF FAIL. Under the release bars an open item fails, so slack, electrical and mutants
+failed with the figures of the recorded run (the mutant draw again 25 of 30, the same five
+survivors, signoff 1.6d). The 26 other checks that had something to judge passed, among
+them lock (compared with the locked limits) and
+record (17 of 17 items, compared with the recorded figures in ``runs/signoff.csv``).
+
+::
+
+   SIGNOFF FAIL emporia_eq (not signed off): 26 passed; failed: mutants, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
 
 Power in the ``drain_overlap`` window at TT is 160.3 mW, 96.6 mW of it in the macros
 (an estimate, since the SRAM views are typical-only). Static IR drop is 0.96% on VDD,

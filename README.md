@@ -132,11 +132,11 @@ Each has its figure in `signoff/pending` or in the run named.
 Release 1.0 is **not signed off**. It carries the ECO database of run `sixth-route`
 (`build/flow/results/asap7/emporia_eq/eco/6_final.odb`, flow and RTL of commit `1074db6`),
 the best finished database, and the figures in the table above come from it.
-`signoff run signoff/emporia_eq.toml -D variant=eco --release` on that database had
-not printed its verdict when this was written. It had reached the power check (7,432 s),
-with slack, electrical and mutants failed under the release bars, where an open item
-fails, so it cannot end in SIGNOFF PASS; lock (against the locked limits) and 17 other
-checks had passed. The misses are listed under "Open items" and in `signoff/pending`.
+`signoff run signoff/emporia_eq.toml -D variant=eco --release` on that database ended in
+**SIGNOFF FAIL**: 26 checks passed, lock (against the locked limits) and record among them,
+and slack, electrical and mutants failed under the release bars, where an open item
+fails (2 h 46 min at `-j 6`, `runs/sixth-route.rst`). The misses are listed under "Open
+items" and in `signoff/pending`.
 
 The hand-off files are written into `build/views` by `make views` (part of
 `make signoff`), from the final database of the flow, or from any routed database with
