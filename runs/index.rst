@@ -208,7 +208,7 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - 0 (router), 0 (deck)
      - 60,499 cells, taps and macros
      - ``sixth-route.rst``
-   * - sixth route, ECO database and its sign-off (SIGNOFF OPEN)
+   * - sixth route, ECO database and its sign-off (recorded run SIGNOFF OPEN, release run SIGNOFF FAIL)
      - flow ``1074db6``, sign-off ``a2fe7ca``
      - ECO GDS, sign-off
      - -414.6
@@ -218,13 +218,13 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - 0 (router), 0 (deck)
      - 276,200 cells with taps and macros
      - ``sixth-route.rst``
-   * - seventh route, channel blockages and tree fixes (routing not ended)
+   * - seventh route, channel blockages and tree fixes (ECO route and sign-off not ended)
      - ``a2fe7ca`` (synthesis of ``sixth-route``)
-     - global route
-     - -97.3 (global routes)
-     - -52.7 (global routes)
-     - +20.0 (tree stage, estimates)
+     - GDS, ECO repair
+     - -106.9 (routed, extracted, OpenROAD)
+     - -36.6 (routed, extracted, OpenROAD)
+     - +4.5 (SS), -8.3 (FF), routed, OpenROAD
      - 0
-     - -
+     - 0 (router)
      - -
      - ``seventh-route.rst``

@@ -65,8 +65,12 @@ Stages
        -11.1 ns, 657 endpoints), hold +37.5 / +24.1 / +15.0 ps, port registers +15.1 ps
        (``sixth-route``: -547.7 to -55.1 ps at SS, -144.0 to +142.1 ps at TT)
    * - ECO route
-     - ECO_ROUTE_RESULT
-     - ECO_ROUTE_FIGURES
+     - first attempt 103 min at 8 threads; the second not ended when this record was
+       written
+     - the first attempt left 16,139 violations after its first pass and stopped in the
+       second with ``DRT-1231`` (``u_prefetch/slot_index[127]$_DFFE_PP_/SE`` without an
+       access point, on a net the ECO had not touched), as in ``sixth-route``. The
+       stage's retry then unrouted that pin's net as well and started the router again
 
 Global routing
 ==============
@@ -204,15 +208,33 @@ at SS), insertion is the same, skew is 9.5 ps and spread 20.5 ps better. The fix
 miss has moved to the first star level. ``clock_star0_0`` drives eight star buffers (the
 four of its quadrant and their four copies, 33.9 fF), and all eight inputs see 117 to
 119 ps at SS on the kit's M6 and M7 wire. ``clock_star0_1`` drives eight as well with
-24.8 fF, and its loads stay under 95 ps. Five inputs behind ``clock_star1_5_copy`` read
+25 to 27 fF, and its loads stay under 95 ps. Five inputs behind ``clock_star1_5_copy`` read
 101.6 to 102.4 ps. A second driver for the four copies on ``clock_star0_0``'s net is the
 fix for the next tree.
 
 Not done yet
 ============
 
-The detailed routing, the ECO stage, the views and the sign-off run of this
-``make signoff`` had not ended when this record was written, so no routed or signed-off
-figure of this run exists yet. The clock-path slew at ``clock_tap_191`` and the enable
-trees' slew are fixed only on placement estimates (28.5 ps at that tap, no enable pin
-over the limit), and the routed clock report will tell.
+The ECO route, the views and the sign-off run of this ``make signoff`` had not ended when
+this record was written, so no ECO or signed-off figure of this run exists yet. A
+sign-off run of the routed database before the ECO stage (``-D variant=base``, ``-j 6``)
+ran beside it. By 8,519 s it had printed these checks, and the rest (exceptions, clocks,
+constrained, sdc, ir, routing, goals) were still running when this record was written:
+
+- passed: design, bench, size, coverage, structure, placement, equiv, crossings, lvs,
+  gatesim, rtl, power, grid, drc, macros, parasitics, corners; N/A: lock (no locked copy
+  beside that clone), frozen, antenna, rebuilt.
+- open (pending rows): mutants (25 of 30 again), slack, electrical.
+- slack: setup at SS in ``func`` -106.9 ps (1,103 of 45,868 endpoints, 36.6 ns in all,
+  worst ``u_prefetch/head[0]`` to ``ev_weights[126]``, the path above); setup met at TT
+  and FF and in ``shift``. Hold missed by -8.3 ps at FF in ``func`` (11 endpoints,
+  a scan hop in ``u_ingress``) and by -12.8 / -11.6 / -14.1 ps at SS / TT / FF in
+  ``shift`` (2, 4 and 28 endpoints, ``tone_data[69]`` into ``u_ingress/port_data[69]``),
+  all of which the ECO stage repairs on its estimates.
+- electrical: slew over 320 ps at 24 / 7 / 48 pins at SS / TT / FF (worst 358.5 ps at
+  ``u_erasure/_4480_/C``; scan-enable leaves in the tracker up to 351.2 ps at FF); no
+  capacitance or fanout miss (``sixth-route``'s ECO database: 327 / 123 / 111 pins and
+  one capacitance miss).
+
+Sign-off's setup slack at SS equals the flow's reading of the same parasitics above
+(-106.9 ps, 1,103 endpoints).

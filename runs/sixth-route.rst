@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Sixth route: one ``make signoff`` from a clean clone
-===================================================
+====================================================
 
 ``make signoff NUM_CORES=12`` on a clean clone of ``1074db6`` (RTL ``2467e12`` with the
 clock outputs, core fixed at 482.0 x 241.1 µm, the rebuilt tree of ``948a8f6`` with the

@@ -12,15 +12,20 @@ macros.
 pass. The RTL is frozen at `471484a`, with one port change since (the clock outputs,
 `2467e12`). The best finished database is the ECO database of run `sixth-route` (one
 `make signoff` from a clean clone of `1074db6`, whose ECO route was finished after a
-machine stop). Its sign-off run ends in SIGNOFF OPEN. Hold is met, and 24 checks pass,
-DRC, LVS, IR drop and the bench among them, while setup at SS and TT, the slew limit and
-the mutant bar stay open on pending rows. The clock tree misses its insertion limit
-(440.7 ps at SS, against 350), its skew limit at SS and TT and the 100 ps clock-path slew at one tap input. The setup and slew
+machine stop). Its recorded sign-off run ends in SIGNOFF OPEN and its release run in
+SIGNOFF FAIL. Hold is met, and 24 checks pass, DRC, LVS, IR drop and the bench among
+them, while setup at SS and TT, the slew limit and the mutant bar stay open on pending
+rows. The clock tree misses its insertion limit (440.7 ps at SS, against 350), its skew
+limit at SS and TT and the 100 ps clock-path slew at one tap input. The setup and slew
 misses come from nets that global routing sent round the SRAM banks. Run
-`seventh-route` (`a2fe7ca`) keeps logic out of the channels between the banks and has no
-such detour, no slew miss and -97.3 ps of setup at SS on its global routes; it had not
-finished routing when these figures were taken. Open items are listed in
-`signoff/pending` and under "Open items" below.
+`seventh-route` (`a2fe7ca`) keeps logic out of the channels between the banks. It is
+routed with no such detour. Sign-off of its routed database before the ECO stage reads
+-106.9 ps of setup at SS (against -547.7 ps for `sixth-route`), setup met at TT and FF,
+hold missed by up to 14.1 ps (at most 28 endpoints at one corner and mode), which the
+ECO stage repaired on its estimates, and 24 slew
+misses at SS (327 on `sixth-route`'s ECO database); its ECO route and the sign-off of its
+ECO database had not ended when these figures were taken. Open items are listed in `signoff/pending` and
+under "Open items" below.
 
 ![routed layout](doc/images/routed.png)
 
@@ -30,8 +35,8 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass (among them design, bench, coverage, equiv, gatesim, rtl, crossings, drc, lvs, ir, power, grid, routing, clocks, sdc, goals); slack, electrical and mutants are open on pending rows; lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in this run | `sixth-route` ECO database, flow `1074db6` |
-| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | -414.6 ps at SS (TNS -44.4 ns, 836 of 45,856 endpoints), -102.9 ps at TT, +79.1 ps at FF; `shift` +695.6 / +700.7 / +702.4 ps at SS / TT / FF. On global routes, `seventh-route` reads -97.3 ps at SS (`sixth-route` -572.5 ps) | `sixth-route` ECO database, flow `1074db6`; `seventh-route`, `a2fe7ca` |
+| whole sign-off run | SIGNOFF PASS | release run SIGNOFF FAIL (26 passed; mutants, slack and electrical failed under the release bars); recorded run SIGNOFF OPEN: 24 checks pass (among them design, bench, coverage, equiv, gatesim, rtl, crossings, drc, lvs, ir, power, grid, routing, clocks, sdc, goals); slack, electrical and mutants are open on pending rows; lock, frozen, antenna, rebuilt, levels, faults and record have nothing to judge in this run | `sixth-route` ECO database, flow `1074db6` |
+| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | -414.6 ps at SS (TNS -44.4 ns, 836 of 45,856 endpoints), -102.9 ps at TT, +79.1 ps at FF; `shift` +695.6 / +700.7 / +702.4 ps at SS / TT / FF. Routed, before its ECO stage, `seventh-route` reads -106.9 ps at SS in sign-off (1,103 endpoints) and met at TT and FF (+128.8 / +196.3 ps in OpenROAD with its extracted parasitics; `sixth-route` -547.7 / -144.0 / +59.5 ps) | `sixth-route` ECO database, flow `1074db6`; `seventh-route`, `a2fe7ca` |
 | hold, every corner and mode | WNS 0 | met: +29.8 / +21.5 / +10.5 ps at SS / TT / FF in `func`, +29.8 / +18.8 / +6.6 ps in `shift` | `sixth-route` ECO database, flow `1074db6` |
 | latency, last tone in to first beat out | at most 40 cycles | 32 cycles (37 worst case, `drain_overlap`) | sign-off `bench`, `sixth-route` ECO database |
 | symbol cycles, 2,048 tones | at most 2,100 | 2,048 | sign-off `bench` (`workload`), `sixth-route` ECO database |
@@ -39,8 +44,8 @@ Figures come from the runs named in the last column, recorded in `runs/`.
 | die area, utilization, aspect | 115,000 to 122,000 µm², 52%, 2:1 | die 486.3 x 245.4 µm (119,358 µm²); 52.1% of a 482.0 x 241.1 µm core routed; aspect 1.999 | `sixth-route` ECO database, flow `1074db6` |
 | mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; all five survivors equivalent at the ports by own proofs (see Open items) | sign-off `mutants`, `sixth-route` ECO database |
 | coverage | 90% of lines and branches | 97.35% of lines, 95.68% of branches | sign-off `coverage`, `sixth-route` ECO database |
-| insertion delay, skew | at most 350 ps, 80 ps | 440.7 / 362.0 / 317.8 ps and 97.1 / 81.7 / 72.1 ps at SS / TT / FF | `make clock-report`, `sixth-route` ECO database |
-| clock-path slew | at most 100 ps | 112.9 / 106.6 / 105.8 ps at one tap input (`clock_tap_191/A`) at SS / TT / FF | `make clock-report`, `sixth-route` ECO database |
+| insertion delay, skew | at most 350 ps, 80 ps | 440.7 / 362.0 / 317.8 ps and 97.1 / 81.7 / 72.1 ps at SS / TT / FF; `seventh-route` routed: 442.0 / 367.8 / 328.0 ps and 87.6 / 77.6 / 72.1 ps | `make clock-report`, `sixth-route` ECO database; `seventh-route` routed database |
+| clock-path slew | at most 100 ps | 112.9 / 106.6 / 105.8 ps at one tap input (`clock_tap_191/A`) at SS / TT / FF; `seventh-route` routed: that tap within the limit, 119.1 / 115.5 / 116.6 ps at the eight loads of `clock_star0_0` | `make clock-report`, `sixth-route` ECO database; `seventh-route` routed database |
 | clock outputs, *M* - *L* | at least 60 ps | `fft_clk` 227.8 to 309.8 ps, `dec_clk` 99.5 to 142.5 ps over every corner and mode | `make clock-report`, `sixth-route` ECO database |
 | SRAM clock lead | 25 to 40 ps at SS, at least 30 at FF | 16.1 to 53.9 ps at SS, 6.9 to 39.2 ps at FF | `make clock-report`, `sixth-route` ECO database |
 | SLVT share | at most 25% of cells | 24.8% (64,747 of 260,905 cells) | `sixth-route` ECO database |
@@ -81,12 +86,17 @@ Each has its figure in `signoff/pending` or in the run named.
   routed round the banks (`u_weight_unit/_016788_`: 222.7 µm of wire for pins 40 µm
   apart). The ECO stage's rerouting went the same way. Soft blockages now cap the global
   placer at 20% in the channels (`4d3443f`). Run `seventh-route` then has no detoured
-  net, no slew or capacitance miss and -97.3 ps of setup at SS on its global routes,
-  against -572.5 ps for `sixth-route` (`runs/seventh-route.rst`). Its detailed routing,
-  ECO stage and sign-off had not ended when these figures were taken.
+  net. Routed, before its ECO stage, it reads -106.9 ps of setup at SS (1,103 endpoints)
+  and 24 slew misses in OpenROAD, against -547.7 ps for `sixth-route`
+  (`runs/seventh-route.rst`). What is left at SS is buffer chains that synthesis built on
+  high-fanout nets, ten loads a stage (`u_prefetch/head`, 325 endpoints, -106.9 ps;
+  `u_weight_unit/det_exponent_s16`, 515 endpoints, -77.4 ps), then adder paths in the
+  tracker and the lanes. Its ECO route and sign-off had not ended when these figures
+  were taken.
 - The clock gates' enable and test-enable trees had root wires of up to 490 µm (0.95 ns
   of slew at `u_weight_gate/u_cell_test_145/A`). The tree script now puts a root buffer
-  and repeater lines on them (`a2fe7ca`), not yet read on a routed database.
+  and repeater lines on them (`a2fe7ca`); routed in `seventh-route`, no pin of those
+  trees is over the slew limit.
 - The clock tree misses its insertion limit (440.7 ps at SS on the ECO database, against
   350), its skew limit at SS and TT (97.1 and 81.7 ps, against 80) and the 100 ps
   clock-path slew at one tap input (112.9 ps at SS). Routing added 40 ps to the latest
@@ -94,8 +104,11 @@ Each has its figure in `signoff/pending` or in the run named.
   center take 125 ps at SS and each of the three star stages 44 to 82 ps, because the
   kit's M6 and M7 wire (about 14.5 ohm/µm at any width) slows every span's edge.
   `runs/closure-tree.rst` gives the trials of the rebuilt tree; none reached 350 ps at SS
-  on estimates. The slew miss comes from two SRAM clock drivers on that tap's feed; they
-  now hang on a copy of the feed (`a2fe7ca`), not yet read routed.
+  on estimates. The slew miss came from two SRAM clock drivers on that tap's feed; they
+  now hang on a copy of the feed (`a2fe7ca`), and routed in `seventh-route` that tap is
+  within the limit. There the miss moved to the first star level: `clock_star0_0` drives
+  eight star buffers, and their inputs read 117 to 119 ps at SS. `seventh-route` routed
+  reads 442.0 ps of insertion and 87.6 ps of skew at SS.
 - The cell count is about 4.7 times the requirements' 50,000 (235,983 after synthesis;
   the locked limits take it as the planned size). The weight unit alone forms a 2x2
   MMSE inverse every cycle with 59 multipliers (100,515 cells).
@@ -103,7 +116,7 @@ Each has its figure in `signoff/pending` or in the run named.
   26), 19 of 20 in control logic. The sign-off command's equivalence proof of each
   survivor runs under a 20 s CPU limit (`prlimit --cpu=20` in each proof's command),
   which its patience setting does not raise, so none is decided at this size (tried
-  again in the CI runs of `1074db6` and `f043adc`, with signoff 1.6d). Our own proofs stand in (`make mutant-proofs`,
+  again in the CI runs of `1074db6`, `f043adc` and `e3b26a5` and in the release run of `sixth-route`'s ECO database, with signoff 1.6d). Our own proofs stand in (`make mutant-proofs`,
   `tests/mutants/README.rst`): survivors 2, 6 and 25 are proved equivalent at the scope of
   their units, and a settle check with the reset argument shows that 13 and 20 change no
   port, so no test can catch any of the five.
@@ -125,7 +138,9 @@ Each has its figure in `signoff/pending` or in the run named.
   Run `sixth-route` took 3 h 55 min to the routed database and GDS. Its ECO route was
   stopped when the machine shut down and was finished afterwards (67 min, 0 violations),
   and the sign-off runs and the project's checks of the ECO database were then run by
-  hand in the same clone, as `make signoff` runs them.
+  hand in the same clone, as `make signoff` runs them. Run `seventh-route`'s
+  `make signoff` was stopped with the machine in its detailed routing and started again
+  in the same clone, where it went on from the global routes.
 
 ## Release 1.0
 
