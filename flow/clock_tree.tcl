@@ -499,6 +499,29 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: $star_copies region stars doubled"
 
+# The half stars then drive the region stars and their copies. With eight such loads on
+# one wire (33.9 fF) the inputs of clock_star0_0's loads read 117 to 119 ps of slew at SS
+# after routing (run seventh-route). A half star with more than five loads gets a second
+# buffer beside it, which drives the copies. Both halves get it, so they stay alike.
+set half_copies 0
+foreach inst [$block getInsts] {
+  if {![string match clock_star0_* [$inst getName]]} continue
+  set output_net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $loads] <= 5} continue
+  lassign [clock_center [$inst findITerm A]] x y
+  set copy_net [clock_cell [$inst getName]_copy [$inst getMaster] $x [expr {$y + 0.54}] \
+    [[$inst findITerm A] getNet]]
+  foreach iterm $loads {
+    if {[string match *_copy [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+  }
+  incr half_copies
+}
+puts "Clock tree: $half_copies half stars doubled"
+
 # Clock outputs: the wrapper's buffer beside the mux drives the first span, then a
 # repeater every 110 um at most up to the port's buffer at the edge. The wrappers hang on
 # the first trunk buffer's output, since the mux (AO22x2) took 12 ps more with them as its
