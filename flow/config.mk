@@ -52,9 +52,6 @@ export CORE_ASPECT = 2
 export CORE_MARGIN_UM = 2.16
 -include $(WORK_HOME)/outline.mk
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
-# Synthesis buffer trees of at most this many loads are removed after the floorplan
-# (flow/synth_buffers.tcl), and placement's design repair buffers those nets again.
-export SYNTH_BUFFER_MAX_SINKS = 128
 # The lock synchronizer, the reset synchronizer and its two release flops stay off the chains.
 export SCAN_EXCLUDE = u_lock_sync/* u_reset_sync/*
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl

@@ -1,11 +1,11 @@
-# After the floorplan: scan flops, then synthesis buffer chains
+# After the floorplan: scan flops
 
 source $::env(FLOW_DIR)/scan_swap.tcl
 
-# ABC's chains on nets of up to SYNTH_BUFFER_MAX_SINKS loads go, so that the design
-# repair after global placement buffers those nets as trees (flow/synth_buffers.tcl).
-# Larger trees stay: removing every chain, or the arithmetic units' trees of up to 600
-# loads, left the resizer in one net's parasitics for over 20 minutes at 200,000 of
-# 230,000 nets, in both runs that tried it. The weight unit's reciprocal, whose chain of
-# twenty buffers cost 900 ps once placed, needs copies of its register in the RTL instead.
-source $::env(FLOW_DIR)/synth_buffers.tcl
+# ABC's buffer chains stay here. Removing them at the floorplan, every one or only the
+# arithmetic units' trees of up to 600 loads, left the resizer in one net's parasitics for
+# over 20 minutes at 200,000 of 230,000 nets, in both runs that tried it. Removing the
+# trees of at most 128 loads (run eighth-route) took the design repair 30 minutes, the
+# global placement diverged, and setup after the tree's repair stalled at -81.3 ps at SS
+# (seventh-route: -35.8 ps). Chains on failing paths are removed after the placement
+# instead (flow/place_repair.tcl).

@@ -60,3 +60,36 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 puts [format "route-probe setup_wns_ps %.1f tns_ns %.1f" [sta::worst_slack -max] [expr {[sta::total_negative_slack -max] / 1000.0}]]
 report_check_types -max_slew -max_capacitance -violators
+
+# Failing endpoints grouped by the units of their start and end points (the first level of
+# the instance name; the two lanes count as one unit), with the worst slack of each group
+proc probe_unit {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return "(port)"
+  }
+  set unit [lindex [split $name /] 0]
+  regsub {^g_lane\\?\[[0-9]+\\?\]\.} $unit {g_lane[*].} unit
+  return $unit
+}
+set groups [dict create]
+set failing 0
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max 0] {
+  set slack [get_property $path slack]
+  set key "[probe_unit [get_property $path startpoint]] -> [probe_unit [get_property $path endpoint]]"
+  incr failing
+  if {![dict exists $groups $key]} {
+    dict set groups $key [list 0 $slack]
+  }
+  lassign [dict get $groups $key] count worst
+  dict set groups $key [list [incr count] [expr {min($worst, $slack)}]]
+}
+puts "route-probe failing endpoints $failing"
+foreach key [lsort -command {apply {{a b} {
+  expr {[lindex [dict get $::groups $a] 1] < [lindex [dict get $::groups $b] 1] ? -1 : 1}}}} \
+  [dict keys $groups]] {
+  lassign [dict get $groups $key] count worst
+  puts [format "route-probe group %-50s endpoints %5d worst_ps %.1f" $key $count $worst]
+}
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
