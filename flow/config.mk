@@ -81,6 +81,11 @@ export GPL_TIMING_DRIVEN = 0
 # legality only.
 export PLACE_REPAIR_TIMING ?= 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+# Before that repair, synthesis buffer trees of at least this many buffers and at most this
+# many loads on a failing path are removed and their nets buffered again from the placed
+# loads (flow/synth_buffers.tcl).
+export SYNTH_CHAIN_STAGES = 3
+export SYNTH_CHAIN_MAX_SINKS = 128
 
 # Clock tree
 # flow/clock_tree.tcl places the whole tree (trunk, two star levels to 32 tiles, taps,

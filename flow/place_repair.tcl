@@ -9,6 +9,20 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 if {$::env(PLACE_REPAIR_TIMING)} {
   estimate_parasitics -placement
+  # Synthesis buffer chains on failing paths go first, and the design repair buffers
+  # their nets again from the placed loads (flow/synth_buffers.tcl).
+  source $::env(FLOW_DIR)/synth_buffers.tcl
+  report_worst_slack -max -digits 1
+  set removed [synth_remove [synth_chains_on_failing_paths 100000 $::env(SYNTH_CHAIN_STAGES) \
+    $::env(SYNTH_CHAIN_MAX_SINKS)]]
+  puts "Synthesis chains: $removed buffers removed"
+  if {$removed} {
+    repair_design_helper
+    detailed_placement
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+  }
   # A full repair of every endpoint took over 20 minutes at this size and stalled on
   # paths that only the RTL can shorten, so it works on the worst tenth and stops.
   set ::env(TNS_END_PERCENT) 10
