@@ -228,3 +228,23 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - 0 (router)
      - -
      - ``seventh-route.rst``
+   * - eighth route, synthesis buffer trees removed after the floorplan (stopped at the tree stage)
+     - ``4d8902d`` (RTL ``2467e12``)
+     - clock tree, setup repair
+     - -80.4 (placement), -81.3 (tree stage, stalled)
+     - -35.4 (placement)
+     - -
+     - -
+     - -
+     - -
+     - ``eighth-route.rst``
+   * - ninth route, synthesis trees on failing paths removed after placement, half stars doubled (in the flow)
+     - ``a12d10c`` (synthesis of ``eighth-route``)
+     - clock tree
+     - -65.3 (placement), -34.2 (tree stage, estimates)
+     - -25.2 (placement)
+     - -
+     - -
+     - -
+     - -
+     - ``ninth-route.rst``

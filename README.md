@@ -24,8 +24,12 @@ routed with no such detour. Sign-off of its routed database before the ECO stage
 hold missed by up to 14.1 ps (at most 28 endpoints at one corner and mode), which the
 ECO stage repaired on its estimates, and 24 slew
 misses at SS (327 on `sixth-route`'s ECO database); its ECO route and the sign-off of its
-ECO database had not ended when these figures were taken. Open items are listed in `signoff/pending` and
-under "Open items" below.
+ECO database had not ended when it was last read, and its build folder, like
+`sixth-route`'s, did not survive a later machine stop. What was left at SS there ran through buffer
+chains that synthesis built. Run `eighth-route` removed such chains before placement and
+was stopped at the tree stage, worse than `seventh-route`; run `ninth-route` (`a12d10c`)
+removes only the chains on failing paths after placement and is in the flow (see Open
+items). Open items are listed in `signoff/pending` and under "Open items" below.
 
 ![routed layout](doc/images/routed.png)
 
@@ -92,7 +96,13 @@ Each has its figure in `signoff/pending` or in the run named.
   high-fanout nets, ten loads a stage (`u_prefetch/head`, 325 endpoints, -106.9 ps;
   `u_weight_unit/det_exponent_s16`, 515 endpoints, -77.4 ps), then adder paths in the
   tracker and the lanes. Its ECO route and sign-off had not ended when these figures
-  were taken.
+  were taken. Removing every synthesis tree of up to 128 loads before placement (run
+  `eighth-route`, `runs/eighth-route.rst`) left setup at -81.3 ps after the tree stage's
+  repair (`seventh-route`: -35.8 ps), and the run was stopped. Removing only the trees on
+  failing paths after placement (`a12d10c`, run `ninth-route`, `runs/ninth-route.rst`:
+  105 trees, 626 buffers) gives -65.3 ps at placement and -34.2 ps after the tree stage's
+  repair on estimates (`seventh-route`: -72.2 and -35.8 ps); that run was in the flow
+  when these figures were taken.
 - The clock gates' enable and test-enable trees had root wires of up to 490 µm (0.95 ns
   of slew at `u_weight_gate/u_cell_test_145/A`). The tree script now puts a root buffer
   and repeater lines on them (`a2fe7ca`); routed in `seventh-route`, no pin of those
@@ -108,7 +118,9 @@ Each has its figure in `signoff/pending` or in the run named.
   now hang on a copy of the feed (`a2fe7ca`), and routed in `seventh-route` that tap is
   within the limit. There the miss moved to the first star level: `clock_star0_0` drives
   eight star buffers, and their inputs read 117 to 119 ps at SS. `seventh-route` routed
-  reads 442.0 ps of insertion and 87.6 ps of skew at SS.
+  reads 442.0 ps of insertion and 87.6 ps of skew at SS. Each half star now gets a
+  second buffer for the region-star copies (`4d8902d`), first built in run `ninth-route`,
+  which had not reached routing when these figures were taken.
 - The cell count is about 4.7 times the requirements' 50,000 (235,983 after synthesis;
   the locked limits take it as the planned size). The weight unit alone forms a 2x2
   MMSE inverse every cycle with 59 multipliers (100,515 cells).
@@ -116,7 +128,7 @@ Each has its figure in `signoff/pending` or in the run named.
   26), 19 of 20 in control logic. The sign-off command's equivalence proof of each
   survivor runs under a 20 s CPU limit (`prlimit --cpu=20` in each proof's command),
   which its patience setting does not raise, so none is decided at this size (tried
-  again in the CI runs of `1074db6`, `f043adc` and `e3b26a5` and in the release run of `sixth-route`'s ECO database, with signoff 1.6d). Our own proofs stand in (`make mutant-proofs`,
+  again in the CI runs of `1074db6`, `f043adc`, `e3b26a5`, `4d8902d` and `a12d10c` and in the release run of `sixth-route`'s ECO database, with signoff 1.6d). Our own proofs stand in (`make mutant-proofs`,
   `tests/mutants/README.rst`): survivors 2, 6 and 25 are proved equivalent at the scope of
   their units, and a settle check with the reset argument shows that 13 and 20 change no
   port, so no test can catch any of the five.
@@ -140,13 +152,19 @@ Each has its figure in `signoff/pending` or in the run named.
   and the sign-off runs and the project's checks of the ECO database were then run by
   hand in the same clone, as `make signoff` runs them. Run `seventh-route`'s
   `make signoff` was stopped with the machine in its detailed routing and started again
-  in the same clone, where it went on from the global routes.
+  in the same clone, where it went on from the global routes; it was in its ECO route when
+  last read, and its build folder was lost with a later machine stop, so its end is not
+  known. Run `ninth-route`'s `make signoff`
+  (`NUM_CORES=12`) went on from a placement made in the same clone.
 
 ## Release 1.0
 
 Release 1.0 is **not signed off**. It carries the ECO database of run `sixth-route`
 (`build/flow/results/asap7/emporia_eq/eco/6_final.odb`, flow and RTL of commit `1074db6`),
-the best finished database, and the figures in the table above come from it.
+the best finished database, and the figures in the table above come from it. That
+database and its views are not kept: the build folder of that run did not survive a
+later machine stop, and they are made again by `make signoff NUM_CORES=12` from a clone of
+`1074db6` (the flow repeats exactly at a fixed core count).
 `signoff run signoff/emporia_eq.toml -D variant=eco --release` on that database ended in
 **SIGNOFF FAIL**: 26 checks passed, lock (against the locked limits) and record among them,
 and slack, electrical and mutants failed under the release bars, where an open item
@@ -240,5 +258,5 @@ On a machine with the tools above (OpenROAD-flow-scripts is looked for in
 | `make scan-shift` | shifts every chain of the stitched netlist in Icarus and checks the exit from test mode |
 | `make reset-four-state` | the four-state reset simulation in Icarus |
 | `make mutant-proofs` | own equivalence proofs of the mutants that the testbench leaves alive; `make mutant-proofs-fails` shows that they refute a mutant that changes an output |
-| `make channel-occupancy`, `make route-probe` | reports: cell area in the channels between facing SRAM columns of a placed database (`PROBE_ODB`), and detoured nets, setup and slew at SS on the global routes of `5_1_grt.odb` |
+| `make channel-occupancy`, `make route-probe` | reports: cell area in the channels between facing SRAM columns of a placed database (`PROBE_ODB`), and detoured nets, setup and slew at SS on the global routes of `5_1_grt.odb`, with the failing endpoints grouped by the units of their start and end points |
 | `make signoff` | the flow to GDS, `make eco-final`, then the whole sign-off run on the ECO's database (`-D variant=eco`) beside the project's own scripts on it: views, clock report, SLVT share, scan shift, four-state reset simulation and floorplan check |
