@@ -304,7 +304,24 @@ if {$::env(CLOCK_TREE_REPAIR)} {
   repair_timing_helper -setup
   repair_timing_helper -hold -max_passes 1000000
   set hold_slack [sta::worst_slack_cmd min]
+  # In run ninth-route the repair stopped at -14.2 ps (RSZ-0064) on scan-data pins in a
+  # lane (g_lane[0].u_lane/u_equalize/im_part_3[0][25]/SI) after 582 buffers. The paths
+  # left are reported, and a second pass on them may give up setup slack, which the
+  # report after it shows. A miss after that stops the stage, with its database kept
+  # beside the results for reading.
   if {$hold_slack < 0.0} {
+    puts [format "Hold after the tree's repair: %.1f ps at %d endpoints; the worst paths:" \
+      [expr {$hold_slack * 1e12}] [sta::endpoint_violation_count min]]
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+    repair_timing -hold -hold_margin 0 -setup_margin 0 -allow_setup_violations \
+      -max_passes 1000000 -verbose
+    set hold_slack [sta::worst_slack_cmd min]
+    puts [format "Hold after the second pass: %.1f ps" [expr {$hold_slack * 1e12}]]
+    report_worst_slack -max -digits 1
+  }
+  if {$hold_slack < 0.0} {
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+    write_db $::env(RESULTS_DIR)/4_1_cts_hold_miss.odb
     error [format "Hold repair after the tree ended at %.1f ps" [expr {$hold_slack * 1e12}]]
   }
   detailed_placement
