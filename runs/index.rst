@@ -238,12 +238,12 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - -
      - ``eighth-route.rst``
-   * - ninth route, synthesis trees on failing paths removed after placement, half stars doubled (in the flow)
-     - ``a12d10c`` (synthesis of ``eighth-route``)
+   * - ninth route, synthesis trees on failing paths removed after placement, half stars doubled (tree stage stopped on hold, started again)
+     - ``a12d10c``, tree stage again with ``dafc0dc`` (synthesis of ``eighth-route``)
      - clock tree
      - -65.3 (placement), -34.2 (tree stage, estimates)
      - -25.2 (placement)
-     - -
+     - -14.2 (tree stage, estimates; repair stopped)
      - -
      - -
      - -

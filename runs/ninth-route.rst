@@ -52,4 +52,22 @@ Stages
        (``eighth-route``: 391.9 and 284.8). Setup repair from -110.6 ps (1,515 endpoints)
        to -34.2 ps (599 endpoints) in 40 min (``seventh-route``: -123.3 to -35.8 ps);
        5,780 Vt swaps, 1,631 cells sized up, 366 buffers. The hold repair then started on
-       17,854 endpoints at -65.7 ps (scan-data pins in the lanes)
+       17,854 endpoints at -65.7 ps (scan-data pins in the lanes) and stopped after
+       15 min at -14.2 ps (``RSZ-0064``) with 582 buffers inserted, the worst endpoint
+       ``g_lane[0].u_lane/u_equalize/im_part_3[0][25]/SI``, which it held at -37.7 ps for
+       most of its passes. The stage's guard stopped the flow there (68 min), without a
+       database (``seventh-route``'s repair reached +20.0 ps)
+   * - clock tree, second attempt
+     - started again at once with ``dafc0dc``, not ended when this record was written
+     - the stage now reports the paths left by the hold repair, runs a second pass that
+       may give up setup slack, reports setup after it, and on a miss keeps its database
+       (``4_1_cts_hold_miss.odb``) before it stops
+
+Not done yet
+============
+
+The paths that the hold repair could not fix were not read: the stage wrote no database
+when it stopped, so what keeps the repair from them (setup on the same pins, room, or the
+buffers' own delay limits) is not known. The second attempt prints them. Global and
+detailed routing, the ECO stage and sign-off of this run had not started when this
+record was written.

@@ -28,8 +28,9 @@ ECO database had not ended when it was last read, and its build folder, like
 `sixth-route`'s, did not survive a later machine stop. What was left at SS there ran through buffer
 chains that synthesis built. Run `eighth-route` removed such chains before placement and
 was stopped at the tree stage, worse than `seventh-route`; run `ninth-route` (`a12d10c`)
-removes only the chains on failing paths after placement and is in the flow (see Open
-items). Open items are listed in `signoff/pending` and under "Open items" below.
+removes only the chains on failing paths after placement; it is better than
+`seventh-route` at placement and after the tree's setup repair, and its tree stage was
+started again after a hold miss (see Open items). Open items are listed in `signoff/pending` and under "Open items" below.
 
 ![routed layout](doc/images/routed.png)
 
@@ -101,8 +102,11 @@ Each has its figure in `signoff/pending` or in the run named.
   repair (`seventh-route`: -35.8 ps), and the run was stopped. Removing only the trees on
   failing paths after placement (`a12d10c`, run `ninth-route`, `runs/ninth-route.rst`:
   105 trees, 626 buffers) gives -65.3 ps at placement and -34.2 ps after the tree stage's
-  repair on estimates (`seventh-route`: -72.2 and -35.8 ps); that run was in the flow
-  when these figures were taken.
+  repair on estimates (`seventh-route`: -72.2 and -35.8 ps). Its hold repair after the
+  tree then stopped at -14.2 ps on scan-data pins in a lane (`RSZ-0064`;
+  `seventh-route` reached +20.0 ps), which stopped the flow; the tree stage was started
+  again with a second hold pass and a report of the paths left (`dafc0dc`) and had not
+  ended when these figures were taken.
 - The clock gates' enable and test-enable trees had root wires of up to 490 µm (0.95 ns
   of slew at `u_weight_gate/u_cell_test_145/A`). The tree script now puts a root buffer
   and repeater lines on them (`a2fe7ca`); routed in `seventh-route`, no pin of those
