@@ -28,9 +28,11 @@ ECO database had not ended when it was last read, and its build folder, like
 `sixth-route`'s, did not survive a later machine stop. What was left at SS there ran through buffer
 chains that synthesis built. Run `eighth-route` removed such chains before placement and
 was stopped at the tree stage, worse than `seventh-route`; run `ninth-route` (`a12d10c`)
-removes only the chains on failing paths after placement; it is better than
-`seventh-route` at placement and after the tree's setup repair, and its tree stage was
-started again after a hold miss (see Open items). Open items are listed in `signoff/pending` and under "Open items" below.
+removes only the chains on failing paths after placement; on placement estimates it is
+slightly better than `seventh-route` at placement and after the tree's setup repair
+(-65.3 and -34.2 ps against -72.2 and -35.8), and its tree stage was started again after
+a hold miss (see Open items). Open items are listed in `signoff/pending` and under "Open
+items" below.
 
 ![routed layout](doc/images/routed.png)
 
