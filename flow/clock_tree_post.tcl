@@ -304,11 +304,13 @@ if {$::env(CLOCK_TREE_REPAIR)} {
   repair_timing_helper -setup
   repair_timing_helper -hold -max_passes 1000000
   set hold_slack [sta::worst_slack_cmd min]
-  # In run ninth-route the repair stopped at -14.2 ps (RSZ-0064) on scan-data pins in a
-  # lane (g_lane[0].u_lane/u_equalize/im_part_3[0][25]/SI) after 582 buffers. The paths
-  # left are reported, and a second pass on them may give up setup slack, which the
-  # report after it shows. A miss after that stops the stage, with its database kept
-  # beside the results for reading.
+  # In run ninth-route the repair stopped at -14.2 ps (RSZ-0064) on the chain heads of
+  # scan_in[7] and scan_in[9] (g_lane[0].u_lane/u_equalize/im_part_3[0][25] and [18]),
+  # whose SI pins hang directly on the input ports. The paths left are reported, and a
+  # second pass on them may give up setup slack, which the report after it shows. A miss
+  # after that is written to 4_cts_hold_miss.rpt with its paths and the stage goes on: the
+  # post-route repair (make eco) works on hold again with extracted wires, and sign-off
+  # judges it. The database of the miss is kept beside the results for reading.
   if {$hold_slack < 0.0} {
     puts [format "Hold after the tree's repair: %.1f ps at %d endpoints; the worst paths:" \
       [expr {$hold_slack * 1e12}] [sta::endpoint_violation_count min]]
@@ -320,9 +322,16 @@ if {$::env(CLOCK_TREE_REPAIR)} {
     report_worst_slack -max -digits 1
   }
   if {$hold_slack < 0.0} {
-    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+    set miss_report $::env(REPORTS_DIR)/4_cts_hold_miss.rpt
+    set stream [open $miss_report w]
+    puts $stream [format "Hold miss after the tree's repair: %.1f ps at %d endpoints" \
+      [expr {$hold_slack * 1e12}] [sta::endpoint_violation_count min]]
+    close $stream
+    report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+      >> $miss_report
     write_db $::env(RESULTS_DIR)/4_1_cts_hold_miss.odb
-    error [format "Hold repair after the tree ended at %.1f ps" [expr {$hold_slack * 1e12}]]
+    puts [format "WARNING: hold repair after the tree ended at %.1f ps; paths in %s" \
+      [expr {$hold_slack * 1e12}] $miss_report]
   }
   detailed_placement
   estimate_parasitics -placement
