@@ -306,13 +306,29 @@ if {$::env(CLOCK_TREE_REPAIR)} {
   set hold_slack [sta::worst_slack_cmd min]
   # In run ninth-route the repair stopped at -14.2 ps (RSZ-0064) on the chain heads of
   # scan_in[7] and scan_in[9] (g_lane[0].u_lane/u_equalize/im_part_3[0][25] and [18]),
-  # whose SI pins hang directly on the input ports. The paths left are reported, and a
-  # second pass on them may give up setup slack, which the report after it shows. A miss
-  # after that is written to 4_cts_hold_miss.rpt with its paths and the stage goes on: the
-  # post-route repair (make eco) works on hold again with extracted wires, and sign-off
-  # judges it. The database of the miss is kept beside the results for reading.
+  # whose SI pins hang directly on the input ports. On the sized tree of that run, before
+  # any repair, the scan_in[7] head's early leaf arrived 62.7 ps after the register that
+  # the port budgets are timed from (388.2 against 325.5 ps at SS), behind the slower
+  # half star, and the head missed hold by 68.1 ps at SS. Five BUFx2 in front of the SI
+  # pin alone left it at +3.2 ps, its worst corner then the fast one (flow/hold_delay.tcl),
+  # so the pins left by the repair get such
+  # buffers first. The paths left after that are reported, and a second pass on them may
+  # give up setup slack, which the report after it shows. A miss after that is written to
+  # 4_cts_hold_miss.rpt with its paths and the stage goes on: the post-route repair
+  # (make eco) works on hold again with extracted wires, and sign-off judges it. The
+  # database of the miss is kept beside the results for reading.
   if {$hold_slack < 0.0} {
-    puts [format "Hold after the tree's repair: %.1f ps at %d endpoints; the worst paths:" \
+    source $::env(FLOW_DIR)/hold_delay.tcl
+    set pins [hold_delay_failing_pins 200]
+    puts [format "Hold after the tree's repair: %.1f ps at %d endpoints; delay buffers for %d pins" \
+      [expr {$hold_slack * 1e12}] [sta::endpoint_violation_count min] [llength $pins]]
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+    set count [hold_delay_loads $pins BUFx2_ASAP7_75t_R 10]
+    set hold_slack [sta::worst_slack_cmd min]
+    puts [format "Hold after %d delay buffers: %.1f ps" $count [expr {$hold_slack * 1e12}]]
+  }
+  if {$hold_slack < 0.0} {
+    puts [format "Hold before the second pass: %.1f ps at %d endpoints; the worst paths:" \
       [expr {$hold_slack * 1e12}] [sta::endpoint_violation_count min]]
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
     repair_timing -hold -hold_margin 0 -setup_margin 0 -allow_setup_violations \
