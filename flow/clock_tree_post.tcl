@@ -311,12 +311,12 @@ if {$::env(CLOCK_TREE_REPAIR)} {
   # the port budgets are timed from (388.2 against 325.5 ps at SS), behind the slower
   # half star, and the head missed hold by 68.1 ps at SS. Five BUFx2 in front of the SI
   # pin alone left it at +3.2 ps, its worst corner then the fast one (flow/hold_delay.tcl),
-  # so the pins left by the repair get such
-  # buffers first. The paths left after that are reported, and a second pass on them may
-  # give up setup slack, which the report after it shows. A miss after that is written to
-  # 4_cts_hold_miss.rpt with its paths and the stage goes on: the post-route repair
-  # (make eco) works on hold again with extracted wires, and sign-off judges it. The
-  # database of the miss is kept beside the results for reading.
+  # so the pins left by the repair get such buffers first. The paths left after that are
+  # reported, and a second pass on them may give up setup slack, which the report after it
+  # shows. A miss after that is written to 4_cts_hold_miss.rpt with its paths and the
+  # stage goes on: the post-route repair (make eco) works on hold again with extracted
+  # wires, and sign-off judges it. The database of the miss is kept beside the results
+  # for reading.
   if {$hold_slack < 0.0} {
     source $::env(FLOW_DIR)/hold_delay.tcl
     set pins [hold_delay_failing_pins 200]
