@@ -159,3 +159,29 @@ Against the fifth-route tree on its own placement estimate (454 ps), the rebuild
 well-driven span; the center's star spans take about 0.45 ps a µm, because each ends at
 a hub of four to eight buffer inputs and the kit's 14.5 ohm/um wire slows their edges to
 65 to 80 ps.
+
+Floor on this outline (run ``ninth-route``)
+============================================
+
+The tree stage without timing repair on ``ninth-route``'s placement (``983d61a``; both
+half stars doubled), read with the flow's constraints and clock wire model on placement
+estimates at SS: the latest register (``g_lane[0].u_lane/u_equalize/sample_re_2[0][2]``)
+at 398.1 ps, the mean at 383.6 ps; the register farthest from the mux
+(``g_lane[0].u_lane/re_sin_high_5[6]``, 631.6 µm away in x plus y) at 385.2 ps.
+
+The trunk's repeaters (BUFx16f, 108 µm apart, one load each) take about 0.36 ps a µm at
+SS with the late derate. A repeater line at that rate straight from the mux to the
+farthest register, with the mux (23.5 ps) and the tap and gate copy of the latest path
+(about 65 ps), would arrive at about 316 ps on the estimate. The star stages take 0.45 to
+0.6 ps a µm, since each ends at a hub of four to eight buffer inputs, and the balance to
+the latest group adds the rest: about 70 ps over that line.
+
+The sized tree above read 398.7 ps at its latest register on the placement estimate, and
+the same tree design read 442.0 ps routed and extracted in ``seventh-route``, 10.9% more.
+At that ratio the straight line itself would read
+about 350 ps routed: the 350 ps limit leaves no margin on this outline with the PLL in the
+south-west corner and the clock on M6 and M7 (about 12 to 14.5 ohm a µm). The ways left
+are stages that carry the star spans at the trunk's rate (one load a span, the hub's
+fan-out in a short wire behind it) and lower-resistance wire (M8 and M9 have 8.4 and
+8.9 ohm a µm in the flow's extraction rules, but carry the power grid and are outside
+the routing layers). Neither was tried yet.

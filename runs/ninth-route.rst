@@ -58,16 +58,66 @@ Stages
        most of its passes. The stage's guard stopped the flow there (68 min), without a
        database (``seventh-route``'s repair reached +20.0 ps)
    * - clock tree, second attempt
-     - started again at once with ``dafc0dc``, not ended when this record was written
-     - the stage now reports the paths left by the hold repair, runs a second pass that
-       may give up setup slack, reports setup after it, and on a miss keeps its database
-       (``4_1_cts_hold_miss.odb``) before it stops
+     - started again at once with ``dafc0dc``; stopped by the machine's stop in its setup
+       repair (-33.6 ps, as in the first attempt, which it repeated step for step)
+     - no result
+   * - clock tree, third attempt
+     - 70 min; started from ``3_place.odb`` with ``983d61a``
+     - the same tree, sizing and setup repair as the first attempt (-110.6 to -34.2 ps,
+       599 endpoints, 40 min), and the same hold repair: 17,854 endpoints, 582 buffers,
+       stopped at -14.2 ps (``RSZ-0064``) with 5 endpoints left: the ``scan_in[7]``
+       chain head (-14.2 ps), two scan-data pins in ``u_symbol_buffer`` and one in a lane
+       (-5.8 to -3.7 ps) and ``u_weight_unit/adjugate_s14[60]`` (-4.0 ps). The new step
+       put 6 BUFx2 in front of those pins alone (``flow/hold_delay.tcl``): hold +0.1 ps.
+       After the last legalization: setup -35.4 ps, TNS -8.8 ns; hold -0.8 ps, on
+       placement estimates at the slow and fast corners. 261,302 cells
+   * - global routing
+     - 18 min (pin access 15 min)
+     - no overflow after one extra iteration, 2,005,041 um of wire (``seventh-route``:
+       2,016,797 um). ``make route-probe`` at SS on the global routes: setup -90.0 ps,
+       TNS -42.8 ns, 1,360 failing endpoints (``seventh-route``: -97.3 ps, -52.7 ns),
+       no detoured net, no slew or capacitance violator. The failing endpoints by unit,
+       start to end: weight unit 683 (worst -90.0 ps), pilot tracker 138 (-80.4), prefetch
+       259 (-76.4), lanes 226 (-71.4), reset synchronizer into the tracker 7 (-29.5) and the
+       erasure store 1 (-23.8), ports into the egress 46 (-22.5)
 
-Not done yet
-============
+Why the hold repair stopped
+===========================
 
-The paths that the hold repair could not fix were not read: the stage wrote no database
-when it stopped, so what keeps the repair from them (setup on the same pins, room, or the
-buffers' own delay limits) is not known. The second attempt prints them. Global and
-detailed routing, the ECO stage and sign-off of this run had not started when this
-record was written.
+The tree without timing repair (``CLOCK_TREE_REPAIR=0``, the same sizing) was built from
+this run's ``3_place.odb`` in a folder of its own and read with the flow's constraints and
+clock wire model on placement estimates. The worst hold endpoint was the chain head of
+``scan_in[7]``, whose SI pin hangs directly on the input port (the chains are stitched
+after the port buffers are placed)::
+
+   launch (the register that the port budgets are timed from), SS, early derate
+   clock_star0_1      BUFx12_SL       152.2
+   clock_star1_6      BUFx12_SL       200.0
+   clock_star3_24_3   BUFx12_R        269.4
+   clock_tap_163      BUFx24_SL       305.7
+   u_cell_leaf_840    ICGx6p67DC_SL   325.0   ->  325.5 at the register, input delay 0
+   scan_in[7] port                             334.5 at the SI pin
+
+   capture (the chain head's early leaf), SS, late derate
+   clock_star0_0      BUFx12_SL       176.3
+   clock_star1_3      BUFx12_SL       232.2
+   clock_star3_15_1   BUFx12_R        317.3
+   clock_tap_146      BUFx12f_SL      366.9
+   u_cell_early_21    ICGx6p67DC_SL   387.5   ->  388.2 at the register
+   hold -68.1 ps (with 10 ps uncertainty and 4.4 ps hold time)
+
+The head's leaf is sized as early as it can be, but it sits behind the slower half star
+(``clock_star0_0``, which drives the doubled region stars as well), and the 5% derate on
+about 330 ps of clock path on each side takes another 33 ps. The resizer's hold repair
+moved this pin from -65.7 to -14.2 ps and then left it. Its source (``RepairHold``)
+undoes a hold buffer whenever the slew at the path's driver rises, and here the driver is
+the port itself. Five BUFx2 in front of the SI pin alone took the pin to +3.2 ps on that
+tree (worst corner then FF), which is what the stage now does for the pins the resizer
+leaves.
+
+On the same tree the project's clock report on placement estimates read insertion
+398.1 / 284.5 ps, skew 59.1 / 42.0 ps and worst clock-path slew 83.2 / 80.6 ps at SS / FF
+in ``func`` (``sixth-route``'s routed database: 112.9 ps of clock-path slew at SS at
+``clock_tap_191``; ``seventh-route`` routed: 119.1 ps at ``clock_star0_0``'s loads). The
+doubled half stars keep the slew under 100 ps on estimates; insertion is still 48 ps over
+the 350 ps limit before routing.
