@@ -72,24 +72,55 @@ proc probe_unit {pin} {
   regsub {^g_lane\\?\[[0-9]+\\?\]\.} $unit {g_lane[*].} unit
   return $unit
 }
+# The clock's share of a failing path: the launch clock's latency less the capture
+# clock's, less the reconvergence credit. OpenSTA's clk_skew of a path end adds the setup
+# uncertainty to that, so the SDC's 30 ps (set_clock_uncertainty -setup in func.sdc) is
+# taken off again. With the 5% derate on each side, most of the share is the part of the
+# two clock paths that they do not have in common. Paths from input ports have no launch
+# clock path and are left out of the share.
+set setup_uncertainty_ps 30.0
 set groups [dict create]
 set failing 0
+set clock_sum 0.0
+set clock_count 0
+set clock_pass 0
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                 -slack_max 0] {
   set slack [get_property $path slack]
-  set key "[probe_unit [get_property $path startpoint]] -> [probe_unit [get_property $path endpoint]]"
   incr failing
-  if {![dict exists $groups $key]} {
-    dict set groups $key [list 0 $slack]
+  set start [get_property $path startpoint]
+  set key "[probe_unit $start] -> [probe_unit [get_property $path endpoint]]"
+  if {[probe_unit $start] eq "(port)"} {
+    set clock_ps ""
+  } else {
+    set clock_ps [expr {[$path clk_skew] * 1e12 - $setup_uncertainty_ps}]
+    set clock_sum [expr {$clock_sum + $clock_ps}]
+    incr clock_count
+    if {$slack + $clock_ps >= 0.0} {
+      incr clock_pass
+    }
   }
-  lassign [dict get $groups $key] count worst
-  dict set groups $key [list [incr count] [expr {min($worst, $slack)}]]
+  if {![dict exists $groups $key]} {
+    dict set groups $key [list 0 $slack 0.0 0]
+  }
+  lassign [dict get $groups $key] count worst clock_group clock_paths
+  if {$clock_ps ne ""} {
+    set clock_group [expr {$clock_group + $clock_ps}]
+    incr clock_paths
+  }
+  dict set groups $key [list [incr count] [expr {min($worst, $slack)}] $clock_group $clock_paths]
 }
 puts "route-probe failing endpoints $failing"
+if {$clock_count} {
+  puts [format "route-probe clock share of %d paths from registers: mean_ps %.1f, endpoints that pass without it %d" \
+    $clock_count [expr {$clock_sum / $clock_count}] $clock_pass]
+}
 foreach key [lsort -command {apply {{a b} {
   expr {[lindex [dict get $::groups $a] 1] < [lindex [dict get $::groups $b] 1] ? -1 : 1}}}} \
   [dict keys $groups]] {
-  lassign [dict get $groups $key] count worst
-  puts [format "route-probe group %-50s endpoints %5d worst_ps %.1f" $key $count $worst]
+  lassign [dict get $groups $key] count worst clock_group clock_paths
+  set share [expr {$clock_paths ? [format "%.1f" [expr {$clock_group / $clock_paths}]] : "-"}]
+  puts [format "route-probe group %-50s endpoints %5d worst_ps %.1f clock_share_ps %s" $key $count \
+    $worst $share]
 }
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
