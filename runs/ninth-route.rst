@@ -79,7 +79,25 @@ Stages
        no detoured net, no slew or capacitance violator. The failing endpoints by unit,
        start to end: weight unit 683 (worst -90.0 ps), pilot tracker 138 (-80.4), prefetch
        259 (-76.4), lanes 226 (-71.4), reset synchronizer into the tracker 7 (-29.5) and the
-       erasure store 1 (-23.8), ports into the egress 46 (-22.5)
+       erasure store 1 (-23.8), ports into the egress 46 (-22.5). The clock's share of
+       the 1,314 failing paths from registers (launch latency less capture latency less
+       the reconvergence credit, ``make route-probe`` of ``0224f88``): 38.5 ps
+       on average, 34.9 to 39.9 ps in each unit; 815 of the 1,314 would pass without it
+
+The clock's share of setup
+==========================
+
+The worst path at SS on the global routes (``u_weight_unit/compensated_s4[0][20]`` to
+``square_low_s5[0][41]``, -90.0 ps) is launched through ``clock_star0_0_copy``,
+``clock_star1_0_copy`` and the region feed ``clock_star3_3`` (BUFx12_R, 108.1 ps) at
+439.0 ps, and captured through ``clock_star0_0``, ``clock_star1_0`` and
+``clock_star3_3_1`` at 355.8 ps with the early derate. The two clock paths part at the
+end of the trunk, so the reconvergence credit is only 18.1 ps, and 65.1 ps of the miss is
+the clock. That is the common case: the 5% derate on each side of about 270 ps of clock
+path below the trunk costs about 27 ps on every path whose registers hang on different
+region stars, and the real skew between the branches adds the rest. The clock's share
+therefore falls with less insertion below the trunk, and with registers that talk to each
+other on a common branch.
 
 Why the hold repair stopped
 ===========================
