@@ -171,8 +171,9 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/
 # Routed layout picture (doc/images/routed.png), scaled from the flow's final report image
 .PHONY: picture-routed
 PICTURE_VARIANT ?= eco
+PICTURE_OUT ?= doc/images/routed.png
 picture-routed:
-	convert $(WORK_HOME)/reports/asap7/emporia_eq/$(PICTURE_VARIANT)/final_all.webp.png -resize 900x -strip -colors 64 doc/images/routed.png
+	convert $(WORK_HOME)/reports/asap7/emporia_eq/$(PICTURE_VARIANT)/final_all.webp.png -resize 900x -strip -colors 64 $(PICTURE_OUT)
 
 .PHONY: picture
 picture:

@@ -18,7 +18,10 @@ linked to a folder of its own. Synthesis was not run again: its inputs are those
 results were copied in and dated after the checkout. The floorplan and the placement up
 to the design repair ran first in the clone at ``040d5c9``, whose floorplan and placement
 scripts are those of ``a12d10c``; ``make signoff`` then went on from the placement's
-detailed placement.
+detailed placement. The tree stage failed on a hold miss in its first attempt, was
+stopped by a machine stop in its second, and ran to its end in a third, from the same
+``3_place.odb``, with the clone at ``983d61a`` (the tree stage's hold steps, below); the
+stages after it ran from there in the same ``make signoff``.
 
 Stages
 ======
@@ -83,6 +86,49 @@ Stages
        the 1,314 failing paths from registers (launch latency less capture latency less
        the reconvergence credit, ``make route-probe`` of ``0224f88``): 38.5 ps
        on average, 34.9 to 39.9 ps in each unit; 815 of the 1,314 would pass without it
+   * - detailed routing
+     - 87 min
+     - 69,688 violations after the first pass, 9,193, 6,628, 151 and 0 after the fifth
+       (``seventh-route``: 70,083 and 9,404 after the first two)
+   * - fill, final report, GDS
+     - 9 min
+     - ``6_final.odb`` and ``6_final.gds``; extraction (``make spef``, the ECO stage's
+       first step) 3 min. Layout picture: ``doc/images/ninth-route.png``
+       (``make picture-routed PICTURE_VARIANT=base PICTURE_OUT=doc/images/ninth-route.png``
+       in the run's clone)
+   * - routed, extracted, before the ECO stage
+     - read in the ECO stage's first minutes
+     - the ECO stage's own reading of the routed database with the extracted SPEF at
+       each corner (``func``): setup -91.4 / +135.0 / +201.6 ps at SS / TT / FF (TNS
+       -25.4 ns, 959 endpoints; ``seventh-route``: -106.9 / +128.8 / +196.3 ps, -36.6 ns,
+       1,103 endpoints), hold +9.1 / +2.7 / -6.6 ps (9 endpoints at FF;
+       ``seventh-route``: +4.5 / +1.2 / -8.3 ps). ``make route-probe`` with the SPEF at
+       SS: 959 failing endpoints, prefetch 260 (worst -91.4 ps), weight unit 485 (-78.2),
+       tracker 91 (-63.9), lanes 123 (-49.6); the clock's share 38.8 ps on average, and
+       702 of the 959 would pass without it; no slew or capacitance violator in OpenROAD
+   * - clock report, routed
+     - 22 min
+     - ``make clock-report`` with the SPEF: ``func`` insertion 417.5 / 342.9 / 302.2 ps at
+       SS / TT / FF against 350 (``seventh-route``: 442.0 / 367.8 / 328.0), skew 83.1 /
+       71.5 / 64.3 ps against 80 (87.6 / 77.6 / 72.1), worst clock-path slew 101.5 /
+       96.7 / 96.6 ps against 100 (119.1 / 115.5 / 116.6), at the inputs of region feeds
+       behind the region-star copies (``clock_star3_23/A`` behind
+       ``clock_star1_5_copy`` at SS and TT, 10 pins over at SS), register spread 56.9 /
+       49.3 / 46.0 ps (aim 30), SRAM lead 33.9 to 53.0 ps at SS and 18.7 to 40.2 ps at
+       FF. TT and FF pass in both modes; SS fails on insertion, skew and clock-path
+       slew. ``shift``: insertion from ``scan_clk`` 551.4 / 444.9 / 387.7 ps (no limit),
+       skew as in ``func``. M - L: ``fft_clk`` 299.6 / 248.9 / 221.1 ps, ``dec_clk``
+       148.7 / 122.1 / 106.8 ps (bar 60); L of ``fft_clk`` 87.8 / 67.6 / 57.1 ps and of
+       ``dec_clk`` 238.7 / 194.4 / 171.4 ps in ``func``, M 387.4 / 316.5 / 278.1 ps
+   * - ECO repair
+     - 19 min
+     - on the SPEF, with placement estimates for the nets it changes: setup -36.1 /
+       +135.0 / +201.6 ps at SS / TT / FF (TNS -6.3 ns, 461 endpoints), hold +34.5 /
+       +22.1 / +15.1 ps, port registers +15.1 ps with the shift allowance; 3,201 nets left
+       for the router
+   * - ECO route
+     - started at once
+     - see "Where the run stands" at the end of this record
 
 The clock's share of setup
 ==========================
