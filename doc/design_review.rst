@@ -191,7 +191,10 @@ see ``tb/README.rst``).
        the limit is missed and stays open with its cause.
      - ``runs/closure-tree.rst`` (stage-by-stage path before and after); the clock
        report of the ECO database of ``sixth-route`` (440.7 ps at SS, 41 ps more than on
-       the estimate; open in ``signoff/pending``)
+       the estimate; open in ``signoff/pending``); ``ninth-route`` routed and extracted
+       before its ECO stage: 417.5 / 342.9 / 302.2 ps at SS / TT / FF; the floor of this
+       outline in ``runs/closure-tree.rst`` (a straight repeater line to the farthest
+       register would read about 350 ps routed at SS)
    * - R3-4
      - A 350 ps insertion limit cannot hold in ``shift``, where the tree starts at the
        ``scan_clk`` port about 200 µm from the mux.
