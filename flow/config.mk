@@ -84,8 +84,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # Before that repair, synthesis buffer trees of at least this many buffers and at most this
 # many loads on a failing path are removed and their nets buffered again from the placed
 # loads (flow/synth_buffers.tcl).
+# Run ninth-route kept the tree of u_prefetch/head[0] (60 buffers, 548 loads, over the
+# 128 then allowed), and its routed worst path ran through nine of its stages (about
+# 360 ps, -91.4 ps at SS); a tree of the weight unit (_142367_, 6 buffers, 56 loads) on a
+# path that failed only after routing was kept too. So trees of up to 1,024 loads go,
+# on paths within 50 ps of failing at placement.
 export SYNTH_CHAIN_STAGES = 3
-export SYNTH_CHAIN_MAX_SINKS = 128
+export SYNTH_CHAIN_MAX_SINKS = 1024
+export SYNTH_CHAIN_SLACK_PS = 50
 
 # Clock tree
 # flow/clock_tree.tcl places the whole tree (trunk, two star levels to 32 tiles, taps,

@@ -14,7 +14,7 @@ if {$::env(PLACE_REPAIR_TIMING)} {
   source $::env(FLOW_DIR)/synth_buffers.tcl
   report_worst_slack -max -digits 1
   set removed [synth_remove [synth_chains_on_failing_paths 100000 $::env(SYNTH_CHAIN_STAGES) \
-    $::env(SYNTH_CHAIN_MAX_SINKS)]]
+    $::env(SYNTH_CHAIN_MAX_SINKS) $::env(SYNTH_CHAIN_SLACK_PS)]]
   puts "Synthesis chains: $removed buffers removed"
   if {$removed} {
     repair_design_helper

@@ -238,12 +238,22 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - -
      - ``eighth-route.rst``
-   * - ninth route, synthesis trees on failing paths removed after placement, half stars doubled (tree stage stopped on hold, started again)
-     - ``a12d10c``, tree stage again with ``dafc0dc`` (synthesis of ``eighth-route``)
-     - clock tree
-     - -65.3 (placement), -34.2 (tree stage, estimates)
-     - -25.2 (placement)
-     - -14.2 (tree stage, estimates; repair stopped)
+   * - ninth route, synthesis trees on failing paths removed after placement, half stars doubled, delay buffers on the hold pins the tree stage's repair leaves
+     - ``a12d10c``, tree stage from ``983d61a`` (synthesis of ``eighth-route``)
+     - routed; ECO route running at the last record
+     - -65.3 (placement), -34.2 (tree stage, estimates), -90.0 (global routes), -91.4 (routed, extracted, OpenROAD), -36.1 (ECO repair, estimates)
+     - -25.2 (placement), -42.8 (global routes), -25.4 (routed, extracted, OpenROAD)
+     - +0.1 (tree stage, estimates), +9.1 (SS), -6.6 (FF), routed, OpenROAD; met after the ECO repair on estimates
+     - 0
+     - 0 (router)
+     - -
+     - ``ninth-route.rst``
+   * - placement trial of the wider chain removal (trees of up to 1,024 loads, within 50 ps)
+     - flow as ``ninth-route``, ``flow/config.mk`` of the commit after ``5d89792``
+     - placement
+     - -65.1 (placement)
+     - -23.9 (placement)
+     - -
      - -
      - -
      - -

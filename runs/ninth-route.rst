@@ -185,3 +185,52 @@ in ``func`` (``sixth-route``'s routed database: 112.9 ps of clock-path slew at S
 ``clock_tap_191``; ``seventh-route`` routed: 119.1 ps at ``clock_star0_0``'s loads). The
 doubled half stars keep the slew under 100 ps on estimates; insertion is still 48 ps over
 the 350 ps limit before routing.
+
+Wider chain removal, judged at placement
+========================================
+
+The prefetch's routed worst paths run through nine stages of the synthesis tree on
+``u_prefetch/head[0]`` (60 buffers, 548 loads), which the 128-load bound had kept, and a
+weight-unit path that failed only after routing runs through a tree of 6 buffers and 56
+loads (``_142367_``) that was not on a failing path at placement. ``flow/config.mk`` now
+takes trees of up to 1,024 loads on paths within 50 ps of failing
+(``SYNTH_CHAIN_MAX_SINKS``, ``SYNTH_CHAIN_SLACK_PS``). The placement step with it was run
+on this run's ``3_4_place_resized.odb`` in a folder of its own (3 threads) and read at SS
+on placement estimates, against this run's own placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - this run (128 loads, failing paths)
+     - 1,024 loads, within 50 ps
+   * - trees removed
+     - 105 (626 buffers)
+     - 144 (1,129 buffers)
+   * - after the design repair
+     - -308.0 ps, TNS -115.9 ns
+     - -499.7 ps, TNS -166.0 ns
+   * - after the setup repair
+     - -65.3 ps, TNS -25.2 ns
+     - -65.1 ps, TNS -23.9 ns
+   * - failing endpoints by unit (worst)
+     - weight unit 517 (-65.3), lanes 170 (-64.7), tracker 49 (-62.6), prefetch 175
+       (-56.1), erasure store 1 (-2.7)
+     - weight unit 517 (-65.1), lanes 170 (-62.5), tracker 80 (-62.5), prefetch 82
+       (-57.6), erasure store 1 (-20.1)
+
+The worst slack is the same and the prefetch's failing endpoints halve; the tracker's
+rise from 49 to 80. Whether the prefetch gains the 200 ps or so that a balanced tree of
+548 loads saves over the nine-stage chain shows only after routing, and no run has
+routed with this setting yet.
+
+Where the run stands
+====================
+
+At the commit that adds this section the ECO stage's detailed route was running: its
+first attempt stopped after 26 minutes on a pin without access point that the ECO had
+not touched (``DRT-1231`` on ``u_prefetch/entry_wanted_tone[52]/SE``), and the stage
+unrouted that net too and started again, as ``flow/eco.mk`` does. The ECO database,
+its sign-off run, the views and the project's checks on it had not been made, so this
+run has no sign-off verdict, and its figures above come from OpenROAD and the project's
+clock report on the routed database before the ECO stage.

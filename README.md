@@ -27,11 +27,18 @@ misses at SS (327 on `sixth-route`'s ECO database); its ECO route and the sign-o
 ECO database had not ended when it was last read, and its build folder, like
 `sixth-route`'s, did not survive a later machine stop. What was left at SS there ran through buffer
 chains that synthesis built. Run `eighth-route` removed such chains before placement and
-was stopped at the tree stage, worse than `seventh-route`; run `ninth-route` (`a12d10c`)
-removes only the chains on failing paths after placement; on placement estimates it is
-slightly better than `seventh-route` at placement and after the tree's setup repair
-(-65.3 and -34.2 ps against -72.2 and -35.8), and its tree stage was started again after
-a hold miss (see Open items). Open items are listed in `signoff/pending` and under "Open
+was stopped at the tree stage, worse than `seventh-route`. Run `ninth-route` (`a12d10c`,
+tree stage `983d61a`) removes only the chains on failing paths after placement, doubles
+the half stars of the clock tree and puts delay buffers on the few hold pins that the
+tree stage's repair leaves. Routed and extracted, before its ECO stage (read in OpenROAD
+with the flow's SPEF; sign-off has not read it), it reads -91.4 ps
+of setup at SS (959 endpoints; `seventh-route` -106.9 ps, 1,103), setup met at TT and FF,
+hold missed only at FF by 6.6 ps (9 endpoints), and clock insertion 417.5 / 342.9 /
+302.2 ps at SS / TT / FF with 83.1 / 71.5 / 64.3 ps of skew: the clock report passes at
+TT and FF and fails at SS on insertion, skew and 10 clock-path pins at up to 101.5 ps.
+Its ECO repair reached -36.1 ps at SS on estimates with hold met, and its ECO route,
+sign-off and views had not ended at this commit (`runs/ninth-route.rst`); layout picture
+`doc/images/ninth-route.png`. Open items are listed in `signoff/pending` and under "Open
 items" below.
 
 ![routed layout](doc/images/routed.png)
@@ -105,10 +112,18 @@ Each has its figure in `signoff/pending` or in the run named.
   failing paths after placement (`a12d10c`, run `ninth-route`, `runs/ninth-route.rst`:
   105 trees, 626 buffers) gives -65.3 ps at placement and -34.2 ps after the tree stage's
   repair on estimates (`seventh-route`: -72.2 and -35.8 ps). Its hold repair after the
-  tree then stopped at -14.2 ps on scan-data pins in a lane (`RSZ-0064`;
-  `seventh-route` reached +20.0 ps), which stopped the flow; the tree stage was started
-  again with a second hold pass and a report of the paths left (`dafc0dc`) and had not
-  ended when these figures were taken.
+  tree stopped at -14.2 ps on five pins, among them the `scan_in[7]` chain head, whose
+  SI pin hangs on the port (`RSZ-0064`); delay buffers in front of such pins alone
+  (`flow/hold_delay.tcl`, `983d61a`) took hold to +0.1 ps. Routed, before its ECO stage,
+  it reads -91.4 ps at SS in OpenROAD with the extracted SPEF (TNS -25.4 ns, 959
+  endpoints: prefetch 260, weight unit 485, tracker 91, lanes 123), and -36.1 ps after
+  the ECO repair on estimates. The prefetch's worst paths still run through nine stages of
+  the synthesis tree on `u_prefetch/head[0]` (548 loads, over the 128 that the removal
+  took); trees of up to 1,024 loads within 50 ps of failing are now removed (`flow/config.mk`,
+  judged at placement only, see `runs/ninth-route.rst`). About 39 ps of each failing
+  path is the clock: the launch and capture clock paths part at the end of the trunk,
+  and the 5% derate on each side of about 270 ps below it costs about 27 ps
+  (`make route-probe`, "clock share"); 702 of the 959 endpoints would pass without it.
 - The clock gates' enable and test-enable trees had root wires of up to 490 µm (0.95 ns
   of slew at `u_weight_gate/u_cell_test_145/A`). The tree script now puts a root buffer
   and repeater lines on them (`a2fe7ca`); routed in `seventh-route`, no pin of those
@@ -125,8 +140,15 @@ Each has its figure in `signoff/pending` or in the run named.
   within the limit. There the miss moved to the first star level: `clock_star0_0` drives
   eight star buffers, and their inputs read 117 to 119 ps at SS. `seventh-route` routed
   reads 442.0 ps of insertion and 87.6 ps of skew at SS. Each half star now gets a
-  second buffer for the region-star copies (`4d8902d`), first built in run `ninth-route`,
-  which had not reached routing when these figures were taken.
+  second buffer for the region-star copies (`4d8902d`). Run `ninth-route`, routed and
+  extracted: insertion 417.5 / 342.9 / 302.2 ps at SS / TT / FF, skew 83.1 / 71.5 /
+  64.3 ps, worst clock-path slew 101.5 / 96.7 / 96.6 ps (10 pins over at SS, at region
+  feeds behind the region-star copies), so TT and FF pass and SS misses all three. On
+  this outline a repeater line straight from the mux to the farthest register, at the
+  trunk's 0.36 ps a µm, would read about 316 ps on estimates and, at the ratio that
+  routing added in `seventh-route`, about 350 ps routed: the limit leaves no margin with
+  the PLL in the south-west corner and the clock on M6 and M7 (`runs/closure-tree.rst`,
+  "Floor on this outline"). The tree's hub stages cost about 70 ps over that line.
 - The cell count is about 4.7 times the requirements' 50,000 (235,983 after synthesis;
   the locked limits take it as the planned size). The weight unit alone forms a 2x2
   MMSE inverse every cycle with 59 multipliers (100,515 cells).
