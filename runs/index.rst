@@ -249,7 +249,7 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - ``ninth-route.rst``
    * - placement trial of the wider chain removal (trees of up to 1,024 loads, within 50 ps)
-     - flow as ``ninth-route``, ``flow/config.mk`` of the commit after ``5d89792``
+     - flow as ``ninth-route``, ``flow/config.mk`` of ``113719c``
      - placement
      - -65.1 (placement)
      - -23.9 (placement)
