@@ -286,5 +286,5 @@ On a machine with the tools above (OpenROAD-flow-scripts is looked for in
 | `make scan-shift` | shifts every chain of the stitched netlist in Icarus and checks the exit from test mode |
 | `make reset-four-state` | the four-state reset simulation in Icarus |
 | `make mutant-proofs` | own equivalence proofs of the mutants that the testbench leaves alive; `make mutant-proofs-fails` shows that they refute a mutant that changes an output |
-| `make channel-occupancy`, `make route-probe` | reports: cell area in the channels between facing SRAM columns of a placed database (`PROBE_ODB`), and detoured nets, setup and slew at SS on the global routes of `5_1_grt.odb`, with the failing endpoints grouped by the units of their start and end points |
+| `make channel-occupancy`, `make route-probe` | reports: cell area in the channels between facing SRAM columns of a placed database (`PROBE_ODB`), and detoured nets, setup and slew at SS on the global routes of `5_1_grt.odb`, with the failing endpoints grouped by the units of their start and end points and the clock's share of their slack (`PROBE_SPEF` for a routed database) |
 | `make signoff` | the flow to GDS, `make eco-final`, then the whole sign-off run on the ECO's database (`-D variant=eco`) beside the project's own scripts on it: views, clock report, SLVT share, scan shift, four-state reset simulation and floorplan check |
