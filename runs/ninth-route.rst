@@ -26,6 +26,9 @@ stages after it ran from there in the same ``make signoff``.
 Stages
 ======
 
+Short excerpts of the run's logs behind the figures below are in
+``runs/ninth-route-excerpts.txt``.
+
 .. list-table::
    :header-rows: 1
 
