@@ -230,10 +230,14 @@ routed with this setting yet.
 Where the run stands
 ====================
 
-At the commit that adds this section the ECO stage's detailed route was running: its
-first attempt stopped after 26 minutes on a pin without access point that the ECO had
-not touched (``DRT-1231`` on ``u_prefetch/entry_wanted_tone[52]/SE``), and the stage
-unrouted that net too and started again, as ``flow/eco.mk`` does. The ECO database,
+At the last update of this section the ECO stage's detailed route was in its third
+attempt. The first stopped after 26 minutes on a pin without access point that the ECO
+had not touched (``DRT-1231`` on ``u_prefetch/entry_wanted_tone[52]/SE``), the second
+after 46 minutes on another scan-enable pin (``g_lane[0].u_lane/im_cos_low_5[18]/SE``),
+and each time the stage unrouted that net too and started again, as ``flow/eco.mk``
+does. Scan-enable pins were the ones named in ``sixth-route`` and ``seventh-route`` too;
+unrouting every net on a scan-enable pin beside a changed cell before the first attempt,
+or every wire with the guides kept, would spend that time once. The ECO database,
 its sign-off run, the views and the project's checks on it had not been made, so this
 run has no sign-off verdict, and its figures above come from OpenROAD and the project's
 clock report on the routed database before the ECO stage.
