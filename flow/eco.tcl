@@ -152,6 +152,13 @@ if {$::env(ECO_STEP) eq "repair"} {
   }
   est::set_parasitics_src placement
 
+  # Long wires over the slew limit on the extracted parasitics get a buffer at their
+  # driver (flow/slew_fix.tcl), before the setup pass, which may then size around it.
+  source $project/flow/slew_fix.tcl
+  set slew_pins [slew_fix_violators]
+  set slew_buffers [slew_fix_nets $slew_pins BUFx4f_ASAP7_75t_R]
+  puts "eco slew pins [llength $slew_pins] over the limit, $slew_buffers buffers"
+
   # Setup gets one bounded pass over the worst twentieth of its failing endpoints, as in
   # the flow after the tree, with Vt swaps, sizing and pin swaps only. Removing a buffer
   # merges two routed nets, which the incremental router stopped on here (GRT-0703), and
@@ -267,6 +274,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   puts [format "eco after port_registers hold_ws_ps %.1f with the shift allowance" [port_hold_slack $port_ends]]
   unset_clock_uncertainty -hold $port_clock_pins
   report_corners after "extracted, except placement estimates for the nets of new, resized and swapped cells"
+  puts "eco after slew pins [llength [slew_fix_violators]] over the limit"
 
   write_db $placed_odb
   write_sdc -no_timestamp $stem.sdc
