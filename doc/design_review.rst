@@ -172,8 +172,8 @@ see ``tb/README.rst``).
        give both.
      - ``make clock-report`` in ``make signoff``; the tree stage of ``closure-tree``
        (*M* - *L* at ``dec_clk`` 109.9 / 96.8 / 89.8 ps at SS / TT / FF on estimates);
-       on the ECO database of ``sixth-route``: 142.5 / 115.2 / 99.5 ps in ``func``, the
-       same in ``shift``
+       on the ECO database of ``ninth-route``: 148.8 / 122.3 / 106.9 ps in ``func``, the
+       same in ``shift`` (``sixth-route``: 142.5 / 115.2 / 99.5 ps)
    * - R3-2
      - The frozen RTL has 235,960 cells against about 50,000 in the requirements, and
        the weight unit alone 100,515.
@@ -191,8 +191,8 @@ see ``tb/README.rst``).
        the limit is missed and stays open with its cause.
      - ``runs/closure-tree.rst`` (stage-by-stage path before and after); the clock
        report of the ECO database of ``sixth-route`` (440.7 ps at SS, 41 ps more than on
-       the estimate; open in ``signoff/pending``); ``ninth-route`` routed and extracted
-       before its ECO stage: 417.5 / 342.9 / 302.2 ps at SS / TT / FF; the floor of this
+       the estimate); the clock report of the ECO database of ``ninth-route``: 417.7 /
+       343.1 / 302.4 ps at SS / TT / FF (open in ``signoff/pending``); the floor of this
        outline in ``runs/closure-tree.rst`` (a straight repeater line to the farthest
        register would read about 350 ps routed at SS)
    * - R3-4
@@ -217,5 +217,6 @@ see ``tb/README.rst``).
      - The tree's sizing aims the SRAM drivers 36 ps ahead of the registers at SS and
        38 ps at FF, and hold is repaired at every corner.
      - hold at FF in sign-off; the SRAM lead in ``make clock-report`` (ECO database of
-       ``sixth-route``: 6.9 to 39.2 ps at FF, under the aim of 30 ps for some SRAMs;
-       hold met at FF in both modes, +10.5 ps in ``func`` and +6.6 ps in ``shift``)
+       ``ninth-route``: 18.9 to 40.2 ps at FF, under the aim of 30 ps for some SRAMs;
+       hold met at FF in both modes, +11.6 ps; ``sixth-route``: 6.9 to 39.2 ps, +10.5 ps
+       in ``func`` and +6.6 ps in ``shift``)

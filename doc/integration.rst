@@ -10,10 +10,10 @@ and 16 ``fakeram_256x128`` and 4 ``fakeram_256x64`` macros. The chip carries two
 instances, one per radio. These notes give what the chip needs to place, connect, time
 and power one instance.
 
-Every measured figure names the run that made it. The release run is ``sixth-route``
-(commit ``1074db6``: the clock outputs ``fft_clk`` and ``dec_clk`` and a 482 x 241 µm
-core), taken by one ``make signoff`` from a clean clone. Its figures here come from its
-ECO database, the best finished database; the block is not signed off (see the README).
+Every measured figure names the run that made it. The release database is the ECO
+database of run ``ninth-route`` (RTL ``2467e12``: the clock outputs ``fft_clk`` and
+``dec_clk`` and a 482 x 241 µm core; placement ``a12d10c``, clock tree and later stages
+``983d61a``), the best finished database; the block is not signed off (see the README).
 Figures of run ``fifth-route`` (RTL ``471484a``, a 462.8 x 231.4 µm core and no clock
 outputs) are given only where they still show the scale, and are marked as such. Figures
 that rest on the SRAMs' typical-only views are estimates and are marked so.
@@ -24,7 +24,7 @@ Placing the block
 The block is a rectangle of about 2:1, west to east, and may only be placed in its own
 orientation (R0). Its PLL is fixed in the southwest corner by the PLL's supply bumps, and
 the bumps of the whole block are laid out against that corner (see Power). In the release
-run (commit ``2467e12``, floorplan) the die is 486.324 x 245.430 µm (119,359 µm²) with the
+database (run ``ninth-route``, floorplan of commit ``2467e12``) the die is 486.324 x 245.430 µm (119,359 µm²) with the
 core 2.16 µm in from every edge, and ``u_pll`` is placed in R0 with its lower left corner
 at (2.160, 2.180) µm. These figures and the pin table below come from the floorplan, which
 the later stages keep. They must be written again with ``make pin-table`` if the final
@@ -63,7 +63,7 @@ Pin table
 
 .. begin pin table
 
-Run: release run at commit ``2467e12``, placed database, whose pins stay where the floorplan put them.
+Run: ``ninth-route``, ECO database, whose pins stay where the floorplan of ``2467e12`` put them.
 
 The table is written by ``flow/handoff_pins.tcl`` (``make pin-table``) from that
 run's database. The die is 486.324 x 245.430 µm and the core
@@ -315,11 +315,11 @@ can afford on the link. The project's clock report fails where *M - L* is under
 60 ps at any corner.
 
 Both outputs branch off the first trunk buffer after the mux. ``fft_clk`` is the lowest
-pin of the west edge, a few µm from the PLL and the mux, so *M - L* is large there (227.8
-to 309.8 ps). ``dec_clk`` is the lowest pin of the east edge, about 480 µm from the mux,
-and its branch has a repeater every 110 µm, so it leaves the decoder 99.5 ps at FF and
-142.5 ps at SS. The decoder's tree must fit in that. The figures below are
-``make clock-report`` on the ECO database of run ``sixth-route``, extracted; the SRAMs'
+pin of the west edge, a few µm from the PLL and the mux, so *M - L* is large there (221.2
+to 299.8 ps). ``dec_clk`` is the lowest pin of the east edge, about 480 µm from the mux,
+and its branch has a repeater every 110 µm, so it leaves the decoder 106.9 ps at FF and
+148.8 ps at SS. The decoder's tree must fit in that. The figures below are
+``make clock-report`` on the ECO database of run ``ninth-route``, extracted; the SRAMs'
 typical-only views do not enter them.
 
 .. list-table:: Clock outputs, *L* and *M* in ps from the PLL output pin (``func``) or
@@ -334,50 +334,51 @@ typical-only views do not enter them.
      - *M - L* ``dec_clk``
      - run
    * - SS, ``func``
-     - 87.7
-     - 255.0
-     - 397.5
-     - 309.8
-     - 142.5
-     - ``sixth-route``, ECO database
+     - 87.8
+     - 238.7
+     - 387.5
+     - 299.8
+     - 148.8
+     - ``ninth-route``, ECO database
    * - TT, ``func``
-     - 67.5
-     - 209.2
-     - 324.5
-     - 256.9
-     - 115.2
-     - ``sixth-route``, ECO database
+     - 67.6
+     - 194.4
+     - 316.7
+     - 249.1
+     - 122.3
+     - ``ninth-route``, ECO database
    * - FF, ``func``
-     - 57.0
-     - 185.3
-     - 284.8
-     - 227.8
-     - 99.5
-     - ``sixth-route``, ECO database
+     - 57.1
+     - 171.4
+     - 278.3
+     - 221.2
+     - 106.9
+     - ``ninth-route``, ECO database
    * - SS, ``shift``
-     - 206.1
-     - 373.4
-     - 515.9
-     - 309.8
-     - 142.5
-     - ``sixth-route``, ECO database
+     - 221.7
+     - 372.6
+     - 521.4
+     - 299.8
+     - 148.8
+     - ``ninth-route``, ECO database
    * - TT, ``shift``
-     - 157.6
-     - 299.3
-     - 414.5
-     - 256.9
-     - 115.2
-     - ``sixth-route``, ECO database
+     - 169.7
+     - 296.5
+     - 418.7
+     - 249.1
+     - 122.3
+     - ``ninth-route``, ECO database
    * - FF, ``shift``
-     - 132.2
-     - 260.5
-     - 360.0
-     - 227.8
-     - 99.5
-     - ``sixth-route``, ECO database
+     - 142.6
+     - 256.9
+     - 363.8
+     - 221.2
+     - 106.9
+     - ``ninth-route``, ECO database
 
-The tree misses the block's own insertion limit at SS (440.7 ps against 350) and its
-skew limit at SS and TT, which does not change what the neighbors must do: add *M - L*.
+The tree misses the block's own insertion limit at SS (417.7 ps against 350) and its
+skew limit at SS (83.1 ps against 80), which does not change what the neighbors must do:
+add *M - L*.
 
 Port timing
 ===========
@@ -462,20 +463,20 @@ longer and meet both.
      - outputs latest / earliest at ``dec_clk``
      - run
    * - SS
-     - -16.5 / 228.9
-     - 346.0 / 2.0
-     - 480.0 / 195.8
-     - ``sixth-route``, ECO database
+     - 21.4 / 205.2
+     - 334.6 / 22.0
+     - 493.3 / 206.1
+     - ``ninth-route``, ECO database
    * - TT
-     - -51.8 / 192.1
-     - 241.4 / 13.6
-     - 345.0 / 146.2
-     - ``sixth-route``, ECO database
+     - -33.5 / 172.7
+     - 243.6 / 30.2
+     - 364.5 / 158.2
+     - ``ninth-route``, ECO database
    * - FF
-     - -69.7 / 177.9
-     - 188.7 / 21.9
-     - 272.0 / 117.1
-     - ``sixth-route``, ECO database
+     - -61.0 / 160.4
+     - 196.1 / 36.1
+     - 291.6 / 130.6
+     - ``ninth-route``, ECO database
 
 Resets
 ======
@@ -532,8 +533,9 @@ flop of the core is a scan flop except the lock synchronizer and the reset synch
 with its two release flops. The chains are stitched by location after placement. Chain
 *i* takes the *i*-th of 16 vertical strips with equal flop counts, counted from the west
 like the port pairs on the north edge. The chains differ in length by one flop at most.
-In the release run (commit ``2467e12``, placed database) chains 0 to 8 hold 1,343 flops
-and chains 9 to 15 hold 1,342, 21,481 in all. The flow's report ``3_scan_chains.rpt``
+In the release database (run ``ninth-route``, ECO database) chains 0 to 8 hold 1,343
+flops and chains 9 to 15 hold 1,342, 21,481 in all, and ``make scan-shift`` shifts
+through every chain on its netlist. The flow's report ``3_scan_chains.rpt``
 lists each chain's length, first and last flop.
 
 .. list-table:: Test control at the chip level
@@ -634,7 +636,7 @@ size in µm, in the die's coordinates. Sign-off takes every M8 to M9 via of a ra
 pad as a source, since the pad shorts the straps beneath it. Those points stand in
 ``signoff/emporia_eq_bumps.toml``, which ``make bump-sources`` writes from a database and
 its bump map. ``make views`` fails when the file no longer matches the database. The
-release run's floorplan (commit ``2467e12``) has 49 VDD bumps, 36 VSS bumps and one bump
+release database's floorplan (commit ``2467e12``) has 49 VDD bumps, 36 VSS bumps and one bump
 each for VDDPLL and VSSPLL.
 
 Power and IR drop
@@ -655,16 +657,16 @@ must leave the block its 2%.
 
    * - figure (estimate)
      - run ``fifth-route``
-     - ``sixth-route``, ECO database
+     - ``ninth-route``, ECO database
    * - power at TT in the window
      - 157.3 mW, 96.0 mW of it in the macros
-     - 160.3 mW, 96.6 mW of it in the macros
+     - 161.5 mW, 96.6 mW of it in the macros
    * - IR drop VDD
      - 1.10% (7.67 mV)
-     - 0.96% (6.75 mV)
+     - 0.98% (6.85 mV)
    * - IR drop VSS
      - 1.09% (7.62 mV)
-     - 1.10% (7.68 mV)
+     - 1.08% (7.55 mV)
    * - IR drop VDDPLL
      - 0.29% (2.05 mV)
      - 0.29% (2.05 mV)
@@ -673,8 +675,10 @@ must leave the block its 2%.
      - 0.15% (1.08 mV)
 
 The ``fifth-route`` figures are those of a smaller core with the same grid and bump
-pitch. Sign-off took the ``sixth-route`` figures statically, with ideal supplies at the
-392 VDD, 288 VSS and 8 points each of VDDPLL and VSSPLL in its power sources.
+pitch. Sign-off took the ``ninth-route`` figures statically, with ideal supplies at the
+392 VDD, 288 VSS and 8 points each of VDDPLL and VSSPLL in its power sources. The worst
+VDD and VSS drops lie at ``clock_star3_14_sram`` near (184.3, 183.3) µm, the VDDPLL and
+VSSPLL drops at ``u_pll``.
 
 Keep-outs and routing layers
 ============================
@@ -751,7 +755,7 @@ it rejects a bad input of each kind.
 What was not checked
 ====================
 
-- The views were made by ``make views`` from the ECO database of run ``sixth-route``, and
+- The views were made by ``make views`` from the ECO database of run ``ninth-route``, and
   ``scripts/check_views.py`` passed on them (the ten reserved ``tone_data[57:48]`` bits
   have no path). The block is not signed off, so a later database will replace them.
 - The arcs against the clock outputs were read at the chip level only in OpenSTA, on a

@@ -137,10 +137,10 @@ so both are measured from the ``scan_clk`` port instead, which leaves *M* - *L* 
 
 The geometry sets how much room that leaves. Both outputs branch off the first trunk
 buffer after the mux. ``fft_clk`` is the lowest pin of the west edge, a few µm from the
-PLL and the mux, so its branch is short and *M* - *L* is large (309.6 ps at SS, routed,
-run ``sixth-route``). ``dec_clk`` is the lowest pin of the east edge, about 480 µm from
+PLL and the mux, so its branch is short and *M* - *L* is large (299.8 ps at SS, routed,
+run ``ninth-route``, ECO database). ``dec_clk`` is the lowest pin of the east edge, about 480 µm from
 the mux, nearly as far as the latest register, and its branch needs repeaters every
-110 µm, so *M* - *L* is only about 100 to 140 ps (142.3 / 115.1 / 99.4 ps at SS / TT /
+110 µm, so *M* - *L* is only about 100 to 150 ps (148.8 / 122.3 / 106.9 ps at SS / TT /
 FF in the same run), and the decoder's tree must fit in it. ``make clock-report`` reports *L* for each output and
 *M* at SS, TT and FF in both modes, and fails where *M* - *L* is under 60 ps at any
 corner.
@@ -154,9 +154,9 @@ see *M* - *L*, which only the clock report measures.
 Measured figures
 ----------------
 
-The figures below come from ``make clock-report`` on the routed and extracted database
-of run ``sixth-route`` before its ECO stage (commit ``1074db6``), which changes no clock
-cell. The clock tree misses its insertion and skew limits at SS (see the README), so
+The figures below come from ``make clock-report`` on the ECO database of run
+``ninth-route`` with the flow's extracted parasitics (tree stage ``983d61a``); the ECO
+stage changes no clock cell. The clock tree misses its insertion and skew limits at SS (see the README), so
 these figures will move when the tree does.
 
 .. list-table::
@@ -171,40 +171,40 @@ these figures will move when the tree does.
      - smallest *M* - *L* (ps)
    * - SS
      - ``func``
-     - 87.7
-     - 255.0
-     - 397.4
-     - 142.4
+     - 87.8
+     - 238.7
+     - 387.5
+     - 148.8
    * - TT
      - ``func``
-     - 67.5
-     - 209.3
-     - 324.3
-     - 115.0
+     - 67.6
+     - 194.4
+     - 316.7
+     - 122.3
    * - FF
      - ``func``
-     - 57.0
-     - 185.3
-     - 284.7
-     - 99.4
+     - 57.1
+     - 171.4
+     - 278.3
+     - 106.9
    * - SS
      - ``shift``
-     - 206.1
-     - 373.3
-     - 515.7
-     - 142.4
+     - 221.7
+     - 372.6
+     - 521.4
+     - 148.8
    * - TT
      - ``shift``
-     - 157.5
-     - 299.3
-     - 414.3
-     - 115.0
+     - 169.7
+     - 296.5
+     - 418.7
+     - 122.3
    * - FF
      - ``shift``
-     - 132.2
-     - 260.5
-     - 359.9
-     - 99.4
+     - 142.6
+     - 256.9
+     - 363.8
+     - 106.9
 
 Input link
 ==========

@@ -578,6 +578,12 @@ tree on the placed floorplan must therefore confirm these figures before routing
 time is short, the first way to win it is a clock gate copy that drives its registers
 directly, without a leaf buffer behind it.
 
+As built, the routed tree of run ``ninth-route`` (ECO database, extracted) reads 417.7 /
+343.1 / 302.4 ps of insertion and 83.1 / 71.5 / 64.3 ps of skew at SS / TT / FF, so the
+350 ps limit and the 80 ps skew limit are missed at SS. On this outline a repeater line
+straight from the mux to the farthest register would already read about 350 ps routed
+(``runs/closure-tree.rst``); the README lists the miss and its cause.
+
 We aim to balance the flops within 30 ps of each other, and to bring the SRAM clock pins
 25 to 40 ps before the flops' mean at SS and at least 30 ps before it at FF, where the
 macros' typical-only 50 ps input hold meets faster flops. The whole spread then stays

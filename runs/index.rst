@@ -240,13 +240,23 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - ``eighth-route.rst``
    * - ninth route, synthesis trees on failing paths removed after placement, half stars doubled, delay buffers on the hold pins the tree stage's repair leaves
      - ``a12d10c``, tree stage from ``983d61a`` (synthesis of ``eighth-route``)
-     - routed; ECO route running at the last record
+     - GDS, ECO repair
      - -65.3 (placement), -34.2 (tree stage, estimates), -90.0 (global routes), -91.4 (routed, extracted, OpenROAD), -36.1 (ECO repair, estimates)
      - -25.2 (placement), -42.8 (global routes), -25.4 (routed, extracted, OpenROAD)
      - +0.1 (tree stage, estimates), +9.1 (SS), -6.6 (FF), routed, OpenROAD; met after the ECO repair on estimates
      - 0
      - 0 (router)
      - -
+     - ``ninth-route.rst``
+   * - ninth route, ECO database and its sign-off (recorded run SIGNOFF OPEN, release run SIGNOFF FAIL); the release database
+     - flow ``983d61a`` (placement ``a12d10c``)
+     - ECO GDS, sign-off, views
+     - -69.1 (TT +133.7, FF +201.9)
+     - -8.5 (534 endpoints)
+     - +34.8 (SS), +11.6 (FF), both modes
+     - 0
+     - 0 (router), 0 (deck)
+     - 60,270 cells, taps and macros (261,893 placed cells)
      - ``ninth-route.rst``
    * - placement trial of the wider chain removal (trees of up to 1,024 loads, within 50 ps)
      - flow as ``ninth-route``, ``flow/config.mk`` of ``113719c``

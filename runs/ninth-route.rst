@@ -108,7 +108,9 @@ Short excerpts of the run's logs behind the figures below are in
        ``seventh-route``: +4.5 / +1.2 / -8.3 ps). ``make route-probe`` with the SPEF at
        SS: 959 failing endpoints, prefetch 260 (worst -91.4 ps), weight unit 485 (-78.2),
        tracker 91 (-63.9), lanes 123 (-49.6); the clock's share 38.8 ps on average, and
-       702 of the 959 would pass without it; no slew or capacitance violator in OpenROAD
+       702 of the 959 would pass without it; 17 pins over the 320 ps slew limit (worst
+       368.5 ps at ``u_erasure/_4564_/C``; an earlier version of this record said none,
+       which the probe's own report contradicts), no capacitance violator
    * - clock report, routed
      - 22 min
      - ``make clock-report`` with the SPEF: ``func`` insertion 417.5 / 342.9 / 302.2 ps at
@@ -130,8 +132,24 @@ Short excerpts of the run's logs behind the figures below are in
        +22.1 / +15.1 ps, port registers +15.1 ps with the shift allowance; 3,201 nets left
        for the router
    * - ECO route
-     - started at once
-     - see "Where the run stands" at the end of this record
+     - three attempts; the third 37 min
+     - the first two stopped on ``DRT-1231`` at scan-enable pins of nets that the ECO had
+       not touched (``u_prefetch/entry_wanted_tone[52]/SE`` after 26 min,
+       ``g_lane[0].u_lane/im_cos_low_5[18]/SE`` after 46 min); the third was stopped by a
+       machine stop in its first pass. ``make eco-route`` (not ``make signoff``, whose
+       repair step would have deleted the failed attempts' logs and so their pins) was
+       then started once more on the same repaired database, with both pins' nets
+       (``net3496``, ``net3639``) unrouted as well: 17,113 violations after the first
+       pass, 738, 431 and 11 after the next three, 0 after the fifth; 1,604,735 um of wire,
+       2,625,497 vias, 26.5 GB peak
+   * - ECO database: final report, GDS
+     - 7 min
+     - ``make eco-final``'s last steps by hand (the database and SDC copied in as
+       ``FLOW_VARIANT=eco``, then the flow's ``do-6_report do-gds``)
+   * - views
+     - 25 min
+     - ``make signoff-checks`` (beside the sign-off runs): ``make views`` PASS, see
+       "ECO database" below
 
 The clock's share of setup
 ==========================
@@ -227,17 +245,124 @@ rise from 49 to 80. Whether the prefetch gains the 200 ps or so that a balanced 
 548 loads saves over the nine-stage chain shows only after routing, and no run has
 routed with this setting yet.
 
-Where the run stands
-====================
+ECO database and its sign-off
+=============================
 
-At the last update of this section the ECO stage's detailed route was in its third
-attempt. The first stopped after 26 minutes on a pin without access point that the ECO
-had not touched (``DRT-1231`` on ``u_prefetch/entry_wanted_tone[52]/SE``), the second
-after 46 minutes on another scan-enable pin (``g_lane[0].u_lane/im_cos_low_5[18]/SE``),
-and each time the stage unrouted that net too and started again, as ``flow/eco.mk``
-does. Scan-enable pins were the ones named in ``sixth-route`` and ``seventh-route`` too;
-unrouting every net on a scan-enable pin beside a changed cell before the first attempt,
-or every wire with the guides kept, would spend that time once. The ECO database,
-its sign-off run, the views and the project's checks on it had not been made, so this
-run has no sign-off verdict, and its figures above come from OpenROAD and the project's
-clock report on the routed database before the ECO stage.
+The sign-off command ran twice on the ECO database (``-D variant=eco``) in the run's clone
+at ``983d61a``, side by side: once with ``--record`` (``-j 8``, 1 h 56 min) and, 15 minutes
+later, once with ``--release`` (``-j 6``, ``--out build/signoff/release``). The project's
+own checks ran beside them with ``make signoff-checks NUM_CORES=4`` (views, clock report,
+SLVT share, scan shift, four-state reset simulation, floorplan check).
+
+The recorded run ended in SIGNOFF OPEN: slack, electrical and mutants are open on their
+pending rows, and the 25 other checks that had something to judge passed, among them
+lock (against the locked limits), size, bench, coverage, equiv, gatesim, rtl, DRC (245
+of 1,225 windows sampled, 154,702 markers in the 18 rules that stock blocks break, not
+judged), LVS, IR drop, power, grid, routing, clocks and the constraint checks::
+
+   SIGNOFF OPEN emporia_eq (not signed off): 25 passed; open: mutants, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run ended in SIGNOFF FAIL (1 h 46 min). Under the release bars an open item
+fails, so slack, electrical and mutants failed with the figures of the recorded run (the
+mutant draw again 25 of 30, the same five survivors). The 26 other checks that had
+something to judge passed, lock and record among them (17 of 17 items within 2% of the
+recorded figures in ``runs/signoff.csv``, which the recorded run had written five minutes
+before)::
+
+   SIGNOFF FAIL emporia_eq (not signed off): 26 passed; failed: mutants, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, before the ECO stage (OpenROAD, flow SPEF)
+     - ECO database (sign-off)
+   * - setup WNS, ``func`` SS / TT / FF (ps)
+     - -91.4 / +135.0 / +201.6
+     - -69.1 / +133.7 / +201.9
+   * - setup TNS at SS (ns), failing endpoints
+     - -25.4, 959
+     - -8.5, 534 of 45,868
+   * - setup WNS, ``shift`` SS / TT / FF (ps)
+     - -
+     - +693.1 / +699.1 / +698.9
+   * - hold WNS, ``func`` and ``shift``, SS / TT / FF (ps)
+     - +9.1 / +2.7 / -6.6 (``func``)
+     - +34.8 / +21.9 / +11.6 in both modes
+   * - slew over 320 ps, SS / TT / FF
+     - 17 pins at SS in ``make route-probe`` (the same pins)
+     - 17 / 0 / 0 pins in both modes (worst 368.5 ps at ``u_erasure/_4564_/C``); no
+       capacitance miss
+   * - clock insertion ``func`` SS / TT / FF (ps)
+     - 417.5 / 342.9 / 302.2
+     - 417.7 / 343.1 / 302.4
+   * - clock skew SS / TT / FF (ps), both modes
+     - 83.1 / 71.5 / 64.3
+     - 83.1 / 71.5 / 64.3
+   * - worst clock-path slew SS / TT / FF (ps)
+     - 101.5 / 96.7 / 96.6
+     - 101.5 / 96.7 / 96.6 (10 pins over at SS)
+   * - insertion ``shift`` from ``scan_clk`` SS / TT / FF (ps)
+     - 551.4 / 444.9 / 387.7
+     - 551.6 / 445.1 / 387.9
+   * - register spread, SRAM lead at SS and FF (ps)
+     - 56.9 / 49.3 / 46.0; 33.9 to 53.0, 18.7 to 40.2
+     - 57.1 / 49.5 / 46.1; 34.2 to 52.9, 18.9 to 40.2
+   * - *L* ``fft_clk``, *L* ``dec_clk``, *M*, ``func`` SS / TT / FF (ps)
+     - 87.8 / 67.6 / 57.1; 238.7 / 194.4 / 171.4; 387.4 / 316.5 / 278.1
+     - 87.8 / 67.6 / 57.1; 238.7 / 194.4 / 171.4; 387.5 / 316.7 / 278.3
+   * - *L* ``fft_clk``, *L* ``dec_clk``, *M*, ``shift`` SS / TT / FF (ps)
+     - 221.7 / 169.7 / 142.6; 372.6 / 296.5 / 256.9; 521.3 / 418.6 / 363.7
+     - 221.7 / 169.7 / 142.6; 372.6 / 296.5 / 256.9; 521.4 / 418.7 / 363.8
+   * - static IR drop VDD / VSS / VDDPLL / VSSPLL
+     - -
+     - 0.98% (6.85 mV) / 1.08% (7.55 mV) / 0.29% / 0.15%
+   * - power at TT in the ``drain_overlap`` window (estimate)
+     - -
+     - 161.5 mW, 96.6 mW of it in the macros
+   * - die, core, utilization
+     - -
+     - 486.3 x 245.4 µm (119,358 µm²), 482.0 x 241.1 µm, 52.2%, aspect 1.999
+   * - cells
+     - 261,302 after the tree stage
+     - 235,962 after synthesis, 261,893 placed (SLVT 24.8%, 64,894 of 261,625)
+   * - wire, vias
+     - 1,604,192 um, 2,621,864 vias (detailed routing)
+     - 1,604,735 um, 2,625,497 vias
+
+Sign-off's setup at SS (-69.1 ps) is 33 ps worse than the ECO repair's own reading on
+its estimates (-36.1 ps), and 22 ps better than the routed database before the ECO stage
+(-91.4 ps). The worst path, ``u_weight_unit/channel_pipe[4][231]`` to
+``term_low_s10[0][259]``, stays in the weight unit. The clock report passes at TT and FF
+in both modes and fails at SS on insertion, skew and clock-path slew, with the figures of
+the routed database: the ECO stage changes no clock cell.
+
+The project's own checks on the ECO database: ``make views`` PASS (25 min; sizes in the
+README), ``make clock-report`` FAIL at SS as above, SLVT share 24.8% PASS, ``make
+scan-shift`` PASS (16 chains of 1,342 or 1,343 flops, both clock outputs with 2,686
+edges for 2,686 of ``scan_clk``, the exit from test mode), ``make reset-four-state``
+PASS (719 cycles, 48 beats), floorplan check PASS (utilization 52.2%, aspect 1.999, no
+cell in the PLL halo).
+
+Slew misses and the ECO fix
+---------------------------
+
+The 17 pins over the slew limit at SS sit on 10 nets, each of one to four loads whose
+pins lie 90 to 133 µm apart and each driven by a small cell: eight in the erasure store
+(``u_erasure/_2441_``: an OA22x2 at y = 196 µm driving 34.2 fF of wire to one AND3
+input at y = 64 µm, 295 ps at the driver and 368.5 ps at the load) and two in the symbol
+buffer, driven by ``capture`` flops' QN. The design repair at placement had judged these
+wires on estimates. Read in OpenROAD on this database with the views' SPEF at SS, the
+timer reports the same 17 pins; a buffer at each net's driver that takes every load
+(``flow/slew_fix.tcl``, ten ``BUFx4f_ASAP7_75t_R``) leaves none over the limit on
+estimates. The ECO stage now does this before its setup pass (``72ff420``).
+
+The ECO stage's repair step of ``72ff420`` was then run on this run's routed database and
+SPEF in a folder of its own (12 threads, 12.5 min): it found the same 17 pins over the
+limit, put in the 10 buffers, and the setup and hold repairs after it reached the same
+figures as this run's own ECO repair (setup -36.1 / +135.0 / +201.6 ps, TNS -6.3 ns, 461
+endpoints; hold +34.5 / +22.1 / +15.1 ps; 601 new cells against 591, 3,251 nets to
+route against 3,201), with no pin over the slew limit after it on its estimates. Its
+incremental route had not ended at this record, so no sign-off has read the fix.

@@ -1,16 +1,16 @@
 name,figure,value
 emporia_eq,bench_latency_cycles,37
 emporia_eq,bench_symbol_cycles,2048
-emporia_eq,cell_area_um2,33811.2
+emporia_eq,cell_area_um2,33981.6
 emporia_eq,core_area_um2,116216
 emporia_eq,die_area_um2,119358
 emporia_eq,excepted_endpoints,10
 emporia_eq,exceptions,10
-emporia_eq,hold_slack_ns,0.006572
+emporia_eq,hold_slack_ns,0.011559
 emporia_eq,max_delays_ns,1.04167
 emporia_eq,period_ns,25
-emporia_eq,power_mw,160.335
-emporia_eq,setup_slack_ns,-0.414648
+emporia_eq,power_mw,161.532
+emporia_eq,setup_slack_ns,-0.069127
 emporia_eq,synth_cells,235962
-emporia_eq,timed_endpoints,91927
-emporia_eq,wire_length_um,1.66471e+06
+emporia_eq,timed_endpoints,91951
+emporia_eq,wire_length_um,1.60474e+06
