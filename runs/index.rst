@@ -268,3 +268,23 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - -
      - ``ninth-route.rst``
+   * - ninth route, ECO repair of ``72ff420`` (slew fix) on its routed database, routed, read by ``signoff --only electrical,slack``
+     - ``72ff420``
+     - ECO route, partial sign-off
+     - -70.5 (sign-off, 540 endpoints)
+     - -8.6
+     - met
+     - 0
+     - 0 (router)
+     - -
+     - ``ninth-route.rst``
+   * - tenth route, one ``make signoff`` from a clean clone: trees of up to 1,024 loads within 50 ps removed after placement
+     - ``2b466bb`` (flow ``113719c``), ECO stage ``39fea64``
+     - GDS, ECO repair; ECO route running at the last record
+     - -65.1 (placement), -40.5 (tree stage, estimates), -195.4 (routed, extracted, OpenROAD), -56.6 (ECO repair, estimates)
+     - -23.9 (placement), -51.1 (routed, extracted, OpenROAD)
+     - +19.6 (tree stage, estimates), +7.9 (SS), -4.1 (FF), routed, OpenROAD; met after the ECO repair on estimates
+     - 0
+     - 0 (router)
+     - -
+     - ``tenth-route.rst``

@@ -365,4 +365,29 @@ limit, put in the 10 buffers, and the setup and hold repairs after it reached th
 figures as this run's own ECO repair (setup -36.1 / +135.0 / +201.6 ps, TNS -6.3 ns, 461
 endpoints; hold +34.5 / +22.1 / +15.1 ps; 601 new cells against 591, 3,251 nets to
 route against 3,201), with no pin over the slew limit after it on its estimates. Its
-incremental route had not ended at this record, so no sign-off has read the fix.
+incremental route (``make eco-route``, with the nets of the two ``DRT-1231`` pins above
+unrouted from the start) passed in 27 min without a stop (17,495 violations after the
+first pass, 0 at the end; 1,604,679 um, 2,625,549 vias). Its final report and GDS were
+made as the flow variant ``ecoslew`` in the run's clone, and
+``signoff run signoff/emporia_eq.toml -D variant=ecoslew --only electrical,slack``
+(SIGNOFF PARTIAL, 30 min) read:
+
+- electrical: 1 pin over the slew limit at SS in both modes, ``u_erasure/_4486_/C`` at
+  334.9 ps (17 on the ECO database without the fix), none at TT and FF, no capacitance
+  miss;
+- slack: setup -70.5 ps at SS, TNS -8.6 ns, 540 endpoints (ECO database -69.1 ps, 534),
+  met elsewhere; hold met.
+
+The pin left over is on the same kind of net (``u_erasure/_4485_``, an OA22x2 driving one
+AND3 input 127 um away), which read 238.6 ps on the ECO database, under the limit, before
+its route changed. On the ECO database 132 nets of at most four loads whose pins lie over
+60 um apart read more than 240 ps at a load, 66 more than 260 ps and 10 more than 320 ps.
+A wider rule was tried in the repair step on the same routed database: a ``BUFx4f`` at
+the driver of every net of at most eight loads over 40 um apart whose slowest load read
+over 240 ps as well. It put in 157 buffers, reached the same setup and hold on estimates
+(-36.1 ps, 453 endpoints; hold +34.5 / +22.1 / +15.1 ps), but left 16 pins over the
+limit after the repair where the narrow rule left none. The 16 pins were not listed; one
+possible cause, not checked, is a buffer weaker than the driver it relieves on nets whose
+slew comes from the wire. It was not taken; the stage
+keeps the rule of ``72ff420``, and the pin that a changed route pushes over the limit
+stays open for a second ECO pass or a stronger rule.

@@ -94,15 +94,20 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   `seventh-route` -106.9 ps routed), removing synthesis buffer trees before placement
   (`eighth-route`, stopped at the tree stage, worse), and removing the trees on failing
   paths after placement (`a12d10c`, this run: -91.4 ps routed, -69.1 ps after the ECO
-  stage). Trees of up to 1,024 loads within 50 ps of failing are now removed as well
-  (`113719c`, -65.1 ps at placement against -65.3 ps; run `tenth-route`, not routed
-  at this commit). The ECO repair reads -36.1 ps on its own estimates; sign-off reads
-  -69.1 ps on its extraction.
+  stage). A fourth, removing trees of up to 1,024 loads within 50 ps of failing
+  (`113719c`, run `tenth-route`), read the same at placement (-65.1 ps) but -195.4 ps
+  routed before its ECO stage, so the flow is back at 128 loads on failing paths
+  (`runs/tenth-route.rst`). The ECO repair reads -36.1 ps on its own estimates; sign-off
+  reads -69.1 ps on its extraction.
 - Slew: 17 pins over 320 ps at SS (none at TT and FF), on 10 nets of one to four loads
   in the erasure store and the symbol buffer whose pins lie 90 to 133 µm apart, each
   driven by a small cell. The ECO stage now puts a buffer at the driver of each such
-  net (`flow/slew_fix.tcl`, `72ff420`); read on this database at SS it finds the same
-  17 pins, and 10 buffers leave none on estimates. No routed run carries it yet.
+  net (`flow/slew_fix.tcl`, `72ff420`). Its repair on `ninth-route`'s routed database
+  found the same 17 pins and put in 10 buffers; routed and read by
+  `signoff run --only electrical,slack`, that database has 1 pin over the limit at SS
+  (`u_erasure/_4486_/C`, 334.9 ps, on a net of the same kind that read 238.6 ps before
+  its route changed) and setup -70.5 ps. It is not the release database, since only
+  those two checks read it.
 - The clock tree misses its insertion limit at SS (417.7 ps against 350; TT 343.1 ps,
   FF 302.4 ps), its skew limit at SS (83.1 ps against 80) and the 100 ps clock-path
   slew at 10 pins at SS (101.5 ps at the inputs of region feeds behind the region-star
@@ -147,8 +152,10 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   on from a placement made in the same clone, its tree stage was started again twice,
   and after a machine stop in its ECO route the rest (`make eco-route`, the final report
   and GDS, both sign-off runs and `make signoff-checks`) was run by hand in that clone,
-  as `make signoff` runs it (`runs/ninth-route.rst`). Run `tenth-route` is one
-  `make signoff` from a clean clone of `2b466bb`, started at the beginning of a session.
+  as `make signoff` runs it (`runs/ninth-route.rst`). Run `tenth-route`, one
+  `make signoff` from a clean clone of `2b466bb` started at the beginning of a session,
+  reached its ECO route in about 4 h 20 min beside other runs and was still running at
+  this commit.
 
 ## Release 1.0
 
@@ -188,10 +195,12 @@ reserved `tone_data[57:48]` bits without a path in the port tables, PLL views as
 requirements give them). `doc/integration.rst` tells the chip team how to place,
 connect, time and power the block.
 
-A clean clone of `f043adc`, run as a new user with an empty `HOME`, passed `.ci/run`
-(`make check`, 13 of 13 steps in 40 min) and then
+A clean clone of `39fea64`, run as a new user with an empty `HOME`, passed `.ci/run`
+(`make check`, 13 of 13 steps in 29 min) and then
 `make views VIEWS_ODB=.../eco/6_final.odb VIEWS_GDS=.../eco/6_final.gds NUM_CORES=4`
-on `sixth-route`'s ECO database (34 min).
+on `ninth-route`'s ECO database (PASS in 17 min, with the sizes above; the netlist,
+abstract, Liberty, port tables, SDC and pin table equal those that `make signoff-checks`
+wrote in the run's own clone).
 
 ## Layout of the repository
 
