@@ -280,7 +280,7 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - ``ninth-route.rst``
    * - tenth route, one ``make signoff`` from a clean clone: trees of up to 1,024 loads within 50 ps removed after placement
      - ``2b466bb`` (flow ``113719c``), ECO stage ``39fea64``
-     - GDS, ECO repair; ECO route running at the last record
+     - GDS, ECO repair; ECO route stopped (worse than ``ninth-route``)
      - -65.1 (placement), -40.5 (tree stage, estimates), -195.4 (routed, extracted, OpenROAD), -56.6 (ECO repair, estimates)
      - -23.9 (placement), -51.1 (routed, extracted, OpenROAD)
      - +19.6 (tree stage, estimates), +7.9 (SS), -4.1 (FF), routed, OpenROAD; met after the ECO repair on estimates

@@ -390,4 +390,6 @@ limit after the repair where the narrow rule left none. The 16 pins were not lis
 possible cause, not checked, is a buffer weaker than the driver it relieves on nets whose
 slew comes from the wire. It was not taken; the stage
 keeps the rule of ``72ff420``, and the pin that a changed route pushes over the limit
-stays open for a second ECO pass or a stronger rule.
+stays open for a second ECO pass or a stronger rule. A second pass of the ECO stage on the
+``ecoslew`` database (its own extraction, repair, route, then a whole sign-off run as the
+variant ``eco2``) was started before this record was last updated and had not ended.

@@ -49,7 +49,7 @@ which changes its time and not its result, since the flow repeats at a fixed thr
      - 5 min
      - ``6_final.odb`` and ``6_final.gds``
    * - ECO stage
-     - started
+     - repair 12 min; route stopped
      - with the clone moved to ``39fea64`` before it, so that its repair carries the slew
        fix of ``72ff420`` (buffers on the nets with pins over the limit); see "Where the
        run stands"
@@ -78,7 +78,9 @@ pins over the slew limit (``u_prefetch/_18602_/B`` 364.8 ps).
 The ECO repair (with the slew fix of ``72ff420``) reached -56.6 / +99.9 / +155.1 ps on
 its estimates (TNS -5.8 ns, 438 endpoints; ``ninth-route``: -36.1 ps), hold +32.4 /
 +21.5 / +15.1 ps, put 12 buffers on the 12 nets and left 18 pins over the slew limit on
-estimates. Its ECO route was running when this record was last updated; no sign-off has
+estimates. Its ECO route was stopped in its pin access step, by hand: routed, the run was
+already worse than ``ninth-route``, and the cores and memory went to a second ECO pass on
+``ninth-route``'s database with the slew fix (``runs/ninth-route.rst``). No sign-off has
 read the run.
 
 Decision: the run does not replace ``ninth-route``'s database, and ``flow/config.mk`` goes

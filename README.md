@@ -154,8 +154,8 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   and GDS, both sign-off runs and `make signoff-checks`) was run by hand in that clone,
   as `make signoff` runs it (`runs/ninth-route.rst`). Run `tenth-route`, one
   `make signoff` from a clean clone of `2b466bb` started at the beginning of a session,
-  reached its ECO route in about 4 h 20 min beside other runs and was still running at
-  this commit.
+  reached its ECO route in about 4 h 20 min beside other runs, where it was stopped
+  because it routed worse than `ninth-route`.
 
 ## Release 1.0
 
