@@ -392,4 +392,10 @@ slew comes from the wire. It was not taken; the stage
 keeps the rule of ``72ff420``, and the pin that a changed route pushes over the limit
 stays open for a second ECO pass or a stronger rule. A second pass of the ECO stage on the
 ``ecoslew`` database (its own extraction, repair, route, then a whole sign-off run as the
-variant ``eco2``) was started before this record was last updated and had not ended.
+variant ``eco2``) was started before this record was last updated. Its repair step read
+the ``ecoslew`` database with the flow's extraction at -70.5 ps at SS (540 endpoints, the
+same as sign-off's reading) and the one pin over the slew limit, put one buffer on that
+net and reached -35.9 ps on its estimates (TNS -1.5 ns, 181 endpoints) with hold met
+(+34.7 / +22.2 / +15.0 ps) and no pin over the slew limit. The ECO repair's estimates
+for the nets it changes read about 34 ps better than the routed result in both passes.
+Its route and sign-off had not ended.

@@ -126,7 +126,7 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   survivor runs under a 20 s CPU limit (`prlimit --cpu=20` in each proof's command),
   which its patience setting does not raise, so none is decided at this size (tried
   again in the CI runs of `1074db6`, `f043adc`, `e3b26a5`, `4d8902d`, `a12d10c`,
-  `bb02f5c` and `27189c9`, in the release run of `sixth-route`'s ECO database and in
+  `bb02f5c`, `27189c9`, `39fea64` and `7187b82`, in the release run of `sixth-route`'s ECO database and in
   both sign-off runs of `ninth-route`'s, with signoff 1.6d). Our own proofs stand in
   (`make mutant-proofs`, `tests/mutants/README.rst`): survivors 2, 6 and 25 are proved
   equivalent at the scope of their units, and a settle check with the reset argument
