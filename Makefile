@@ -98,16 +98,29 @@ spef:
 	  > $(basename $(SPEF_OUT)).log 2>&1 || { tail -5 $(basename $(SPEF_OUT)).log; exit 1; }
 
 # The ECO stage on the routed database, then the flow's final report and GDS of its result
-# as the flow variant eco
+# as the flow variant eco. The stage runs ECO_PASSES times, each pass on the routed
+# database of the one before and a fresh extraction of it: the repair judges the nets it
+# changes on placement estimates, which the route then moves. On ninth-route's routed
+# database (-91.4 ps at SS) the first pass read -36.1 ps on its estimates and -70.5 ps
+# routed, the second -35.9 and -44.9 ps (runs/ninth-route.rst).
 ECO_RESULTS := $(WORK_HOME)/results/asap7/emporia_eq/eco
+ECO_PASSES ?= 3
 .PHONY: eco-final
 eco-final:
 	$(MAKE) --no-print-directory spef SPEF_ODB=$(RESULTS)/6_final.odb SPEF_OUT=$(WORK_HOME)/eco/6_final.spef
 	$(MAKE) --no-print-directory eco ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(WORK_HOME)/eco/6_final.spef \
 	  ECO_OUT=$(WORK_HOME)/eco/6_eco.odb
-	mkdir -p $(ECO_RESULTS)
-	cp $(WORK_HOME)/eco/6_eco.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(WORK_HOME)/eco/6_eco.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	@set -e; last=$(WORK_HOME)/eco/6_eco; \
+	for pass in $$(seq 2 $(ECO_PASSES)); do \
+	  echo "eco pass $$pass of $(ECO_PASSES) on $$last.odb"; \
+	  $(MAKE) --no-print-directory spef SPEF_ODB=$$last.odb SPEF_OUT=$$last.spef; \
+	  $(MAKE) --no-print-directory eco ECO_ODB=$$last.odb ECO_SPEF=$$last.spef \
+	    ECO_OUT=$(WORK_HOME)/eco/6_eco_$$pass.odb; \
+	  last=$(WORK_HOME)/eco/6_eco_$$pass; \
+	done; \
+	mkdir -p $(ECO_RESULTS); \
+	cp $$last.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	cp $$last.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/bumps.csv $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
