@@ -165,6 +165,15 @@ if {$::env(ECO_STEP) eq "repair"} {
   # a routed block has no room for rebuffering long paths.
   repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 1000 -sequence vt_swap,sizeup,swap
 
+  # The Vt swaps above take SLVT without a budget: on ninth-route's database a second ECO
+  # pass took the share from 24.8% to 25.8% (2,642 more SLVT cells). Spare SLVT cells go
+  # back to RVT until the share is within 24.9% (flow/slvt_budget.tcl), each with at
+  # least 100 ps of setup slack at every corner and none on a net with a pin over 160 ps,
+  # half the slew limit: without that rule, 2,389 cells taken by slack alone left the
+  # setup and hold figures as they were on estimates but put 4 pins over the slew limit.
+  source $project/flow/slvt_budget.tcl
+  slvt_recover 24.9 100 160
+
   # Registers behind the data input ports
   # The shift mode takes the port budgets through the scan_clk line, whose early and late
   # derates leave these paths 14.1, 10.0 and 6.1 ps worse at SS, TT and FF than in func

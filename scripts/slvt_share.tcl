@@ -1,34 +1,8 @@
 # SLVT share of the standard cells in a database (at most 25%)
 
+source [file join [file dirname [info script]] .. flow slvt_budget.tcl]
 read_db $::env(ODB)
-set block [ord::get_db_block]
-
-set cells 0
-set slvt 0
-set physical 0
-set tree_cells 0
-set tree_slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} {
-    if {[string match CORE_* [$master getType]] || [$master getType] eq "ENDCAP"} {
-      incr physical
-    }
-    continue
-  }
-  set name [$master getName]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
-    incr physical
-    continue
-  }
-  incr cells
-  set in_tree [expr {[string match clock_* [$inst getName]] || [string match ICG* $name]}]
-  incr tree_cells $in_tree
-  if {[string match *_ASAP7_75t_SL $name]} {
-    incr slvt
-    incr tree_slvt $in_tree
-  }
-}
+lassign [slvt_count [ord::get_db_block]] cells slvt physical tree_cells tree_slvt
 
 if {$cells == 0} {
   puts "slvt-share FAIL: no standard cells in $::env(ODB)"

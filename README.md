@@ -260,7 +260,7 @@ On a machine with the tools above (OpenROAD-flow-scripts is looked for in
 | `make clock-report` | at SS, TT and FF in both modes: insertion (from the PLL pin in `func`, limit 350 ps; from `scan_clk` in `shift`, no limit), skew (limit 80 ps), the slew at every clock-tree pin (limit 100 ps), *L* and *M* of `fft_clk` and `dec_clk` (fails where *M* - *L* is under 60 ps), register spread and SRAM lead against the plan's aims |
 | `make spef` | extracts a routed database (`SPEF_ODB`, `SPEF_OUT`); the kit has one rule set, so one SPEF serves every corner |
 | `make eco` | post-route repair of a routed database (`ECO_ODB`, `ECO_SPEF`, `ECO_OUT`): a buffer at the driver of each signal net with a pin over its slew limit on the extracted parasitics (`flow/slew_fix.tcl`), setup by Vt swap, sizing and pin swap, then hold to 15 ps at every corner (registers behind the data and scan-in ports with 15 ps more, the `shift` mode's allowance), held legalization, incremental routing and fill; the routing starts only if the repair left no hold miss and no worse setup at SS, and the stage fails on errors, unread reports or routing violations |
-| `make eco-final` | `make spef` and `make eco` on the flow's final database, then `ECO_PASSES - 1` more passes (3 in all by default), each on the routed database and a fresh extraction of the pass before, then the final report and GDS of the last pass as the flow variant `eco` |
+| `make eco-final` | `make spef` and `make eco` on the flow's final database, then `ECO_PASSES - 1` more passes (2 in all by default), each on the routed database and a fresh extraction of the pass before, then the final report and GDS of the last pass as the flow variant `eco` |
 | `make scan-shift` | shifts every chain of the stitched netlist in Icarus and checks the exit from test mode |
 | `make reset-four-state` | the four-state reset simulation in Icarus |
 | `make mutant-proofs` | own equivalence proofs of the mutants that the testbench leaves alive; `make mutant-proofs-fails` shows that they refute a mutant that changes an output |
