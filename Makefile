@@ -102,10 +102,12 @@ spef:
 # database of the one before and a fresh extraction of it: the repair judges the nets it
 # changes on placement estimates, which the route then moves. On ninth-route's routed
 # database (-91.4 ps at SS) the first pass read -36.1 ps on its estimates and -70.5 ps
-# routed, the second -35.9 and -44.9 ps, and a third -38.5 ps on its estimates, 6.4 ps
-# more (runs/ninth-route.rst).
+# routed, the second -35.9 and -45.1 ps, and a third -38.5 ps on its estimates, 6.4 ps
+# more. The two-pass database failed sign-off's rtl check, which the one-pass database
+# passes, and its clock report was worse (runs/ninth-route.rst), so one pass is the
+# default until a whole run with two passes shows neither.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/emporia_eq/eco
-ECO_PASSES ?= 2
+ECO_PASSES ?= 1
 .PHONY: eco-final
 eco-final:
 	$(MAKE) --no-print-directory spef SPEF_ODB=$(RESULTS)/6_final.odb SPEF_OUT=$(WORK_HOME)/eco/6_final.spef

@@ -167,10 +167,12 @@ if {$::env(ECO_STEP) eq "repair"} {
 
   # The Vt swaps above take SLVT without a budget: on ninth-route's database a second ECO
   # pass took the share from 24.8% to 25.8% (2,642 more SLVT cells). Spare SLVT cells go
-  # back to RVT until the share is within 24.9% (flow/slvt_budget.tcl), each with at
-  # least 100 ps of setup slack at every corner and none on a net with a pin over 160 ps,
-  # half the slew limit: without that rule, 2,389 cells taken by slack alone left the
-  # setup and hold figures as they were on estimates but put 4 pins over the slew limit.
+  # back to RVT until the share is within 24.9% (flow/slvt_budget.tcl), each off the clock
+  # network, with at least 100 ps of setup slack at every corner and on no net with a pin
+  # over 160 ps, half the slew limit: without that rule, 2,389 cells taken by slack alone
+  # left the setup and hold figures as they were on estimates but put 4 pins over the slew
+  # limit; with candidates off the tree by name only, the clock-output buffers went to RVT
+  # and made fft_clk and dec_clk 19.1 and 24.8 ps later at SS.
   source $project/flow/slvt_budget.tcl
   slvt_recover 24.9 100 160
 

@@ -33,6 +33,17 @@ proc slvt_count {block} {
   return [list $cells $slvt $physical $tree_cells $tree_slvt]
 }
 
+# True when a clock reaches any pin of a cell as a clock (the mux, the clock-output
+# buffers and every other cell of the tree, whatever its name)
+proc on_clock_network {cell} {
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[llength [get_property $pin clocks]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Worst slew in ps at any pin of the nets that a cell drives, at any corner
 proc output_net_slew {cell} {
   set worst 0.0
@@ -52,7 +63,7 @@ proc output_net_slew {cell} {
 }
 
 # The resizer's Vt swaps take the fastest Vt and know no budget. When the share is over
-# budget_pct, SLVT cells off the clock tree go back to their RVT twin (same footprint, so
+# budget_pct, SLVT cells off the clock network go back to their RVT twin (same footprint, so
 # they keep their place and wires), those with the most setup slack first and none with
 # less than min_slack_ps at its output at any corner and none on a net whose slew is
 # over max_slew_ps at any pin, until the share is within budget.
@@ -69,6 +80,7 @@ proc slvt_recover {budget_pct min_slack_ps max_slew_ps} {
     return 0
   }
   set candidates {}
+  set clock_cells 0
   foreach cell [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_SL"] {
     set name [get_property $cell ref_name]
     if {[regexp {^(TAPCELL|FILLER|DECAP|ICG)} $name] || [string match clock_* [get_full_name $cell]]} {
@@ -77,6 +89,10 @@ proc slvt_recover {budget_pct min_slack_ps max_slew_ps} {
     set twin_name [regsub {_SL$} $name {_R}]
     set twin [lindex [get_lib_cells -quiet $twin_name] 0]
     if {$twin eq "" || [$db findMaster $twin_name] eq "NULL"} {
+      continue
+    }
+    if {[on_clock_network $cell]} {
+      incr clock_cells
       continue
     }
     set slack 1e30
@@ -105,7 +121,7 @@ proc slvt_recover {budget_pct min_slack_ps max_slew_ps} {
     incr changed
   }
   lassign [slvt_count $block] cells slvt
-  puts [format "eco slvt %d cells back to RVT (%d candidates with at least %.0f ps, %d passed over for a slew over %.0f ps on their net), share %.2f%% (%d of %d cells)" \
-    $changed [llength $candidates] $min_slack_ps $slow_nets $max_slew_ps [expr {100.0 * $slvt / $cells}] $slvt $cells]
+  puts [format "eco slvt %d cells back to RVT (%d candidates with at least %.0f ps off the clock network, %d cells on it left, %d passed over for a slew over %.0f ps on their net), share %.2f%% (%d of %d cells)" \
+    $changed [llength $candidates] $min_slack_ps $clock_cells $slow_nets $max_slew_ps [expr {100.0 * $slvt / $cells}] $slvt $cells]
   return $changed
 }
