@@ -23,7 +23,10 @@ missed by one with the survivors undecided by the sign-off command (see Open ite
 project's clock report passes at TT and FF and fails at SS on insertion (417.7 ps
 against 350), skew (83.1 ps against 80) and clock-path slew (101.5 ps at 10 pins against
 100). DRC, LVS, IR drop, power, the bench, coverage, the gate-level and RTL comparisons,
-the views, the scan shift and the four-state reset simulation pass. Figures and causes:
+the views, the scan shift and the four-state reset simulation pass. A second ECO pass on
+the routed result of the first (database `eco2s`, ECO stage `d479df3`) reached -45.1 ps
+at SS with no pin over a slew limit, but sign-off's `rtl` check fails on it and its clock
+report is worse, so it does not replace the release database. Figures and causes:
 `runs/ninth-route.rst`; open items: `signoff/pending` and "Open items" below.
 
 ## Targets and results
@@ -98,7 +101,11 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   (`113719c`, run `tenth-route`), read the same at placement (-65.1 ps) but -195.4 ps
   routed before its ECO stage, so the flow is back at 128 loads on failing paths
   (`runs/tenth-route.rst`). The ECO repair reads -36.1 ps on its own estimates; sign-off
-  reads -69.1 ps on its extraction.
+  reads -69.1 ps on its extraction. A fifth, a second ECO pass on the routed and
+  extracted result of the first (`bb74ef5`, with an SLVT budget, `d479df3`), reached
+  -45.1 ps at SS in sign-off, but that database fails sign-off's `rtl` check and reads
+  a worse clock, so it is not the release database (`runs/ninth-route.rst`, "Second ECO
+  pass and the SLVT budget").
 - Slew: 17 pins over 320 ps at SS (none at TT and FF), on 10 nets of one to four loads
   in the erasure store and the symbol buffer whose pins lie 90 to 133 µm apart, each
   driven by a small cell. The ECO stage now puts a buffer at the driver of each such
@@ -107,7 +114,8 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   `signoff run --only electrical,slack`, that database has 1 pin over the limit at SS
   (`u_erasure/_4486_/C`, 334.9 ps, on a net of the same kind that read 238.6 ps before
   its route changed) and setup -70.5 ps. It is not the release database, since only
-  those two checks read it.
+  those two checks read it. A second ECO pass on it put a buffer on that net, and
+  sign-off of its result reads no pin over a slew or capacitance limit at any corner (not the release database, see the setup item).
 - The clock tree misses its insertion limit at SS (417.7 ps against 350; TT 343.1 ps,
   FF 302.4 ps), its skew limit at SS (83.1 ps against 80) and the 100 ps clock-path
   slew at 10 pins at SS (101.5 ps at the inputs of region feeds behind the region-star
@@ -126,8 +134,9 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   survivor runs under a 20 s CPU limit (`prlimit --cpu=20` in each proof's command),
   which its patience setting does not raise, so none is decided at this size (tried
   again in the CI runs of `1074db6`, `f043adc`, `e3b26a5`, `4d8902d`, `a12d10c`,
-  `bb02f5c`, `27189c9`, `39fea64` and `7187b82`, in the release run of `sixth-route`'s ECO database and in
-  both sign-off runs of `ninth-route`'s, with signoff 1.6d). Our own proofs stand in
+  `bb02f5c`, `27189c9`, `39fea64`, `7187b82`, `bb74ef5` and `d479df3`, in the release run of
+  `sixth-route`'s ECO database and in both sign-off runs of `ninth-route`'s first and
+  second ECO databases, with signoff 1.6d). Our own proofs stand in
   (`make mutant-proofs`, `tests/mutants/README.rst`): survivors 2, 6 and 25 are proved
   equivalent at the scope of their units, and a settle check with the reset argument
   shows that 13 and 20 change no port, so no test can catch any of the five.
@@ -260,7 +269,7 @@ On a machine with the tools above (OpenROAD-flow-scripts is looked for in
 | `make clock-report` | at SS, TT and FF in both modes: insertion (from the PLL pin in `func`, limit 350 ps; from `scan_clk` in `shift`, no limit), skew (limit 80 ps), the slew at every clock-tree pin (limit 100 ps), *L* and *M* of `fft_clk` and `dec_clk` (fails where *M* - *L* is under 60 ps), register spread and SRAM lead against the plan's aims |
 | `make spef` | extracts a routed database (`SPEF_ODB`, `SPEF_OUT`); the kit has one rule set, so one SPEF serves every corner |
 | `make eco` | post-route repair of a routed database (`ECO_ODB`, `ECO_SPEF`, `ECO_OUT`): a buffer at the driver of each signal net with a pin over its slew limit on the extracted parasitics (`flow/slew_fix.tcl`), setup by Vt swap, sizing and pin swap, then hold to 15 ps at every corner (registers behind the data and scan-in ports with 15 ps more, the `shift` mode's allowance), held legalization, incremental routing and fill; the routing starts only if the repair left no hold miss and no worse setup at SS, and the stage fails on errors, unread reports or routing violations |
-| `make eco-final` | `make spef` and `make eco` on the flow's final database, then `ECO_PASSES - 1` more passes (2 in all by default), each on the routed database and a fresh extraction of the pass before, then the final report and GDS of the last pass as the flow variant `eco` |
+| `make eco-final` | `make spef` and `make eco` on the flow's final database, then `ECO_PASSES - 1` more passes (1 in all by default; `ECO_PASSES=2` is a trial, see `runs/ninth-route.rst`), each on the routed database and a fresh extraction of the pass before, then the final report and GDS of the last pass as the flow variant `eco` |
 | `make scan-shift` | shifts every chain of the stitched netlist in Icarus and checks the exit from test mode |
 | `make reset-four-state` | the four-state reset simulation in Icarus |
 | `make mutant-proofs` | own equivalence proofs of the mutants that the testbench leaves alive; `make mutant-proofs-fails` shows that they refute a mutant that changes an output |
