@@ -278,6 +278,36 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - 0 (router)
      - -
      - ``ninth-route.rst``
+   * - ninth route, second ECO pass on the routed ``ecoslew`` database (``eco2``; SLVT share 25.8%, not taken)
+     - ECO stage ``72ff420`` (checkout of ``784e639``)
+     - ECO route
+     - -35.9 (ECO repair, estimates), -44.9 (routed, extracted, OpenROAD, 252 endpoints)
+     - -1.5 (ECO repair, estimates), -2.5 (routed, extracted, OpenROAD)
+     - met (ECO repair, estimates)
+     - 0 (incremental global route)
+     - 0 (router)
+     - -
+     - ``ninth-route.rst``
+   * - ninth route, third ECO pass on ``eco2`` (stopped in its route)
+     - ECO stage ``72ff420``
+     - ECO repair
+     - -38.5 (ECO repair, estimates)
+     - -0.5 (ECO repair, estimates)
+     - met (ECO repair, estimates)
+     - -
+     - -
+     - -
+     - ``ninth-route.rst``
+   * - ninth route, second ECO pass with the SLVT budget (``eco2s``) and its sign-off (recorded run SIGNOFF FAIL, release run SIGNOFF FAIL; ``rtl`` fails, clock worse); not taken
+     - ECO stage ``d479df3`` (flow ``983d61a``, placement ``a12d10c``)
+     - ECO GDS, sign-off, views
+     - -45.1 (TT +134.0, FF +201.4)
+     - -2.5 (247 endpoints)
+     - +32.2 (SS), +11.7 (FF), both modes
+     - 0 (incremental global route)
+     - 0 (router), 0 (deck)
+     - 60,286 cells, taps and macros (261,974 placed cells)
+     - ``ninth-route.rst``
    * - tenth route, one ``make signoff`` from a clean clone: trees of up to 1,024 loads within 50 ps removed after placement
      - ``2b466bb`` (flow ``113719c``), ECO stage ``39fea64``
      - GDS, ECO repair; ECO route stopped (worse than ``ninth-route``)

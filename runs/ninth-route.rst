@@ -390,12 +390,171 @@ limit after the repair where the narrow rule left none. The 16 pins were not lis
 possible cause, not checked, is a buffer weaker than the driver it relieves on nets whose
 slew comes from the wire. It was not taken; the stage
 keeps the rule of ``72ff420``, and the pin that a changed route pushes over the limit
-stays open for a second ECO pass or a stronger rule. A second pass of the ECO stage on the
-``ecoslew`` database (its own extraction, repair, route, then a whole sign-off run as the
-variant ``eco2``) was started before this record was last updated. Its repair step read
-the ``ecoslew`` database with the flow's extraction at -70.5 ps at SS (540 endpoints, the
-same as sign-off's reading) and the one pin over the slew limit, put one buffer on that
-net and reached -35.9 ps on its estimates (TNS -1.5 ns, 181 endpoints) with hold met
-(+34.7 / +22.2 / +15.0 ps) and no pin over the slew limit. The ECO repair's estimates
-for the nets it changes read about 34 ps better than the routed result in both passes.
-Its route and sign-off had not ended.
+stays open for a second ECO pass or a stronger rule (next section).
+
+Second ECO pass and the SLVT budget
+===================================
+
+The ECO repair's estimates read better than the routed result: in the first pass -36.1
+ps against -69.1 ps (without the slew fix) and -70.5 ps (with it). The repair judges
+the nets that it changes on placement estimates, which the route then moves. Read in
+OpenROAD on the first pass's ECO database (without the slew fix) with placement
+estimates for every net, setup at SS reads -92.6 ps against -69.1 ps on the flow's
+extraction, so the estimates are not optimistic as a whole, and the gap lies in the nets
+that the repair changes and the router then lays again. A second pass of the ECO stage
+on the routed ``ecoslew`` database (the flow's extraction of it with ``make spef``, then
+``make eco`` in a checkout of ``784e639``, whose ECO stage is that of ``72ff420``, 12
+threads) starts from figures that the route has already made true.
+
+.. list-table:: ECO passes on ninth-route's routed database, setup at SS in ``func``
+   :header-rows: 1
+
+   * - pass
+     - start (extracted)
+     - repair (estimates)
+     - routed (extracted)
+     - SLVT share
+   * - 1 (``ecoslew``, ECO stage of ``72ff420``)
+     - -91.4 ps, 959 endpoints
+     - -36.1 ps, 461 endpoints
+     - -70.5 ps, 540 endpoints (sign-off, ``--only electrical,slack``); 1 slew pin
+     - 24.8%
+   * - 2 (``eco2``, the same stage)
+     - -70.5 ps, 540 endpoints; 1 slew pin
+     - -35.9 ps, 181 endpoints; no slew pin
+     - -44.9 ps, TNS -2.5 ns, 252 endpoints; no slew pin (OpenROAD, flow SPEF, SS)
+     - 25.8%
+   * - 3 (``eco3``, on ``eco2``)
+     - -44.9 ps, 252 endpoints
+     - -38.5 ps, TNS -0.5 ns, 47 endpoints
+     - stopped in its route
+     - over 25.8%
+   * - 2 with the SLVT budget (``eco2s``, ECO stage of ``d479df3``)
+     - -70.5 ps, 540 endpoints; 1 slew pin
+     - -35.9 ps, 181 endpoints; no slew pin
+     - -45.1 ps, TNS -2.5 ns, 247 endpoints; no slew pin (OpenROAD, flow SPEF, SS);
+       sign-off below
+     - 24.9%
+
+The second pass's route passed in 31 min (0 violations) and took setup at SS from -70.5
+to -44.9 ps routed: its estimates (-35.9 ps) were 9.0 ps better than the route, against
+34.4 ps in the first pass, which changed more (4,329 cells resized against 2,965, 601 new
+cells against 72). Over the 172 endpoints that fail in both readings, the routed slack is
+on average 3.0 ps worse than the repair's estimate (at worst 23.5 ps, at
+``u_weight_unit/out_word[29]``), and 80 endpoints that the repair left passing fail
+routed by up to 28.1 ps. A third pass on that database read -38.5 ps on its estimates,
+6.4 ps more, the worst endpoint (``u_weight_unit/term_low_s10[1][208]``) being held by
+its logic depth; it was stopped in its route once the SLVT share of the second pass was
+read.
+
+The second pass without a budget left the SLVT share at 25.8% (67,536 of 261,707 cells),
+over the requirements' 25%: its setup repair made 2,736 Vt swaps, and the resizer takes
+the fastest Vt with no budget (the first pass had left 24.8%). ``scripts/slvt_share.tcl``
+fails it. The ECO stage of ``d479df3`` returns spare SLVT cells to RVT after its setup
+pass until the share is within 24.9% (``flow/slvt_budget.tcl``): cells with at least 100
+ps of setup slack at every corner, the most slack first, on no net with a pin over 160 ps
+of slew, half the limit. Taken by slack alone, 2,389 cells left setup and hold on
+estimates as they were but put 4 pins over the slew limit; with the slew rule 53 cells
+were passed over and none was left over the limit. In the first pass the share after the
+setup pass was within the budget (at most 64,894 SLVT cells of at least 261,034), so the
+budget changes nothing there. The repair of ``eco2s``, on the ``ecoslew`` database and
+the same SPEF as ``eco2``:
+
+- the same slew buffer and setup pass as ``eco2`` (2,965 cells resized, 2,736 of them
+  by Vt), share 25.81% (67,536 of 261,636 cells) after it;
+- 2,389 SLVT cells back to RVT from 20,954 candidates, share 24.90% (65,147 of 261,636);
+- hold repair: 10 buffers; after it setup -35.9 / +134.8 / +201.3 ps, TNS -1.5 ns, 181
+  endpoints; hold +34.7 / +22.2 / +15.0 ps; no pin over the slew limit;
+- 71 new cells, 220 resized, 5,086 swapped in place; 1,496 nets unrouted for the router.
+
+Its route stopped after its first attempt (33 min) on a pin without access point
+(``DRT-1231`` on ``u_weight_unit/out_word[69]$_SDFF_PP0_/SI``) and passed in a second
+attempt with that pin's net unrouted from the start (34 min; 22,720 violations after the
+first pass, 0 at the end; 1,604,812 µm, 2,627,656 vias). The final report and GDS were
+made as the flow variant ``eco2s`` in the run's clone, which was then moved to
+``d479df3``, and the sign-off command ran on it twice side by side (``-D variant=eco2s``:
+``--record`` at ``-j 8`` and ``--release`` at ``-j 6``, each with its own ``--out``),
+with ``make signoff-checks NUM_CORES=4 ECO_RESULTS=.../eco2s`` beside them.
+
+The recorded run ended in SIGNOFF FAIL (2 h 3 min)::
+
+   SIGNOFF FAIL emporia_eq (not signed off): 24 passed; failed: rtl, electrical; open:
+   mutants, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- slack (open): setup -45.1 / +134.0 / +201.4 ps at SS / TT / FF in ``func`` (TNS -2.5
+  ns, 247 of 45,868 endpoints at SS; worst ``u_pilot_tracker/lower_im[6]`` to
+  ``cross_ii_low_7[24]``), +693.1 / +699.1 / +699.0 ps in ``shift``; hold +32.2 / +20.8
+  / +11.7 ps in both modes.
+- electrical (failed): no pin over a slew, capacitance or fanout limit at any corner, so
+  nothing fails under the pending row, which the check then asks to remove; the row
+  stays, as it holds for the release database.
+- rtl (failed): 328 of 21,186 registers' next states differ from the RTL
+  (``u_weight_unit.snr_s15``, 16, and ``weight_product_s16``, 312, which were unmatched
+  on the first ECO database too, where the check passed). The RTL's
+  ``diagonal_log_s14[1][7]`` and ``det_log_s14[8]`` found no partner in the netlist and
+  the netlist's ``diagonal_log_s14[0][16]`` none in the RTL; eight of the ``snr_s15``
+  registers are reached by no register of the ``[[retimed]]`` list and so had to be
+  proved. ``equiv`` proves the final netlist equal to the synthesized one (6 of 6), the
+  registers of the two final netlists have the same names, and ``gatesim`` passes (24 of
+  24). The cause was not found.
+- mutants (open): 25 of 30 again, 19 of 20 in control.
+- Passed: lock, size, bench, design, structure, coverage, placement, equiv, crossings,
+  gatesim, DRC (0 in 245 windows), power (161.5 mW at TT, 96.6 mW in the macros,
+  estimate), parasitics, corners, LVS, grid, IR drop (VSS 1.08%, 7.55 mV), macros,
+  exceptions, constrained, clocks, sdc, routing, goals. The record check writes the
+  figures and compares none; the project's ``runs/signoff.csv`` stays that of the
+  release database.
+
+The release run ended in SIGNOFF FAIL (2 h 11 min): 25 checks passed, record among them
+(17 of 17 items against the figures that the recorded run had written nine minutes
+before in the clone), and mutants, rtl, slack and electrical failed::
+
+   SIGNOFF FAIL emporia_eq (not signed off): 25 passed; failed: mutants, rtl, slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks on ``eco2s``: ``make views`` PASS, SLVT share 24.9% PASS
+(65,147 of 261,706 cells), ``make scan-shift`` PASS (16 chains, both clock outputs, the
+exit), ``make reset-four-state`` PASS (719 cycles, 48 beats), floorplan check PASS
+(52.3%, aspect 1.999), and ``make clock-report`` FAIL at every corner:
+
+.. list-table:: Clock report, ``func``, first ECO database and ``eco2s``
+   :header-rows: 1
+
+   * - figure
+     - first ECO database
+     - ``eco2s``
+   * - insertion SS / TT / FF (ps)
+     - 417.7 / 343.1 / 302.4
+     - 422.4 / 347.0 / 305.7
+   * - skew SS / TT / FF (ps)
+     - 83.1 / 71.5 / 64.3
+     - 87.9 / 75.6 / 67.8
+   * - worst clock-path slew SS / TT / FF (ps), pins over at SS
+     - 101.5 / 96.7 / 96.6, 10
+     - 108.7 / 104.3 / 104.4 at ``clock_star3_29/A``, 11
+   * - *L* ``fft_clk`` / ``dec_clk`` at SS (ps)
+     - 87.8 / 238.7
+     - 106.9 / 263.5
+   * - *M* - *L* ``fft_clk`` / ``dec_clk``, lowest over the corners (ps)
+     - 221.2 / 106.9
+     - 214.9 / 97.2
+
+The budget's candidates were SLVT cells off the clock tree by name (``clock_*`` and the
+``ICG`` cells). That let it take cells on the clock network with other names: the
+clock-output buffers ``u_fft_clock/u_cell`` and ``u_dec_clock/u_cell`` (``BUFx12f``,
+SLVT to RVT), which made *L* of ``fft_clk`` and ``dec_clk`` 19.1 and 24.8 ps later at SS
+(106.9 and 263.5 ps). The extracted parasitics of the 904 clock nets are the same in
+``ecoslew``, ``eco2s`` and the first ECO database, and no ``clock_*`` or ``ICG`` cell
+changed; the setup passes swap flops to SLVT (144 in this pass), whose clock pins load the
+leaves differently, which may account for some of the tree's later figures; the rise of
+the slew at the star-stage input ``clock_star3_29/A`` (driven by ``clock_star1_7_copy``,
+unchanged) is not explained. The budget now leaves every cell that a clock reaches as a
+clock (``7b95997``; its repair, run again on the same database and SPEF, left 1,014 clock-network cells, took the same 2,389 cells back to RVT with the same setup and hold on estimates and kept both clock-output buffers SLVT; it was not routed).
+
+Decision: ``eco2s`` is not the release database. It is better in setup (-45.1 ps
+against -69.1) and in slew (no pin over a limit, against 17 pins at SS), but its clock report is worse at SS and fails
+at TT and FF on the clock-path slew too, and sign-off's ``rtl`` check fails on it (328 of 21,186 registers' next states differ), where it passes on
+the first ECO database, whose final netlist ``equiv`` proves equal to the same synthesized
+one. ``make eco-final`` runs one pass by default again (``ECO_PASSES=1``); two passes stay
+an option until a whole run with the fixed budget shows the clock as in one pass and
+``rtl`` passing.
