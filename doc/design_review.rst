@@ -33,8 +33,9 @@ see ``tb/README.rst``).
        replace N's.
      - serious
      - Halves swap only on release. A symbol that finds no free half is dropped whole
-       and the next one that leaves carries the lost marker. The readout's fields
-       travel with the half. The link rule bounds the time ``out_ready`` may be low.
+       and the next one of the same packet that leaves carries the lost marker. The
+       readout's fields travel with the half. The link rule bounds the time
+       ``out_ready`` may be low.
      - bench ``backpressure`` (just under and just past the bound)
    * - DR-3
      - LTF2 blanked by 25% leaves each stream with the other at -17 dB, while the SNR

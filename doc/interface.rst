@@ -331,7 +331,8 @@ words do not count as tones and may come at any time, inside a symbol too.
      - 0x40000041
      - bits 3:0 ``KP``, bits 7:4 ``KI`` (loop gains as right shifts), bits 31:16
        ``SLOPE_SCALE``, 2^24 over the distance in tones between the means of the lower
-       and the upper pilot group
+       and the upper pilot group. This fits 16 bits where the group means are at least
+       257 tones apart
    * - 0x06
      - ``LTF_SEED``
      - 6:0
@@ -377,8 +378,8 @@ Output beat
    * - 8
      - last beat of the symbol
    * - 7
-     - lost: set on every beat of the first data symbol of the packet that is stored
-       after one was dropped, so the symbol number has skipped
+     - lost: set on every beat of the first data symbol that is stored after one of the
+       same packet was dropped, so the symbol number has skipped
    * - 6
      - error: the symbol has the wrong length (every beat)
    * - 5
@@ -394,7 +395,8 @@ Symbol buffer and backpressure
 
 The symbol buffer has two halves. A training or data symbol takes a free half at its
 start marker and keeps it until it has been used: an LTF1 until its packet's LTF2 has
-closed or the next LTF1 starts, a data symbol until the lanes have read its last tone. A data symbol that finds
+closed or the next LTF1 starts, a data symbol until the lanes have read its last tone.
+A half that a start marker frees is free for that start marker. A data symbol that finds
 no free half at its start marker is dropped whole (its tones are not stored and it
 never leaves, but it counts in the symbol number and runs through the tracker). An LTF1
 that finds no free half is dropped and its packet is untrained. LTF2 is never stored.
@@ -418,17 +420,19 @@ Link rules
   because the arriving tones' urgent prefetches then win the lanes' bank. With one lane it
   takes ``2N + 2`` cycles and up to about ``2N + 650``, because the lane reads each weight
   word once for each stream. A symbol that finds no free half is dropped as above.
-  ``N + 32`` cycles from an LTF2 start marker to
-  the next data symbol's is always enough, because the last weights are written about
-  20 cycles after LTF2's last tone. A data tone that arrives before its weight has been
-  written is equalized with the old weight word. The 16-tone bench case uses exactly
-  this spacing.
-- A data symbol keeps its half until its last beat has been read out, so the decoder
-  may hold ``out_ready`` low as long as every data symbol has left before the start
-  marker of the data symbol after the next one. Past that, that symbol finds no free
-  half and is dropped, as above. With two lanes and *N* = 2048, a symbol needs about
-  2,050 cycles of ``out_ready`` high, so at the 13,056-cycle symbol period the decoder
-  can sustain about 10,900 cycles of ``out_ready`` low in every symbol.
+  A data symbol whose start marker comes at least 32 cycles after LTF2's last tone uses
+  the new weights throughout, because the last weights are written about 20 cycles after
+  that tone. A data tone that arrives before its weight has been written is equalized
+  with the old weight word. The first data symbol of the 16-tone bench case starts 33
+  cycles after LTF2's last tone.
+- A data symbol keeps its half until the lanes have read its last tone, before its last
+  beat leaves, so the decoder may hold ``out_ready`` low as long as every data symbol has
+  left before the start marker of the data symbol after the next one, and at most one
+  data symbol still waits to leave when an LTF1 starts. Past that, that symbol or the
+  LTF1 finds no free half and is dropped, as above. With two lanes and *N* = 2048, a
+  symbol needs about 2,050 cycles of ``out_ready`` high, so at the 13,056-cycle symbol
+  period the decoder can sustain about 10,900 cycles of ``out_ready`` low in every
+  symbol.
 - The last data symbol of a packet must have left before the next packet's LTF2 opens,
   because LTF2 replaces the weights that its readout uses.
 - A data symbol must close at least 20 cycles after the previous data symbol closed,
@@ -445,7 +449,9 @@ high), with ``out_ready`` high and the lanes idle. It is at most 40 cycles.
 
 *Symbol cycles* is the number of cycles from a symbol's first beat to its last beat,
 both included, with ``out_ready`` high and *N* = 2048. It is at most 2,100 cycles with
-two lanes.
+two lanes, except where the tone-mapper distance is a multiple of 8 and the next symbol
+arrives during the readout. There it can reach 2,331 cycles (*N* + 283, see the link
+rules).
 
 The bench prints both as ``FIGURE latency_cycles N`` (the largest in the run) and
 ``FIGURE symbol_cycles N`` (the largest in the run).
@@ -472,8 +478,8 @@ follows, so none of them shows at the ports except where this section says so.
        whatever the order.
    * - buffer half
      - a symbol's start marker while both halves are taken
-     - A data symbol is dropped whole and the next one stored carries the lost
-       marker. An LTF1 is dropped and its packet is untrained.
+     - A data symbol is dropped whole, and the next one of the same packet that is
+       stored carries the lost marker. An LTF1 is dropped and its packet is untrained.
    * - configuration
      - a configuration word while a packet or a readout is under way
      - The word goes to the shadow copy and takes effect at the next LTF1 start

@@ -186,7 +186,8 @@ the training symbols carried at unit amplitude.
 A packet is trained when its LTF1 and its LTF2 were both received at the right length,
 LTF1 was stored (it found a free half), LTF2 followed LTF1 with no data symbol between,
 and ``b1`` and ``b2`` are both at most ``BLANK_LIMIT``. Reset, and every LTF1 start
-marker, make the packet untrained until its LTF2 closes. A data symbol of an untrained
+marker, make the packet untrained until its LTF2 closes. An LTF2 that follows a data
+symbol or another LTF2 leaves the packet untrained. A data symbol of an untrained
 packet leaves with zero points, reliability 0, both weak flags and the untrained
 marker. Training writes the weight banks only while LTF2 arrives, so the weights of
 tones that a short LTF2 did not reach keep old values, which no trained packet uses.
@@ -203,9 +204,10 @@ For each stream *s* of a tone with weights ``w`` and samples ``y0``, ``y1``:
 - ``x'_s = sat_18(x_s >> 6)``, each part
 
 Pilot positions must be at least two tones apart, because one equalizer serves both
-streams of a pilot in two cycles. A pilot tone that arrives right after the tone of a
-pilot that was taken is ignored, and this also holds across a symbol boundary (a pilot at
-tone 0 right after a symbol that ended on a pilot tone).
+streams of a pilot in two cycles. A pilot tone is ignored where the data tone before it
+was a pilot that was taken, however many cycles earlier and also across a symbol boundary
+(a pilot at tone 0 after a symbol that ended on a pilot tone). Only data tones count, and
+every LTF1 start marker clears the condition.
 
 For each pilot *i* received in a data symbol, ``c_i`` is the sum over both streams of
 ``x'_s``, negated where ``PILOT_SIGN`` gives -1. ``S_lo`` is the sum of ``c_i`` over
