@@ -171,7 +171,6 @@ module emporia_eq #(
   logic                   item_post_close;
   logic                   item_post_coast;
   logic                   item_packet;
-  logic                   item_break;
   logic [10:0]            item_next;
 
   eq_ingress u_ingress (
@@ -235,7 +234,6 @@ module emporia_eq #(
     .item_post_close     (item_post_close),
     .item_post_coast     (item_post_coast),
     .item_packet         (item_packet),
-    .item_break          (item_break),
     .item_next           (item_next)
   );
 
@@ -332,6 +330,7 @@ module emporia_eq #(
   logic         ev_stored;
   logic         ev_half;
   logic         close_valid;
+  logic         close_first;
   logic         close_coast;
   logic [7:0]   close_blank;
   logic         close_stored;
@@ -365,10 +364,12 @@ module emporia_eq #(
     .item_post_close    (item_post_close),
     .item_post_coast    (item_post_coast),
     .item_packet        (item_packet),
-    .item_break         (item_break),
     .item_next          (item_next),
+    .train_valid        (train_valid),
+    .train_tone         (train_tone),
     .write_valid        (weight_valid),
     .write_tone         (weight_tone),
+    .write_word         (weight_word),
     .lane_valid         (next_read_valid),
     .lane_bank          (next_read_bank),
     .lane_select        (weight_select),
@@ -391,6 +392,7 @@ module emporia_eq #(
     .ev_stored          (ev_stored),
     .ev_half            (ev_half),
     .close_valid        (close_valid),
+    .close_first        (close_first),
     .close_coast        (close_coast),
     .close_blank        (close_blank),
     .close_stored       (close_stored),
@@ -459,6 +461,7 @@ module emporia_eq #(
     .tone_snr0      (ev_weights[119:112]),
     .tone_snr1      (ev_weights[127:120]),
     .close_valid    (close_valid),
+    .close_first    (close_first),
     .close_stored   (close_stored),
     .half_blank     (half_blank),
     .half_weak_limit(half_weak_limit),

@@ -110,6 +110,21 @@ module eq_egress #(
     end
   end
 
+  // Checks, from the first reset on
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge fifo_clk) begin
+    if (reset_seen && !rst) begin
+      assert (!(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)));
+    end
+  end
+
   // The FIFO clock runs only when a beat moves.
   assign busy = arrival_valid || (!fifo_empty && accept);
 

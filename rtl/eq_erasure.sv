@@ -18,6 +18,7 @@ module eq_erasure #(
   input  logic [7:0]      tone_snr0,
   input  logic [7:0]      tone_snr1,
   input  logic            close_valid,
+  input  logic            close_first,
   input  logic            close_stored,
   input  logic [1:0][7:0] half_blank,
   input  logic [1:0][6:0] half_weak_limit,
@@ -37,6 +38,7 @@ module eq_erasure #(
   logic [7:0]      arrive_snr0;
   logic [7:0]      arrive_snr1;
   logic            arrive_close;
+  logic            arrive_first;
   logic            arrive_tone_stored;
   logic            arrive_close_stored;
   logic [1:0][7:0] arrive_blank;
@@ -53,6 +55,7 @@ module eq_erasure #(
   end
 
   always_ff @(posedge clk) begin
+    arrive_first <= close_first;
     arrive_tone_stored <= tone_stored;
     arrive_close_stored <= close_stored;
     arrive_half <= tone_half;
@@ -66,6 +69,7 @@ module eq_erasure #(
   // Blanking loss
   logic        loss_valid;
   logic        loss_close;
+  logic        loss_first;
   logic        loss_half;
   logic [10:0] loss_index;
   logic [7:0]  loss_snr0;
@@ -83,6 +87,7 @@ module eq_erasure #(
   end
 
   always_ff @(posedge clk) begin
+    loss_first <= arrive_first;
     loss_half <= arrive_half;
     loss_index <= arrive_index;
     loss_snr0 <= arrive_snr0;
@@ -111,17 +116,22 @@ module eq_erasure #(
   logic        pack_half;
   logic [10:0] pack_tone;
   logic [63:0] pack_word;
+  logic        split;
   logic [63:0] merged_word;
   logic        write_now;
   logic        write_half;
   logic [10:0] write_tone;
   logic [63:0] write_word;
 
+  // A close by a start marker can come with the next symbol's first tone. The close
+  // belongs to the partial word before it, and the tone starts a new one.
+  assign split = loss_valid && loss_close && loss_first;
+
   // Each slot is written through a constant slice. A variable-offset slice on the left
   // comes out of Yosys as a part-select with a negative base, and Verilator reads that
   // at base 0.
   always_comb begin
-    merged_word = pack_word;
+    merged_word = split ? '0 : pack_word;
     for (int slot = 0; slot < 4; slot++) begin
       if (loss_valid && loss_index[1:0] == 2'(slot)) begin
         merged_word[16 * slot +: 16] = tone_field;
@@ -135,7 +145,10 @@ module eq_erasure #(
     write_half = pack_half;
     write_tone = pack_tone;
     write_word = merged_word;
-    if (loss_valid) begin
+    if (split) begin
+      write_now = pack_valid;
+      write_word = pack_word;
+    end else if (loss_valid) begin
       write_now = loss_index[1:0] == 2'd3 || loss_close;
       write_half = loss_half;
       write_tone = loss_index;
@@ -147,6 +160,8 @@ module eq_erasure #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pack_valid <= 1'b0;
+    end else if (split) begin
+      pack_valid <= 1'b1;
     end else if (write_now) begin
       pack_valid <= 1'b0;
     end else if (loss_valid) begin
@@ -155,12 +170,12 @@ module eq_erasure #(
   end
 
   always_ff @(posedge clk) begin
-    if (write_now) begin
-      pack_word <= '0;
-    end else if (loss_valid) begin
+    if (split || (loss_valid && !write_now)) begin
       pack_word <= merged_word;
       pack_half <= loss_half;
       pack_tone <= loss_index;
+    end else if (write_now) begin
+      pack_word <= '0;
     end
   end
 
@@ -172,6 +187,15 @@ module eq_erasure #(
   always_ff @(posedge clk) begin
     if (write_now) begin
       macro_wdata <= write_word;
+    end
+  end
+
+  // Checks, from the first reset on
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
     end
   end
 
@@ -225,6 +249,12 @@ module eq_erasure #(
       always_ff @(posedge clk) begin
         if (read_done) begin
           capture[2 * h + m] <= rdata;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (reset_seen && !rst) begin
+          assert (!(select_write && select_read));
         end
       end
     end

@@ -77,7 +77,6 @@ module eq_ingress (
   output logic                   item_post_close,
   output logic                   item_post_coast,
   output logic                   item_packet,
-  output logic                   item_break,
   output logic [10:0]            item_next
 );
 
@@ -465,12 +464,10 @@ module eq_ingress (
     end
   end
 
-  // Queue items for data symbols, closes and packet starts
-  // The prefetch expects the tones of a symbol in order. We keep its expected index
-  // here and send the comparison and the next expected index with each item.
+  // Queue items for data symbols, closes and packet starts, each with the tone that
+  // the prefetch should expect next
   logic        data_tone;
   logic        data_pre_close;
-  logic [10:0] expected_index;
   logic [11:0] successor;
   logic [10:0] next_expected;
 
@@ -478,14 +475,6 @@ module eq_ingress (
   assign data_pre_close = pre_close && open_type == SYMBOL_DATA;
   assign successor = {1'b0, tone_index[10:0]} + 12'd1;
   assign next_expected = (closing || successor == tone_count) ? 11'd0 : successor[10:0];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      expected_index <= '0;
-    end else if (data_tone) begin
-      expected_index <= next_expected;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -514,7 +503,6 @@ module eq_ingress (
     item_post_close <= data_tone && closing;
     item_post_coast <= !right_length || !trained;
     item_packet <= config_activate;
-    item_break <= data_tone && tone_index[10:0] != expected_index;
     item_next <= next_expected;
   end
 

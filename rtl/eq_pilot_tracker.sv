@@ -39,7 +39,7 @@ module eq_pilot_tracker (
   // Pilot spacing
   // A pilot holds the equalizer for its own cycle and the next, so a pilot event
   // right after a taken pilot is dropped. The flag only moves on events, which makes
-  // the rule depend on the event order alone.
+  // the rule depend on the event order alone, and a packet start clears it.
   logic pilot_taken;
   logic take_pilot;
 
@@ -50,6 +50,8 @@ module eq_pilot_tracker (
       pilot_taken <= 1'b0;
     end else if (ev_valid) begin
       pilot_taken <= take_pilot;
+    end else if (packet_start) begin
+      pilot_taken <= 1'b0;
     end
   end
 

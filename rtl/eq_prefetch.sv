@@ -1,10 +1,11 @@
 // Weight prefetch for data tones, and the ordered event stream behind it.
-// Items from ingress wait in a short queue, and a tone leaves as soon as its weight word
-// is in the reorder buffer, whose entry e holds a tagged word of bank e. We fetch the
-// queued tones and the tones expected next (up to eight, one per bank), queued ones
-// first as urgent reads. A start marker that breaks the tone sequence ends the window
-// until the tones before it have left. A fetch leaves from a register for the banks
-// across the die, and its word is back in the reorder buffer four cycles later.
+// Items from ingress wait in a short queue and leave in order, a tone once its weight word
+// is in the reorder buffer. Entry e of that buffer serves the queue slot whose low bits are
+// e among the first eight, so the entries follow the queued tones and then the tones
+// expected next, whatever their banks. A weight write for a wanted tone goes straight into
+// its entry, and a tone whose weight is still being written waits for it, so that every
+// user of a tone sees the same word. Closes leave at least 20 cycles apart, as the tracker
+// needs, and a start marker's close goes out with the item that it arrived with.
 module eq_prefetch #(
   parameter int DEPTH = 16
 ) (
@@ -32,12 +33,14 @@ module eq_prefetch #(
   input  logic              item_post_close,
   input  logic              item_post_coast,
   input  logic              item_packet,
-  input  logic              item_break,
   input  logic [10:0]       item_next,
 
-  // Weight banks
+  // Weight unit and weight banks
+  input  logic              train_valid,
+  input  logic [10:0]       train_tone,
   input  logic              write_valid,
   input  logic [10:0]       write_tone,
+  input  logic [127:0]      write_word,
   input  logic              lane_valid,
   input  logic [2:0]        lane_bank,
   input  logic [7:0]        lane_select,
@@ -64,6 +67,7 @@ module eq_prefetch #(
   output logic              ev_stored,
   output logic              ev_half,
   output logic              close_valid,
+  output logic              close_first,
   output logic              close_coast,
   output logic [7:0]        close_blank,
   output logic              close_stored,
@@ -80,6 +84,12 @@ module eq_prefetch #(
   localparam logic [1:0] ENTRY_FREE = 2'd0;
   localparam logic [1:0] ENTRY_PENDING = 2'd1;
   localparam logic [1:0] ENTRY_FULL = 2'd2;
+
+  // A queued tone this close to the head is fetched even against the lanes, because its
+  // word takes five cycles to come back.
+  localparam int CRITICAL_POSITION = 5;
+
+  localparam int CLOSE_SPACING = 20;
 
   // Queue
   logic [DEPTH-1:0]        slot_tone;
@@ -100,25 +110,14 @@ module eq_prefetch #(
   logic [DEPTH-1:0]        slot_post_close;
   logic [DEPTH-1:0]        slot_post_coast;
   logic [DEPTH-1:0]        slot_packet;
-  logic [DEPTH-1:0]        slot_break;
 
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS:0]   count;
   logic                    pre_done;
-  logic [10:0]             arrive_next;
 
   logic                    push;
   logic                    pop;
-  logic                    head_valid;
-  logic                    head_pre;
-  logic                    head_rest;
-  logic [10:0]             head_index;
-  logic [2:0]              head_entry;
-  logic                    head_ready;
-  logic                    emit_pre;
-  logic                    emit_packet;
-  logic                    emit_tone;
 
   assign push = item_valid;
 
@@ -142,7 +141,6 @@ module eq_prefetch #(
       slot_post_close[tail] <= item_post_close;
       slot_post_coast[tail] <= item_post_coast;
       slot_packet[tail] <= item_packet;
-      slot_break[tail] <= item_break;
     end
   end
 
@@ -151,7 +149,6 @@ module eq_prefetch #(
       head <= '0;
       tail <= '0;
       count <= '0;
-      arrive_next <= '0;
     end else begin
       if (push) begin
         tail <= tail + 1'b1;
@@ -164,175 +161,133 @@ module eq_prefetch #(
       end else if (pop && !push) begin
         count <= count - 1'b1;
       end
-      if (push && item_tone) begin
-        arrive_next <= item_next;
+    end
+  end
+
+  // Tones expected after the newest item: its successor and the eight after it, wrapped
+  // at the plan's end. After a packet start or a close by a start marker the next data
+  // tone is tone 0.
+  logic [10:0]      expected_base;
+  logic [8:0][10:0] expected_tone;
+
+  assign expected_base = item_tone ? item_next : 11'd0;
+
+  always_ff @(posedge clk) begin
+    logic [11:0] sum;
+    if (rst) begin
+      for (int k = 0; k < 9; k++) begin
+        expected_tone[k] <= 11'(k);
+      end
+    end else if (push) begin
+      for (int k = 0; k < 9; k++) begin
+        sum = {1'b0, expected_base} + 12'(k);
+        expected_tone[k] <= (sum >= tone_count) ? 11'(sum - tone_count) : sum[10:0];
       end
     end
   end
 
-  // Window of wanted tones, the first run of queued tones and then the expected ones.
-  // It is registered for timing and lags the queue by a cycle. The tags make a fetch
-  // for a stale window harmless.
-  logic [10:0] scan_base;
-  logic [3:0]  scan_run;
-  logic        scan_ended;
-  logic [2:0]  window_first;
-
-  always_comb begin
-    logic found;
-    logic [POINTER_BITS-1:0] slot;
-
-    found = 1'b0;
-    scan_ended = 1'b0;
-    scan_base = arrive_next;
-    scan_run = '0;
-    for (int i = 0; i < 8; i++) begin
-      slot = head + POINTER_BITS'(i);
-      if ((POINTER_BITS + 1)'(i) < count && slot_tone[slot] && !scan_ended) begin
-        if (!found) begin
-          found = 1'b1;
-          scan_base = slot_index[slot];
-          scan_run = 4'd1;
-        end else if (slot_break[slot]) begin
-          scan_ended = 1'b1;
-        end else begin
-          scan_run = scan_run + 4'd1;
-        end
-        if (slot_post_close[slot]) begin
-          scan_ended = 1'b1;
-        end
-      end
-    end
-  end
-
-  // Reorder buffer entries, one per bank, and the tone each one should hold
-  logic [7:0][1:0]  entry_state;
-  logic [7:0][10:0] entry_tag;
-  logic [7:0][10:0] entry_wanted_tone;
-  logic [7:0]       entry_in_window;
-  logic [7:0]       entry_arrived;
-  logic [7:0]       entry_needed;
-
-  logic [7:0][10:0] scan_wanted_tone;
-  logic [7:0]       scan_in_window;
+  // Window: entry e wants the tone of the slot among the first eight whose low bits are e,
+  // or the expected tone that will fill it. It is registered for timing, and the head's
+  // entry already looks one slot further where the head leaves, so that the window moves
+  // with the queue. The tags make a fetch for a stale window harmless.
+  logic [7:0]       scan_valid;
+  logic [7:0][10:0] scan_tone;
   logic [7:0]       scan_arrived;
 
-  // Entry e wants the first tone from the base on that falls in bank e, which lies in
-  // the base's block of eight tones or in the next one. The tone count is a multiple of
-  // 8, so the wrap at the plan's end only moves the block number, and we work out both
-  // candidate blocks once rather than a full add, compare and subtract per entry.
-  logic [8:0] tone_blocks;
-  logic [8:0] base_block;
-  logic [8:0] next_block;
-  logic [8:0] base_block_wrapped;
-  logic [8:0] next_block_wrapped;
-
-  assign tone_blocks = tone_count[11:3];
-  assign base_block = {1'b0, scan_base[10:3]};
-  assign next_block = base_block + 9'd1;
-  assign base_block_wrapped = (base_block >= tone_blocks) ? base_block - tone_blocks : base_block;
-  assign next_block_wrapped = (next_block >= tone_blocks) ? next_block - tone_blocks : next_block;
-
   always_comb begin
-    logic [2:0]  offset;
-    logic [3:0]  length;
-    length = (!scan_ended || scan_run > 4'd8) ? 4'd8 : scan_run;
+    logic [3:0]              position;
+    logic [POINTER_BITS-1:0] slot;
+    logic [3:0]              ahead;
     for (int e = 0; e < 8; e++) begin
-      offset = 3'(e) - scan_base[2:0];
-      scan_wanted_tone[e] = (3'(e) < scan_base[2:0]) ? {next_block_wrapped[7:0], 3'(e)} : {base_block_wrapped[7:0], 3'(e)};
-      scan_in_window[e] = {1'b0, offset} < length;
-      scan_arrived[e] = {1'b0, offset} < scan_run;
+      position = {1'b0, 3'(e) - head[2:0]};
+      if (pop && position == 4'd0) begin
+        position = 4'd8;
+      end
+      slot = head + POINTER_BITS'(position);
+      ahead = position - count[3:0];
+      if ((POINTER_BITS + 1)'(position) < count) begin
+        scan_valid[e] = slot_tone[slot];
+        scan_tone[e] = slot_index[slot];
+        scan_arrived[e] = 1'b1;
+      end else begin
+        scan_valid[e] = 1'b1;
+        scan_tone[e] = expected_tone[ahead];
+        scan_arrived[e] = 1'b0;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      window_first <= '0;
-      entry_in_window <= '0;
-      entry_arrived <= '0;
-    end else begin
-      window_first <= scan_base[2:0];
-      entry_in_window <= scan_in_window;
-      entry_arrived <= scan_arrived;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    entry_wanted_tone <= scan_wanted_tone;
-  end
-
-  // The tone after a full window, for the entry of a head tone that leaves. The window
-  // only shows that entry free a cycle after the pop, and without this step the
-  // four-cycle return leaves the fetches no slack against one tone a cycle.
-  logic [10:0] window_next_tone;
-  logic        window_full;
-  logic        popped;
-  logic [2:0]  popped_entry;
-  logic        step;
-  logic [2:0]  oldest;
+  logic [7:0]       want_valid;
   logic [7:0][10:0] want_tone;
   logic [7:0]       want_arrived;
+  logic [2:0]       oldest;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      window_full <= 1'b0;
-      popped <= 1'b0;
+      want_valid <= '0;
+      want_arrived <= '0;
+      oldest <= '0;
     end else begin
-      window_full <= !scan_ended;
-      popped <= emit_tone;
+      want_valid <= scan_valid;
+      want_arrived <= scan_arrived;
+      oldest <= head[2:0] + 3'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    window_next_tone <= {next_block_wrapped[7:0], scan_base[2:0]};
-    popped_entry <= head_entry;
+    want_tone <= scan_tone;
   end
 
-  assign step = popped && window_full;
-  assign oldest = step ? window_first + 3'd1 : window_first;
+  // Reorder buffer entries
+  logic [7:0][1:0]   entry_state;
+  logic [7:0][10:0]  entry_tag;
+  logic [7:0][127:0] entry_word;
+  logic [7:0]        entry_needed;
+  logic [7:0]        entry_forward;
 
   always_comb begin
-    want_tone = entry_wanted_tone;
-    want_arrived = entry_arrived;
-    if (step) begin
-      want_tone[popped_entry] = window_next_tone;
-      want_arrived[popped_entry] = 1'b0;
-    end
     for (int e = 0; e < 8; e++) begin
-      entry_needed[e] = entry_in_window[e]
-                        && !(entry_state[e] != ENTRY_FREE && entry_tag[e] == want_tone[e]);
+      entry_needed[e] = want_valid[e] && !(entry_state[e] != ENTRY_FREE && entry_tag[e] == want_tone[e]);
+      entry_forward[e] = write_valid
+                         && ((entry_state[e] != ENTRY_FREE && entry_tag[e] == write_tone)
+                             || (want_valid[e] && want_tone[e] == write_tone));
     end
   end
 
-  // Fetch choice: the oldest arrived tone, else the oldest expected one on a bank that
-  // neither the write nor the lanes take next cycle. The entry chosen last cycle is
-  // left out, because its grant only shows now.
+  // Fetch choice: the nearest arrived tone that must be fetched now to be back in time,
+  // whatever the lanes ask for, else the nearest other wanted tone on a bank that the
+  // lanes do not ask for next. Neither takes the write's bank, and the entry chosen last
+  // cycle is left out, because its grant only shows now.
   logic        fetch_valid;
   logic [10:0] fetch_tone;
+  logic [2:0]  fetch_entry;
   logic        fetch_grant;
   logic [2:0]  write_bank;
-  logic        urgent_found;
-  logic [2:0]  urgent_entry;
+  logic        critical_found;
+  logic [2:0]  critical_entry;
   logic        ordinary_found;
   logic [2:0]  ordinary_entry;
   logic        choice_valid;
   logic [2:0]  choice_entry;
+  logic [10:0] choice_tone;
 
   assign write_bank = write_tone[2:0];
 
   always_comb begin
     logic [2:0] e;
-    urgent_found = 1'b0;
-    urgent_entry = '0;
+    logic [2:0] bank;
+    critical_found = 1'b0;
+    critical_entry = '0;
     ordinary_found = 1'b0;
     ordinary_entry = '0;
-    for (int o = 7; o >= 0; o--) begin
-      e = oldest + 3'(o);
-      if (entry_needed[e] && !(write_valid && write_bank == e) && !(fetch_valid && fetch_tone[2:0] == e)) begin
-        if (want_arrived[e]) begin
-          urgent_found = 1'b1;
-          urgent_entry = e;
-        end else if (!(lane_valid && lane_bank == e)) begin
+    for (int p = 7; p >= 0; p--) begin
+      e = oldest + 3'(p);
+      bank = want_tone[e][2:0];
+      if (entry_needed[e] && !(write_valid && write_bank == bank) && !(fetch_valid && fetch_entry == e)) begin
+        if (want_arrived[e] && p <= CRITICAL_POSITION) begin
+          critical_found = 1'b1;
+          critical_entry = e;
+        end else if (!(lane_valid && lane_bank == bank)) begin
           ordinary_found = 1'b1;
           ordinary_entry = e;
         end
@@ -340,8 +295,9 @@ module eq_prefetch #(
     end
   end
 
-  assign choice_valid = urgent_found || ordinary_found;
-  assign choice_entry = urgent_found ? urgent_entry : ordinary_entry;
+  assign choice_valid = critical_found || ordinary_found;
+  assign choice_entry = critical_found ? critical_entry : ordinary_entry;
+  assign choice_tone = want_tone[choice_entry];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -350,42 +306,30 @@ module eq_prefetch #(
       fetch_select <= '0;
     end else begin
       fetch_valid <= choice_valid;
-      fetch_urgent <= urgent_found;
-      fetch_select <= choice_valid ? 8'(1 << choice_entry) : 8'd0;
+      fetch_urgent <= critical_found;
+      fetch_select <= choice_valid ? 8'(1 << choice_tone[2:0]) : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_tone <= want_tone[choice_entry];
-    fetch_address <= want_tone[choice_entry][10:3];
+    fetch_tone <= choice_tone;
+    fetch_entry <= choice_entry;
+    fetch_address <= choice_tone[10:3];
   end
 
   // The write went to another bank, and the lanes only win an ordinary fetch.
   assign fetch_grant = fetch_valid && (fetch_urgent || (lane_select & fetch_select) == '0);
 
-  // The banks serve each write a cycle after it is seen here.
-  logic        write_served;
-  logic [10:0] write_served_tone;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_served <= 1'b0;
-    end else begin
-      write_served <= write_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    write_served_tone <= write_tone;
-  end
-
   // Returns: the merged word reaches the reorder buffer three cycles after the grant
   logic        return1_valid;
   logic [10:0] return1_tone;
+  logic [2:0]  return1_entry;
   logic        return2_valid;
   logic [10:0] return2_tone;
+  logic [2:0]  return2_entry;
   logic        return3_valid;
   logic [10:0] return3_tone;
+  logic [2:0]  return3_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -401,15 +345,30 @@ module eq_prefetch #(
 
   always_ff @(posedge clk) begin
     return1_tone <= fetch_tone;
+    return1_entry <= fetch_entry;
     return2_tone <= return1_tone;
+    return2_entry <= return1_entry;
     return3_tone <= return2_tone;
+    return3_entry <= return2_entry;
   end
 
-  logic [7:0][127:0] entry_word;
+  // A returned word fills its entry only if the entry still waits for it. A write puts
+  // the new word in at once, and a read that left before the write then comes back to a
+  // full entry and is dropped.
+  logic [7:0] entry_return;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      entry_return[e] = return3_valid && return3_entry == 3'(e) && entry_state[e] == ENTRY_PENDING
+                        && entry_tag[e] == return3_tone;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
-      if (return3_valid && return3_tone[2:0] == 3'(e)) begin
+      if (entry_forward[e]) begin
+        entry_word[e] <= write_word;
+      end else if (entry_return[e]) begin
         entry_word[e] <= fetch_word;
       end
     end
@@ -420,35 +379,76 @@ module eq_prefetch #(
       entry_state <= '0;
       entry_tag <= '0;
     end else begin
-      if (return3_valid && entry_state[return3_tone[2:0]] == ENTRY_PENDING
-          && entry_tag[return3_tone[2:0]] == return3_tone) begin
-        entry_state[return3_tone[2:0]] <= ENTRY_FULL;
+      for (int e = 0; e < 8; e++) begin
+        if (entry_forward[e]) begin
+          entry_state[e] <= ENTRY_FULL;
+          entry_tag[e] <= write_tone;
+        end else if (fetch_grant && fetch_entry == 3'(e)) begin
+          entry_state[e] <= ENTRY_PENDING;
+          entry_tag[e] <= fetch_tone;
+        end else if (entry_return[e]) begin
+          entry_state[e] <= ENTRY_FULL;
+        end
       end
-      if (fetch_grant) begin
-        entry_state[fetch_tone[2:0]] <= ENTRY_PENDING;
-        entry_tag[fetch_tone[2:0]] <= fetch_tone;
-      end
+    end
+  end
 
-      // a new weight word makes the buffered one stale, including one still in flight
-      if (write_served && entry_tag[write_served_tone[2:0]] == write_served_tone) begin
-        entry_state[write_served_tone[2:0]] <= ENTRY_FREE;
+  // Weights still being written: the LTF2 tones from the one after the last write up to
+  // the last one sent to the weight unit. Both run in tone order.
+  logic [11:0] written_end;
+  logic [11:0] trained_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_end <= '0;
+      trained_end <= '0;
+    end else begin
+      if (write_valid) begin
+        written_end <= {1'b0, write_tone} + 12'd1;
+      end
+      if (train_valid) begin
+        trained_end <= {1'b0, train_tone} + 12'd1;
+        if (train_tone == '0) begin
+          written_end <= '0;
+        end
       end
     end
   end
 
   // Head of the queue
+  logic              head_valid;
+  logic              head_pre;
+  logic              head_post;
+  logic [10:0]       head_index;
+  logic [2:0]        head_entry;
+  logic              head_writing;
+  logic              head_ready;
+  logic [4:0]        close_wait;
+  logic              close_free;
+  logic              rest_go;
+  logic              pre_go;
+  logic              emit_pre;
+  logic              emit_tone;
+  logic              emit_packet;
+
   assign head_valid = count != '0;
   assign head_pre = slot_pre_close[head] && !pre_done;
-  assign head_rest = slot_tone[head] || slot_packet[head];
+  assign head_post = slot_post_close[head];
   assign head_index = slot_index[head];
-  assign head_entry = head_index[2:0];
-  assign head_ready = entry_state[head_entry] == ENTRY_FULL && entry_tag[head_entry] == head_index;
+  assign head_entry = head[2:0];
+  assign head_writing = {1'b0, head_index} >= written_end && {1'b0, head_index} < trained_end;
+  assign head_ready = entry_state[head_entry] == ENTRY_FULL && entry_tag[head_entry] == head_index && !head_writing;
+  assign close_free = close_wait == '0;
 
-  // A start marker that closes a data symbol gives its close a cycle of its own.
-  assign emit_pre = head_valid && head_pre;
-  assign emit_packet = head_valid && !head_pre && slot_packet[head];
-  assign emit_tone = head_valid && !head_pre && slot_tone[head] && head_ready;
-  assign pop = (emit_pre && !head_rest) || emit_packet || emit_tone;
+  // A start marker's close goes first, in a cycle of its own only where the rest of its
+  // item must wait. A tone that also closes its own symbol waits for the spacing.
+  assign pre_go = !head_pre || close_free;
+  assign rest_go = slot_packet[head]
+                   || (slot_tone[head] && head_ready && !(head_post && (head_pre || !close_free)));
+  assign emit_pre = head_valid && head_pre && close_free;
+  assign emit_tone = head_valid && pre_go && slot_tone[head] && rest_go;
+  assign emit_packet = head_valid && pre_go && slot_packet[head];
+  assign pop = head_valid && pre_go && (rest_go || !(slot_tone[head] || slot_packet[head]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -460,15 +460,27 @@ module eq_prefetch #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_wait <= '0;
+    end else if (emit_pre || (emit_tone && head_post)) begin
+      close_wait <= 5'(CLOSE_SPACING - 1);
+    end else if (!close_free) begin
+      close_wait <= close_wait - 1'b1;
+    end
+  end
+
   // Event register
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_valid <= 1'b0;
       close_valid <= 1'b0;
+      close_first <= 1'b0;
       packet_start <= 1'b0;
     end else begin
       ev_valid <= emit_tone;
-      close_valid <= emit_pre || (emit_tone && slot_post_close[head]);
+      close_valid <= emit_pre || (emit_tone && head_post);
+      close_first <= emit_pre;
       packet_start <= emit_packet;
     end
   end
@@ -480,7 +492,7 @@ module eq_prefetch #(
     ev_sign <= slot_sign[head];
     ev_weights <= entry_word[head_entry];
     ev_tone <= slot_samples[head];
-    ev_index <= slot_index[head];
+    ev_index <= head_index;
     ev_stored <= slot_stored[head];
     ev_half <= slot_half[head];
     if (emit_pre) begin
@@ -508,6 +520,21 @@ module eq_prefetch #(
       tracker_ki <= ki;
       tracker_slope_scale <= slope_scale;
       tracker_coast_limit <= coast_limit;
+    end
+  end
+
+  // Checks, from the first reset on
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (!(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)));
     end
   end
 

@@ -26,6 +26,15 @@ module eq_symbol_buffer (
   logic [7:0][95:0] capture;
   logic [7:0]       lane_hit;
 
+  // Checks, from the first reset on
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic [95:0] wdata;
 
@@ -94,6 +103,14 @@ module eq_symbol_buffer (
       always_ff @(posedge clk) begin
         if (read_done) begin
           capture[4 * h + b] <= rdata[95:0];
+        end
+      end
+
+      // A half serves one user at a time.
+      always_ff @(posedge clk) begin
+        if (reset_seen && !rst) begin
+          assert (!(select_write && (select_train || select_lane)));
+          assert (!(select_train && select_lane));
         end
       end
     end

@@ -73,7 +73,7 @@ def erasure_case(rng, tones_wanted):
     def line(tone=None, close=False, read=None):
         tone_fields = ["1", f"{tone[0]:x}", f"{tone[1]:x}", f"{tone[2]:x}", f"{tone[3]:x}"] if tone else ["0"] * 5
         read_fields = ["1", f"{read[0]:x}", f"{read[1]:x}"] if read else ["0", "0", "0"]
-        lines.append(" ".join(tone_fields + [str(int(close)), f"{blank[0]:x}", f"{blank[1]:x}",
+        lines.append(" ".join(tone_fields + [f"{int(close):x}", f"{blank[0]:x}", f"{blank[1]:x}",
                                              f"{weak[0]:x}", f"{weak[1]:x}"] + read_fields))
 
     while tested < tones_wanted:
@@ -92,7 +92,11 @@ def erasure_case(rng, tones_wanted):
             for _ in range(rng.choice([0, 0, 0, 1, 3])):
                 line()
             line(tone=(half, t, snr[0], snr[1]), close=(t == count - 1 and not late_close))
-        if late_close:
+        if late_close and rng.random() < 0.5:
+            # the close comes with the first tone of a one-tone symbol in the other half
+            line(tone=(1 - half, 0, rng.randrange(256), rng.randrange(256)), close=2)
+            line(close=True)
+        elif late_close:
             line(close=True)
         # the last word reaches its macro three cycles after the close
         line()

@@ -12,6 +12,7 @@ module eq_erasure_tb;
   logic [7:0]      tone_snr0 = '0;
   logic [7:0]      tone_snr1 = '0;
   logic            close_valid = 1'b0;
+  logic            close_first = 1'b0;
   logic            close_stored = 1'b1;
   logic [1:0][7:0] half_blank = '0;
   logic [1:0][6:0] half_weak_limit = '0;
@@ -64,7 +65,9 @@ module eq_erasure_tb;
         tone_index <= fields[2][10:0];
         tone_snr0 <= fields[3][7:0];
         tone_snr1 <= fields[4][7:0];
-        close_valid <= fields[5][0];
+        // 2: a start marker's close that comes with the next symbol's first tone
+        close_valid <= fields[5][0] || fields[5][1];
+        close_first <= fields[5][1];
         half_blank <= {fields[7][7:0], fields[6][7:0]};
         half_weak_limit <= {fields[9][6:0], fields[8][6:0]};
         read_valid <= fields[10][0];
@@ -73,6 +76,7 @@ module eq_erasure_tb;
       end else begin
         tone_valid <= 1'b0;
         close_valid <= 1'b0;
+        close_first <= 1'b0;
         read_valid <= 1'b0;
         drain <= drain + 1;
         if (drain == READ_LATENCY) begin

@@ -23,8 +23,9 @@ module eq_prefetch_tb;
   logic              item_post_close = 1'b0;
   logic              item_post_coast = 1'b0;
   logic              item_packet = 1'b0;
-  logic              item_break = 1'b0;
   logic [10:0]       item_next = '0;
+  logic              train_valid = 1'b0;
+  logic [10:0]       train_tone = '0;
   logic              write_valid = 1'b0;
   logic [10:0]       write_tone = '0;
   logic [127:0]      write_word = '0;
@@ -56,6 +57,7 @@ module eq_prefetch_tb;
   logic              ev_stored;
   logic              ev_half;
   logic              close_valid;
+  logic              close_first;
   logic              close_coast;
   logic [7:0]        close_blank;
   logic              close_stored;
@@ -96,7 +98,6 @@ module eq_prefetch_tb;
   int           cycle = 0;
   string        path;
   logic [127:0] fields [24];
-  logic [10:0]  expected_index = '0;
   logic [11:0]  successor;
   logic [10:0]  next_expected;
 
@@ -109,13 +110,15 @@ module eq_prefetch_tb;
 
   // Line k of the stimulus is driven in cycle k + 4
   always @(posedge clk) begin
-    if (close_valid && !ev_valid) begin
+    // a start marker's close can come with the next symbol's first tone, and goes first
+    if (close_valid && (close_first || !ev_valid)) begin
       $fwrite(results, "%0d 0 %h %h %h %h\n", cycle, close_coast, close_blank, close_stored, close_half);
     end
     if (packet_start) $fwrite(results, "%0d 1\n", cycle);
     if (ev_valid) begin
       $fwrite(results, "%0d 2 %h %h %h %h %h %h %h %h %h %h\n", cycle, ev_index, ev_tone, ev_weights, ev_start,
-              ev_pilot, ev_upper, ev_sign, ev_stored, ev_half, close_valid ? {close_coast, close_blank} : 9'h1ff);
+              ev_pilot, ev_upper, ev_sign, ev_stored, ev_half,
+              (close_valid && !close_first) ? {close_coast, close_blank} : 9'h1ff);
     end
     if (!rst && dut.count > 5'd16) $error("event queue overflow");
     cycle <= cycle + 1;
@@ -145,14 +148,10 @@ module eq_prefetch_tb;
         item_post_close <= fields[16][0];
         item_post_coast <= fields[17][0];
         item_packet <= fields[18][0];
-        // the index checks that ingress sends with each item
+        // the next expected tone that ingress sends with each item
         successor = {1'b0, fields[2][10:0]} + 12'd1;
         next_expected = (fields[16][0] || successor == tone_count) ? 11'd0 : successor[10:0];
-        item_break <= fields[0][0] && fields[1][0] && fields[2][10:0] != expected_index;
         item_next <= next_expected;
-        if (fields[0][0] && fields[1][0]) begin
-          expected_index = next_expected;
-        end
         write_valid <= fields[19][0];
         write_tone <= fields[20][10:0];
         write_word <= fields[21];
