@@ -279,3 +279,106 @@ def test_register_limits():
     model.word(tone((0, 0), (0, 0), True, False, LTF1))
     assert model.active.tone_count == 2048
     assert model.active.distance == 1
+
+
+# Pilot flag, loop order and weight words across packets
+
+def test_pilot_flag_cleared_at_ltf1():
+    tracker = PilotTracker()
+    word = weights(LTF1_IDENTITY, LTF2_IDENTITY, False, 0, 0, 1)
+    pilot = pack_tone((A, 0), (A, 0))
+    tracker.event(False, True, True, 0, word, pilot)
+    assert tracker.pilot_taken
+    tracker.packet_start()
+    tracker.event(True, True, False, 0, word, pilot)
+    assert tracker.sum_lower != (0, 0)
+
+
+def test_pilot_at_tone_zero_after_packet_that_ended_on_pilot():
+    # The pilot at tone 0 of the second packet is taken, so the correction follows its phase.
+    def run(second_pilot_turned):
+        model = EmporiaEq()
+        model.word(config(0x00, 16))
+        model.word(config(0x05, 0x40000040))
+        model.word(config(0x10, 0))
+        model.word(config(0x11, 15))
+        for i in range(2, 16):
+            model.word(config(0x10 + i, 2047))
+        identity_packet(model)
+        data_symbol(model)
+        identity_packet(model)
+        sample = pack_tone((0, A), (0, A)) if second_pilot_turned else pack_tone((A, 0), (A, 0))
+        model.word(tone((0, 0), (0, 0), True, False) | sample)
+        for t in range(1, 16):
+            model.word(tone((A, 0), (0, -A), False, t == 15))
+        return model.symbols[-1].phase
+
+    assert run(False) != run(True)
+
+
+def test_every_data_symbol_runs_the_loop_in_order():
+    model = EmporiaEq()
+    model.word(config(0x00, 16))
+    model.word(config(0x10, 3))
+    identity_packet(model)
+    state = LoopState()
+    for k in range(5):
+        turn = pack_tone((A, A * k // 4), (A, A * k // 4))
+        for t in range(16):
+            model.word(tone((A, 0), (0, -A), t == 0, t == 15) | (turn if t == 3 else 0))
+        # The sums stay in the tracker until the next symbol starts.
+        phase, _ = pilot_estimate(model.tracker.sum_lower, (0, 0), 0x4000)
+        assert model.symbols[-1].phase == loop_step(state, phase, 0, 0, False, 1, 4)[0]
+        assert model.symbols[-1].number == k
+    assert state.phase_predicted != 0
+
+
+def test_readout_keeps_own_tone_count():
+    model = EmporiaEq()
+    data_symbol(model, n=2048, count=2040)
+    model.word(config(0x00, 128))
+    data_symbol(model, n=2048, count=1369)
+    model.word(tone((0, 0), (0, 0), True, False, LTF1))
+    assert len(model.beats) == 2 * 2048
+    assert [model.symbols[k].number for k in range(2)] == [0, 1]
+
+
+def timed_packet(model, cycle, sample1, sample2, n=16):
+    for kind, sample in ((LTF1, sample1), (LTF2, sample2)):
+        for t in range(n):
+            model.word(tone((0, 0), (0, 0), t == 0, t == n - 1, kind) | sample, cycle)
+            cycle += 1
+    return cycle
+
+
+def test_tone_before_its_write_takes_one_word():
+    model = EmporiaEq()
+    model.word(config(0x00, 16), 0)
+    cycle = timed_packet(model, 1, LTF1_IDENTITY, LTF2_IDENTITY)
+    cycle = timed_packet(model, cycle + 100, pack_tone((A, 0), (A // 2, 0)), pack_tone((-A, 0), (A // 2, 0)))
+    last_write = cycle - 1
+
+    # LTF2 tone t was taken at last_write - 15 + t, so the data tones come 18 cycles after theirs
+    for t in range(16):
+        model.word(tone((A, 0), (0, -A), t == 0, t == 15), last_write + 3 + t)
+    assert all(isinstance(beat, tuple) and len(beat) == 2 for beat in model.beats)
+    old, new = zip(*[(unpack_beat(a), unpack_beat(b)) for a, b in model.beats])
+    assert old[0]["point0"] == (4063, -13) and old[0]["rel0"] == 64
+    assert new[0]["point0"] != old[0]["point0"]
+
+    # 32 cycles after the LTF2 tone the new word is written
+    model.beats.clear()
+    for t in range(16):
+        model.word(tone((A, 0), (0, -A), t == 0, t == 15), last_write + 17 + t)
+    assert all(isinstance(beat, int) for beat in model.beats)
+    assert [unpack_beat(beat) for beat in model.beats] == [dict(beat, number=1) for beat in new]
+
+
+def test_pilot_before_its_write_is_refused():
+    model = EmporiaEq()
+    model.word(config(0x00, 16), 0)
+    model.word(config(0x10, 0), 0)
+    cycle = timed_packet(model, 1, LTF1_IDENTITY, LTF2_IDENTITY)
+    cycle = timed_packet(model, cycle + 100, pack_tone((A, 0), (A // 2, 0)), pack_tone((-A, 0), (A // 2, 0)))
+    with pytest.raises(ValueError):
+        model.word(tone((A, 0), (0, -A), True, False), cycle + 2)
