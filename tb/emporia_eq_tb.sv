@@ -9,6 +9,7 @@ module emporia_eq_tb;
   localparam int DRAIN_LIMIT = 100000;
   localparam int IDLE_DRAIN = 512;
   localparam int CLOCK_WINDOW = 64;
+  localparam int LATENCY_LIMIT = 40;
   localparam logic [95:0] EMPTY_LINE = {96{1'b1}};
   localparam logic [95:0] SEPARATOR = {4'h0, {92{1'b1}}};
 
@@ -133,6 +134,7 @@ module emporia_eq_tb;
   int      seed = 1;
   int      drops_allowed = 0;
   bit      drops_any = 1'b0;
+  int      lanes = 2;
 
   // Case files
   logic [95:0] stim [STIM_DEPTH];
@@ -172,18 +174,27 @@ module emporia_eq_tb;
   // Input framing as the core sees it
   int  shadow_tones = 2048;
   int  active_tones = 2048;
+  int  shadow_distance = 1;
+  int  active_distance = 1;
   bit  frame_open = 1'b0;
   int  frame_type = 0;
   int  frame_index = 0;
   int  packet = 0;
   int  data_count = 0;
 
-  // Data symbols opened in this segment
+  // Data symbols opened in this segment, with the readout fields latched at their start and
+  // whether the case lets them be dropped (1 may, 2 must)
   int     symbol_packet [SYMBOL_DEPTH];
   int     symbol_number [SYMBOL_DEPTH];
   longint symbol_close [SYMBOL_DEPTH];
+  int     symbol_tones [SYMBOL_DEPTH];
+  int     symbol_distance [SYMBOL_DEPTH];
+  int     symbol_drop [SYMBOL_DEPTH];
   int     symbol_total = 0;
   int     symbol_taken = 0;
+  int     block_index = 0;
+  int     lost_packet = -1;
+  longint last_data_tone = -1000000;
 
   // Output side
   bit          previous_valid = 1'b0;
@@ -195,6 +206,7 @@ module emporia_eq_tb;
   bit          lost_now = 1'b0;
   int          output_beats = 0;
   longint      output_first_edge = 0;
+  int          output_entry = 0;
   longint      offer_edge = 0;
   longint      last_close_edge = -1;
   longint      ready_low_edge = 0;
@@ -211,6 +223,26 @@ module emporia_eq_tb;
     if (n < 16 || n > 2048 || n % 8 != 0)
       return 2048;
     return n;
+  endfunction
+
+  function automatic int mapper_distance(input int value, input int tones);
+    if (value < 1)
+      return 1;
+    if (value > tones)
+      return tones;
+    return value;
+  endfunction
+
+  // Readout bound of the link rules: N + 2 cycles with two lanes and 2N + 2 with one, up to
+  // N + 283 at a distance that is a multiple of 8 and 2N + 650 with one lane while the next
+  // symbol arrives. The 50 cycles over N + 2 are those that the symbol-cycles limit (2,100
+  // at N = 2048) leaves.
+  function automatic int readout_limit(input int tones, input int distance, input bit arriving);
+    if (lanes == 1)
+      return 2 * tones + (arriving ? 650 : 52);
+    if (arriving && distance % 8 == 0)
+      return tones + 283;
+    return tones + 52;
   endfunction
 
   // The process stops here, because $finish ends the run only after this time step.
@@ -233,6 +265,8 @@ module emporia_eq_tb;
     if (word[71:70] == 2'd1) begin
       if (word[69:64] == 6'h00)
         shadow_tones = tone_count(word[31:0]);
+      if (word[69:64] == 6'h01)
+        shadow_distance = int'(word[11:0]);
       return;
     end
     if (word[71:70] != 2'd0)
@@ -246,6 +280,7 @@ module emporia_eq_tb;
       frame_index = 0;
       if (frame_type == 1) begin
         active_tones = shadow_tones;
+        active_distance = mapper_distance(shadow_distance, active_tones);
         packet++;
         data_count = 0;
       end
@@ -255,6 +290,9 @@ module emporia_eq_tb;
         symbol_packet[symbol_total] = packet;
         symbol_number[symbol_total] = data_count % 16;
         symbol_close[symbol_total] = -1;
+        symbol_tones[symbol_total] = active_tones;
+        symbol_distance[symbol_total] = active_distance;
+        symbol_drop[symbol_total] = next_block_drop();
         symbol_total++;
         data_count++;
       end
@@ -264,6 +302,8 @@ module emporia_eq_tb;
       return;
     end
 
+    if (frame_type == 0)
+      last_data_tone = taken_at;
     if (word[68] || frame_index == active_tones - 1)
       close_frame(taken_at);
   endtask
@@ -271,11 +311,14 @@ module emporia_eq_tb;
   task automatic reset_tracking();
     shadow_tones = 2048;
     active_tones = 2048;
+    shadow_distance = 1;
+    active_distance = 1;
     frame_open = 1'b0;
     packet++;
     data_count = 0;
     symbol_total = 0;
     symbol_taken = 0;
+    lost_packet = -1;
     output_open = 1'b0;
     last_close_edge = -1;
   endtask
@@ -285,23 +328,52 @@ module emporia_eq_tb;
     return index >= expect_length || expect_line[index] == SEPARATOR;
   endfunction
 
+  // Bits 91:90 of a line carry what the beats alone do not say: on the first line of a
+  // symbol, 1 where the symbol may find no free half and 2 where it must find none, and on
+  // any line, 3 where this line and the next are the two beats that one tone may leave as.
+  function automatic bit two_ways(input int index);
+    return !at_segment_end(index) && expect_line[index][91:90] == 2'd3;
+  endfunction
+
+  function automatic int after_beat(input int index);
+    return index + (two_ways(index) ? 2 : 1);
+  endfunction
+
+  function automatic int after_symbol(input int index);
+    bit last;
+    while (!at_segment_end(index)) begin
+      last = expect_line[index][8];
+      index = after_beat(index);
+      if (last)
+        break;
+    end
+    return index;
+  endfunction
+
+  // Expected symbols come in the order in which the data symbols open, so each one that
+  // opens takes the next.
+  function automatic int next_block_drop();
+    int drop = 0;
+    if (!at_segment_end(block_index)) begin
+      if (expect_line[block_index][91:90] != 2'd3)
+        drop = int'(expect_line[block_index][91:90]);
+      block_index = after_symbol(block_index);
+    end
+    return drop;
+  endfunction
+
   task automatic next_segment();
     while (!at_segment_end(expect_index))
       expect_index++;
     if (expect_index >= expect_length)
       fail("the expected file has fewer segments than the stimulus has resets");
     expect_index++;
+    block_index = expect_index;
     segment++;
   endtask
 
   task automatic skip_expected_symbol();
-    logic [95:0] line;
-    if (at_segment_end(expect_index))
-      return;
-    do begin
-      line = expect_line[expect_index];
-      expect_index++;
-    end while (!line[8] && !at_segment_end(expect_index));
+    expect_index = after_symbol(expect_index);
   endtask
 
   task automatic report_mismatch(input logic [89:0] beat, input logic [89:0] want);
@@ -341,30 +413,31 @@ module emporia_eq_tb;
     if (symbol_taken >= symbol_total)
       fail($sformatf("symbol %0d received, but no data symbol was sent", number));
 
-    if (drops_any || drops_allowed > 0) begin
-      while (int'(expect_line[expect_index][3:0]) != number && skipped < 16 && !at_segment_end(expect_index)) begin
-        skip_expected_symbol();
-        skipped++;
+    // Data symbols passed over were dropped. The case marks those that may be, and any
+    // other counts against +drops.
+    entry = symbol_taken;
+    while (entry < symbol_total && symbol_number[entry] != number)
+      entry++;
+    if (entry == symbol_total)
+      fail($sformatf("symbol %0d received, which is not among the data symbols sent and not yet received", number));
+    for (int i = symbol_taken; i < entry; i++) begin
+      if (symbol_drop[i] == 0) begin
+        if (!drops_any && drops_allowed == 0)
+          fail($sformatf("symbol %0d received where symbol %0d was due", number, symbol_number[i]));
+        drops++;
       end
-      if (skipped == 16 || at_segment_end(expect_index))
-        fail($sformatf("symbol %0d received, which is not among the expected symbols", number));
-
-      skipped = 0;
-      entry = symbol_taken;
-      while (entry < symbol_total && symbol_number[entry] != number)
-        entry++;
-      if (entry == symbol_total)
-        fail($sformatf("symbol %0d received, which was never sent", number));
-      for (int i = symbol_taken; i < entry; i++) begin
-        skipped++;
-        if (symbol_packet[i] == symbol_packet[entry])
-          skipped_same = 1'b1;
-      end
-      if (skipped > 0)
-        $display("NOTE cycle %0d: %0d data symbol(s) dropped before symbol %0d", cycle, skipped, number);
-      drops += skipped;
-      symbol_taken = entry;
+      if (symbol_close[i] < 0 || at_segment_end(expect_index))
+        fail($sformatf("symbol %0d received before symbol %0d has closed", number, symbol_number[i]));
+      skip_expected_symbol();
+      skipped++;
+      if (symbol_packet[i] == symbol_packet[entry])
+        skipped_same = 1'b1;
     end
+    if (skipped > 0)
+      $display("NOTE cycle %0d: %0d data symbol(s) dropped before symbol %0d", cycle, skipped, number);
+    if (symbol_drop[entry] == 2)
+      fail($sformatf("symbol %0d left, but it cannot have found a free half", number));
+    symbol_taken = entry;
 
     if (symbol_number[symbol_taken] != int'(expect_line[expect_index][3:0]))
       fail($sformatf("sent symbol %0d and expected symbol %0d disagree", symbol_number[symbol_taken],
@@ -372,22 +445,28 @@ module emporia_eq_tb;
     if (symbol_close[symbol_taken] < 0)
       fail($sformatf("symbol %0d offered before it closed at the input", number));
 
-    // Latency
+    // Latency, where out_ready has been high since the close and the previous symbol had left
     if (ready_low_edge < symbol_close[symbol_taken] && last_close_edge <= symbol_close[symbol_taken]) begin
       int latency = int'(offer_edge - symbol_close[symbol_taken]);
       if (latency > latency_max)
         latency_max = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("symbol %0d offered %0d cycles after its closing tone, over the %0d-cycle latency limit",
+                       number, latency, LATENCY_LIMIT));
     end
 
-    lost_now = skipped_same;
+    lost_now = skipped_same || symbol_packet[symbol_taken] == lost_packet;
+    lost_packet = -1;
     output_open = 1'b1;
     output_beats = 0;
     output_first_edge = cycle;
+    output_entry = symbol_taken;
     symbol_taken++;
   endtask
 
   task automatic take_beat(input logic [89:0] beat);
     logic [89:0] want;
+    logic [89:0] other;
 
     if (!output_open) begin
       if (!beat[9])
@@ -401,23 +480,37 @@ module emporia_eq_tb;
       fail("beat received after the last expected beat of the segment");
     want = expect_line[expect_index][89:0];
     want[7] = lost_now;
+    other = want;
+    if (two_ways(expect_index)) begin
+      other = expect_line[expect_index + 1][89:0];
+      other[7] = lost_now;
+    end
     beats_checked++;
-    if (beat != want) begin
+    if (beat != want && beat != other) begin
       report_mismatch(beat, want);
+      if (other != want) begin
+        $display("  or, where the tone took the other weight word:");
+        report_mismatch(beat, other);
+      end
       mismatches++;
       if (mismatches >= MISMATCH_LIMIT)
         fail($sformatf("%0d mismatching beats", mismatches));
     end
-    expect_index++;
+    expect_index = after_beat(expect_index);
     output_beats++;
 
     if (beat[8]) begin
       output_open = 1'b0;
       last_close_edge = cycle;
-      if (output_beats == 2048 && ready_low_edge < output_first_edge) begin
+      if (ready_low_edge < output_first_edge) begin
         int span = int'(cycle - output_first_edge + 1);
-        if (span > symbol_cycles_max)
+        int limit = readout_limit(symbol_tones[output_entry], symbol_distance[output_entry],
+                                  last_data_tone >= output_first_edge - 16);
+        if (output_beats == 2048 && span > symbol_cycles_max)
           symbol_cycles_max = span;
+        if (span > limit)
+          fail($sformatf("symbol %0d took %0d cycles from its first beat to its last, over the %0d of the readout (N %0d, D %0d, LANES %0d)",
+                         beat[3:0], span, limit, symbol_tones[output_entry], symbol_distance[output_entry], lanes));
       end
     end
   endtask
@@ -495,10 +588,12 @@ module emporia_eq_tb;
       // Closed symbols that never leave, with nothing behind them, were dropped.
       for (int i = symbol_taken; i < symbol_total; i++)
         if (symbol_close[i] >= 0) begin
-          if (!drops_any && drops >= drops_allowed)
+          if (symbol_drop[i] == 0 && !drops_any && drops >= drops_allowed)
             fail($sformatf("data symbol %0d closed at cycle %0d and never left", symbol_number[i], symbol_close[i]));
           $display("NOTE cycle %0d: data symbol %0d never left (dropped)", cycle, symbol_number[i]);
-          drops++;
+          if (symbol_drop[i] == 0)
+            drops++;
+          lost_packet = symbol_packet[i];
           symbol_taken = i + 1;
           skip_expected_symbol();
         end
@@ -522,7 +617,7 @@ module emporia_eq_tb;
     if (output_quiet < 64 || output_open)
       return;
     for (int i = symbol_taken; i < symbol_total; i++) begin
-      if (symbol_close[i] < 0 || symbol_close[i] > cycle - 64)
+      if (symbol_close[i] < 0 || symbol_close[i] > cycle - 64 || symbol_drop[i] != 0)
         continue;
       if (!drops_any && drops >= drops_allowed)
         fail($sformatf("data symbol %0d closed at cycle %0d and never left", symbol_number[i], symbol_close[i]));
@@ -830,7 +925,7 @@ module emporia_eq_tb;
 
   function automatic int count_left();
     int left = 0;
-    for (int i = expect_index; !at_segment_end(i); i++)
+    for (int i = expect_index; !at_segment_end(i); i = after_beat(i))
       left++;
     return left;
   endfunction
@@ -866,6 +961,7 @@ module emporia_eq_tb;
     minimum = $test$plusargs("minimum");
     void'($value$plusargs("phase=%d", phase));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
     if ($value$plusargs("drops=%s", text)) begin
       if (text == "any")
         drops_any = 1'b1;
