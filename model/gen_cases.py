@@ -138,6 +138,8 @@ class Case:
         self.closed = []
         self.segment_start = 0
         self.allowed_drops = 0
+        self.lanes = None
+        self.stored = []
 
     def command(self, code, at, word=0):
         at = self.cycle if at is None else at
@@ -151,22 +153,58 @@ class Case:
         at = self.command(SEND, at, word)
         self.cycle = at + 1
         ltf1_held = self.model.ltf1_held
-        self.model.word(word)
-        new_beats = self.model.beats[:]
+        known = len(self.model.symbols)
+        self.model.word(word, at)
+        closed = self.model.symbols[known:]
+        beats = self.model.beats[:]
         self.model.beats.clear()
-        self.expected += [f"{beat:023X}" for beat in new_beats]
-        if new_beats:
-            self.closed.append((at, len(new_beats)))
 
-        is_tone = (word >> 70) & 3 == 0
-        if is_tone and (word >> 69) & 1:
+        kind = None
+        if (word >> 70) & 3 == 0 and (word >> 69) & 1:
             kind = (word >> 66) & 3
-            if kind in (DATA, LTF1):
-                itself = kind == DATA and self.model.open is None
-                self.check_half(at, ltf1_held, self.closed[:-1] if itself else self.closed)
-            if kind == LTF2:
-                self.check_weights(at)
+        opened = None
+        if kind == DATA:
+            opened = self.model.open if self.model.open is not None else closed[-1]
+        earlier = [symbol for symbol in closed if symbol is not opened]
+
+        # Every closed symbol leaves, unless it found no free half
+        if self.lanes:
+            for symbol in earlier:
+                self.store(symbol, at)
+        for symbol in earlier:
+            if getattr(symbol, "drop", None) != "must":
+                self.closed.append((at, symbol.config.tone_count))
+        if kind in (DATA, LTF1):
+            if self.lanes:
+                self.classify(at, ltf1_held, opened)
+            else:
+                self.check_half(at, ltf1_held, self.closed)
+        if kind == LTF2:
+            self.check_weights(at)
+        if opened in closed:
+            if self.lanes:
+                self.store(opened, at)
+            if getattr(opened, "drop", None) != "must":
+                self.closed.append((at, opened.config.tone_count))
+
+        for symbol in closed:
+            count = symbol.config.tone_count
+            self.expect_symbol(beats[:count], getattr(symbol, "drop", None))
+            beats = beats[count:]
         return at
+
+    def expect_symbol(self, beats, drop):
+        """Expected lines of one symbol. The top two bits of a line mark what the beats alone do
+        not say: 1 or 2 on the first line, that the symbol may or must find no free half, and
+        3, that this line and the next are the two beats that the tone may leave as."""
+        for position, beat in enumerate(beats):
+            flag = {None: 0, "may": 1, "must": 2}[drop] if position == 0 else 0
+            if isinstance(beat, tuple):
+                if flag:
+                    raise ValueError(f"{self.name}: a symbol that may be dropped starts with a tone of two words")
+                self.expected += [f"{(3 << 90) | beat[0]:023X}", f"{beat[1]:023X}"]
+            else:
+                self.expected.append(f"{(flag << 90) | beat:023X}")
 
     def burst(self, words, at=None):
         first = self.send(words[0], at)
@@ -174,9 +212,11 @@ class Case:
             self.send(word)
         return first
 
-    def symbol(self, samples, kind=DATA, blank=0, at=None, end=True, inserts=None):
-        """Send one symbol as a burst; inserts maps a tone index to words sent before it."""
+    def symbol(self, samples, kind=DATA, blank=0, at=None, end=True, inserts=None, gaps=None):
+        """Send one symbol as a burst; inserts maps a tone index to words sent before it, and
+        gaps to idle cycles before it."""
         inserts = inserts or {}
+        gaps = gaps or {}
         start = None
         for t, (y0, y1) in enumerate(samples):
             for item in inserts.get(t, []):
@@ -187,7 +227,9 @@ class Case:
                 at = None
             word = tone_word(y0, y1, start=(t == 0), end=(end and t == len(samples) - 1),
                              kind=kind, blank=blank)
-            sent = self.send(word, at if start is None else None)
+            if start is not None:
+                at = self.cycle + gaps.get(t, 0)
+            sent = self.send(word, at)
             start = sent if start is None else start
         return start
 
@@ -201,6 +243,7 @@ class Case:
         self.model.reset()
         self.expected.append(SEPARATOR)
         self.closed = []
+        self.stored = []
 
     def reset(self, at=None):
         at = self.command(RESET, at)
@@ -220,7 +263,10 @@ class Case:
     def wait_beats(self, count=0):
         self.commands.append((WAIT_BEATS, count, 0))
         self.cycle = self.drain_time() + count
+        if self.lanes:
+            self.cycle = max([self.cycle] + [late + count for _, _, late in self.releases()])
         self.closed = []
+        self.stored = []
 
     def end(self):
         self.wait_beats(0)
@@ -272,8 +318,80 @@ class Case:
 
     def check_weights(self, at):
         """Every data symbol must have left before the next LTF2 opens."""
-        if any(done + HALF_MARGIN > at for done in self.leave_times()):
+        leaving = self.leave_times()
+        if self.lanes:
+            leaving = [late for symbol, _, late in self.releases() if symbol.trained]
+        if any(done + HALF_MARGIN > at for done in leaving):
             raise ValueError(f"{self.name}: LTF2 at cycle {at} opens while data is still leaving")
+
+    # Buffer halves from the link rules' bounds, for traffic that drops symbols on purpose
+
+    def track_halves(self, lanes=2):
+        """From here on, judge each start marker against the earliest and the latest time at
+        which the lanes can release each half, and mark the symbols that may or must be
+        dropped, in place of the one estimate above."""
+        self.lanes = lanes
+        self.stored = []
+
+    def ready_cycles(self, start, wanted):
+        """First cycle by which out_ready has been high for wanted cycles from start."""
+        cycle = start
+        last_change = self.ready_changes[-1][0] if self.ready_changes else 0
+        while wanted > 0:
+            if self.ready_at(cycle):
+                wanted -= 1
+            elif cycle > last_change:
+                return NEVER
+            cycle += 1
+        return cycle
+
+    def store(self, symbol, close):
+        """Keep a closed data symbol that may hold a half, for the release windows below."""
+        if getattr(symbol, "drop", None) != "must":
+            symbol.close = close
+            self.stored.append(symbol)
+
+    def releases(self):
+        """Earliest and latest release of each stored half, with out_ready as known so far.
+
+        The lanes start 15 cycles after the close at the earliest and, being idle, in time for
+        the first beat within the 40-cycle latency. They read a tone a cycle (two lanes) or
+        one every two cycles (one lane), and a readout takes at most 52 cycles more than that,
+        283 where the distance is a multiple of 8 and 650 with one lane while the next symbol
+        arrives. With out_ready low they stop once the egress holds every credit."""
+        rate = 2 if self.lanes == 1 else 1
+        windows = []
+        surely_end = -NEVER
+        any_end = -NEVER
+        for symbol in self.stored:
+            n = symbol.config.tone_count
+            start_early = max(symbol.close + 15, surely_end + 1)
+            start_late = max(symbol.close + 40, any_end + 40)
+            early = max(start_early + rate * n - 1, self.ready_cycles(start_early, n - 32))
+            late = self.leave(start_late, n) if start_late < NEVER else NEVER
+            if late < NEVER:
+                late += 650 if self.lanes == 1 else 283 if symbol.config.distance % 8 == 0 else 52
+            windows.append((symbol, early, late))
+            if getattr(symbol, "drop", None) is None:
+                surely_end = early
+            any_end = late
+        return windows
+
+    def classify(self, at, ltf1_held, opened):
+        """A data symbol or LTF1 that opens at cycle at: stored, may be dropped or must be.
+        An LTF1 frees the half of the LTF1 before it."""
+        ltf1_held = ltf1_held and opened is not None
+        windows = self.releases()
+        surely = int(ltf1_held) + sum(1 for other, early, _ in windows
+                                      if getattr(other, "drop", None) is None and early >= at)
+        maybe = int(ltf1_held) + sum(1 for _, _, late in windows if late + HALF_MARGIN >= at)
+        verdict = "must" if surely >= 2 else "may" if maybe >= 2 else None
+        if opened is not None:
+            opened.drop = verdict
+        elif verdict == "must":
+            self.model.ltf1_held = False
+        elif verdict == "may":
+            raise ValueError(f"{self.name}: LTF1 at cycle {at} may or may not find a free half")
 
     # Output
 
@@ -281,7 +399,7 @@ class Case:
         stim = [f"{code:02X}{count:04X}{word:018X}" for code, count, word in self.commands]
         (directory / f"{self.name}.stim.hex").write_text(GENERATED + "\n".join(stim) + "\n")
         (directory / f"{self.name}.exp.hex").write_text(GENERATED + "\n".join(self.expected) + "\n")
-        beats = sum(1 for line in self.expected if line != SEPARATOR)
+        beats = sum(1 for line in self.expected if line != SEPARATOR and int(line[0], 16) >> 2 != 3)
         (directory / f"{self.name}.cfg").write_text(
             "# Generated by model/gen_cases.py, do not edit\n"
             f"plusargs = {plusargs}\ncycles_estimate = {self.cycle}\nbeats = {beats}\n")
@@ -314,6 +432,37 @@ def spread_pilots(tone_count, margin):
 def one_tone(case, at=None):
     """A data symbol of one tone: the first word accepted after a reset."""
     return case.send(tone_word((100, 0), (0, 100), start=True, end=True), at)
+
+
+def back_to_back(case, seed, distance, count, ready_low=False, later=1):
+    """Data symbols of 64 tones with no idle cycle between them, and later ones after a drain.
+
+    Only TONE_COUNT, MAPPER_DISTANCE and the pilot positions leave their reset values, with
+    the upper pilot group past N. With ready_low, out_ready is low from the first start
+    marker until 40 cycles after the last close."""
+    n = 64
+    pilots = [16, 20, 28, 32, 42, 44, 48, 52] + [2047] * 8
+    radio = Radio(seed=seed, tone_count=n)
+    case.burst(packet_config(n, distance, pilots, slope_scale=0x4000), at=case.cycle + 8)
+    ltf1, ltf2 = radio.training(0)
+    case.symbol(ltf1, LTF1, at=case.cycle + 8)
+    case.symbol(ltf2, LTF2)
+
+    start = case.cycle + 60
+    if ready_low:
+        case.set_ready(False, start - 1)
+    for k in range(count):
+        samples = radio.data(pilots, phase=0.03 + 0.02 * k + 0.004 * k * k)
+        case.symbol(samples, DATA, at=start if k == 0 else None)
+    if ready_low:
+        case.set_ready(True, case.cycle + 40)
+
+    # Later symbols, one each after the others have left
+    for k in range(count, count + later):
+        case.wait_beats(16)
+        samples = radio.data(pilots, phase=0.03 + 0.02 * k + 0.004 * k * k)
+        case.symbol(samples, DATA, at=case.cycle + 1)
+    case.wait_beats(16)
 
 
 # Cases
@@ -370,8 +519,33 @@ def drain_overlap():
         case.set_ready(False, second_start + n + 100)
         case.set_ready(True, second_start + n + 1600)
         case.wait_beats(16)
+
+    # A short data symbol with no end marker and a few idle cycles among its tones, closed
+    # by the start marker of a full one that follows at once. The short one is read out
+    # while the full one arrives, at distances that are not multiples of 8.
+    case.track_halves()
+    for index, (distance, length) in enumerate([(2, 1500), (6, 1000), (12, 1800), (14, 2000)]):
+        short_then_full(case, 220 + index, distance, length)
     case.end()
     return case
+
+
+def short_then_full(case, seed, distance, length):
+    """A short data symbol with no end marker and a few idle cycles among its tones, closed by
+    the start marker of a full one right behind it, so that it is read out while the full one
+    arrives."""
+    n = 2048
+    pilots = [64 + 128 * i for i in range(16)]
+    radio = Radio(seed=seed, tone_count=n)
+    case.burst(packet_config(n, distance, pilots, noise_var=2, seed=seed % 97), at=case.cycle + 8)
+    ltf1, ltf2 = radio.training(seed % 97)
+    case.symbol(ltf1, LTF1, at=case.cycle + 8)
+    case.symbol(ltf2, LTF2)
+    rng = np.random.default_rng(seed)
+    gaps = {int(t): int(rng.integers(1, 4)) for t in rng.choice(np.arange(1, length), 24, replace=False)}
+    case.symbol(radio.data(pilots, phase=0.03)[:length], DATA, at=case.cycle + 64, end=False, gaps=gaps)
+    case.symbol(radio.data(pilots, phase=0.04, slope=-80), DATA)
+    case.wait_beats(16)
 
 
 def ready_random():
@@ -437,6 +611,15 @@ def backpressure():
         case.wait_beats(16)
     if case.allowed_drops:
         raise ValueError("backpressure: packet B drops nothing")
+
+    # Data symbols back to back at N = 64, which the link rules allow. The third finds both
+    # halves taken, and where the fourth still finds one, it leaves with the lost marker.
+    # Then seven at distance 1, and the four again with out_ready low until the last has
+    # closed, so that the third and fourth are dropped and the loop runs on through them.
+    case.track_halves()
+    back_to_back(case, seed=410, distance=8, count=4)
+    back_to_back(case, seed=411, distance=1, count=7)
+    back_to_back(case, seed=412, distance=8, count=4, ready_low=True, later=2)
     case.end()
     return case
 
