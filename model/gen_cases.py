@@ -560,8 +560,30 @@ def ready_random():
     first = case.cycle + 1
     for k in range(4):
         case.symbol(radio.data(pilots, phase=-0.03 * k, slope=-200), DATA, at=first + k * (n + 600))
+    case.wait_beats(16)
+
+    # From reset, a long data symbol, a new tone count for the shadow copy, a second data
+    # symbol right behind, and an LTF1 0, 1 or 2 cycles after the second one's last tone.
+    # The LTF1 finds no free half, and the second symbol still leaves with its own N.
+    case.track_halves()
+    for delay in range(3):
+        count_change_behind(case, 310 + delay, delay)
     case.end()
     return case
+
+
+def count_change_behind(case, seed, delay):
+    """From reset, a long data symbol, a new tone count for the shadow copy, a second data
+    symbol right behind, and an LTF1 delay cycles after the second one's last tone. The LTF1
+    finds no free half, and the second symbol still leaves with its own N."""
+    radio = Radio(seed=seed, tone_count=2048)
+    case.reset(at=case.cycle + 4)
+    case.symbol(radio.data()[:2040], DATA, at=case.cycle + FIRST_EDGE_COUNT)
+    case.send(config_word("TONE_COUNT", 128))
+    case.symbol(radio.data()[:1369], DATA)
+    ltf1, _ = Radio(seed=seed + 10, tone_count=128).training(0)
+    case.symbol(ltf1, LTF1, at=case.cycle + delay)
+    case.wait_beats(16)
 
 
 def backpressure():
