@@ -434,6 +434,16 @@ def one_tone(case, at=None):
     return case.send(tone_word((100, 0), (0, 100), start=True, end=True), at)
 
 
+def turned(sample, turns):
+    """Both chains of a tone turned by a fraction of a turn, as a pilot with its own phase error."""
+    rotation = np.exp(2j * np.pi * turns)
+    result = []
+    for re, im in sample:
+        value = complex(re, im) * rotation
+        result.append((int(np.clip(round(value.real), -2048, 2047)), int(np.clip(round(value.imag), -2048, 2047))))
+    return tuple(result)
+
+
 def back_to_back(case, seed, distance, count, ready_low=False, later=1):
     """Data symbols of 64 tones with no idle cycle between them, and later ones after a drain.
 
@@ -892,8 +902,54 @@ def tracking():
         phase = 0.03 + 0.025 * k + 0.004 * k * k
         case.symbol(radio.data(pilots, pilot_sign=pilot_sign, phase=phase, slope=slope), DATA,
                     at=first + k * (n + 64))
+    case.wait_beats(16)
+    case.track_halves()
+    pilot_after_packet(case)
+    for gap in (20, 21, 22, 23):
+        close_spacing(case, gap)
     case.end()
     return case
+
+
+def pilot_after_packet(case):
+    """A packet whose data symbol ends on a pilot, then one whose data symbol starts on one.
+
+    The pilot at tone 0 carries a phase error of its own, so the correction shows whether
+    it was taken."""
+    n = 32
+    pilots = [0, 9] + [2047] * 6 + [22, 31] + [2047] * 6
+    for index in range(2):
+        radio = Radio(seed=910 + index, tone_count=n)
+        case.burst(packet_config(n, 3, pilots, kp=0, ki=3, slope_scale=0xFFFF), at=case.cycle + 8)
+        ltf1, ltf2 = radio.training(0)
+        case.symbol(ltf1, LTF1, at=case.cycle + 8)
+        case.symbol(ltf2, LTF2)
+        samples = radio.data(pilots, phase=0.04 + 0.03 * index, slope=500)
+        samples[0] = turned(samples[0], 0.06)
+        case.symbol(samples, DATA, at=case.cycle + 60)
+        case.wait_beats(300)
+
+
+def close_spacing(case, gap):
+    """Two data symbols that close gap cycles apart, the first one's correction due while the
+    second closes, after a reset, an open symbol of 94 tones and a new packet. Both halves
+    are then taken, so the second symbol is dropped and only runs through the tracker."""
+    n = 32
+    pilots = [2, 7, 12] + [2047] * 5 + [19, 24, 29] + [2047] * 5
+    radio = Radio(seed=920 + gap, tone_count=n)
+    case.reset(at=case.cycle + 4)
+    case.symbol(Radio(seed=940 + gap, tone_count=2048).data()[:94], DATA, at=case.cycle + FIRST_EDGE_COUNT,
+                end=False)
+    case.burst(packet_config(n, 5, pilots, kp=1, ki=3, slope_scale=0xFFFF))
+    ltf1, ltf2 = radio.training(0)
+    case.symbol(ltf1, LTF1)
+    case.symbol(ltf2, LTF2)
+    case.symbol(radio.data(pilots, phase=0.11, slope=900), DATA, at=case.cycle + 32)
+    last = case.cycle - 1
+    second = radio.data(pilots, phase=0.12, slope=900)
+    case.send(tone_word(*second[0], start=True), at=last + 1)
+    case.send(tone_word(*second[1], end=True), at=last + gap)
+    case.wait_beats(16)
 
 
 def small_plan():
