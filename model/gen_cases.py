@@ -963,16 +963,37 @@ def small_plan():
         case.symbol(ltf1, LTF1, at=case.cycle + 8)
         training_start = case.symbol(ltf2, LTF2)
 
-        # Start the first data symbol N + 32 cycles after the LTF2 start marker, the
-        # shortest spacing that the link rules promise. With a 16-tone plan and less,
-        # the first data tones can reach the prefetch before their weights are
-        # written, and they leave with the old weight words.
+        # Start the first data symbol 33 cycles after LTF2's last tone, just past the 32
+        # from which the link rules promise the new weights throughout.
         start = case.symbol(radio.data(pilots, phase=0.01), DATA, at=training_start + n + 32)
         start = case.symbol(radio.data(pilots)[:1], DATA, at=start + n + 64)
         start = case.symbol(radio.data(pilots, phase=0.02), DATA, at=start + n + 64)
         case.wait_beats(4)
+    case.track_halves()
+    for index, spacing in enumerate([32, 2]):
+        data_after_ltf2(case, 1010 + index, 5, spacing)
+    for offset in range(8):
+        data_after_ltf2(case, 1020 + offset, 7, offset, last_gaps=[(offset + t) % 3 for t in range(6)])
     case.end()
     return case
+
+
+def data_after_ltf2(case, seed, distance, spacing, last_gaps=()):
+    """A packet of 16 tones on a channel of its own, with no pilot inside N, whose data symbol
+    starts spacing idle cycles after LTF2's last tone. last_gaps are idle cycles before each of
+    LTF2's last tones. A data tone that arrives while its new weight word is still being
+    written may leave with the old word or the new, but with one word for all its fields."""
+    n = 16
+    pilots = [2047] * 16
+    radio = Radio(seed=seed, tone_count=n)
+    case.burst(packet_config(n, distance, pilots, thresholds=thresholds_value(0, 255, 255), slope_scale=0xFFFF),
+               at=case.cycle + 2)
+    ltf1, ltf2 = radio.training(0)
+    case.symbol(ltf1, LTF1, at=case.cycle + 8)
+    gaps = {n - len(last_gaps) + i: gap for i, gap in enumerate(last_gaps)}
+    case.symbol(ltf2, LTF2, gaps=gaps)
+    case.symbol(radio.data(pilots, phase=0.01), DATA, at=case.cycle + spacing)
+    case.wait_beats(4)
 
 
 CASES = {
