@@ -168,13 +168,17 @@ clean-flow:
 
 # Model, cases and checks
 
-.PHONY: cases test-model check
+.PHONY: cases test-model check one-lane
 
 cases:
 	python3 model/gen_cases.py
 
 test-model:
 	python3 -m pytest -q model
+
+# The top-level testbench at LANES = 1, which sign-off does not build
+one-lane:
+	python3 tests/one_lane/one_lane.py --work build/one_lane
 
 # The test command of a landing
 check:

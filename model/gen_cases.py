@@ -996,6 +996,30 @@ def data_after_ltf2(case, seed, distance, spacing, last_gaps=()):
     case.wait_beats(4)
 
 
+def one_lane():
+    """Traffic that one lane drops and reads differently from two: the four symbols of 64 tones
+    back to back, a data symbol right behind an LTF2, and three of 2,048 at distance 3."""
+    case = Case("one_lane", ready_rate=0.5)
+    case.track_halves(lanes=1)
+    back_to_back(case, seed=1100, distance=8, count=4)
+    data_after_ltf2(case, 1102, 7, 0, last_gaps=[0, 1, 2, 0, 1, 2])
+
+    n = 2048
+    pilots = [64 + 128 * i for i in range(16)]
+    radio = Radio(seed=1101, tone_count=n)
+    case.burst(packet_config(n, 3, pilots, noise_var=2, seed=9), at=case.cycle + 8)
+    ltf1, ltf2 = radio.training(9)
+    case.symbol(ltf1, LTF1, at=case.cycle + 8)
+    case.symbol(ltf2, LTF2)
+    start = case.cycle + 64
+    for k in range(3):
+        case.symbol(radio.data(pilots, phase=0.02 * k, slope=120), DATA, at=start if k == 0 else None)
+    case.wait_beats(16)
+    case.symbol(radio.data(pilots, phase=0.08, slope=120), DATA, at=case.cycle + 1)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": (workload, ""),
     "drain_overlap": (drain_overlap, ""),
@@ -1007,6 +1031,7 @@ CASES = {
     "resets": (resets, ""),
     "tracking": (tracking, ""),
     "small_plan": (small_plan, ""),
+    "one_lane": (one_lane, "+lanes=1"),
 }
 
 

@@ -44,6 +44,7 @@ step cases cases_current
 step unit-weight python3 tests/unit/eq_weight_unit_test.py --threads 2
 step unit-lanes python3 tests/unit/lane_units.py
 step unit-control python3 tests/unit/control_units.py
+step one-lane make one-lane
 step reset-four-state make reset-four-state
 step reset-four-state-fails make reset-four-state-fails
 step mutant-proofs-fails make mutant-proofs-fails
