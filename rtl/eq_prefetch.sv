@@ -85,9 +85,13 @@ module eq_prefetch #(
   localparam logic [1:0] ENTRY_PENDING = 2'd1;
   localparam logic [1:0] ENTRY_FULL = 2'd2;
 
-  // A queued tone this close to the head is fetched even against the lanes, because its
-  // word takes five cycles to come back.
+  // A queued tone this close to the head must be fetched now, because its word takes five
+  // cycles to come back. Against the lanes' bank it yields for one cycle while fewer than
+  // LEAD_ITEMS items wait: the head may then wait, and the longer queue gives later
+  // fetches the slack to keep off the lanes. Otherwise an arriving symbol that is fetched
+  // just in time can fall into step with the lanes and take every other lane read.
   localparam int CRITICAL_POSITION = 5;
+  localparam int LEAD_ITEMS = 8;
 
   localparam int CLOSE_SPACING = 20;
 
@@ -263,6 +267,9 @@ module eq_prefetch #(
   logic [2:0]  fetch_entry;
   logic        fetch_grant;
   logic [2:0]  write_bank;
+  logic        lead;
+  logic        yielding;
+  logic        yielded;
   logic        critical_found;
   logic [2:0]  critical_entry;
   logic        ordinary_found;
@@ -272,12 +279,14 @@ module eq_prefetch #(
   logic [10:0] choice_tone;
 
   assign write_bank = write_tone[2:0];
+  assign lead = count >= (POINTER_BITS + 1)'(LEAD_ITEMS);
 
   always_comb begin
     logic [2:0] e;
     logic [2:0] bank;
     critical_found = 1'b0;
     critical_entry = '0;
+    yielding = 1'b0;
     ordinary_found = 1'b0;
     ordinary_entry = '0;
     for (int p = 7; p >= 0; p--) begin
@@ -285,8 +294,12 @@ module eq_prefetch #(
       bank = want_tone[e][2:0];
       if (entry_needed[e] && !(write_valid && write_bank == bank) && !(fetch_valid && fetch_entry == e)) begin
         if (want_arrived[e] && p <= CRITICAL_POSITION) begin
-          critical_found = 1'b1;
-          critical_entry = e;
+          if (lead || yielded || !(lane_valid && lane_bank == bank)) begin
+            critical_found = 1'b1;
+            critical_entry = e;
+          end else begin
+            yielding = 1'b1;
+          end
         end else if (!(lane_valid && lane_bank == bank)) begin
           ordinary_found = 1'b1;
           ordinary_entry = e;
@@ -298,6 +311,14 @@ module eq_prefetch #(
   assign choice_valid = critical_found || ordinary_found;
   assign choice_entry = critical_found ? critical_entry : ordinary_entry;
   assign choice_tone = want_tone[choice_entry];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      yielded <= 1'b0;
+    end else begin
+      yielded <= yielding && !critical_found;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

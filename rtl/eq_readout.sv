@@ -302,8 +302,9 @@ module eq_readout #(
   assign tone_step = tone + current_distance;
   assign tone_next = (tone_step >= current_count) ? offset + 12'd1 : tone_step;
 
-  // The bank that the lanes ask for next, for the prefetch to keep off
-  assign next_read_valid = active;
+  // The bank that the lanes ask for next, for the prefetch to keep off. One lane reads a
+  // tone's weight word once, for its first stream, and keeps it for the second.
+  assign next_read_valid = active && (LANES == 2 || !stream);
   assign next_read_bank = tone[2:0];
 
   always_ff @(posedge clk) begin
@@ -361,7 +362,7 @@ module eq_readout #(
       erasure_select <= '0;
     end else if (!refused) begin
       request_valid <= issue;
-      weight_select <= issue ? 8'(1 << tone[2:0]) : 8'd0;
+      weight_select <= (issue && (LANES == 2 || !stream)) ? 8'(1 << tone[2:0]) : 8'd0;
       buffer_select <= issue ? 8'(1 << {current_half, tone[2:1]}) : 8'd0;
       erasure_select <= issue ? 4'(1 << {current_half, tone[2]}) : 4'd0;
     end
@@ -429,7 +430,9 @@ module eq_readout #(
   logic [47:0]  tone_landing;
 
   always_ff @(posedge clk) begin
-    weight_landing <= weight_word;
+    if (LANES == 2 || !tag_stream[FEED-1]) begin
+      weight_landing <= weight_word;
+    end
     tone_landing <= tone_word;
   end
 
