@@ -415,16 +415,18 @@ Link rules
 - Symbols of any kind start at least 13,056 cycles (13.6 µs) apart, and at that period
   no data symbol is lost with ``out_ready`` high. Closer data symbols are accepted as long
   as a half is free at each start marker, which is a matter of how long the readout takes.
-  With two lanes a readout takes about ``N + 2`` cycles, but up to ``N + 283`` where
-  the tone-mapper distance is a multiple of 8 and the next symbol arrives meanwhile,
-  because the arriving tones' urgent prefetches then win the lanes' bank. With one lane it
-  takes ``2N + 2`` cycles and up to about ``2N + 650``, because the lane reads each weight
-  word once for each stream. A symbol that finds no free half is dropped as above.
-  A data symbol whose start marker comes at least 32 cycles after LTF2's last tone uses
-  the new weights throughout, because the last weights are written about 20 cycles after
-  that tone. A data tone that arrives before its weight has been written is equalized
-  with the old weight word. The first data symbol of the 16-tone bench case starts 33
-  cycles after LTF2's last tone.
+  With two lanes a readout takes about ``N + 2`` cycles, but up to ``8 (N + 2) / 7``
+  where the tone-mapper distance is a multiple of 8 and tones arrive meanwhile, because
+  the lanes then keep one bank and lose a read to every eighth arriving tone, whose
+  urgent prefetch wins that bank. With one lane it takes about ``2N`` cycles, also while
+  tones arrive, because the lane reads each weight word once for both streams. A symbol
+  that finds no free half is dropped as above.
+  Every data symbol of a trained packet is equalized with the new weights. The last
+  weights are written about 20 cycles after LTF2's last tone, and a data tone that
+  arrives before its weight has been written waits in the block for the write, so a data
+  symbol whose start marker comes less than 32 cycles after LTF2's last tone may leave a
+  few cycles later. The first data symbol of the 16-tone bench case starts 33 cycles
+  after LTF2's last tone.
 - A data symbol keeps its half until the lanes have read its last tone, before its last
   beat leaves, so the decoder may hold ``out_ready`` low as long as every data symbol has
   left before the start marker of the data symbol after the next one, and at most one
@@ -450,8 +452,8 @@ high), with ``out_ready`` high and the lanes idle. It is at most 40 cycles.
 *Symbol cycles* is the number of cycles from a symbol's first beat to its last beat,
 both included, with ``out_ready`` high and *N* = 2048. It is at most 2,100 cycles with
 two lanes, except where the tone-mapper distance is a multiple of 8 and the next symbol
-arrives during the readout. There it can reach 2,331 cycles (*N* + 283, see the link
-rules).
+arrives during the readout. There it can reach 2,343 cycles (8 (*N* + 2) / 7, see the
+link rules).
 
 The bench prints both as ``FIGURE latency_cycles N`` (the largest in the run) and
 ``FIGURE symbol_cycles N`` (the largest in the run).
@@ -472,10 +474,11 @@ follows, so none of them shows at the ports except where this section says so.
    * - weight bank
      - the weight unit's write, a prefetch read, a lanes' read, in one cycle
      - The write goes first. Next comes a prefetch for a tone that has already
-       arrived, then the lanes, then any other prefetch. The lanes hold their read
-       for a cycle and lose no data. Because every tone's word is fetched before the
-       tone is used and writes only happen during LTF2, the beats are the same
-       whatever the order.
+       arrived and is near the head of the prefetch queue, then the lanes, then any
+       other prefetch. The lanes hold their read for a cycle and lose no data. A tone
+       whose weight is being written waits for the write, and the tracker, the
+       erasure marker and the lanes all use the word written last, so the beats are
+       the same whatever the order.
    * - buffer half
      - a symbol's start marker while both halves are taken
      - A data symbol is dropped whole, and the next one of the same packet that is

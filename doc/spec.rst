@@ -42,11 +42,10 @@ With ``LANES`` = 2 each lane computes one stream of every tone, so one beat leav
 cycle while ``out_ready`` is high. With ``LANES`` = 1 the lane computes both streams of
 a tone in two cycles, and a beat leaves every other cycle. The beats are the same, as
 long as the data symbols are far enough apart that none is dropped. One lane reads a
-symbol in 2N + 2 cycles, and in up to 2N + 630 cycles at N = 2048 while the next symbol
-arrives, because the lanes then lose reads to the prefetch of the arriving tones. With
-one lane the start markers of two data symbols must therefore be about 2N + 650 cycles
-apart to lose none. The 13,056-cycle symbol period of the link rules gives that at every
-N, but a spacing chosen for two lanes does not.
+tone's weight word once for both streams and reads a symbol in about 2N cycles, so with
+one lane the start markers of two data symbols must be about 2N cycles apart to lose
+none. The 13,056-cycle symbol period of the link rules gives that at every N, but a
+spacing chosen for two lanes does not.
 
 Arithmetic conventions
 ======================
@@ -386,7 +385,8 @@ Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
 The banks are single-port. Eight tones in a row fall in eight weight banks, so the
 prefetch finds a free bank whenever the lanes take one. Where the lanes keep taking the
 one bank that the prefetch needs (distance 8 or 16), the prefetch for a tone that has
-already arrived wins, and the lanes hold their next read for that cycle. The kit's SRAM
+arrived wins once the tone nears the head of its queue, and the lanes hold their next
+read for that cycle. The kit's SRAM
 model returns X when ``ce_in`` is low, so every SRAM output is captured in the cycle
 after its read.
 
@@ -431,14 +431,12 @@ lanes and an ordinary prefetch. No grant travels back. Each write lands in the a
 cycle after the weight unit presents it, and the readout and the prefetch each hold
 registered copies of what the other users ask of the banks in the same cycle, so both
 work out the bank's choice for themselves. A lane read that loses is sent again in the
-next cycle, before any later read, and takes no further credit. The prefetch avoids
-the write's bank and the lanes' next bank when it picks an ordinary fetch, and its
-reorder buffer sits beside it, so a fetched word reaches the buffer four cycles after
-the fetch.
+next cycle, before any later read, and takes no further credit. The prefetch's reorder
+buffer sits beside it, so a fetched word reaches the buffer four cycles after the fetch.
 
 The other crossings work the same way. Ingress sends its buffer writes and the
-prefetch's queue items from registers, and works out beside the port whether a data tone
-follows the one before, so the prefetch only stores what arrives. The erasure marker
+prefetch's queue items from registers, and works out beside the port which tone the
+prefetch should expect next, so the prefetch only stores what arrives. The erasure marker
 takes the prefetch's events and the halves' fields into registers before it uses them. The readout keeps a
 registered copy of each half's fields from ingress, and latches the half's blanking
 gain at its close, because ingress may give the half to the next symbol while the last
@@ -450,6 +448,56 @@ arrives. The readout counts the
 egress credits. Each beat that moves to the output register returns its credit through
 a register in the egress and one in the readout, so a credit is back 15 cycles after
 it was taken, and the 16 FIFO entries keep one beat a cycle.
+
+Prefetch
+--------
+
+Ingress queues every data tone, every close of a data symbol and every packet start for
+the prefetch, which passes them on in the same order as events to the tracker and the
+erasure marker. A tone leaves the queue once its weight word is in the reorder buffer.
+The buffer has eight entries, and entry *e* serves the queue slot among the first eight
+whose low three bits are *e*. It holds the word of the tone queued there, or of the tone
+expected to fill the slot. Ingress sends the tone that should follow each item, and the
+prefetch counts on from it, wrapped at that item's *N*. After a packet start or a close
+by a start marker, tone 0 is expected.
+
+A fetch for an arrived tone within five slots of the head of the queue must go now,
+because its word needs five cycles to come back. It wins the lanes' bank, but while
+fewer than eight items wait it first yields that bank for one cycle, and the head may
+then wait. After a symbol that was cut short, every expected tone was wrong and the
+fetches run just in time, one a cycle as the tones arrive. Without the yield they can
+fall into step with the lanes and take every other lane read (distance 2). With it the
+queue grows to eight items, which leaves the later fetches the slack to keep off the
+lanes. Any other fetch keeps off the write's bank and the bank that the lanes ask for
+next. Where the lanes keep one bank (distance 8 or 16), every eighth arriving tone still
+costs the lanes a read.
+
+Three rules keep the events in step with their users:
+
+- A close by a start marker leaves in the same cycle as the tone or packet start that
+  came with the marker, and the erasure marker writes the closed symbol's last partial
+  word before it takes that tone. The tracker needs no order there, because such a close
+  always coasts.
+- Closes leave at least 20 cycles apart, because the tracker holds a symbol's context
+  from its close to its correction. A close that comes closer waits.
+- A weight write goes into every entry that holds or wants its tone, and a tone whose
+  weight the weight unit is still writing (an LTF2 tone that has been sent to it and not
+  yet written) waits for the write. The tracker and the erasure marker take the event's
+  word, and the lanes read the bank later, so all three use the word written last.
+
+The queue holds 16 items. Items arrive at most one a cycle and leave one a cycle while
+the head's word is in, so the queue grows only in a cycle in which the head waits, and
+it shrinks only in cycles without a new item. The head waits for a tone that was not
+expected (the first tone after a symbol that was cut short, say) until its fetch is
+back, at most six cycles, for a weight write at most four cycles (a data tone arrives at
+least 16 cycles after its LTF2 tone, and the write lands 21 cycles after that tone),
+after a yield while fewer than eight items wait, and for a close that came less than 20
+cycles after the one before. Once six items wait, a tone that arrives is fetched before
+it reaches the head whatever was expected, and the yields stop at eight. The queue
+therefore stays at about eight items in traffic that keeps the link rules, and at most
+8 in every bench run. Each item that waits adds a cycle to the latency of a close behind
+it, so a symbol that closes while eight items wait leaves after 32 + 8 = 40 cycles. An
+assertion in the RTL fails any run that pushes into a full queue.
 
 Floorplan
 =========
@@ -655,10 +703,10 @@ already in the reorder buffer, so the path is 3 + 19 + 10 = 32 cycles. The rotat
 takes 8 of them, the wire to the egress and the output register one each.
 
 The bench measures 32 cycles in most runs. It measures 35 for the first symbol after a
-reset, whose weight fetch is still under way when its one tone arrives, and 37 in
-``drain_overlap``, where the second symbol arrives while the lanes drain the first. The
-lanes then keep one bank busy, the prefetch falls behind, and the last tone waits in its
-queue. The wire stages and split products that placement asked for cost 5 cycles on this
+reset, whose weight fetch is still under way when its one tone arrives, 36 with one lane,
+38 in ``drain_overlap`` and 39 in ``backpressure``, where symbols arrive back to back
+while the lanes read at distance 8 and a later symbol closes behind the items that wait
+in the prefetch queue (see "Prefetch"). The wire stages and split products that placement asked for cost 5 cycles on this
 path: the ingress item register, a tracker stage for the slope product, the readout's
 rotor register, the lane's landing register and a second gain stage. Before them the same
 runs gave 27, 31 and 33 cycles.

@@ -357,8 +357,9 @@ class Case:
         The lanes start 15 cycles after the close at the earliest and, being idle, in time for
         the first beat within the 40-cycle latency. They read a tone a cycle (two lanes) or
         one every two cycles (one lane), and a readout takes at most 52 cycles more than that,
-        283 where the distance is a multiple of 8 and 650 with one lane while the next symbol
-        arrives. With out_ready low they stop once the egress holds every credit."""
+        or up to 8 (N + 2) / 7 cycles with two lanes where the distance is a multiple of 8
+        while the next symbol arrives. With out_ready low they stop once the egress holds
+        every credit."""
         rate = 2 if self.lanes == 1 else 1
         windows = []
         surely_end = -NEVER
@@ -370,7 +371,8 @@ class Case:
             early = max(start_early + rate * n - 1, self.ready_cycles(start_early, n - 32))
             late = self.leave(start_late, n) if start_late < NEVER else NEVER
             if late < NEVER:
-                late += 650 if self.lanes == 1 else 283 if symbol.config.distance % 8 == 0 else 52
+                multiple = self.lanes == 2 and symbol.config.distance % 8 == 0
+                late += (8 * (n + 2) + 6) // 7 - n if multiple else 52
             windows.append((symbol, early, late))
             if getattr(symbol, "drop", None) is None:
                 surely_end = early

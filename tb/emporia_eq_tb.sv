@@ -233,15 +233,15 @@ module emporia_eq_tb;
     return value;
   endfunction
 
-  // Readout bound of the link rules: N + 2 cycles with two lanes and 2N + 2 with one, up to
-  // N + 283 at a distance that is a multiple of 8 and 2N + 650 with one lane while the next
-  // symbol arrives. The 50 cycles over N + 2 are those that the symbol-cycles limit (2,100
-  // at N = 2048) leaves.
+  // Readout bound of the link rules: N + 2 cycles with two lanes and 2N + 2 with one, and
+  // up to 8 (N + 2) / 7 with two lanes at a distance that is a multiple of 8 while tones
+  // arrive. The 50 cycles over N + 2 are those that the symbol-cycles limit (2,100 at
+  // N = 2048) leaves.
   function automatic int readout_limit(input int tones, input int distance, input bit arriving);
     if (lanes == 1)
-      return 2 * tones + (arriving ? 650 : 52);
+      return 2 * tones + 52;
     if (arriving && distance % 8 == 0)
-      return tones + 283;
+      return (8 * (tones + 2) + 6) / 7;
     return tones + 52;
   endfunction
 

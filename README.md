@@ -43,7 +43,7 @@ the flow's extracted parasitics.
 | hold, every corner and mode | WNS 0 | met: +34.8 / +21.9 / +11.6 ps at SS / TT / FF in `func` and in `shift` | `ninth-route` ECO database |
 | slew, capacitance, fanout | no pin over its limit | 17 / 0 / 0 pins over 320 ps at SS / TT / FF in both modes (worst 368.5 ps at `u_erasure/_4564_/C`); no capacitance miss; neither Liberty nor the SDC limits fanout | `ninth-route` ECO database |
 | latency, last tone in to first beat out | at most 40 cycles | 32 cycles (37 worst case, `drain_overlap`) | sign-off `bench`, `ninth-route` ECO database |
-| symbol cycles, 2,048 tones | at most 2,100, up to 2,331 where the tone-mapper distance is a multiple of 8 and the next symbol arrives during the readout | 2,048 | sign-off `bench` (`workload`), `ninth-route` ECO database |
+| symbol cycles, 2,048 tones | at most 2,100, up to 2,343 where the tone-mapper distance is a multiple of 8 and the next symbol arrives during the readout | 2,048 | sign-off `bench` (`workload`), `ninth-route` ECO database |
 | cells | about 50,000; planned size 236,000 in the locked limits | 235,962 after synthesis with `LANES` = 2 (sign-off `size` passes); 261,893 placed cells routed | `ninth-route` ECO database |
 | die area, utilization, aspect | 115,000 to 122,000 µm², 52%, 2:1 | die 486.3 x 245.4 µm (119,358 µm²); 52.2% of a 482.0 x 241.1 µm core; aspect 1.999 | `ninth-route` ECO database |
 | mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; all five survivors equivalent at the ports by own proofs (see Open items) | sign-off `mutants`, `ninth-route` ECO database |
