@@ -438,13 +438,6 @@ def unpack_beat(beat):
 DATA, LTF1, LTF2, RESERVED = 0, 1, 2, 3
 
 
-# A data symbol that starts 32 cycles or more after LTF2's last tone uses the new weights,
-# and the weight unit takes every tone through the same pipeline, so a data tone that comes
-# 32 cycles or more after the LTF2 tone of its index finds the new word. For one that comes
-# sooner the old word is allowed too, as long as it serves every field of the tone.
-WRITE_SETTLE_CYCLES = 32
-
-
 class Symbol:
     def __init__(self, kind, blank, config, number):
         self.kind = kind
@@ -452,7 +445,6 @@ class Symbol:
         self.config = config
         self.number = number
         self.tones = {}
-        self.words = {}
         self.count = 0
         self.right_length = False
 
@@ -462,13 +454,10 @@ class EmporiaEq:
 
     def __init__(self):
         self.weight_bank = [0] * 2048
-        self.weight_before = [0] * 2048
-        self.weight_written = [None] * 2048
         self.reset()
         self.symbols = []
 
     def reset(self):
-        self.cycle = None
         self.shadow = dict(REGISTER_RESET)
         self.active = Config(self.shadow)
         self.open = None
@@ -483,9 +472,7 @@ class EmporiaEq:
 
     # Input link
 
-    def word(self, word, cycle=None):
-        """Take one input word; cycle is the edge that takes it, where the caller knows it."""
-        self.cycle = cycle
+    def word(self, word):
         kind = (word >> 70) & 3
         if kind == 1:
             address = (word >> 64) & 0x3F
@@ -544,33 +531,16 @@ class EmporiaEq:
         elif symbol.kind == LTF2:
             first = self.ltf1.tones.get(index, 0) if self.ltf1 else 0
             blank1 = self.ltf1.blank if self.ltf1 else 0
-            self.weight_before[index] = self.weight_bank[index]
-            self.weight_written[index] = self.cycle
             self.weight_bank[index] = weights(first, samples, self.signs[index] < 0, blank1,
                                               symbol.blank, config.noise_var)
         elif symbol.kind == DATA:
             symbol.tones[index] = samples
-            words = self.words_for(index)
-            symbol.words[index] = words
             pilot = config.pilot_index.get(index)
             sign = 0
             if pilot is not None:
-                if len(words) > 1:
-                    raise ValueError(f"pilot tone {index} comes {self.cycle - self.weight_written[index]} cycles "
-                                     "after its LTF2 tone, before its weight word is surely written")
                 sign = ((config.pilot_sign >> pilot) & 1) | (((config.pilot_sign >> (16 + pilot)) & 1) << 1)
             self.tracker.event(index == 0, pilot is not None, pilot is not None and pilot >= 8, sign,
-                               words[-1], samples)
-
-    def words_for(self, index):
-        """The weight words that a data tone may use: the new one, or the old one too while
-        its write may still be under way."""
-        written = self.weight_written[index]
-        new = self.weight_bank[index]
-        old = self.weight_before[index]
-        if self.cycle is None or written is None or self.cycle - written >= WRITE_SETTLE_CYCLES or old == new:
-            return (new,)
-        return (old, new)
+                               self.weight_bank[index], samples)
 
     def close(self, right_length):
         symbol = self.open
@@ -604,13 +574,11 @@ class EmporiaEq:
         n = config.tone_count
         order = readout_order(n, config.distance)
         for position, t in enumerate(order):
-            words = symbol.words.get(t, (self.weight_bank[t],))
-            beats = tuple(dict.fromkeys(self.beat(symbol, word, t, position) for word in words))
-            self.beats.append(beats[0] if len(beats) == 1 else beats)
+            self.beats.append(self.beat(symbol, t, position))
 
-    def beat(self, symbol, word, t, position):
-        """One beat of a data symbol, with every field from the one weight word."""
+    def beat(self, symbol, t, position):
         config = symbol.config
+        word = self.weight_bank[t]
         n = config.tone_count
         gain = GAIN[symbol.blank]
         points = [(0, 0), (0, 0)]

@@ -154,7 +154,7 @@ class Case:
         self.cycle = at + 1
         ltf1_held = self.model.ltf1_held
         known = len(self.model.symbols)
-        self.model.word(word, at)
+        self.model.word(word)
         closed = self.model.symbols[known:]
         beats = self.model.beats[:]
         self.model.beats.clear()
@@ -194,17 +194,11 @@ class Case:
         return at
 
     def expect_symbol(self, beats, drop):
-        """Expected lines of one symbol. The top two bits of a line mark what the beats alone do
-        not say: 1 or 2 on the first line, that the symbol may or must find no free half, and
-        3, that this line and the next are the two beats that the tone may leave as."""
+        """Expected lines of one symbol. Bits 91:90 of the first line are 1 where the symbol may
+        find no free half and 2 where it must find none."""
         for position, beat in enumerate(beats):
             flag = {None: 0, "may": 1, "must": 2}[drop] if position == 0 else 0
-            if isinstance(beat, tuple):
-                if flag:
-                    raise ValueError(f"{self.name}: a symbol that may be dropped starts with a tone of two words")
-                self.expected += [f"{(3 << 90) | beat[0]:023X}", f"{beat[1]:023X}"]
-            else:
-                self.expected.append(f"{(flag << 90) | beat:023X}")
+            self.expected.append(f"{(flag << 90) | beat:023X}")
 
     def burst(self, words, at=None):
         first = self.send(words[0], at)
@@ -965,8 +959,8 @@ def small_plan():
         case.symbol(ltf1, LTF1, at=case.cycle + 8)
         training_start = case.symbol(ltf2, LTF2)
 
-        # Start the first data symbol 33 cycles after LTF2's last tone, just past the 32
-        # from which the link rules promise the new weights throughout.
+        # Start the first data symbol 33 cycles after LTF2's last tone, past the 32 below
+        # which the link rules let its tones wait for their weights.
         start = case.symbol(radio.data(pilots, phase=0.01), DATA, at=training_start + n + 32)
         start = case.symbol(radio.data(pilots)[:1], DATA, at=start + n + 64)
         start = case.symbol(radio.data(pilots, phase=0.02), DATA, at=start + n + 64)
@@ -984,7 +978,7 @@ def data_after_ltf2(case, seed, distance, spacing, last_gaps=()):
     """A packet of 16 tones on a channel of its own, with no pilot inside N, whose data symbol
     starts spacing idle cycles after LTF2's last tone. last_gaps are idle cycles before each of
     LTF2's last tones. A data tone that arrives while its new weight word is still being
-    written may leave with the old word or the new, but with one word for all its fields."""
+    written waits for it, so every tone leaves with the new word."""
     n = 16
     pilots = [2047] * 16
     radio = Radio(seed=seed, tone_count=n)

@@ -8,7 +8,7 @@ import pytest
 import tables
 from emporia_eq_model import (
     DATA, LTF1, LTF2, EmporiaEq, GAIN, LoopState, PilotTracker, atan2, equalize, lane_point, lg, loop_step,
-    msb, pack_beat, pack_tone, pilot_estimate, readout_order, sincos, stream_weights, training_signs,
+    msb, pack_beat, pack_tone, pilot_estimate, readout_order, reliability, sincos, stream_weights, training_signs,
     unpack_beat, weight_parts, weights,
 )
 
@@ -343,42 +343,35 @@ def test_readout_keeps_own_tone_count():
     assert [model.symbols[k].number for k in range(2)] == [0, 1]
 
 
-def timed_packet(model, cycle, sample1, sample2, n=16):
-    for kind, sample in ((LTF1, sample1), (LTF2, sample2)):
-        for t in range(n):
-            model.word(tone((0, 0), (0, 0), t == 0, t == n - 1, kind) | sample, cycle)
-            cycle += 1
-    return cycle
+def test_data_right_behind_ltf2_takes_new_word():
+    # The data tones follow LTF2's last tone at once, sooner than the block writes their
+    # weights, and still take the new word for points and reliabilities.
+    second = (pack_tone((A // 2, 0), (A // 4, 0)), pack_tone((-A // 2, 0), (A // 4, 0)))
 
+    def run(packets):
+        model = EmporiaEq()
+        model.word(config(0x00, 16))
+        for ltf1, ltf2 in packets:
+            for kind, sample in ((LTF1, ltf1), (LTF2, ltf2)):
+                for t in range(16):
+                    model.word(tone((0, 0), (0, 0), t == 0, t == 15, kind) | sample)
+        data_symbol(model)
+        return model
 
-def test_tone_before_its_write_takes_one_word():
-    model = EmporiaEq()
-    model.word(config(0x00, 16), 0)
-    cycle = timed_packet(model, 1, LTF1_IDENTITY, LTF2_IDENTITY)
-    cycle = timed_packet(model, cycle + 100, pack_tone((A, 0), (A // 2, 0)), pack_tone((-A, 0), (A // 2, 0)))
-    last_write = cycle - 1
-
-    # LTF2 tone t was taken at last_write - 15 + t, so the data tones come 18 cycles after theirs
-    for t in range(16):
-        model.word(tone((A, 0), (0, -A), t == 0, t == 15), last_write + 3 + t)
-    assert all(isinstance(beat, tuple) and len(beat) == 2 for beat in model.beats)
-    old, new = zip(*[(unpack_beat(a), unpack_beat(b)) for a, b in model.beats])
+    model = run([(LTF1_IDENTITY, LTF2_IDENTITY), second])
+    behind = [unpack_beat(beat) for beat in model.beats]
+    old = [unpack_beat(beat) for beat in run([(LTF1_IDENTITY, LTF2_IDENTITY)]).beats]
     assert old[0]["point0"] == (4063, -13) and old[0]["rel0"] == 64
-    assert new[0]["point0"] != old[0]["point0"]
 
-    # 32 cycles after the LTF2 tone the new word is written
-    model.beats.clear()
-    for t in range(16):
-        model.word(tone((A, 0), (0, -A), t == 0, t == 15), last_write + 17 + t)
-    assert all(isinstance(beat, int) for beat in model.beats)
-    assert [unpack_beat(beat) for beat in model.beats] == [dict(beat, number=1) for beat in new]
-
-
-def test_pilot_before_its_write_is_refused():
-    model = EmporiaEq()
-    model.word(config(0x00, 16), 0)
-    model.word(config(0x10, 0), 0)
-    cycle = timed_packet(model, 1, LTF1_IDENTITY, LTF2_IDENTITY)
-    cycle = timed_packet(model, cycle + 100, pack_tone((A, 0), (A // 2, 0)), pack_tone((-A, 0), (A // 2, 0)))
-    with pytest.raises(ValueError):
-        model.word(tone((A, 0), (0, -A), True, False), cycle + 2)
+    # Every field from the new word alone
+    new = weights(*second, False, 0, 0, 1)
+    _, snr = weight_parts(new)
+    symbol = model.symbols[-1]
+    for position, t in enumerate(readout_order(16, 1)):
+        beat = behind[position]
+        points = [lane_point(stream_weights(new, s), pack_tone((A, 0), (0, -A)), symbol.phase, symbol.slope, t - 8,
+                             GAIN[0])
+                  for s in range(2)]
+        assert (beat["point0"], beat["point1"]) == tuple(points)
+        assert (beat["rel0"], beat["rel1"]) == (reliability(snr[0], 0, 8)[0], reliability(snr[1], 0, 8)[0])
+        assert all(beat[field] != old[position][field] for field in ("point0", "point1", "rel0", "rel1"))

@@ -328,22 +328,11 @@ module emporia_eq_tb;
     return index >= expect_length || expect_line[index] == SEPARATOR;
   endfunction
 
-  // Bits 91:90 of a line carry what the beats alone do not say: on the first line of a
-  // symbol, 1 where the symbol may find no free half and 2 where it must find none, and on
-  // any line, 3 where this line and the next are the two beats that one tone may leave as.
-  function automatic bit two_ways(input int index);
-    return !at_segment_end(index) && expect_line[index][91:90] == 2'd3;
-  endfunction
-
-  function automatic int after_beat(input int index);
-    return index + (two_ways(index) ? 2 : 1);
-  endfunction
-
   function automatic int after_symbol(input int index);
     bit last;
     while (!at_segment_end(index)) begin
       last = expect_line[index][8];
-      index = after_beat(index);
+      index++;
       if (last)
         break;
     end
@@ -351,12 +340,12 @@ module emporia_eq_tb;
   endfunction
 
   // Expected symbols come in the order in which the data symbols open, so each one that
-  // opens takes the next.
+  // opens takes the next. Bits 91:90 of a symbol's first line are 1 where the symbol may
+  // find no free half and 2 where it must find none.
   function automatic int next_block_drop();
     int drop = 0;
     if (!at_segment_end(block_index)) begin
-      if (expect_line[block_index][91:90] != 2'd3)
-        drop = int'(expect_line[block_index][91:90]);
+      drop = int'(expect_line[block_index][91:90]);
       block_index = after_symbol(block_index);
     end
     return drop;
@@ -466,7 +455,6 @@ module emporia_eq_tb;
 
   task automatic take_beat(input logic [89:0] beat);
     logic [89:0] want;
-    logic [89:0] other;
 
     if (!output_open) begin
       if (!beat[9])
@@ -480,23 +468,14 @@ module emporia_eq_tb;
       fail("beat received after the last expected beat of the segment");
     want = expect_line[expect_index][89:0];
     want[7] = lost_now;
-    other = want;
-    if (two_ways(expect_index)) begin
-      other = expect_line[expect_index + 1][89:0];
-      other[7] = lost_now;
-    end
     beats_checked++;
-    if (beat != want && beat != other) begin
+    if (beat != want) begin
       report_mismatch(beat, want);
-      if (other != want) begin
-        $display("  or, where the tone took the other weight word:");
-        report_mismatch(beat, other);
-      end
       mismatches++;
       if (mismatches >= MISMATCH_LIMIT)
         fail($sformatf("%0d mismatching beats", mismatches));
     end
-    expect_index = after_beat(expect_index);
+    expect_index++;
     output_beats++;
 
     if (beat[8]) begin
@@ -925,7 +904,7 @@ module emporia_eq_tb;
 
   function automatic int count_left();
     int left = 0;
-    for (int i = expect_index; !at_segment_end(i); i = after_beat(i))
+    for (int i = expect_index; !at_segment_end(i); i++)
       left++;
     return left;
   endfunction
