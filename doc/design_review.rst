@@ -3,8 +3,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, by reading
-concrete cases through it. A second review of the plan later added cases R2-1 to R2-6, and the review after the
-first full pass R3-1 to R3-6.
+concrete cases through it. A second review of the plan later added cases R2-1 to R2-6, the review after the
+first full pass R3-1 to R3-6, and a review of the frozen RTL against the specification at
+its ports R4-1 to R4-6.
 Each row gives the failing case, its severity, the fix now in the specification, and
 the test or run that covers it. Bench runs are named by their case (``+case=NAME``,
 see ``tb/README.rst``).
@@ -129,8 +130,8 @@ see ``tb/README.rst``).
      - At distance 8 and 2,048 tones the lanes read bank 0 256 times in a row, and a
        prefetch that is always beaten misses its tone.
      - serious
-     - A prefetch for a tone that has already arrived is urgent and wins the bank over
-       the lanes, which hold their next read.
+     - A prefetch for an arrived tone near the head of the prefetch queue is urgent and
+       wins the bank over the lanes, which hold their next read.
      - bench ``drain_overlap`` (distances 8 and 16)
    * - R2-3
      - The reset synchronizer's asynchronous assertion reaches synchronous-reset logic
@@ -221,3 +222,49 @@ see ``tb/README.rst``).
        ``ninth-route``: 18.9 to 40.2 ps at FF, under the aim of 30 ps for some SRAMs;
        hold met at FF in both modes, +11.6 ps; ``sixth-route``: 6.9 to 39.2 ps, +10.5 ps
        in ``func`` and +6.6 ps in ``shift``)
+   * - R4-1
+     - Four data symbols of 64 tones back to back at distance 8: the prefetch queue
+       falls behind at every symbol boundary, overflows at the fourth, and a symbol leaves
+       twice. At distance 1 a later symbol leaves after 45 cycles. A short symbol cut by
+       a full one behind it (distance 2) reads out in 3,063 cycles, one lane at distance 3
+       in 5,391.
+     - serious
+     - The reorder buffer follows the queue's slots, a start marker's close leaves with
+       its tone, a critical fetch yields the lanes' bank for a cycle while fewer than eight
+       items wait, and one lane reads a weight word once a tone. The queue holds at most
+       8 items in every bench run, and the RTL asserts that it never overflows.
+     - bench ``backpressure`` (distances 8 and 1, ``out_ready`` low with two drops),
+       ``drain_overlap`` (distances 2, 6, 12, 14), ``make one-lane``; the bench's latency
+       and readout checks
+   * - R4-2
+     - An LTF1 that changes *N* while the previous packet's tones still wait in the
+       prefetch queue hangs it, and no symbol leaves until a reset.
+     - serious
+     - Queued tones carry their own indices, and expected tones wrap at the *N* of the
+       item that set them.
+     - bench ``ready_random`` (three segments from reset)
+   * - R4-3
+     - Data closes 20 cycles apart on the link reach the tracker 14 cycles apart, and
+       the first symbol takes the second one's context.
+     - serious
+     - Closes leave the prefetch at least 20 cycles apart.
+     - bench ``tracking`` (closes 20 to 23 cycles apart)
+   * - R4-4
+     - A pilot at tone 0 of a packet's first data symbol is ignored after the previous
+       packet ended on a pilot.
+     - moderate
+     - Every LTF1 start marker clears the tracker's pilot flag.
+     - bench ``tracking``; reference model
+   * - R4-5
+     - A data tone that arrives before its weight is written leaves with the new points
+       and the old reliabilities.
+     - moderate
+     - A tone whose weight is still being written waits for it, and a write goes into
+       every prefetch entry that holds or wants its tone.
+     - bench ``small_plan`` (data symbol right behind LTF2); reference model
+   * - R4-6
+     - A data symbol right behind an LTF2 whose last tones come with gaps leaves after
+       41 cycles (42 with one lane), because each weight write frees a fetched entry.
+     - moderate
+     - The write's word goes into the entry, so no fetch is repeated.
+     - bench ``small_plan`` (eight spacings, lanes idle), ``make one-lane``
