@@ -745,6 +745,12 @@ The FFT block and the decoder run on ``clk_bb``, which starts inside this block 
 PLL, so the chip has no other way to clock them. The change adds the two ports and two
 ``eq_clock_buf`` instances on ``clk_bb`` after the clock mux, and nothing else.
 
+The bench later failed the frozen RTL at its ports in six cases (design review R4-1 to
+R4-6), so the prefetch, the erasure marker's close handling, the tracker's pilot flag and
+the one-lane readout changed in ``69660e6`` and ``f1548a5``, with no port change.
+Synthesis of ``f1548a5`` gives 239,586 cells and 55,481 µm² of cells and macros
+(``2467e12``: 235,962 cells, 55,571 µm²), so the outline stays as it is.
+
 Power and IR drop
 -----------------
 

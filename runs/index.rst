@@ -318,3 +318,23 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - 0 (router)
      - -
      - ``tenth-route.rst``
+   * - prefetch mends, sign-off bench and ``make one-lane`` (no layout)
+     - ``69660e6``, ``f1548a5``
+     - bench: 12 of 12 runs and the one-lane run pass on ``f1548a5`` (10 of 12 on ``69660e6``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``prefetch-mends.rst``
+   * - eleventh route, ``make gds`` from a clean clone of the mended RTL
+     - ``f1548a5``
+     - synthesis, floorplan (running at this record)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 55,481 (synthesis)
+     - ``eleventh-route.rst``

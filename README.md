@@ -10,9 +10,18 @@ macros.
 
 ![routed layout](doc/images/routed.png)
 
-**Status: not signed off.** The RTL, model and testbench are complete at full size and
-pass. The RTL is frozen at `471484a`, with one port change since (the clock outputs,
-`2467e12`). The release database is the ECO database of run `ninth-route` (placement
+**Status: not signed off, and the release database is of the RTL before its last
+mends.** The RTL, model and testbench are complete at full size and pass. After release
+1.0 the bench found six faults of the frozen RTL at its ports: the prefetch queue fell
+behind on back-to-back data symbols and overflowed, hung when an LTF1 changed the tone
+count behind queued tones, and let closes reach the tracker closer than its 20 cycles,
+and three smaller ones (`doc/design_review.rst`, R4-1 to R4-6). They are mended in
+`69660e6` and `f1548a5`, with a test for each, and the latency, readout and queue
+figures below are those of the current RTL. No layout of that RTL has finished yet: run
+`eleventh-route` (`make gds NUM_CORES=12` from a clean clone of `f1548a5`) is under way
+(`runs/eleventh-route.rst`), and every layout and sign-off figure below is still that of
+release 1.0. The RTL was frozen at `471484a`, with one port change since (the clock
+outputs, `2467e12`), and the release database is the ECO database of run `ninth-route` (placement
 `a12d10c`, clock tree and every later stage `983d61a`, `NUM_CORES=12`). Its recorded
 sign-off run ends in **SIGNOFF OPEN** (25 checks pass; slack, electrical and mutants are
 open on pending rows) and its release run in **SIGNOFF FAIL** (those three fail under the
@@ -31,7 +40,9 @@ report is worse, so it does not replace the release database. Figures and causes
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`. The sign-off
+Figures come from the runs named in the last column, recorded in `runs/`. The bench,
+coverage and mutant figures are those of the current RTL (`f1548a5`); the layout and
+sign-off figures are those of release 1.0, whose RTL (`2467e12`) lacks the mends. The sign-off
 figures are those of the recorded and release runs of signoff 1.6d on `ninth-route`'s
 ECO database (`-D variant=eco`), the clock figures those of `make clock-report` on it with
 the flow's extracted parasitics.
@@ -42,12 +53,12 @@ the flow's extracted parasitics.
 | setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | -69.1 ps at SS (TNS -8.5 ns, 534 of 45,868 endpoints), +133.7 ps at TT, +201.9 ps at FF; `shift` +693.1 / +699.1 / +698.9 ps at SS / TT / FF | `ninth-route` ECO database, flow `983d61a` |
 | hold, every corner and mode | WNS 0 | met: +34.8 / +21.9 / +11.6 ps at SS / TT / FF in `func` and in `shift` | `ninth-route` ECO database |
 | slew, capacitance, fanout | no pin over its limit | 17 / 0 / 0 pins over 320 ps at SS / TT / FF in both modes (worst 368.5 ps at `u_erasure/_4564_/C`); no capacitance miss; neither Liberty nor the SDC limits fanout | `ninth-route` ECO database |
-| latency, last tone in to first beat out | at most 40 cycles | 32 cycles (37 worst case, `drain_overlap`) | sign-off `bench`, `ninth-route` ECO database |
-| symbol cycles, 2,048 tones | at most 2,100, up to 2,343 where the tone-mapper distance is a multiple of 8 and the next symbol arrives during the readout | 2,048 | sign-off `bench` (`workload`), `ninth-route` ECO database |
-| cells | about 50,000; planned size 236,000 in the locked limits | 235,962 after synthesis with `LANES` = 2 (sign-off `size` passes); 261,893 placed cells routed | `ninth-route` ECO database |
+| latency, last tone in to first beat out | at most 40 cycles | 32 cycles in most runs, 39 worst case (`backpressure`); the bench fails any symbol over 40 | sign-off `bench` on `f1548a5` |
+| symbol cycles, 2,048 tones | at most 2,100, up to 2,343 where the tone-mapper distance is a multiple of 8 and the next symbol arrives during the readout | 2,048 (`workload`); every readout within its bound in every run, 2,065 at distance 2 while the next symbol arrives (`drain_overlap`); one lane 4,095 | sign-off `bench` and `make one-lane` on `f1548a5` |
+| cells | about 50,000; planned size 236,000 in the locked limits | 239,586 after synthesis of `f1548a5` with `LANES` = 2 (`eleventh-route`); release 1.0: 235,962 after synthesis (sign-off `size` passes), 261,893 placed cells routed | `eleventh-route` synthesis; `ninth-route` ECO database |
 | die area, utilization, aspect | 115,000 to 122,000 µm², 52%, 2:1 | die 486.3 x 245.4 µm (119,358 µm²); 52.2% of a 482.0 x 241.1 µm core; aspect 1.999 | `ninth-route` ECO database |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; all five survivors equivalent at the ports by own proofs (see Open items) | sign-off `mutants`, `ninth-route` ECO database |
-| coverage | 90% of lines and branches | 97.35% of lines, 95.68% of branches | sign-off `coverage`, `ninth-route` ECO database |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20; the five survivors of the draw over all modules are equivalent at the ports by own proofs (see Open items) | sign-off `mutants` on `f1548a5` |
+| coverage | 90% of lines and branches | 97.23% of lines, 95.43% of branches | sign-off `coverage` on `f1548a5` |
 | insertion delay, skew | at most 350 ps, 80 ps | 417.7 / 343.1 / 302.4 ps and 83.1 / 71.5 / 64.3 ps at SS / TT / FF in `func`; `shift` insertion from `scan_clk` 551.6 / 445.1 / 387.9 ps (no limit) | `make clock-report`, `ninth-route` ECO database |
 | clock-path slew | at most 100 ps | 101.5 / 96.7 / 96.6 ps at SS / TT / FF, 10 pins over at SS (`clock_star3_23/A`, behind `clock_star1_5_copy`) | `make clock-report`, `ninth-route` ECO database |
 | clock outputs, *M* - *L* | at least 60 ps | `fft_clk` 221.2 to 299.8 ps, `dec_clk` 106.9 to 148.8 ps over every corner and mode | `make clock-report`, `ninth-route` ECO database |
@@ -79,6 +90,24 @@ Synthesis of `2467e12` gives 55,571 µm² of cells and macros. The core is fixed
 482.0 x 241.1 µm, the 52% outline of the routed cell, tap and macro area of run
 `fifth-route` (about 60,300 µm²), with a die of 486.3 x 245.4 µm (119,358 µm²). A later
 RTL change needs a reason from a report, a review or a failing test.
+
+Failing tests are the reason for the mends in `69660e6` and `f1548a5`, after release
+1.0. Each fault was reproduced at the ports with legal input, and each has a test that
+fails on the RTL before the mends (`5f6ad80`) and passes after them:
+
+| fault | mend | test |
+|---|---|---|
+| back-to-back data symbols: the prefetch queue falls behind, overflows and sends a symbol twice; latency 45; readouts of 3,063 cycles (distance 2) and 5,391 (one lane) | reorder buffer entries follow the queue slots; a start marker's close leaves with its tone; a critical fetch yields the lanes' bank for a cycle below eight waiting items; one lane reads a weight word once a tone | `backpressure`, `drain_overlap`, `make one-lane`; the bench's latency and readout checks |
+| an LTF1 that changes *N* behind queued tones hangs the prefetch | queued tones keep their own indices | `ready_random` |
+| closes 20 cycles apart reach the tracker 14 apart, and a symbol takes the next one's context | closes leave the prefetch at least 20 cycles apart | `tracking` |
+| a pilot at tone 0 is ignored after the previous packet ended on a pilot | every packet start clears the tracker's pilot flag | `tracking` |
+| a tone that arrives before its weight is written mixes the new points with the old reliabilities | the tone waits for the write, which goes straight into the prefetch's entry | `small_plan` |
+| latency 41 right behind an LTF2 | no fetch is repeated after a write | `small_plan`, `make one-lane` |
+
+The prefetch queue, its assertion and those of the egress FIFO, the symbol buffer and the
+erasure store (held off until a reset has acted) are described in the specification's
+"Prefetch" section. Synthesis of `f1548a5` gives 239,586 cells and 55,481 µm², so the
+outline is unchanged.
 
 ## Open items
 
@@ -130,24 +159,35 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   the locked limits take it as the planned size). The weight unit alone forms a 2x2
   MMSE inverse every cycle with 59 multipliers (100,515 cells).
 - The mutant bar is missed by one: 25 of 30 in the draw over all modules (the bar is
-  26), 19 of 20 in control logic. The sign-off command's equivalence proof of each
+  26), 18 of 20 in control logic (19 of 20 on `2467e12`). The sign-off command's equivalence proof of each
   survivor runs under a 20 s CPU limit (`prlimit --cpu=20` in each proof's command),
   which its patience setting does not raise, so none is decided at this size (tried
   again in the CI runs of `1074db6`, `f043adc`, `e3b26a5`, `4d8902d`, `a12d10c`,
   `bb02f5c`, `27189c9`, `39fea64`, `7187b82`, `bb74ef5` and `d479df3`, in the release run of
   `sixth-route`'s ECO database and in both sign-off runs of `ninth-route`'s first and
-  second ECO databases, with signoff 1.6d). Our own proofs stand in
-  (`make mutant-proofs`, `tests/mutants/README.rst`): survivors 2, 6 and 25 are proved
-  equivalent at the scope of their units, and a settle check with the reset argument
-  shows that 13 and 20 change no port, so no test can catch any of the five.
+  second ECO databases, with signoff 1.6d, and in the mutants run of `f1548a5`). Our own
+  proofs stand in (`make mutant-proofs`, `tests/mutants/README.rst`): the slope
+  saturation, blank limit and order-half survivors (3, 7 and 25 in the draw of
+  `f1548a5`, 2, 6 and 25 in that of `2467e12`) are proved equivalent at the scope of
+  their units, and a settle check with the reset argument shows that the two tracker
+  clock-gate survivors (13 and 20) change no port, so no test can catch any of the five.
+  The two control survivors of `f1548a5` are listed in `runs/prefetch-mends.rst`: a
+  yield that never happens (only a longer wait for one fetch) and the erasure marker's
+  partial word after a close by a start marker, which differs only where two closes come
+  closer than the link rules allow.
 - With `LANES` = 1, the bench runs `blanking`, `tracking`, `malformed` and
-  `config_midpacket` fail. Their data symbols are spaced for two lanes, closer than one
-  lane can read them (about 2N + 650 cycles), so a symbol is dropped, as the
-  specification says it must be, while the expected beats assume none is. One lane
-  also reads each weight word once for each stream.
+  `config_midpacket` fail (`f1548a5`, bench built with `LANES` = 1 and `+lanes=1`).
+  Their data symbols are spaced for two lanes, closer than one lane can read them
+  (about 2N cycles), so a symbol is dropped, as the specification says it must be,
+  while the expected beats assume none is. `make one-lane` runs the one-lane case.
 - With two lanes, data symbols closer than the 13,056-cycle period can be dropped when
   the tone-mapper distance is a multiple of 8, because a readout then takes up to
-  N + 283 cycles (the interface's link rules give the figures).
+  8 (N + 2) / 7 cycles while tones arrive (the interface's link rules give the figures).
+- The layout of the current RTL has not finished: one run from RTL to a signed-off
+  database takes about 7 h 30 min at 12 cores, longer than a working session, and run
+  `eleventh-route` (`f1548a5`) is at the stage given in `runs/eleventh-route.rst`.
+  Until it ends, the hand-off views and every layout figure are those of release 1.0,
+  whose RTL lacks the mends above.
 - The IR-drop power window (6,920 to 9,034 ns of `drain_overlap`) is a fixed time and
   must be measured again whenever that case is regenerated. The IR sources in
   `signoff/emporia_eq_bumps.toml` follow the outline and must be made again with
