@@ -762,13 +762,14 @@ whose clock runs every cycle. The logic power is taken over the part of the
 ``drain_overlap`` run in which a symbol arrives while the lanes drain the previous one,
 because that is the working power that the grid sees for microseconds at a time, not
 the average over the mostly idle symbol period. We use the first such overlap, in the
-packet at distance 20. It runs from 6,920 to 9,034 ns of bench time, from the edge that
+packet at distance 20. It runs from 6,920 to 9,039 ns of bench time, from the edge that
 takes the second data symbol's first tone to the edge that takes the first symbol's last
-beat. In those 2,029 cycles a tone arrives and a beat is offered together on every edge
+beat. In those 2,034 cycles a tone arrives and a beat is offered together on every edge
 except the four idle cycles in the burst. The packets at distances 8 and 16 overlap for
-about 20 cycles longer, but no beat is offered on about 240 of their cycles, because the
-prefetch of the arriving tones wins the lanes' bank. The times move whenever the case is
-generated again, so the window must then be measured again.
+longer, but no beat is offered on about 250 of their cycles, because the prefetch of the
+arriving tones wins the lanes' bank. The times move whenever the case is generated again
+or the RTL changes its timing, so the window must then be measured again. Release 1.0's
+RTL gave 6,920 to 9,034 ns, and its sign-off took that window.
 
 The grid runs from M1 and M2 rails through M5, M6 and M7 straps to M8 and M9, and
 signals stay on M1 to M7. VDD and VSS bumps are assumed in two interleaved arrays with

@@ -43,7 +43,7 @@ workload = "case=drain_overlap"
 mode = "func"
 # Bench time in which the first packet's second data symbol arrives while its first drains (distance 20)
 from_ns = 6920.0
-to_ns = 9034.0
+to_ns = 9039.0
 
 # Crossings
 [[crossing]]

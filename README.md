@@ -188,8 +188,9 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   `eleventh-route` (`f1548a5`) is at the stage given in `runs/eleventh-route.rst`.
   Until it ends, the hand-off views and every layout figure are those of release 1.0,
   whose RTL lacks the mends above.
-- The IR-drop power window (6,920 to 9,034 ns of `drain_overlap`) is a fixed time and
-  must be measured again whenever that case is regenerated. The IR sources in
+- The IR-drop power window (6,920 to 9,039 ns of `drain_overlap` for `f1548a5`; 9,034 ns
+  for release 1.0's RTL) is a fixed time and must be measured again whenever that case is
+  regenerated or the RTL changes its timing. The IR sources in
   `signoff/emporia_eq_bumps.toml` follow the outline and must be made again with
   `make bump-sources` when it changes.
 - The scan shift simulation takes about 30 minutes in Icarus on the routed netlist, so
