@@ -252,8 +252,11 @@ class TrackerStimulus:
             self.append(reset=reset)
 
     def packet_start(self):
-        """LTF1 start marker, on the cycle of the last close where that is the last row."""
-        if self.last_close != len(self.rows) - 1 or self.rng.random() < 0.5:
+        """LTF1 start marker, on the cycle of the last close where that is the last row and
+        carries no event: the prefetch sends a close by a start marker with its packet start,
+        and a packet start never with a tone."""
+        if (self.last_close != len(self.rows) - 1 or self.rows[-1].get("valid", False)
+                or self.rng.random() < 0.5):
             self.append()
         else:
             self.coverage["with packet start"] += 1
