@@ -494,7 +494,7 @@ least 16 cycles after its LTF2 tone, and the write lands 21 cycles after that to
 after a yield while fewer than eight items wait, and for a close that came less than 20
 cycles after the one before. Once six items wait, a tone that arrives is fetched before
 it reaches the head whatever was expected, and the yields stop at eight. The queue
-therefore stays at about eight items in traffic that keeps the link rules, and at most
+therefore stays within about eight items in traffic that keeps the link rules, and at most
 8 in every bench run. Each item that waits adds a cycle to the latency of a close behind
 it, so a symbol that closes while eight items wait leaves after 32 + 8 = 40 cycles. An
 assertion in the RTL fails any run that pushes into a full queue.
