@@ -330,10 +330,10 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - ``prefetch-mends.rst``
    * - eleventh route, ``make gds`` from a clean clone of the mended RTL
      - ``f1548a5``
-     - synthesis, floorplan (running at this record)
-     - -
-     - -
-     - -
+     - clock tree; stopped in global routing (not converging)
+     - -300.7 (placement), -330.5 (tree stage, estimates)
+     - -100.3 (placement), -87.6 (tree stage)
+     - met after the tree stage's repair (19,239 buffers)
      - -
      - -
      - 55,481 (synthesis)

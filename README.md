@@ -17,10 +17,11 @@ behind on back-to-back data symbols and overflowed, hung when an LTF1 changed th
 count behind queued tones, and let closes reach the tracker closer than its 20 cycles,
 and three smaller ones (`doc/design_review.rst`, R4-1 to R4-6). They are mended in
 `69660e6` and `f1548a5`, with a test for each, and the latency, readout and queue
-figures below are those of the current RTL. No layout of that RTL has finished yet: run
-`eleventh-route` (`make gds NUM_CORES=12` from a clean clone of `f1548a5`) is under way
-(`runs/eleventh-route.rst`), and every layout and sign-off figure below is still that of
-release 1.0. The RTL was frozen at `471484a`, with one port change since (the clock
+figures below are those of the current RTL. No layout of that RTL has finished: run
+`eleventh-route` (`make gds NUM_CORES=12` from a clean clone of `f1548a5`) read -300.7 ps
+at placement and -330.5 ps after its tree stage (`ninth-route`: -65.3 and -34.2 ps) and
+was stopped in global routing (`runs/eleventh-route.rst`), so every layout and sign-off
+figure below is still that of release 1.0. The RTL was frozen at `471484a`, with one port change since (the clock
 outputs, `2467e12`), and the release database is the ECO database of run `ninth-route` (placement
 `a12d10c`, clock tree and every later stage `983d61a`, `NUM_CORES=12`). Its recorded
 sign-off run ends in **SIGNOFF OPEN** (25 checks pass; slack, electrical and mutants are
@@ -183,11 +184,14 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
 - With two lanes, data symbols closer than the 13,056-cycle period can be dropped when
   the tone-mapper distance is a multiple of 8, because a readout then takes up to
   8 (N + 2) / 7 cycles while tones arrive (the interface's link rules give the figures).
-- The layout of the current RTL has not finished: one run from RTL to a signed-off
-  database takes about 7 h 30 min at 12 cores, longer than a working session, and run
-  `eleventh-route` (`f1548a5`) is at the stage given in `runs/eleventh-route.rst`.
-  Until it ends, the hand-off views and every layout figure are those of release 1.0,
-  whose RTL lacks the mends above.
+- The layout of the current RTL has not finished. Run `eleventh-route` (`f1548a5`) placed
+  at -300.7 ps and reached -330.5 ps after its tree stage, with the worst paths in the
+  tracker, weight unit and lanes, whose RTL is unchanged, and was stopped. Its
+  synthesized netlist times better than release 1.0's without wires, so the loss is in
+  placement; its cause is not yet found (`runs/eleventh-route.rst`). One run from RTL to
+  a signed-off database takes about 7 h 30 min at 12 cores, longer than a working
+  session. Until one ends, the hand-off views and every layout figure are those of
+  release 1.0, whose RTL lacks the mends above.
 - The IR-drop power window (6,920 to 9,039 ns of `drain_overlap` for `f1548a5`; 9,034 ns
   for release 1.0's RTL) is a fixed time and must be measured again whenever that case is
   regenerated or the RTL changes its timing. The IR sources in
