@@ -67,6 +67,48 @@ cells), with unchanged RTL. The prefetch grew from 2,200.2 to 2,583.1 µm². On 
 database the tracker's 31,460 cells spread over 150.6 to 479.8 µm in x and 12.2 to
 153.6 µm in y, around the prefetch (21,407 cells, centre at 279 x 156 µm).
 
-No placement of release 1.0's RTL is left to compare with, so a placement of ``5f6ad80``
-in the same flow and at the same core count was started from the netlist above, to tell
-whether the loss follows the RTL or the placer.
+No placement of release 1.0's RTL was left to compare with, so ``5f6ad80`` was placed in
+the same flow at the same core count (``make place NUM_CORES=12`` in a clone, 55 min from
+its netlist). It repeats ``ninth-route`` step for step: -308.5 ps before the repair, 105
+of 234 synthesis trees removed (626 buffers), -308.0 ps after the design repair and
+-65.3 ps, TNS -25.2 ns, after the setup repair. The loss therefore follows the RTL.
+Read on both resized placements (``3_4_place_resized.odb``, before any setup repair),
+unit by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - worst slack, ``5f6ad80``
+     - worst slack, ``f1548a5``
+     - cells and box, ``5f6ad80``
+     - cells and box, ``f1548a5``
+   * - pilot tracker
+     - -212.7 ps
+     - -936.2 ps
+     - 31,593; 162 to 402 x 108 to 234 µm, centre 276 x 156
+     - 31,360; 135 to 479 x 13 to 154 µm, centre 321 x 83
+   * - prefetch
+     - -184.8 ps
+     - -181.1 ps
+     - 17,870; centre 261 x 139
+     - 21,428; centre 279 x 156
+   * - weight unit
+     - -303.8 ps
+     - -264.3 ps
+     - 100,676
+     - 101,361
+   * - lanes
+     - -235.3 ps
+     - -289.5 ps
+     -
+     -
+
+The prefetch grew by 3,558 cells (the write's word into every entry, the expected tones,
+the window by slot) and took the middle of the core where the tracker sat, and the
+tracker went south-east and spread over 344 µm instead of 240, so its cross products now
+cross long wires. Only the tracker lost; the other units are within about 50 ps of
+release 1.0. Fixes for the next run, none tried yet: keep the tracker together by a
+placement region (this OpenROAD's global placer has limited region support with the
+timing-driven resizer), or shrink the prefetch's new logic. The run was stopped, since
+a tree stage at -330.5 ps cannot route to the release database's -69.1 ps.

@@ -187,8 +187,12 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
 - The layout of the current RTL has not finished. Run `eleventh-route` (`f1548a5`) placed
   at -300.7 ps and reached -330.5 ps after its tree stage, with the worst paths in the
   tracker, weight unit and lanes, whose RTL is unchanged, and was stopped. Its
-  synthesized netlist times better than release 1.0's without wires, so the loss is in
-  placement; its cause is not yet found (`runs/eleventh-route.rst`). One run from RTL to
+  synthesized netlist times better than release 1.0's without wires, and release 1.0's
+  RTL placed again in the same flow repeats its -65.3 ps, so the loss follows the RTL:
+  the prefetch grew by 3,558 cells and took the middle of the core, and the tracker was
+  pushed south-east and spread 344 µm wide (-936.2 ps against -212.7 ps before the setup
+  repair; `runs/eleventh-route.rst`). Keeping the tracker together is the next run's
+  fix. One run from RTL to
   a signed-off database takes about 7 h 30 min at 12 cores, longer than a working
   session. Until one ends, the hand-off views and every layout figure are those of
   release 1.0, whose RTL lacks the mends above.
