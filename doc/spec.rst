@@ -529,13 +529,11 @@ The PLL (36 x 28 µm) is fixed in the southwest corner by its bumps. No cell is 
 within 4 µm of it, a routing blockage on M1 to M7 covers it and its halo, and the core
 grid stops at the halo. The clock mux is placed right above the halo.
 
-The core's width and height follow from the cell area at 52% utilization and an aspect
-of 2:1. The macros take 26,290 µm² (16 x 1,404.5, 4 x 702.2 and the PLL's 1,008). With
-the cell area of the first synthesis (about 27,100 µm², run ``first-synthesis``), the
-core is ``sqrt((26,290 + 27,100) / 0.52 / 2)``, about 227 µm high and 454 µm wide. That
-is larger than the 360 x 180 µm that the plan assumed from 50,000 cells, and it is fixed
-again from the measured cell area at RTL freeze. The west, center and east regions share
-what the two arrays and the reliability column leave, 30%, 50% and 20%.
+The core's width and height follow from the routed area of cells, taps and macros at
+52% utilization and an aspect of 2:1, which gives 482 x 241 µm (see "Area"). The macros
+take 26,290 µm² of it (16 x 1,404.5, 4 x 702.2 and the PLL's 1,008). The west, center
+and east regions share what the two arrays and the reliability column leave, 30%, 50%
+and 20%.
 
 Ports are spread evenly along their edges: the tone link on the west edge, the decoder
 link on the east edge, ``ref_clk``, ``rst_n`` and the PLL straps on the south edge
@@ -580,14 +578,13 @@ first, then each tap and leaf to bring its registers' mean to the target, and ea
 driver to 32 ps ahead of it at SS. The mux, trunk, stars, taps, leaves and gates are SLVT
 where the sizing allows.
 
-The earlier trees show why. A trunk and H-tree to eight taps, with the stock builder
-below them, gave 593 ps of insertion and 242 ps of skew at SS (run
-``early-clock-tree``), because each tap carried about 2,600 registers and the builder
-balanced no net against another. The scripted tree gave 334.4 ps and 46.5 ps on
-placement estimates (run ``clock-tree-3``).
+The stock builder cannot balance a tree of this size. Below a trunk and H-tree to eight
+taps it gave 593 ps of insertion and 242 ps of skew at SS (run ``early-clock-tree``),
+because each tap carried about 2,600 registers and the builder balanced no net against
+another.
 
-The routed tree of run ``fifth-route`` still gave 437.9 ps of insertion at SS. The time
-went into stages that drive too much wire or load, not into the distance. A well-driven
+In a routed tree the time goes into stages that drive too much wire or load, not into
+the distance (run ``fifth-route``, 437.9 ps of insertion at SS). A well-driven
 stage costs about 0.29 ps a µm at SS. The first trunk stage and its 148 µm of wire took
 43 ps, while the next one drove 178 µm into 174 ps of slew and took 100 ps, and a gate
 copy with 115 ps of output slew took 160 ps together with the leaf behind it. Width buys
@@ -727,7 +724,7 @@ The cell count is the specification's largest open item. The first synthesis gav
 221,034 cells with two lanes and 201,611 with one (run ``first-synthesis``), against
 about 50,000 planned. The weight unit alone holds 59 multipliers, because a 2x2 MMSE
 inverse is formed for one tone in every cycle. The frozen RTL synthesizes to about
-236,000 cells with two lanes, and that is now the planned size. Time-sharing the weight
+236,000 cells with two lanes, which is the planned size. Time-sharing the weight
 unit over four cycles a tone would cut the cell area by about a quarter. It is the first
 area recovery after release 1.0, and is not done now because it reopens the hardest
 unit's verification and every run. SLVT cells are at most 25% of all cells (9.9% after
@@ -740,16 +737,13 @@ flow fixes it at that size, a die of about 119,000 µm². Sign-off holds the die
 between 115,000 and 122,000 µm², which leaves room for the tree and hold cells that
 closure adds. Later RTL changes need a reason from a report, a review or a failing test.
 
-The clock outputs ``fft_clk`` and ``dec_clk`` are a port change made after the freeze.
-The FFT block and the decoder run on ``clk_bb``, which starts inside this block at the
-PLL, so the chip has no other way to clock them. The change adds the two ports and two
-``eq_clock_buf`` instances on ``clk_bb`` after the clock mux, and nothing else.
-
-The bench later failed the frozen RTL at its ports in six cases (design review R4-1 to
-R4-6), so the prefetch, the erasure marker's close handling, the tracker's pilot flag and
-the one-lane readout changed in ``69660e6`` and ``f1548a5``, with no port change.
-Synthesis of ``f1548a5`` gives 239,586 cells and 55,481 µm² of cells and macros
-(``2467e12``: 235,962 cells, 55,571 µm²), so the outline stays as it is.
+The RTL differs from the frozen one in the two clock outputs (see "Clocks and resets"),
+which add two ports and two ``eq_clock_buf`` instances and nothing else, and in the
+prefetch, the erasure marker's close handling, the tracker's pilot flag and the one-lane
+readout as this specification describes them, which change no port. Synthesis of this RTL
+(``f1548a5``) gives 239,586 cells and 55,481 µm² of cells and macros with two lanes, and
+that of release 1.0 (``2467e12``) 235,962 cells and 55,571 µm², so the outline above
+holds both.
 
 Power and IR drop
 -----------------

@@ -304,14 +304,14 @@ if {$::env(CLOCK_TREE_REPAIR)} {
   repair_timing_helper -setup
   repair_timing_helper -hold -max_passes 1000000
   set hold_slack [sta::worst_slack_cmd min]
-  # In run ninth-route the repair stopped at -14.2 ps (RSZ-0064) on the chain heads of
-  # scan_in[7] and scan_in[9] (g_lane[0].u_lane/u_equalize/im_part_3[0][25] and [18]),
-  # whose SI pins hang directly on the input ports. On the sized tree of that run, before
-  # any repair, the scan_in[7] head's early leaf arrived 62.7 ps after the register that
-  # the port budgets are timed from (388.2 against 325.5 ps at SS), behind the slower
-  # half star, and the head missed hold by 68.1 ps at SS. Five BUFx2 in front of the SI
-  # pin alone left it at +3.2 ps, its worst corner then the fast one (flow/hold_delay.tcl),
-  # so the pins left by the repair get such buffers first. The paths left after that are
+  # The repair can stop short on chain heads whose SI pins hang directly on the input
+  # ports (flow/hold_delay.tcl), such as those of scan_in[7] and scan_in[9]
+  # (g_lane[0].u_lane/u_equalize/im_part_3[0][25] and [18]) in run ninth-route. On the
+  # sized tree of that run, before any repair, the scan_in[7] head's early leaf arrived
+  # 62.7 ps after the register that the port budgets are timed from (388.2 against
+  # 325.5 ps at SS), behind the slower half star, and the head missed hold by 68.1 ps at
+  # SS. Five BUFx2 in front of the SI pin alone left it at +3.2 ps, its worst corner then
+  # the fast one, so the pins left by the repair get such buffers first. The paths left after that are
   # reported, and a second pass on them may give up setup slack, which the report after it
   # shows. A miss after that is written to 4_cts_hold_miss.rpt with its paths and the
   # stage goes on: the post-route repair (make eco) works on hold again with extracted

@@ -84,12 +84,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # Before that repair, synthesis buffer trees of at least this many buffers and at most this
 # many loads on a failing path are removed and their nets buffered again from the placed
 # loads (flow/synth_buffers.tcl).
-# Run ninth-route kept the tree of u_prefetch/head[0] (60 buffers, 548 loads), and its
-# routed worst path ran through nine of its stages. Run tenth-route removed trees of up to
-# 1,024 loads on paths within 50 ps of failing (144 trees against 105): the same -65.1 ps
-# at placement, but -195.4 ps at SS routed before the ECO stage against ninth-route's
-# -91.4 ps, with 194 pins over the slew limit on 12 rebuilt high-fanout nets. So the
-# bound is back at 128 loads on failing paths, as in ninth-route.
+# The bound of 128 loads keeps the tree of u_prefetch/head[0] (60 buffers, 548 loads),
+# and the routed worst path of run ninth-route runs through nine of its stages. Trees of
+# up to 1,024 loads on paths within 50 ps of failing (run tenth-route, 144 trees against
+# 105) placed the same (-65.1 ps) but routed at -195.4 ps at SS before the ECO stage,
+# against -91.4 ps, with 194 pins over the slew limit on 12 rebuilt high-fanout nets.
 export SYNTH_CHAIN_STAGES = 3
 export SYNTH_CHAIN_MAX_SINKS = 128
 export SYNTH_CHAIN_SLACK_PS = 0

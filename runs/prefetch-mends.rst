@@ -48,6 +48,44 @@ Before and after
      - ``symbol 0 offered 41 cycles after its closing tone``
      - pass
 
+Faults, mends and tests
+=======================
+
+Each fault has a test that fails on ``5f6ad80`` and passes on ``f1548a5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - fault
+     - mend
+     - test
+   * - R4-1, back-to-back data symbols: the prefetch queue falls behind, overflows and
+       sends a symbol twice; latency 45; readouts of 3,063 cycles (distance 2) and
+       5,391 (one lane)
+     - reorder buffer entries follow the queue slots; a start marker's close leaves with
+       its tone; a critical fetch yields the lanes' bank for a cycle below eight waiting
+       items; one lane reads a weight word once a tone
+     - ``backpressure``, ``drain_overlap``, ``make one-lane``; the bench's latency and
+       readout checks
+   * - R4-2, an LTF1 that changes *N* behind queued tones hangs the prefetch
+     - queued tones keep their own indices
+     - ``ready_random``
+   * - R4-3, closes 20 cycles apart reach the tracker 14 apart, and a symbol takes the
+       next one's context
+     - closes leave the prefetch at least 20 cycles apart
+     - ``tracking``
+   * - R4-4, a pilot at tone 0 is ignored after the previous packet ended on a pilot
+     - every packet start clears the tracker's pilot flag
+     - ``tracking``
+   * - R4-5, a tone that arrives before its weight is written mixes the new points with
+       the old reliabilities
+     - the tone waits for the write, which goes straight into the prefetch's entry
+     - ``small_plan``
+   * - R4-6, latency 41 right behind an LTF2
+     - no fetch is repeated after a write
+     - ``small_plan``, ``make one-lane``
+
 Cause and the first mend
 ========================
 

@@ -10,40 +10,23 @@ macros.
 
 ![routed layout](doc/images/routed.png)
 
-**Status: not signed off, and the release database is of the RTL before its last
-mends.** The RTL, model and testbench are complete at full size and pass. After release
-1.0 the bench found six faults of the frozen RTL at its ports: the prefetch queue fell
-behind on back-to-back data symbols and overflowed, hung when an LTF1 changed the tone
-count behind queued tones, and let closes reach the tracker closer than its 20 cycles,
-and three smaller ones (`doc/design_review.rst`, R4-1 to R4-6). They are mended in
-`69660e6` and `f1548a5`, with a test for each, and the latency, readout and queue
-figures below are those of the current RTL. No layout of that RTL has finished: run
-`eleventh-route` (`make gds NUM_CORES=12` from a clean clone of `f1548a5`) read -300.7 ps
-at placement and -330.5 ps after its tree stage (`ninth-route`: -65.3 and -34.2 ps) and
-was stopped in global routing (`runs/eleventh-route.rst`), so every layout and sign-off
-figure below is still that of release 1.0. The RTL was frozen at `471484a`, with one port change since (the clock
-outputs, `2467e12`), and the release database is the ECO database of run `ninth-route` (placement
-`a12d10c`, clock tree and every later stage `983d61a`, `NUM_CORES=12`). Its recorded
-sign-off run ends in **SIGNOFF OPEN** (25 checks pass; slack, electrical and mutants are
-open on pending rows) and its release run in **SIGNOFF FAIL** (those three fail under the
-release bars). Setup misses only at SS in `func`: -69.1 ps, 534 of 45,868 endpoints
-(`sixth-route`'s ECO database: -414.6 ps, 836). Hold is met at every corner and mode,
-17 pins are over the slew limit at SS only (327 on `sixth-route`), and the mutant bar is
-missed by one with the survivors undecided by the sign-off command (see Open items). The
-project's clock report passes at TT and FF and fails at SS on insertion (417.7 ps
-against 350), skew (83.1 ps against 80) and clock-path slew (101.5 ps at 10 pins against
-100). DRC, LVS, IR drop, power, the bench, coverage, the gate-level and RTL comparisons,
-the views, the scan shift and the four-state reset simulation pass. A second ECO pass on
-the routed result of the first (database `eco2s`, ECO stage `d479df3`) reached -45.1 ps
-at SS with no pin over a slew limit, but sign-off's `rtl` check fails on it and its clock
-report is worse, so it does not replace the release database. Figures and causes:
-`runs/ninth-route.rst`; open items: `signoff/pending` and "Open items" below.
+**Status: not signed off.** The RTL is complete at full size and is that of `f1548a5`,
+the RTL frozen at `471484a` with the later changes listed under "RTL freeze". The model
+and the testbench pass on it, and the bench, coverage and mutant figures below are its
+own. No layout of this RTL has finished (see Open items), so the release database, the
+hand-off views and every layout and sign-off figure below are those of release 1.0, the
+ECO database of run `ninth-route` (RTL `2467e12`, see "Release 1.0"). On that database
+sign-off leaves setup at SS in `func`, the slew limit at SS and the mutant bar open, and
+the project's clock report fails at SS on insertion, skew and clock-path slew. DRC, LVS,
+IR drop, power, the bench, coverage, the gate-level and RTL comparisons, the views, the
+scan shift and the four-state reset simulation pass. The figures and their causes are in
+`runs/ninth-route.rst`, the changes of the RTL after release 1.0 in
+`runs/prefetch-mends.rst`, and the misses in `signoff/pending` and under "Open items"
+below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`. The bench,
-coverage and mutant figures are those of the current RTL (`f1548a5`); the layout and
-sign-off figures are those of release 1.0, whose RTL (`2467e12`) lacks the mends. The sign-off
+Figures come from the runs named in the last column, recorded in `runs/`. The sign-off
 figures are those of the recorded and release runs of signoff 1.6d on `ninth-route`'s
 ECO database (`-D variant=eco`), the clock figures those of `make clock-report` on it with
 the flow's extracted parasitics.
@@ -73,8 +56,7 @@ the flow's extracted parasitics.
 
 `LANES` is 2. The rule of taking the value nearest 50,000 cells would give 1, but both
 values are about four times that size, and one lane would miss the 2,100-cycle symbol
-limit, so we kept two lanes and are reducing the arithmetic instead (see
-`runs/first-synthesis.rst`).
+limit (see `runs/first-synthesis.rst`).
 
 The picture at the top is the ECO database of `ninth-route`, scaled from the flow's final
 report image by `make picture-routed` (`doc/images/ninth-route.png` is the same run before
@@ -82,33 +64,26 @@ its ECO stage). `doc/images/placed.png` shows the placed database of `third-plac
 
 ## RTL freeze
 
-The RTL was frozen at `471484a`. One port change came after the freeze, in `2467e12`:
-the clock outputs `fft_clk` (west edge) and `dec_clk` (east edge). The FFT block and the
-decoder run on `clk_bb`, which starts at the PLL inside this block, so the chip can only
-clock them from our ports. Each is taken after the clock mux through a clock buffer
-wrapper (`eq_clock_buf`) and a port buffer, and carries a generated clock in both modes.
-Synthesis of `2467e12` gives 55,571 µm² of cells and macros. The core is fixed at
-482.0 x 241.1 µm, the 52% outline of the routed cell, tap and macro area of run
-`fifth-route` (about 60,300 µm²), with a die of 486.3 x 245.4 µm (119,358 µm²). A later
-RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at `471484a`. A later RTL change needs a reason from a report, a
+review or a failing test. Two such changes have been made:
 
-Failing tests are the reason for the mends in `69660e6` and `f1548a5`, after release
-1.0. Each fault was reproduced at the ports with legal input, and each has a test that
-fails on the RTL before the mends (`5f6ad80`) and passes after them:
+- `2467e12` adds the clock outputs `fft_clk` (west edge) and `dec_clk` (east edge), the
+  one port change. The FFT block and the decoder run on `clk_bb`, which starts at the PLL
+  inside this block, so the chip can only clock them from our ports. Each is taken after
+  the clock mux through a clock buffer wrapper (`eq_clock_buf`) and a port buffer, and
+  carries a generated clock in both modes.
+- `69660e6` and `f1548a5` change the prefetch, the erasure marker's close handling, the
+  tracker's pilot flag and the one-lane readout, with no port change, for six cases legal
+  at the ports that the frozen RTL failed (`doc/design_review.rst`, R4-1 to R4-6). Each
+  case has a test that fails on the RTL before them (`5f6ad80`); the tests and the runs
+  are in `runs/prefetch-mends.rst`. The prefetch queue, its assertion and those of the
+  egress FIFO, the symbol buffer and the erasure store (held off until a reset has
+  acted) are described in the specification's "Prefetch" section.
 
-| fault | mend | test |
-|---|---|---|
-| back-to-back data symbols: the prefetch queue falls behind, overflows and sends a symbol twice; latency 45; readouts of 3,063 cycles (distance 2) and 5,391 (one lane) | reorder buffer entries follow the queue slots; a start marker's close leaves with its tone; a critical fetch yields the lanes' bank for a cycle below eight waiting items; one lane reads a weight word once a tone | `backpressure`, `drain_overlap`, `make one-lane`; the bench's latency and readout checks |
-| an LTF1 that changes *N* behind queued tones hangs the prefetch | queued tones keep their own indices | `ready_random` |
-| closes 20 cycles apart reach the tracker 14 apart, and a symbol takes the next one's context | closes leave the prefetch at least 20 cycles apart | `tracking` |
-| a pilot at tone 0 is ignored after the previous packet ended on a pilot | every packet start clears the tracker's pilot flag | `tracking` |
-| a tone that arrives before its weight is written mixes the new points with the old reliabilities | the tone waits for the write, which goes straight into the prefetch's entry | `small_plan` |
-| latency 41 right behind an LTF2 | no fetch is repeated after a write | `small_plan`, `make one-lane` |
-
-The prefetch queue, its assertion and those of the egress FIFO, the symbol buffer and the
-erasure store (held off until a reset has acted) are described in the specification's
-"Prefetch" section. Synthesis of `f1548a5` gives 239,586 cells and 55,481 µm², so the
-outline is unchanged.
+The core is fixed at 482.0 x 241.1 µm, the 52% outline of the routed cell, tap and macro
+area of run `fifth-route` (about 60,300 µm²), with a die of 486.3 x 245.4 µm
+(119,358 µm²). Synthesis gives 55,571 µm² of cells and macros for `2467e12` and
+239,586 cells and 55,481 µm² for `f1548a5`, so the outline holds both.
 
 ## Open items
 
@@ -117,35 +92,37 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
 
 - Setup at SS in `func`: -69.1 ps, TNS -8.5 ns, 534 of 45,868 endpoints; TT, FF and
   `shift` are met. About 39 ps of each failing path is the clock: the launch and capture
-  clock paths part at the end of the trunk, and the 5% derates on each side of about
-  270 ps below it do not cancel (`make route-probe`, "clock share"; 702 of the 959
-  failing endpoints of the routed database before the ECO stage would pass without it).
-  The rest is arithmetic in the weight unit, the tracker and the lanes, and the
-  nine-stage synthesis buffer tree on `u_prefetch/head[0]` (548 loads). Three fixes came
-  before: soft blockages in the channels between facing SRAM columns against routes
-  detoured round the banks (`4d3443f`; `sixth-route` -414.6 ps after its ECO stage,
-  `seventh-route` -106.9 ps routed), removing synthesis buffer trees before placement
-  (`eighth-route`, stopped at the tree stage, worse), and removing the trees on failing
-  paths after placement (`a12d10c`, this run: -91.4 ps routed, -69.1 ps after the ECO
-  stage). A fourth, removing trees of up to 1,024 loads within 50 ps of failing
+  clock paths part at the end of the trunk, and the 5% derates on each side of about 270
+  ps below it do not cancel (`make route-probe`, "clock share"; 702 of the 959 failing
+  endpoints of the routed database before the ECO stage would pass without it). The rest
+  is arithmetic in the weight unit, the tracker and the lanes, and the nine-stage
+  synthesis buffer tree on `u_prefetch/head[0]` (548 loads). Three fixes came before:
+  soft blockages in the channels between facing SRAM columns against routes detoured
+  round the banks (`4d3443f`; `sixth-route` -414.6 ps and 836 endpoints after its ECO
+  stage, `seventh-route` -106.9 ps routed), removing synthesis buffer trees before
+  placement (`eighth-route`, stopped at the tree stage, worse), and removing the trees
+  on failing paths after placement (`a12d10c`, this run: -91.4 ps routed, -69.1 ps after
+  the ECO stage). A fourth, removing trees of up to 1,024 loads within 50 ps of failing
   (`113719c`, run `tenth-route`), read the same at placement (-65.1 ps) but -195.4 ps
-  routed before its ECO stage, so the flow is back at 128 loads on failing paths
-  (`runs/tenth-route.rst`). The ECO repair reads -36.1 ps on its own estimates; sign-off
-  reads -69.1 ps on its extraction. A fifth, a second ECO pass on the routed and
-  extracted result of the first (`bb74ef5`, with an SLVT budget, `d479df3`), reached
-  -45.1 ps at SS in sign-off, but that database fails sign-off's `rtl` check and reads
-  a worse clock, so it is not the release database (`runs/ninth-route.rst`, "Second ECO
-  pass and the SLVT budget").
+  routed before its ECO stage, so the flow removes trees of up to 128 loads on failing
+  paths (`runs/tenth-route.rst`). The ECO repair reads -36.1 ps on its own estimates;
+  sign-off reads -69.1 ps on its extraction. A fifth, a second ECO pass on the routed
+  and extracted result of the first (`bb74ef5`, with an SLVT budget, `d479df3`, database
+  `eco2s`), reached -45.1 ps at SS in sign-off, but that database fails sign-off's `rtl`
+  check and reads a worse clock, so it is not the release database
+  (`runs/ninth-route.rst`, "Second ECO pass and the SLVT budget").
 - Slew: 17 pins over 320 ps at SS (none at TT and FF), on 10 nets of one to four loads
   in the erasure store and the symbol buffer whose pins lie 90 to 133 µm apart, each
-  driven by a small cell. The ECO stage now puts a buffer at the driver of each such
-  net (`flow/slew_fix.tcl`, `72ff420`). Its repair on `ninth-route`'s routed database
-  found the same 17 pins and put in 10 buffers; routed and read by
-  `signoff run --only electrical,slack`, that database has 1 pin over the limit at SS
-  (`u_erasure/_4486_/C`, 334.9 ps, on a net of the same kind that read 238.6 ps before
-  its route changed) and setup -70.5 ps. It is not the release database, since only
-  those two checks read it. A second ECO pass on it put a buffer on that net, and
-  sign-off of its result reads no pin over a slew or capacitance limit at any corner (not the release database, see the setup item).
+  driven by a small cell. `sixth-route`'s ECO database had 327 pins over, on routes
+  detoured round the banks, which the channel blockages of `4d3443f` removed. The ECO
+  stage puts a buffer at the driver of each such net (`flow/slew_fix.tcl`, `72ff420`).
+  Its repair on `ninth-route`'s routed database found the same 17 pins and put in 10
+  buffers; routed and read by `signoff run --only electrical,slack`, that database has 1
+  pin over the limit at SS (`u_erasure/_4486_/C`, 334.9 ps, on a net of the same kind
+  that read 238.6 ps before its route changed) and setup -70.5 ps. It is not the release
+  database, since only those two checks read it. A second ECO pass on it put a buffer on
+  that net, and sign-off of its result reads no pin over a slew or capacitance limit at
+  any corner (not the release database, see the setup item).
 - The clock tree misses its insertion limit at SS (417.7 ps against 350; TT 343.1 ps,
   FF 302.4 ps), its skew limit at SS (83.1 ps against 80) and the 100 ps clock-path
   slew at 10 pins at SS (101.5 ps at the inputs of region feeds behind the region-star
@@ -192,10 +169,7 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   the prefetch grew by 3,558 cells and took the middle of the core, and the tracker was
   pushed south-east and spread 344 µm wide (-936.2 ps against -212.7 ps before the setup
   repair; `runs/eleventh-route.rst`). Keeping the tracker together is the next run's
-  fix. One run from RTL to
-  a signed-off database takes about 7 h 30 min at 12 cores, longer than a working
-  session. Until one ends, the hand-off views and every layout figure are those of
-  release 1.0, whose RTL lacks the mends above.
+  fix.
 - The IR-drop power window (6,920 to 9,039 ns of `drain_overlap` for `f1548a5`; 9,034 ns
   for release 1.0's RTL) is a fixed time and must be measured again whenever that case is
   regenerated or the RTL changes its timing. The IR sources in
