@@ -69,6 +69,13 @@ export BUMP_SIZE_UM = 16
 
 # Placement
 export PLACE_DENSITY = 0.62
+# The pilot tracker is kept in this box (um) during both global placements, between the
+# prefetch and the lanes, where the release placement had it (flow/place_region.tcl).
+export TRACKER_REGION_UM = 190 110 360 205
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_region.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_region_drop.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_region.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_region_drop.tcl
 # Design repair aims below the slew and capacitance limits. At the limits themselves,
 # scan-enable leaves of up to 85 SE pins reached 0.37 ns of slew after routing (run
 # fifth-route), against 0.32 ns.

@@ -338,3 +338,14 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - 55,481 (synthesis)
      - ``eleventh-route.rst``
+   * - tracker region, placement trials on the netlist of ``eleventh-route``
+     - ``f1548a5``
+     - placement (three trials; the detailed placement failed with the region kept, the
+       global placement diverged with a smaller one)
+     - -103.0 (region for the global placement only)
+     - -32.8
+     - -
+     - 0.171 (global placement)
+     - -
+     - -
+     - ``tracker-region.rst``
