@@ -480,17 +480,23 @@ Three rules keep the events in step with their users:
   always coasts.
 - Closes leave at least 20 cycles apart, because the tracker holds a symbol's context
   from its close to its correction. A close that comes closer waits.
-- A weight write goes into every entry that holds or wants its tone, and a tone whose
-  weight the weight unit is still writing (an LTF2 tone that has been sent to it and not
-  yet written) waits for the write. The tracker and the erasure marker take the event's
-  word, and the lanes read the bank later, so all three use the word written last.
+- A weight write goes into every entry that holds or wants its tone, and a tone of a
+  trained packet whose weight the weight unit is still writing (an LTF2 tone that has
+  been sent to it and not yet written) waits for the write. The tracker and the erasure
+  marker take the event's word, and the lanes read the bank later, so all three use the
+  word written last. Ingress sends with each tone whether its packet is trained, from the
+  same register that marks the half. A tone of an untrained packet never waits for a
+  write, because its symbol leaves with zero points and reliability 0 whatever the word,
+  and its LTF2 may have been only a few tones long, so that its data tones would
+  otherwise arrive a cycle or two after their LTF2 tones and wait about 20 cycles.
 
 The queue holds 16 items. Items arrive at most one a cycle and leave one a cycle while
 the head's word is in, so the queue grows only in a cycle in which the head waits, and
 it shrinks only in cycles without a new item. The head waits for a tone that was not
 expected (the first tone after a symbol that was cut short, say) until its fetch is
-back, at most six cycles, for a weight write at most four cycles (a data tone arrives at
-least 16 cycles after its LTF2 tone, and the write lands 21 cycles after that tone),
+back, at most six cycles, for a weight write at most four cycles (a trained packet's
+LTF2 has all *N* tones, so a data tone arrives at least 16 cycles after its LTF2 tone, and
+the write lands 21 cycles after that tone),
 after a yield while fewer than eight items wait, and for a close that came less than 20
 cycles after the one before. Once six items wait, a tone that arrives is fetched before
 it reaches the head whatever was expected, and the yields stop at eight. The queue

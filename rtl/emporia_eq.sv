@@ -155,6 +155,7 @@ module emporia_eq #(
   logic                   item_valid;
   logic                   item_tone;
   logic [10:0]            item_index;
+  logic                   item_trained;
   logic [47:0]            item_samples;
   logic                   item_first;
   logic                   item_pilot;
@@ -218,6 +219,7 @@ module emporia_eq #(
     .item_valid          (item_valid),
     .item_tone           (item_tone),
     .item_index          (item_index),
+    .item_trained        (item_trained),
     .item_samples        (item_samples),
     .item_first          (item_first),
     .item_pilot          (item_pilot),
@@ -348,6 +350,7 @@ module emporia_eq #(
     .item_valid         (item_valid),
     .item_tone          (item_tone),
     .item_index         (item_index),
+    .item_trained       (item_trained),
     .item_samples       (item_samples),
     .item_first         (item_first),
     .item_pilot         (item_pilot),

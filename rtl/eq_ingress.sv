@@ -61,6 +61,7 @@ module eq_ingress (
   output logic                   item_valid,
   output logic                   item_tone,
   output logic [10:0]            item_index,
+  output logic                   item_trained,
   output logic [47:0]            item_samples,
   output logic                   item_first,
   output logic                   item_pilot,
@@ -487,6 +488,7 @@ module eq_ingress (
   always_ff @(posedge clk) begin
     item_tone <= data_tone;
     item_index <= tone_index[10:0];
+    item_trained <= trained;
     item_samples <= samples;
     item_first <= marker_start;
     item_pilot <= pilot_found;

@@ -3,9 +3,9 @@
 // is in the reorder buffer. Entry e of that buffer serves the queue slot whose low bits are
 // e among the first eight, so the entries follow the queued tones and then the tones
 // expected next, whatever their banks. A weight write for a wanted tone goes straight into
-// its entry, and a tone whose weight is still being written waits for it, so that every
-// user of a tone sees the same word. Closes leave at least 20 cycles apart, as the tracker
-// needs, and a start marker's close goes out with the item that it arrived with.
+// its entry, and a tone of a trained packet whose weight is still being written waits for
+// it, so that every user of a tone sees the same word. Closes leave at least 20 cycles
+// apart, as the tracker needs, and a start marker's close goes out with its item.
 module eq_prefetch #(
   parameter int DEPTH = 16
 ) (
@@ -17,6 +17,7 @@ module eq_prefetch #(
   input  logic              item_valid,
   input  logic              item_tone,
   input  logic [10:0]       item_index,
+  input  logic              item_trained,
   input  logic [47:0]       item_samples,
   input  logic              item_first,
   input  logic              item_pilot,
@@ -98,6 +99,7 @@ module eq_prefetch #(
   // Queue
   logic [DEPTH-1:0]        slot_tone;
   logic [DEPTH-1:0][10:0]  slot_index;
+  logic [DEPTH-1:0]        slot_trained;
   logic [DEPTH-1:0][47:0]  slot_samples;
   logic [DEPTH-1:0]        slot_first;
   logic [DEPTH-1:0]        slot_pilot;
@@ -129,6 +131,7 @@ module eq_prefetch #(
     if (push) begin
       slot_tone[tail] <= item_tone;
       slot_index[tail] <= item_index;
+      slot_trained[tail] <= item_trained;
       slot_samples[tail] <= item_samples;
       slot_first[tail] <= item_first;
       slot_pilot[tail] <= item_pilot;
@@ -415,7 +418,9 @@ module eq_prefetch #(
   end
 
   // Weights still being written: the LTF2 tones from the one after the last write up to
-  // the last one sent to the weight unit. Both run in tone order.
+  // the last one sent to the weight unit. Both run in tone order. Only a tone of a trained
+  // packet waits for them, because an untrained packet's data symbols use no weight word
+  // and may follow an LTF2 of a few tones at once.
   logic [11:0] written_end;
   logic [11:0] trained_end;
 
@@ -457,7 +462,7 @@ module eq_prefetch #(
   assign head_post = slot_post_close[head];
   assign head_index = slot_index[head];
   assign head_entry = head[2:0];
-  assign head_writing = {1'b0, head_index} >= written_end && {1'b0, head_index} < trained_end;
+  assign head_writing = slot_trained[head] && {1'b0, head_index} >= written_end && {1'b0, head_index} < trained_end;
   assign head_ready = entry_state[head_entry] == ENTRY_FULL && entry_tag[head_entry] == head_index && !head_writing;
   assign close_free = close_wait == '0;
 

@@ -168,6 +168,8 @@ class PrefetchCase:
         self.last_write = {}
         self.lane = None
         self.writer = None
+        self.trained = False
+        self.flags = random.Random(rng.random())
 
     def line(self, item=None):
         rng = self.rng
@@ -186,6 +188,7 @@ class PrefetchCase:
         fields = list(item) if item else [0] * 19
         fields += [1, write[0], write[1]] if write else [0, 0, 0]
         fields += [1, lane] if lane is not None else [0, 0]
+        fields += [int(item[1] and self.trained)] if item else [0]
         self.lines.append(" ".join(f"{value:x}" for value in fields))
 
     def tone(self, index, first, post_close, post_coast, pre=None, stored=1, half=0, blank=0):
@@ -213,6 +216,7 @@ class PrefetchCase:
         half = rng.randint(0, 1)
         stored = rng.randint(0, 1)
         blank = rng.randrange(256)
+        self.trained = self.flags.random() < 0.5
         pre = self.pending_close
         self.pending_close = None
         for t in range(length):

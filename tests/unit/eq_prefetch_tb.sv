@@ -7,6 +7,7 @@ module eq_prefetch_tb;
   logic              item_valid = 1'b0;
   logic              item_tone = 1'b0;
   logic [10:0]       item_index = '0;
+  logic              item_trained = 1'b0;
   logic [47:0]       item_samples = '0;
   logic              item_first = 1'b0;
   logic              item_pilot = 1'b0;
@@ -97,7 +98,7 @@ module eq_prefetch_tb;
   int           results;
   int           cycle = 0;
   string        path;
-  logic [127:0] fields [24];
+  logic [127:0] fields [25];
   logic [11:0]  successor;
   logic [10:0]  next_expected;
 
@@ -124,11 +125,11 @@ module eq_prefetch_tb;
     cycle <= cycle + 1;
     rst <= cycle < 3;
     if (cycle >= 3) begin
-      if ($fscanf(stimulus, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+      if ($fscanf(stimulus, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                   fields[0], fields[1], fields[2], fields[3], fields[4], fields[5], fields[6], fields[7],
                   fields[8], fields[9], fields[10], fields[11], fields[12], fields[13], fields[14],
                   fields[15], fields[16], fields[17], fields[18], fields[19], fields[20], fields[21],
-                  fields[22], fields[23]) == 24) begin
+                  fields[22], fields[23], fields[24]) == 25) begin
         item_valid <= fields[0][0];
         item_tone <= fields[1][0];
         item_index <= fields[2][10:0];
@@ -157,6 +158,7 @@ module eq_prefetch_tb;
         write_word <= fields[21];
         lane_valid <= fields[22][0];
         lane_tone <= fields[23][10:0];
+        item_trained <= fields[24][0];
       end else begin
         $fclose(results);
         $finish;
