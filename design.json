@@ -2,6 +2,7 @@
   "top": "emporia_eq",
   "files": [
     "rtl/eq_tables_pkg.sv",
+    "rtl/eq_bank_pkg.sv",
     "rtl/bbpll.sv",
     "rtl/eq_sram_256x128.sv",
     "rtl/eq_sram_256x64.sv",

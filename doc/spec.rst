@@ -369,7 +369,8 @@ Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
      - 8 x 256x128
      - ``w00``, ``w01``, ``w10``, ``w11`` as 14-bit I then Q from bit 0 up
        (112 bits), then ``SNR0`` (119:112) and ``SNR1`` (127:120)
-     - bank ``t mod 8``, address ``t >> 3``
+     - bank ``t mod 8``, or permuted where the packet's distance is a multiple of 8,
+       address ``t >> 3``
    * - symbol buffer
      - 8 x 256x128, 4 a half
      - two tones of 48 bits (tone word bits 47:0), the even tone in 47:0, the odd
@@ -382,11 +383,37 @@ Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
        ``weak1`` (0)
      - macro ``(t >> 2) mod 2``, address ``t >> 3``
 
-The banks are single-port. Eight tones in a row fall in eight weight banks, so the
-prefetch finds a free bank whenever the lanes take one. Where the lanes keep taking the
-one bank that the prefetch needs (distance 8 or 16), the prefetch for a tone that has
-arrived wins once the tone nears the head of its queue, and the lanes hold their next
-read for that cycle. The kit's SRAM
+The banks are single-port. With bank ``t mod 8``, eight tones in a row fall in eight
+weight banks, so the prefetch finds a free bank whenever the lanes take one. At a
+tone-mapper distance *D* that is a multiple of 8, though, the lanes would read one bank
+*N*/*D* times in a row, and every arriving tone of that bank would take it from them as
+the tone nears the head of the prefetch queue, which costs the lanes one read in eight.
+A packet whose distance is a multiple of 8 therefore uses the permuted mapping. Tone *t*
+of group *g* = ``t >> 3`` goes to bank ``(t mod 8) xor L(g mod 16) xor H(g >> 4)``, still
+at address ``t >> 3``, so the lanes move from bank to bank in no fixed pattern. For
+example, tone 1,000 is in group 125, and goes to bank 0 xor L(13) xor H(7) = 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - offset
+     - value for index 0 to 15
+   * - L
+     - 1, 5, 5, 5, 7, 7, 1, 1, 4, 7, 1, 0, 4, 7, 4, 6
+   * - H
+     - 5, 0, 7, 5, 2, 1, 7, 0, 3, 4, 2, 3, 6, 6, 7, 1
+
+Ingress sets the mapping bit at each LTF2 start marker from the distance of the active
+configuration, and the weight unit's writes, the prefetch's fetches and the lanes' reads
+all follow it. The link rules let no data symbol of a packet be read after the next
+packet's LTF2 opens, so every weight word is read under the mapping that wrote it. An LTF1
+that activates a new configuration while the last symbol of the previous packet is
+still being read leaves the bit alone, and a packet whose LTF2 leaves it untrained uses
+no weight word, whatever the bit. Reset selects ``t mod 8``. The other distances keep
+``t mod 8``, because the permuted mapping puts two tones of one bank into some runs of
+eight tones, and the prefetch then loses reads to lanes that step through the banks
+(2,390 cycles for a readout at distance 2 while the next symbol arrives). The kit's SRAM
 model returns X when ``ce_in`` is low, so every SRAM output is captured in the cycle
 after its read.
 
@@ -469,8 +496,13 @@ fetches run just in time, one a cycle as the tones arrive. Without the yield the
 fall into step with the lanes and take every other lane read (distance 2). With it the
 queue grows to eight items, which leaves the later fetches the slack to keep off the
 lanes. Any other fetch keeps off the write's bank and the bank that the lanes ask for
-next. Where the lanes keep one bank (distance 8 or 16), every eighth arriving tone still
-costs the lanes a read.
+next, which is the bank of their last read again where a write or an urgent fetch took
+it from them. Where the lanes keep one bank, every eighth arriving tone still costs them
+a read. The permuted mapping keeps the lanes off one bank at distances that are
+multiples of 8, but it does not help once the queue holds eight items. Tones that arrive
+for longer than about one symbol while the lanes read can bring the queue there, and
+every fetch is then urgent and takes the lanes' bank whenever they meet, about one lane
+read in eight under either mapping.
 
 Three rules keep the events in step with their users:
 
@@ -491,19 +523,34 @@ Three rules keep the events in step with their users:
   otherwise arrive a cycle or two after their LTF2 tones and wait about 20 cycles.
 
 The queue holds 16 items. Items arrive at most one a cycle and leave one a cycle while
-the head's word is in, so the queue grows only in a cycle in which the head waits, and
-it shrinks only in cycles without a new item. The head waits for a tone that was not
-expected (the first tone after a symbol that was cut short, say) until its fetch is
-back, at most six cycles, for a weight write at most four cycles (a trained packet's
-LTF2 has all *N* tones, so a data tone arrives at least 16 cycles after its LTF2 tone, and
-the write lands 21 cycles after that tone),
-after a yield while fewer than eight items wait, and for a close that came less than 20
-cycles after the one before. Once six items wait, a tone that arrives is fetched before
-it reaches the head whatever was expected, and the yields stop at eight. The queue
-therefore stays within about eight items in traffic that keeps the link rules, and at most
-8 in every bench run. Each item that waits adds a cycle to the latency of a close behind
-it, so a symbol that closes while eight items wait leaves after 32 + 8 = 40 cycles. An
-assertion in the RTL fails any run that pushes into a full queue.
+the head's word is in, so the queue grows only in a cycle in which the head waits and an
+item arrives, and it shrinks only in cycles without a new item. Because items arrive at
+most one a cycle, the queue holds at most *a* + 1 items while its head is *a* cycles old,
+so we bound the age at which the head can wait:
+
+- Fetch return. A tone that arrives while fewer than eight items wait is fetched within
+  two cycles, or three after a yield, and its word is in five cycles after the fetch, so
+  the head waits for it only while it is younger than eight cycles. A tone that arrives
+  while eight or more items wait reaches slot 5 with nothing ahead of it unfetched,
+  because only one tone a cycle enters slot 5, an urgent fetch never yields and gives way
+  only to a write, and an ordinary fetch never loses its bank, since the lanes' next bank
+  is known. So it is fetched in time, and the head does not wait for it. Writes land
+  only in the 21 cycles after each LTF2 tone, when the queue holds no more than the
+  packet's first data tones, which the next point covers.
+- Weight write, for a trained packet only. The data tone arrives at least 16 cycles after
+  its LTF2 tone (a trained packet's LTF2 has all *N* tones) and its write lands 21 cycles
+  after that tone, so the head waits only while it is younger than six cycles.
+- Close spacing. Closes reach the queue at least 20 cycles apart, so a close waits only
+  where the queue has shrunk since the close before, and at most by that much. Its wait
+  therefore never takes the queue past the count that the close before saw.
+
+The head thus waits only while it is younger than eight cycles, or for a close, and the
+queue holds at most eight items in traffic that keeps the link rules. Eight is also the
+most seen in every run: the twelve bench cases, and three and ten back-to-back symbols
+at every distance that is a multiple of 8 with *N* = 2048 and *N* = 512 and at a sample
+of the other distances. Each item that waits adds a cycle to the latency of a close
+behind it, so a symbol that closes while eight items wait leaves after 32 + 8 = 40
+cycles. An assertion in the RTL fails any run that pushes into a full queue.
 
 Floorplan
 =========

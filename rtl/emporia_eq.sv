@@ -152,9 +152,11 @@ module emporia_eq #(
   logic                   train_negate;
   logic [7:0]             train_blank1;
   logic [7:0]             train_blank2;
+  logic                   bank_permuted;
   logic                   item_valid;
   logic                   item_tone;
   logic [10:0]            item_index;
+  logic [2:0]             item_bank;
   logic                   item_trained;
   logic [47:0]            item_samples;
   logic                   item_first;
@@ -216,9 +218,11 @@ module emporia_eq #(
     .train_negate        (train_negate),
     .train_blank1        (train_blank1),
     .train_blank2        (train_blank2),
+    .bank_permuted       (bank_permuted),
     .item_valid          (item_valid),
     .item_tone           (item_tone),
     .item_index          (item_index),
+    .item_bank           (item_bank),
     .item_trained        (item_trained),
     .item_samples        (item_samples),
     .item_first          (item_first),
@@ -265,6 +269,7 @@ module emporia_eq #(
   logic         clk_weight;
   logic         weight_valid;
   logic [10:0]  weight_tone;
+  logic [2:0]   weight_bank;
   logic [127:0] weight_word;
 
   eq_clock_gate #(
@@ -280,19 +285,21 @@ module emporia_eq #(
   eq_weight_unit #(
     .LATENCY(WEIGHT_LATENCY)
   ) u_weight_unit (
-    .clk      (clk_weight),
-    .rst      (rst),
-    .in_valid (train_valid),
-    .in_tone  (train_tone),
-    .in_ltf1  (train_ltf1),
-    .in_ltf2  (train_ltf2),
-    .in_negate(train_negate),
-    .blank1   (train_blank1),
-    .blank2   (train_blank2),
-    .noise_var(noise_var),
-    .out_valid(weight_valid),
-    .out_tone (weight_tone),
-    .out_word (weight_word)
+    .clk          (clk_weight),
+    .rst          (rst),
+    .in_valid     (train_valid),
+    .in_tone      (train_tone),
+    .in_ltf1      (train_ltf1),
+    .in_ltf2      (train_ltf2),
+    .in_negate    (train_negate),
+    .blank1       (train_blank1),
+    .blank2       (train_blank2),
+    .noise_var    (noise_var),
+    .bank_permuted(bank_permuted),
+    .out_valid    (weight_valid),
+    .out_tone     (weight_tone),
+    .out_bank     (weight_bank),
+    .out_word     (weight_word)
   );
 
   // Weight banks and prefetch
@@ -310,7 +317,8 @@ module emporia_eq #(
     .clk          (clk_bb),
     .rst          (rst),
     .write_valid  (weight_valid),
-    .write_tone   (weight_tone),
+    .write_address(weight_tone[10:3]),
+    .write_bank   (weight_bank),
     .write_word   (weight_word),
     .fetch_select (fetch_select),
     .fetch_urgent (fetch_urgent),
@@ -347,9 +355,11 @@ module emporia_eq #(
     .clk                (clk_bb),
     .rst                (rst),
     .tone_count         (tone_count),
+    .bank_permuted      (bank_permuted),
     .item_valid         (item_valid),
     .item_tone          (item_tone),
     .item_index         (item_index),
+    .item_bank          (item_bank),
     .item_trained       (item_trained),
     .item_samples       (item_samples),
     .item_first         (item_first),
@@ -372,6 +382,7 @@ module emporia_eq #(
     .train_tone         (train_tone),
     .write_valid        (weight_valid),
     .write_tone         (weight_tone),
+    .write_bank         (weight_bank),
     .write_word         (weight_word),
     .lane_valid         (next_read_valid),
     .lane_bank          (next_read_bank),
@@ -522,7 +533,8 @@ module emporia_eq #(
     .weight_address  (weight_address),
     .weight_word     (lane_weight_word),
     .write_valid     (weight_valid),
-    .write_tone      (weight_tone),
+    .write_bank      (weight_bank),
+    .bank_permuted   (bank_permuted),
     .fetch_select    (fetch_select),
     .fetch_urgent    (fetch_urgent),
     .next_read_valid (next_read_valid),

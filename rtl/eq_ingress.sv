@@ -56,11 +56,13 @@ module eq_ingress (
   output logic                   train_negate,
   output logic [7:0]             train_blank1,
   output logic [7:0]             train_blank2,
+  output logic                   bank_permuted,
 
   // Prefetch queue
   output logic                   item_valid,
   output logic                   item_tone,
   output logic [10:0]            item_index,
+  output logic [2:0]             item_bank,
   output logic                   item_trained,
   output logic [47:0]            item_samples,
   output logic                   item_first,
@@ -317,6 +319,16 @@ module eq_ingress (
     end
   end
 
+  // Bank mapping of the packet, fixed where its LTF2 opens. The link rules let no earlier
+  // packet's data symbol be read after that, and the configuration changes only at an LTF1.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_permuted <= 1'b0;
+    end else if (starting && start_type == SYMBOL_LTF2) begin
+      bank_permuted <= distance[2:0] == 3'd0;
+    end
+  end
+
   // Fields that travel with a data symbol's half
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -488,6 +500,7 @@ module eq_ingress (
   always_ff @(posedge clk) begin
     item_tone <= data_tone;
     item_index <= tone_index[10:0];
+    item_bank <= eq_bank_pkg::weight_bank(tone_index[10:0], bank_permuted);
     item_trained <= trained;
     item_samples <= samples;
     item_first <= marker_start;

@@ -12,11 +12,13 @@ module eq_prefetch #(
   input  logic              clk,
   input  logic              rst,
   input  logic [11:0]       tone_count,
+  input  logic              bank_permuted,
 
   // Items from ingress
   input  logic              item_valid,
   input  logic              item_tone,
   input  logic [10:0]       item_index,
+  input  logic [2:0]        item_bank,
   input  logic              item_trained,
   input  logic [47:0]       item_samples,
   input  logic              item_first,
@@ -41,6 +43,7 @@ module eq_prefetch #(
   input  logic [10:0]       train_tone,
   input  logic              write_valid,
   input  logic [10:0]       write_tone,
+  input  logic [2:0]        write_bank,
   input  logic [127:0]      write_word,
   input  logic              lane_valid,
   input  logic [2:0]        lane_bank,
@@ -80,6 +83,10 @@ module eq_prefetch #(
   output logic [7:0]        tracker_coast_limit
 );
 
+  import eq_bank_pkg::low_offset;
+  import eq_bank_pkg::high_offset;
+  import eq_bank_pkg::group_offset;
+
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   localparam logic [1:0] ENTRY_FREE = 2'd0;
@@ -99,6 +106,7 @@ module eq_prefetch #(
   // Queue
   logic [DEPTH-1:0]        slot_tone;
   logic [DEPTH-1:0][10:0]  slot_index;
+  logic [DEPTH-1:0][2:0]   slot_bank;
   logic [DEPTH-1:0]        slot_trained;
   logic [DEPTH-1:0][47:0]  slot_samples;
   logic [DEPTH-1:0]        slot_first;
@@ -131,6 +139,7 @@ module eq_prefetch #(
     if (push) begin
       slot_tone[tail] <= item_tone;
       slot_index[tail] <= item_index;
+      slot_bank[tail] <= item_bank;
       slot_trained[tail] <= item_trained;
       slot_samples[tail] <= item_samples;
       slot_first[tail] <= item_first;
@@ -193,12 +202,43 @@ module eq_prefetch #(
     end
   end
 
+  // Their banks. The nine tones span the base's group of eight and the next one, which is
+  // group 0 after the plan's last group, since N is a multiple of 8. The two offsets are
+  // kept for both mappings, so the banks follow a new mapping before the next push.
+  logic [2:0]       expected_low;
+  logic [2:0]       base_offset;
+  logic [2:0]       next_offset;
+  logic [8:0][2:0]  expected_bank;
+
+  always_ff @(posedge clk) begin
+    logic [8:0] next_group;
+    if (rst) begin
+      expected_low <= '0;
+      base_offset <= low_offset(4'd0) ^ high_offset(4'd0);
+      next_offset <= low_offset(4'd1) ^ high_offset(4'd0);
+    end else if (push) begin
+      next_group = {1'b0, expected_base[10:3]} + 9'd1;
+      expected_low <= expected_base[2:0];
+      base_offset <= group_offset(expected_base[10:3], 1'b1);
+      next_offset <= group_offset((next_group == tone_count[11:3]) ? 8'd0 : next_group[7:0], 1'b1);
+    end
+  end
+
+  always_comb begin
+    logic [3:0] low;
+    for (int k = 0; k < 9; k++) begin
+      low = {1'b0, expected_low} + 4'(k);
+      expected_bank[k] = low[2:0] ^ ({3{bank_permuted}} & (low[3] ? next_offset : base_offset));
+    end
+  end
+
   // Window: entry e wants the tone of the slot among the first eight whose low bits are e,
   // or the expected tone that will fill it. It is registered for timing, and the head's
   // entry already looks one slot further where the head leaves, so that the window moves
   // with the queue. The tags make a fetch for a stale window harmless.
   logic [7:0]       scan_valid;
   logic [7:0][10:0] scan_tone;
+  logic [7:0][2:0]  scan_bank;
   logic [7:0]       scan_arrived;
 
   always_comb begin
@@ -215,10 +255,12 @@ module eq_prefetch #(
       if ((POINTER_BITS + 1)'(position) < count) begin
         scan_valid[e] = slot_tone[slot];
         scan_tone[e] = slot_index[slot];
+        scan_bank[e] = slot_bank[slot];
         scan_arrived[e] = 1'b1;
       end else begin
         scan_valid[e] = 1'b1;
         scan_tone[e] = expected_tone[ahead];
+        scan_bank[e] = expected_bank[ahead];
         scan_arrived[e] = 1'b0;
       end
     end
@@ -226,6 +268,7 @@ module eq_prefetch #(
 
   logic [7:0]       want_valid;
   logic [7:0][10:0] want_tone;
+  logic [7:0][2:0]  want_bank;
   logic [7:0]       want_arrived;
   logic [2:0]       oldest;
 
@@ -243,6 +286,7 @@ module eq_prefetch #(
 
   always_ff @(posedge clk) begin
     want_tone <= scan_tone;
+    want_bank <= scan_bank;
   end
 
   // Reorder buffer entries
@@ -269,7 +313,6 @@ module eq_prefetch #(
   logic [10:0] fetch_tone;
   logic [2:0]  fetch_entry;
   logic        fetch_grant;
-  logic [2:0]  write_bank;
   logic        lead;
   logic        yielding;
   logic        yielded;
@@ -281,8 +324,31 @@ module eq_prefetch #(
   logic [2:0]  choice_entry;
   logic [10:0] choice_tone;
 
-  assign write_bank = write_tone[2:0];
   assign lead = count >= (POINTER_BITS + 1)'(LEAD_ITEMS);
+
+  // Lanes that lose their bank this cycle ask for the same bank again, not for the next
+  // tone's. An ordinary fetch taken against the next tone's bank would lose to the repeated
+  // read and then miss a cycle, which can make the head wait.
+  logic       write_landing;
+  logic [2:0] write_landing_bank;
+  logic       lane_held;
+  logic [7:0] lane_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_landing <= 1'b0;
+    end else begin
+      write_landing <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_landing_bank <= write_bank;
+  end
+
+  assign lane_held = (write_landing && lane_select[write_landing_bank])
+                     || (fetch_urgent && (fetch_select & lane_select) != '0);
+  assign lane_next = lane_held ? lane_select : (lane_valid ? 8'(1 << lane_bank) : 8'd0);
 
   always_comb begin
     logic [2:0] e;
@@ -294,16 +360,16 @@ module eq_prefetch #(
     ordinary_entry = '0;
     for (int p = 7; p >= 0; p--) begin
       e = oldest + 3'(p);
-      bank = want_tone[e][2:0];
+      bank = want_bank[e];
       if (entry_needed[e] && !(write_valid && write_bank == bank) && !(fetch_valid && fetch_entry == e)) begin
         if (want_arrived[e] && p <= CRITICAL_POSITION) begin
-          if (lead || yielded || !(lane_valid && lane_bank == bank)) begin
+          if (lead || yielded || !lane_next[bank]) begin
             critical_found = 1'b1;
             critical_entry = e;
           end else begin
             yielding = 1'b1;
           end
-        end else if (!(lane_valid && lane_bank == bank)) begin
+        end else if (!lane_next[bank]) begin
           ordinary_found = 1'b1;
           ordinary_entry = e;
         end
@@ -331,7 +397,7 @@ module eq_prefetch #(
     end else begin
       fetch_valid <= choice_valid;
       fetch_urgent <= critical_found;
-      fetch_select <= choice_valid ? 8'(1 << choice_tone[2:0]) : 8'd0;
+      fetch_select <= choice_valid ? 8'(1 << want_bank[choice_entry]) : 8'd0;
     end
   end
 

@@ -41,7 +41,8 @@ module eq_readout #(
   output logic [7:0]             weight_address,
   input  logic [111:0]           weight_word,
   input  logic                   write_valid,
-  input  logic [10:0]            write_tone,
+  input  logic [2:0]             write_bank,
+  input  logic                   bank_permuted,
   input  logic [7:0]             fetch_select,
   input  logic                   fetch_urgent,
   output logic                   next_read_valid,
@@ -80,6 +81,7 @@ module eq_readout #(
 );
 
   import eq_tables_pkg::gain;
+  import eq_bank_pkg::weight_bank;
 
   // Tag stages count from the grant: stage k holds a read k + 1 cycles after it. The
   // rotor inputs are picked at stage ROTOR into our register, land in the lane a cycle
@@ -234,7 +236,7 @@ module eq_readout #(
   end
 
   always_ff @(posedge clk) begin
-    write_slot_bank <= write_tone[2:0];
+    write_slot_bank <= write_bank;
   end
 
   // Request registers and their outcome
@@ -283,6 +285,7 @@ module eq_readout #(
   logic [11:0] current_distance;
   logic [11:0] offset;
   logic [11:0] tone;
+  logic [2:0]  tone_bank;
   logic [11:0] position;
   logic        stream;
   logic        starting;
@@ -305,7 +308,7 @@ module eq_readout #(
   // The bank that the lanes ask for next, for the prefetch to keep off. One lane reads a
   // tone's weight word once, for its first stream, and keeps it for the second.
   assign next_read_valid = active && (LANES == 2 || !stream);
-  assign next_read_bank = tone[2:0];
+  assign next_read_bank = tone_bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -332,10 +335,12 @@ module eq_readout #(
       current_distance <= copy_distance[order_half[0]];
       offset <= '0;
       tone <= '0;
+      tone_bank <= weight_bank(11'd0, bank_permuted);
       position <= '0;
     end else if (beat_done) begin
       position <= position + 12'd1;
       tone <= tone_next;
+      tone_bank <= weight_bank(tone_next[10:0], bank_permuted);
       if (tone_step >= current_count) begin
         offset <= offset + 12'd1;
       end
@@ -362,7 +367,7 @@ module eq_readout #(
       erasure_select <= '0;
     end else if (!refused) begin
       request_valid <= issue;
-      weight_select <= (issue && (LANES == 2 || !stream)) ? 8'(1 << tone[2:0]) : 8'd0;
+      weight_select <= (issue && (LANES == 2 || !stream)) ? 8'(1 << tone_bank) : 8'd0;
       buffer_select <= issue ? 8'(1 << {current_half, tone[2:1]}) : 8'd0;
       erasure_select <= issue ? 4'(1 << {current_half, tone[2]}) : 4'd0;
     end

@@ -1,14 +1,15 @@
-// Weight store of eight single-port banks, tone t in bank t mod 8 at address t >> 3.
-// Each bank serves, in this order, the weight unit's write, an urgent prefetch, the
-// lanes and an ordinary prefetch, and the requesters work out the same outcome from
-// registered copies, so no grant goes back. Reads land in a capture register beside the
-// macro, and their merge leaves the array for a register beside the consumer.
+// Weight store of eight single-port banks, tone t at address t >> 3 of the bank that
+// eq_bank_pkg gives it. Each bank serves, in this order, the weight unit's write, an urgent
+// prefetch, the lanes and an ordinary prefetch, and the requesters work out the same
+// outcome from registered copies, so no grant goes back. Reads land in a capture register
+// beside the macro, and their merge leaves the array for a register beside the consumer.
 module eq_weight_banks (
   input  logic              clk,
   input  logic              rst,
 
   input  logic              write_valid,
-  input  logic [10:0]       write_tone,
+  input  logic [7:0]        write_address,
+  input  logic [2:0]        write_bank,
   input  logic [127:0]      write_word,
 
   input  logic [7:0]        fetch_select,
@@ -24,7 +25,8 @@ module eq_weight_banks (
   // Writes land here a cycle after the weight unit, which tells the requesters each
   // cycle's write a cycle ahead.
   logic         write_pending;
-  logic [10:0]  write_pending_tone;
+  logic [7:0]   write_pending_address;
+  logic [2:0]   write_pending_bank;
   logic [127:0] write_pending_word;
 
   always_ff @(posedge clk) begin
@@ -36,7 +38,8 @@ module eq_weight_banks (
   end
 
   always_ff @(posedge clk) begin
-    write_pending_tone <= write_tone;
+    write_pending_address <= write_address;
+    write_pending_bank <= write_bank;
     write_pending_word <= write_word;
   end
 
@@ -48,7 +51,7 @@ module eq_weight_banks (
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      select_write[b] = write_pending && write_pending_tone[2:0] == 3'(b);
+      select_write[b] = write_pending && write_pending_bank == 3'(b);
       select_urgent[b] = fetch_select[b] && fetch_urgent && !select_write[b];
       select_lane[b] = lane_select[b] && !select_write[b] && !select_urgent[b];
       select_fetch[b] = fetch_select[b] && !select_write[b] && (fetch_urgent || !lane_select[b]);
@@ -80,7 +83,7 @@ module eq_weight_banks (
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (select_write[b]) begin
-        bank_addr[b] <= write_pending_tone[10:3];
+        bank_addr[b] <= write_pending_address;
       end else if (select_fetch[b]) begin
         bank_addr[b] <= fetch_address;
       end else if (select_lane[b]) begin

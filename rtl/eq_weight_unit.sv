@@ -18,8 +18,10 @@ module eq_weight_unit #(
   input  logic [7:0]   blank1,
   input  logic [7:0]   blank2,
   input  logic [15:0]  noise_var,
+  input  logic         bank_permuted,
   output logic         out_valid,
   output logic [10:0]  out_tone,
+  output logic [2:0]   out_bank,
   output logic [127:0] out_word
 );
 
@@ -60,6 +62,11 @@ module eq_weight_unit #(
 
   assign out_valid = valid_pipe[LATENCY];
   assign out_tone  = tone_pipe[LATENCY];
+
+  // Bank of the write, for the banks and both readers
+  always_ff @(posedge clk) begin
+    out_bank <= eq_bank_pkg::weight_bank(tone_pipe[LATENCY-1], bank_permuted);
+  end
 
   // Noise variance, zero read as one
   logic [15:0] noise_pipe [1:11];

@@ -24,7 +24,7 @@ SOURCES = {
 
 def build(module, work):
     target = work / module
-    sources = [str(RTL / "eq_tables_pkg.sv"), str(BENCH / "kit_models.sv")]
+    sources = [str(RTL / "eq_tables_pkg.sv"), str(RTL / "eq_bank_pkg.sv"), str(BENCH / "kit_models.sv")]
     sources += [str(RTL / name) for name in SOURCES[module]]
     command = [
         "verilator", "--binary", "--timing", "-Wno-fatal", "-j", "2", "--assert",
@@ -35,11 +35,11 @@ def build(module, work):
     return target / module
 
 
-def simulate(binary, lines, work, name):
+def simulate(binary, lines, work, name, plusargs=()):
     stimulus = work / f"{name}.stim"
     results = work / f"{name}.out"
     stimulus.write_text("\n".join(lines) + "\n")
-    subprocess.run([str(binary), f"+stimulus={stimulus}", f"+results={results}"], check=True,
+    subprocess.run([str(binary), f"+stimulus={stimulus}", f"+results={results}", *plusargs], check=True,
                    stdout=subprocess.DEVNULL)
     return [[int(text, 16) for text in line.split()[1:]] for line in results.read_text().splitlines()]
 
@@ -305,13 +305,24 @@ def main():
         failed.append("eq_config")
     print(f"eq_config: {arguments.count} words, {len(expected)} activations")
 
+    # Both bank mappings, with the banks, the lanes and the writes on the same one. The lanes
+    # give the prefetch the bank of the request held now, or with lanes_ahead that of their
+    # next request and a refused read again, as the readout does.
     binary = build("eq_prefetch", work)
-    lines, expected = PrefetchCase(rng).build(arguments.count)
-    if compare("eq_prefetch", expected, simulate(binary, lines, work, "eq_prefetch")):
-        failed.append("eq_prefetch")
-    print(f"eq_prefetch: {sum(1 for event in expected if event[0] == 2)} tones in {len(lines)} cycles")
+    runs = [("eq_prefetch", []), ("eq_prefetch_ahead", ["+lanes_ahead=1"]),
+            ("eq_prefetch_permuted", ["+permuted=1", "+lanes_ahead=1"])]
+    for name, plusargs in runs:
+        lines, expected = PrefetchCase(rng).build(arguments.count)
+        try:
+            observed = simulate(binary, lines, work, name, plusargs)
+        except subprocess.CalledProcessError as error:
+            print(f"{name}: simulation stopped with exit status {error.returncode}")
+            observed = []
+        if compare(name, expected, observed):
+            failed.append(name)
+        print(f"{name}: {sum(1 for event in expected if event[0] == 2)} tones in {len(lines)} cycles")
 
-    print(f"{3 - len(failed)} passed, {len(failed)} failed")
+    print(f"{2 + len(runs) - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 
 

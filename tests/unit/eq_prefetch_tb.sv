@@ -7,6 +7,7 @@ module eq_prefetch_tb;
   logic              item_valid = 1'b0;
   logic              item_tone = 1'b0;
   logic [10:0]       item_index = '0;
+  logic [2:0]        item_bank = '0;
   logic              item_trained = 1'b0;
   logic [47:0]       item_samples = '0;
   logic              item_first = 1'b0;
@@ -29,18 +30,48 @@ module eq_prefetch_tb;
   logic [10:0]       train_tone = '0;
   logic              write_valid = 1'b0;
   logic [10:0]       write_tone = '0;
+  logic [2:0]        write_bank = '0;
   logic [127:0]      write_word = '0;
-  logic              lane_valid = 1'b0;
-  logic [10:0]       lane_tone = '0;
+  logic              lane_request_valid = 1'b0;
+  logic [10:0]       lane_request_tone = '0;
+  logic              lane_valid;
   logic [2:0]        lane_bank;
   logic [7:0]        lane_select;
   logic [7:0]        lane_address;
   logic [11:0]       tone_count = 12'd2048;
+  logic              bank_permuted = 1'b0;
 
-  // The lanes' request as the readout's registers would hold it
-  assign lane_bank = lane_tone[2:0];
-  assign lane_select = lane_valid ? 8'(1 << lane_tone[2:0]) : 8'd0;
-  assign lane_address = lane_tone[10:3];
+  // The lanes' request as the readout's registers would hold it. By default the bank given
+  // to the prefetch is that of the request held now. With +lanes_ahead it is that of the
+  // next request, as the readout gives it, and a read that loses its bank goes again.
+  logic              lanes_ahead = 1'b0;
+  logic              lane_held_valid = 1'b0;
+  logic [10:0]       lane_held_tone = '0;
+  logic [2:0]        lane_held_bank;
+  logic [2:0]        lane_request_bank;
+  logic              write_landing = 1'b0;
+  logic [2:0]        write_landing_bank = '0;
+  logic              lane_refused;
+
+  assign lane_request_bank = eq_bank_pkg::weight_bank(lane_request_tone, bank_permuted);
+  assign lane_held_bank = eq_bank_pkg::weight_bank(lane_held_tone, bank_permuted);
+  assign lane_refused = lanes_ahead && lane_held_valid
+                        && ((write_landing && lane_held_bank == write_landing_bank)
+                            || (fetch_urgent && fetch_select[lane_held_bank]));
+  assign lane_valid = lane_refused ? 1'b1 : lane_request_valid;
+  assign lane_bank = lane_refused ? lane_held_bank : lane_request_bank;
+  assign lane_select = !lanes_ahead ? (lane_request_valid ? 8'(1 << lane_request_bank) : 8'd0)
+                                    : (lane_held_valid ? 8'(1 << lane_held_bank) : 8'd0);
+  assign lane_address = lanes_ahead ? lane_held_tone[10:3] : lane_request_tone[10:3];
+
+  always @(posedge clk) begin
+    write_landing <= write_valid;
+    write_landing_bank <= write_bank;
+    if (!lane_refused) begin
+      lane_held_valid <= lane_request_valid;
+      lane_held_tone <= lane_request_tone;
+    end
+  end
 
   logic [7:0]        fetch_select;
   logic              fetch_urgent;
@@ -73,7 +104,8 @@ module eq_prefetch_tb;
     .clk          (clk),
     .rst          (rst),
     .write_valid  (write_valid),
-    .write_tone   (write_tone),
+    .write_address(write_tone[10:3]),
+    .write_bank   (write_bank),
     .write_word   (write_word),
     .fetch_select (fetch_select),
     .fetch_urgent (fetch_urgent),
@@ -107,6 +139,8 @@ module eq_prefetch_tb;
     stimulus = $fopen(path, "r");
     if (!$value$plusargs("results=%s", path)) $fatal(1, "no +results");
     results = $fopen(path, "w");
+    void'($value$plusargs("permuted=%d", bank_permuted));
+    void'($value$plusargs("lanes_ahead=%d", lanes_ahead));
   end
 
   // Line k of the stimulus is driven in cycle k + 4
@@ -133,6 +167,7 @@ module eq_prefetch_tb;
         item_valid <= fields[0][0];
         item_tone <= fields[1][0];
         item_index <= fields[2][10:0];
+        item_bank <= eq_bank_pkg::weight_bank(fields[2][10:0], bank_permuted);
         item_samples <= fields[3][47:0];
         item_first <= fields[4][0];
         item_pilot <= fields[5][0];
@@ -155,9 +190,12 @@ module eq_prefetch_tb;
         item_next <= next_expected;
         write_valid <= fields[19][0];
         write_tone <= fields[20][10:0];
+        write_bank <= eq_bank_pkg::weight_bank(fields[20][10:0], bank_permuted);
         write_word <= fields[21];
-        lane_valid <= fields[22][0];
-        lane_tone <= fields[23][10:0];
+        lane_request_valid <= fields[22][0];
+        // the stimulus gives the lanes' bank in the low bits, so that a run that keeps the
+        // lanes on one bank does so under either mapping
+        lane_request_tone <= {fields[23][10:3], fields[23][2:0] ^ eq_bank_pkg::group_offset(fields[23][10:3], bank_permuted)};
         item_trained <= fields[24][0];
       end else begin
         $fclose(results);

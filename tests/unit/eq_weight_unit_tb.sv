@@ -4,7 +4,8 @@ module eq_weight_unit_tb;
   localparam int DEPTH = 1 << 18;
 
   // Vector fields: [143] rst, [142] valid, [141] negate, [140:130] tone,
-  // [129:122] blank1, [121:114] blank2, [113:98] noise_var, [95:48] LTF1, [47:0] LTF2
+  // [129:122] blank1, [121:114] blank2, [113:98] noise_var, [96] bank_permuted,
+  // [95:48] LTF1, [47:0] LTF2
   logic [143:0] vectors [DEPTH];
 
   logic         clk = 1'b0;
@@ -17,8 +18,10 @@ module eq_weight_unit_tb;
   logic [7:0]   blank1;
   logic [7:0]   blank2;
   logic [15:0]  noise_var;
+  logic         bank_permuted;
   logic         out_valid;
   logic [10:0]  out_tone;
+  logic [2:0]   out_bank;
   logic [127:0] out_word;
 
   eq_weight_unit dut (
@@ -32,8 +35,10 @@ module eq_weight_unit_tb;
     .blank1    (blank1),
     .blank2    (blank2),
     .noise_var (noise_var),
+    .bank_permuted(bank_permuted),
     .out_valid (out_valid),
     .out_tone  (out_tone),
+    .out_bank  (out_bank),
     .out_word  (out_word)
   );
 
@@ -61,7 +66,7 @@ module eq_weight_unit_tb;
     for (int cycle = 0; cycle < count + dut.LATENCY + 4; cycle++) begin
       @(negedge clk);
       if (out_valid) begin
-        $fwrite(result_file, "%0d %03x %032x\n", cycle, out_tone, out_word);
+        $fwrite(result_file, "%0d %03x %0d %032x\n", cycle, out_tone, out_bank, out_word);
       end
       vector = (cycle < count) ? vectors[cycle] : 144'd0;
       rst       = vector[143];
@@ -71,6 +76,7 @@ module eq_weight_unit_tb;
       blank1    = vector[129:122];
       blank2    = vector[121:114];
       noise_var = vector[113:98];
+      bank_permuted = vector[96];
       in_ltf1   = vector[95:48];
       in_ltf2   = vector[47:0];
     end

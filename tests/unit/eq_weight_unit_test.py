@@ -13,10 +13,21 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import emporia_eq_model as model  # noqa: E402
 
-SOURCES = ["rtl/eq_tables_pkg.sv", "rtl/eq_weight_unit.sv", "tests/unit/eq_weight_unit_tb.sv"]
+SOURCES = ["rtl/eq_tables_pkg.sv", "rtl/eq_bank_pkg.sv", "rtl/eq_weight_unit.sv", "tests/unit/eq_weight_unit_tb.sv"]
 EXTREME_SAMPLES = [-2048, -2047, -1, 0, 1, 2046, 2047]
 EXTREME_BLANKS = [0, 1, 127, 128, 200, 254, 255]
 EXTREME_NOISE = [0, 1, 2, 65534, 65535]
+
+# Bank offsets of a group of eight tones under the permuted mapping, by the group's low and
+# high four bits
+LOW_OFFSET = [1, 5, 5, 5, 7, 7, 1, 1, 4, 7, 1, 0, 4, 7, 4, 6]
+HIGH_OFFSET = [5, 0, 7, 5, 2, 1, 7, 0, 3, 4, 2, 3, 6, 6, 7, 1]
+
+
+def weight_bank(tone, permuted):
+    group = tone >> 3
+    offset = LOW_OFFSET[group & 15] ^ HIGH_OFFSET[group >> 4] if permuted else 0
+    return (tone & 7) ^ offset
 
 
 def unit_latency():
@@ -155,9 +166,10 @@ def make_vectors(rng, count):
 
 def vector_line(vector):
     if vector["tone_data"] is None:
-        return f"{vector['rst'] << 143:036x}"
+        return f"{vector['rst'] << 143 | vector['permuted'] << 96:036x}"
     ltf1, ltf2, blank1, blank2, noise = vector["tone_data"]
     word = vector["rst"] << 143
+    word |= vector["permuted"] << 96
     word |= vector["valid"] << 142
     word |= vector["negate"] << 141
     word |= vector["index"] << 130
@@ -171,13 +183,16 @@ def vector_line(vector):
 
 def expected_results(vectors, latency):
     resets = [vector["rst"] for vector in vectors] + [0] * (latency + 4)
+    permuted = [vector["permuted"] for vector in vectors] + [0] * (latency + 4)
     expected = {}
     for cycle, vector in enumerate(vectors):
         if not vector["valid"] or any(resets[cycle:cycle + latency]):
             continue
         ltf1, ltf2, blank1, blank2, noise = vector["tone_data"]
         word = model.weights(model.pack_tone(*ltf1), model.pack_tone(*ltf2), vector["negate"], blank1, blank2, noise)
-        expected[cycle + latency] = (vector["index"], word)
+        # the bank follows the mapping input of the cycle before the write
+        bank = weight_bank(vector["index"], permuted[cycle + latency - 1])
+        expected[cycle + latency] = (vector["index"], bank, word)
     return expected
 
 
@@ -192,7 +207,7 @@ def build(build_dir, threads):
 
 def coverage(expected):
     figures = {"tones": 0, "zero word": 0, "saturated weight": 0, "snr 0": 0, "snr 255": 0}
-    for _, word in expected.values():
+    for _, _, word in expected.values():
         figures["tones"] += 1
         weights, snr = model.weight_parts(word)
         parts = [value for row in weights for pair in row for value in pair]
@@ -206,7 +221,7 @@ def coverage(expected):
 def describe(result):
     if result is None:
         return "nothing"
-    return f"tone {result[0]} word {result[1]:032x}"
+    return f"tone {result[0]} bank {result[1]} word {result[2]:032x}"
 
 
 def main():
@@ -222,6 +237,10 @@ def main():
 
     rng = random.Random(arguments.seed)
     vectors = make_vectors(rng, arguments.count)
+    # the bank mapping input, from a generator of its own so that the tones stay the same
+    mapping_rng = random.Random(arguments.seed + 1)
+    for vector in vectors:
+        vector["permuted"] = mapping_rng.randrange(2)
     vector_path = arguments.build / "vectors.hex"
     result_path = arguments.build / "results.txt"
     vector_path.write_text("\n".join(vector_line(vector) for vector in vectors) + "\n")
@@ -232,8 +251,8 @@ def main():
     expected = expected_results(vectors, latency)
     received = {}
     for line in result_path.read_text().splitlines():
-        cycle, index, word = line.split()
-        received[int(cycle)] = (int(index, 16), int(word, 16))
+        cycle, index, bank, word = line.split()
+        received[int(cycle)] = (int(index, 16), int(bank), int(word, 16))
 
     errors = 0
     for cycle in sorted(set(expected) | set(received)):
