@@ -498,11 +498,16 @@ queue grows to eight items, which leaves the later fetches the slack to keep off
 lanes. Any other fetch keeps off the write's bank and the bank that the lanes ask for
 next, which is the bank of their last read again where a write or an urgent fetch took
 it from them. Where the lanes keep one bank, every eighth arriving tone still costs them
-a read. The permuted mapping keeps the lanes off one bank at distances that are
-multiples of 8, but it does not help once the queue holds eight items. Tones that arrive
-for longer than about one symbol while the lanes read can bring the queue there, and
-every fetch is then urgent and takes the lanes' bank whenever they meet, about one lane
-read in eight under either mapping.
+a read, which is why distances that are multiples of 8 use the permuted mapping.
+
+The permuted mapping can put two neighbouring tones in one bank. If both still wait for
+their words and the lanes ask for that bank, no fetch can keep off the lanes, and the
+nearer tone is fetched as urgent if it is within six slots of the head. An idle cycle
+there would never be made up while tones arrive one a cycle, so the fetches would stay a
+tone further behind until the stream pauses. Every fetch would then be urgent and take
+the lanes' bank whenever they meet, about one lane read in eight. With ten back-to-back
+symbols of 2,048 tones that gave readouts of up to 2,369 cycles at distances that are
+multiples of 8, and the urgent fetch keeps them within 2,121 cycles.
 
 Three rules keep the events in step with their users:
 
@@ -534,9 +539,10 @@ so we bound the age at which the head can wait:
   while eight or more items wait reaches slot 5 with nothing ahead of it unfetched,
   because only one tone a cycle enters slot 5, an urgent fetch never yields and gives way
   only to a write, and an ordinary fetch never loses its bank, since the lanes' next bank
-  is known. So it is fetched in time, and the head does not wait for it. Writes land
-  only in the 21 cycles after each LTF2 tone, when the queue holds no more than the
-  packet's first data tones, which the next point covers.
+  is known. The urgent fetch for neighbouring tones in one bank only takes a cycle that
+  would otherwise stay idle. So the tone is fetched in time, and the head does not wait
+  for it. Writes land only in the 21 cycles after each LTF2 tone, when the queue holds no
+  more than the packet's first data tones, which the next point covers.
 - Weight write, for a trained packet only. The data tone arrives at least 16 cycles after
   its LTF2 tone (a trained packet's LTF2 has all *N* tones) and its write lands 21 cycles
   after that tone, so the head waits only while it is younger than six cycles.

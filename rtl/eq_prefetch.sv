@@ -309,6 +309,12 @@ module eq_prefetch #(
   // whatever the lanes ask for, else the nearest other wanted tone on a bank that the
   // lanes do not ask for next. Neither takes the write's bank, and the entry chosen last
   // cycle is left out, because its grant only shows now.
+  //
+  // With the permuted mapping two neighbouring tones can share a bank. Where no fetch can
+  // keep off the lanes, the nearest wanted tone within six slots of the head goes as urgent
+  // rather than leave the cycle idle. While tones keep arriving an idle cycle there is never
+  // made up, and from then on every fetch is urgent and the lanes lose about one read in
+  // eight.
   logic        fetch_valid;
   logic [10:0] fetch_tone;
   logic [2:0]  fetch_entry;
@@ -320,6 +326,9 @@ module eq_prefetch #(
   logic [2:0]  critical_entry;
   logic        ordinary_found;
   logic [2:0]  ordinary_entry;
+  logic        fallback_found;
+  logic [2:0]  fallback_entry;
+  logic        fallback_taken;
   logic        choice_valid;
   logic [2:0]  choice_entry;
   logic [10:0] choice_tone;
@@ -358,6 +367,8 @@ module eq_prefetch #(
     yielding = 1'b0;
     ordinary_found = 1'b0;
     ordinary_entry = '0;
+    fallback_found = 1'b0;
+    fallback_entry = '0;
     for (int p = 7; p >= 0; p--) begin
       e = oldest + 3'(p);
       bank = want_bank[e];
@@ -372,13 +383,17 @@ module eq_prefetch #(
         end else if (!lane_next[bank]) begin
           ordinary_found = 1'b1;
           ordinary_entry = e;
+        end else if (bank_permuted && p <= CRITICAL_POSITION + 1) begin
+          fallback_found = 1'b1;
+          fallback_entry = e;
         end
       end
     end
   end
 
-  assign choice_valid = critical_found || ordinary_found;
-  assign choice_entry = critical_found ? critical_entry : ordinary_entry;
+  assign fallback_taken = fallback_found && !critical_found && !ordinary_found;
+  assign choice_valid = critical_found || ordinary_found || fallback_taken;
+  assign choice_entry = critical_found ? critical_entry : (ordinary_found ? ordinary_entry : fallback_entry);
   assign choice_tone = want_tone[choice_entry];
 
   always_ff @(posedge clk) begin
@@ -396,7 +411,7 @@ module eq_prefetch #(
       fetch_select <= '0;
     end else begin
       fetch_valid <= choice_valid;
-      fetch_urgent <= critical_found;
+      fetch_urgent <= critical_found || fallback_taken;
       fetch_select <= choice_valid ? 8'(1 << want_bank[choice_entry]) : 8'd0;
     end
   end
