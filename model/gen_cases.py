@@ -351,9 +351,8 @@ class Case:
         The lanes start 15 cycles after the close at the earliest and, being idle, in time for
         the first beat within the 40-cycle latency. They read a tone a cycle (two lanes) or
         one every two cycles (one lane), and a readout takes at most 52 cycles more than that,
-        or up to 8 (N + 2) / 7 cycles with two lanes where the distance is a multiple of 8
-        while the next symbol arrives. With out_ready low they stop once the egress holds
-        every credit."""
+        at every distance and while the next symbol arrives. With out_ready low they stop once
+        the egress holds every credit."""
         rate = 2 if self.lanes == 1 else 1
         windows = []
         surely_end = -NEVER
@@ -365,8 +364,7 @@ class Case:
             early = max(start_early + rate * n - 1, self.ready_cycles(start_early, n - 32))
             late = self.leave(start_late, n) if start_late < NEVER else NEVER
             if late < NEVER:
-                multiple = self.lanes == 2 and symbol.config.distance % 8 == 0
-                late += (8 * (n + 2) + 6) // 7 - n if multiple else 52
+                late += 52
             windows.append((symbol, early, late))
             if getattr(symbol, "drop", None) is None:
                 surely_end = early
@@ -532,6 +530,11 @@ def drain_overlap():
     case.track_halves()
     for index, (distance, length) in enumerate([(2, 1500), (6, 1000), (12, 1800), (14, 2000)]):
         short_then_full(case, 220 + index, distance, length)
+
+    # Full symbols read out while the next one arrives, at distances that keep the lanes on
+    # one weight bank for eight tones at a time
+    for index, distance in enumerate([8, 16, 24]):
+        full_back_to_back(case, 230 + index, distance)
     case.end()
     return case
 
@@ -551,6 +554,23 @@ def short_then_full(case, seed, distance, length):
     gaps = {int(t): int(rng.integers(1, 4)) for t in rng.choice(np.arange(1, length), 24, replace=False)}
     case.symbol(radio.data(pilots, phase=0.03)[:length], DATA, at=case.cycle + 64, end=False, gaps=gaps)
     case.symbol(radio.data(pilots, phase=0.04, slope=-80), DATA)
+    case.wait_beats(16)
+
+
+def full_back_to_back(case, seed, distance):
+    """A trained packet of 2,048 tones and three data symbols with no idle cycle between them.
+    The first two are read out while the next one arrives, and the third finds both halves
+    taken and is dropped."""
+    n = 2048
+    pilots = [64 + 128 * i for i in range(16)]
+    radio = Radio(seed=seed, tone_count=n)
+    case.burst(packet_config(n, distance, pilots, noise_var=2, seed=seed % 97), at=case.cycle + 8)
+    ltf1, ltf2 = radio.training(seed % 97)
+    case.symbol(ltf1, LTF1, at=case.cycle + 8)
+    case.symbol(ltf2, LTF2)
+    start = case.cycle + 64
+    for k in range(3):
+        case.symbol(radio.data(pilots, phase=0.02 * k, slope=60), DATA, at=start if k == 0 else None)
     case.wait_beats(16)
 
 
