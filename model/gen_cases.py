@@ -819,6 +819,12 @@ def malformed():
     case.symbol(ltf1, LTF1, at=case.cycle + 8)
     case.symbol(ltf2, LTF2, at=case.cycle + 1)
     case.symbol(radio.data(pilots, phase=0.06), DATA, at=case.cycle + 64)
+    case.wait_beats(8)
+
+    # LTF2 of 1 to 3 tones with the data symbol right behind, the last one closed by the
+    # data symbol's start marker
+    for index, (length, end) in enumerate([(1, True), (2, True), (3, True), (3, False)]):
+        data_after_short_ltf2(case, 710 + index, 32, 5, length, end)
     case.end()
     return case
 
@@ -990,6 +996,8 @@ def small_plan():
         data_after_ltf2(case, 1010 + index, 5, spacing)
     for offset in range(8):
         data_after_ltf2(case, 1020 + offset, 7, offset, last_gaps=[(offset + t) % 3 for t in range(6)])
+    for length in range(2, 16):
+        data_after_short_ltf2(case, 1030 + length, n, 3, length)
     case.end()
     return case
 
@@ -1012,13 +1020,40 @@ def data_after_ltf2(case, seed, distance, spacing, last_gaps=()):
     case.wait_beats(4)
 
 
+def data_after_short_ltf2(case, seed, n, distance, length, end=True):
+    """A trained packet of n tones, then one whose LTF2 has only length tones, closed by its end
+    marker or else by the start marker of the data symbol that follows its last tone at once.
+    That packet is untrained, and its data symbol arrives a tone a cycle with the lanes idle."""
+    if n == 32:
+        pilots = [2, 7, 12] + [2047] * 5 + [19, 24, 29] + [2047] * 5
+    else:
+        pilots = [2, 5] + [2047] * 6 + [10, 13] + [2047] * 6
+    radio = Radio(seed=seed, tone_count=n)
+    case.burst(packet_config(n, distance, pilots, slope_scale=0xFFFF), at=case.cycle + 2)
+    ltf1, ltf2 = radio.training(0)
+    case.symbol(ltf1, LTF1, at=case.cycle + 8)
+    case.symbol(ltf2, LTF2)
+    case.symbol(radio.data(pilots, phase=0.01), DATA, at=case.cycle + 64)
+    case.wait_beats(4)
+
+    case.burst(packet_config(n, distance, pilots, slope_scale=0xFFFF), at=case.cycle + 2)
+    ltf1, ltf2 = radio.training(0)
+    case.symbol(ltf1, LTF1, at=case.cycle + 8)
+    case.symbol(ltf2[:length], LTF2, end=end)
+    case.symbol(radio.data(pilots, phase=0.02), DATA)
+    case.wait_beats(4)
+
+
 def one_lane():
     """Traffic that one lane drops and reads differently from two: the four symbols of 64 tones
-    back to back, a data symbol right behind an LTF2, and three of 2,048 at distance 3."""
+    back to back, data symbols right behind an LTF2 and right behind LTF2s of 3 and 9 tones,
+    and three of 2,048 at distance 3."""
     case = Case("one_lane", ready_rate=0.5)
     case.track_halves(lanes=1)
     back_to_back(case, seed=1100, distance=8, count=4)
     data_after_ltf2(case, 1102, 7, 0, last_gaps=[0, 1, 2, 0, 1, 2])
+    data_after_short_ltf2(case, 1103, 32, 5, 3)
+    data_after_short_ltf2(case, 1104, 16, 3, 9)
 
     n = 2048
     pilots = [64 + 128 * i for i in range(16)]
