@@ -531,8 +531,7 @@ def drain_overlap():
     for index, (distance, length) in enumerate([(2, 1500), (6, 1000), (12, 1800), (14, 2000)]):
         short_then_full(case, 220 + index, distance, length)
 
-    # Full symbols read out while the next one arrives, at distances that keep the lanes on
-    # one weight bank for eight tones at a time
+    # Full symbols back to back at distances that are multiples of 8
     for index, distance in enumerate([8, 16, 24]):
         full_back_to_back(case, 230 + index, distance)
     case.end()
