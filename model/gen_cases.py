@@ -351,9 +351,8 @@ class Case:
         The lanes start 15 cycles after the close at the earliest and, being idle, in time for
         the first beat within the 40-cycle latency. They read a tone a cycle (two lanes) or
         one every two cycles (one lane), and a readout takes at most 52 cycles more than that,
-        or up to 8 (N + 2) / 7 cycles with two lanes where the distance is a multiple of 8
-        while the next symbol arrives. With out_ready low they stop once the egress holds
-        every credit."""
+        at every distance and while the next symbol arrives. With out_ready low they stop once
+        the egress holds every credit."""
         rate = 2 if self.lanes == 1 else 1
         windows = []
         surely_end = -NEVER
@@ -365,8 +364,7 @@ class Case:
             early = max(start_early + rate * n - 1, self.ready_cycles(start_early, n - 32))
             late = self.leave(start_late, n) if start_late < NEVER else NEVER
             if late < NEVER:
-                multiple = self.lanes == 2 and symbol.config.distance % 8 == 0
-                late += (8 * (n + 2) + 6) // 7 - n if multiple else 52
+                late += 52
             windows.append((symbol, early, late))
             if getattr(symbol, "drop", None) is None:
                 surely_end = early
@@ -532,6 +530,10 @@ def drain_overlap():
     case.track_halves()
     for index, (distance, length) in enumerate([(2, 1500), (6, 1000), (12, 1800), (14, 2000)]):
         short_then_full(case, 220 + index, distance, length)
+
+    # Full symbols back to back at distances that are multiples of 8
+    for index, distance in enumerate([8, 16, 24]):
+        full_back_to_back(case, 230 + index, distance)
     case.end()
     return case
 
@@ -551,6 +553,23 @@ def short_then_full(case, seed, distance, length):
     gaps = {int(t): int(rng.integers(1, 4)) for t in rng.choice(np.arange(1, length), 24, replace=False)}
     case.symbol(radio.data(pilots, phase=0.03)[:length], DATA, at=case.cycle + 64, end=False, gaps=gaps)
     case.symbol(radio.data(pilots, phase=0.04, slope=-80), DATA)
+    case.wait_beats(16)
+
+
+def full_back_to_back(case, seed, distance):
+    """A trained packet of 2,048 tones and three data symbols with no idle cycle between them.
+    The first two are read out while the next one arrives, and the third finds both halves
+    taken and is dropped."""
+    n = 2048
+    pilots = [64 + 128 * i for i in range(16)]
+    radio = Radio(seed=seed, tone_count=n)
+    case.burst(packet_config(n, distance, pilots, noise_var=2, seed=seed % 97), at=case.cycle + 8)
+    ltf1, ltf2 = radio.training(seed % 97)
+    case.symbol(ltf1, LTF1, at=case.cycle + 8)
+    case.symbol(ltf2, LTF2)
+    start = case.cycle + 64
+    for k in range(3):
+        case.symbol(radio.data(pilots, phase=0.02 * k, slope=60), DATA, at=start if k == 0 else None)
     case.wait_beats(16)
 
 
@@ -799,6 +818,12 @@ def malformed():
     case.symbol(ltf1, LTF1, at=case.cycle + 8)
     case.symbol(ltf2, LTF2, at=case.cycle + 1)
     case.symbol(radio.data(pilots, phase=0.06), DATA, at=case.cycle + 64)
+    case.wait_beats(8)
+
+    # LTF2 of 1 to 3 tones with the data symbol right behind, the last one closed by the
+    # data symbol's start marker
+    for index, (length, end) in enumerate([(1, True), (2, True), (3, True), (3, False)]):
+        data_after_short_ltf2(case, 710 + index, 32, 5, length, end)
     case.end()
     return case
 
@@ -970,6 +995,8 @@ def small_plan():
         data_after_ltf2(case, 1010 + index, 5, spacing)
     for offset in range(8):
         data_after_ltf2(case, 1020 + offset, 7, offset, last_gaps=[(offset + t) % 3 for t in range(6)])
+    for length in range(2, 16):
+        data_after_short_ltf2(case, 1030 + length, n, 3, length)
     case.end()
     return case
 
@@ -992,13 +1019,40 @@ def data_after_ltf2(case, seed, distance, spacing, last_gaps=()):
     case.wait_beats(4)
 
 
+def data_after_short_ltf2(case, seed, n, distance, length, end=True):
+    """A trained packet of n tones, then one whose LTF2 has only length tones, closed by its end
+    marker or else by the start marker of the data symbol that follows its last tone at once.
+    That packet is untrained, and its data symbol arrives a tone a cycle with the lanes idle."""
+    if n == 32:
+        pilots = [2, 7, 12] + [2047] * 5 + [19, 24, 29] + [2047] * 5
+    else:
+        pilots = [2, 5] + [2047] * 6 + [10, 13] + [2047] * 6
+    radio = Radio(seed=seed, tone_count=n)
+    case.burst(packet_config(n, distance, pilots, slope_scale=0xFFFF), at=case.cycle + 2)
+    ltf1, ltf2 = radio.training(0)
+    case.symbol(ltf1, LTF1, at=case.cycle + 8)
+    case.symbol(ltf2, LTF2)
+    case.symbol(radio.data(pilots, phase=0.01), DATA, at=case.cycle + 64)
+    case.wait_beats(4)
+
+    case.burst(packet_config(n, distance, pilots, slope_scale=0xFFFF), at=case.cycle + 2)
+    ltf1, ltf2 = radio.training(0)
+    case.symbol(ltf1, LTF1, at=case.cycle + 8)
+    case.symbol(ltf2[:length], LTF2, end=end)
+    case.symbol(radio.data(pilots, phase=0.02), DATA)
+    case.wait_beats(4)
+
+
 def one_lane():
     """Traffic that one lane drops and reads differently from two: the four symbols of 64 tones
-    back to back, a data symbol right behind an LTF2, and three of 2,048 at distance 3."""
+    back to back, data symbols right behind an LTF2 and right behind LTF2s of 3 and 9 tones,
+    and three of 2,048 at distance 3."""
     case = Case("one_lane", ready_rate=0.5)
     case.track_halves(lanes=1)
     back_to_back(case, seed=1100, distance=8, count=4)
     data_after_ltf2(case, 1102, 7, 0, last_gaps=[0, 1, 2, 0, 1, 2])
+    data_after_short_ltf2(case, 1103, 32, 5, 3)
+    data_after_short_ltf2(case, 1104, 16, 3, 9)
 
     n = 2048
     pilots = [64 + 128 * i for i in range(16)]
