@@ -5,7 +5,7 @@ Design review
 The plan was reviewed against the requirements before design work started, by reading
 concrete cases through it. A second review of the plan later added cases R2-1 to R2-6, the review after the
 first full pass R3-1 to R3-6, and a review of the frozen RTL against the specification at
-its ports R4-1 to R4-6.
+its ports R4-1 to R4-8.
 Each row gives the failing case, its severity, the fix now in the specification, and
 the test or run that covers it. Bench runs are named by their case (``+case=NAME``,
 see ``tb/README.rst``).
@@ -268,3 +268,22 @@ see ``tb/README.rst``).
      - moderate
      - The write's word goes into the entry, so no fetch is repeated.
      - bench ``small_plan`` (eight spacings, lanes idle), ``make one-lane``
+   * - R4-7
+     - A data symbol right behind an LTF2 of fewer than *N* tones: its first tones wait
+       about 20 cycles at the head of the prefetch queue for weight writes that no user
+       needs, since the packet is untrained. The queue overflows (*N* = 32, LTF2 of two or
+       three tones) or the latency reaches 49 (*N* = 16).
+     - serious
+     - Only a tone of a trained packet waits for its weight write. The specification
+       derives the queue's bound of eight items.
+     - bench ``malformed`` (*N* = 32, LTF2 of 1 to 3 tones), ``small_plan`` (*N* = 16,
+       LTF2 of 2 to 15 tones), ``make one-lane``
+   * - R4-8
+     - Two lanes at a distance that is a multiple of 8, full symbols back to back: the
+       lanes keep one weight bank and lose a read to every eighth arriving tone, 2,337
+       cycles at distance 8 against the N + 283 (2,331) given for this case.
+     - moderate
+     - A packet whose distance is a multiple of 8 uses a permuted bank mapping, and a
+       prefetch cycle that cannot keep off the lanes fetches the nearest wanted tone as
+       urgent instead of staying idle.
+     - bench ``drain_overlap`` (three full symbols back to back at distances 8, 16, 24)

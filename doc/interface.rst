@@ -415,17 +415,19 @@ Link rules
 - Symbols of any kind start at least 13,056 cycles (13.6 µs) apart, and at that period
   no data symbol is lost with ``out_ready`` high. Closer data symbols are accepted as long
   as a half is free at each start marker, which is a matter of how long the readout takes.
-  With two lanes a readout takes about ``N + 2`` cycles, but up to ``8 (N + 2) / 7``
-  where the tone-mapper distance is a multiple of 8 and tones arrive meanwhile, because
-  the lanes then keep one bank and lose a read to every eighth arriving tone, whose
-  urgent prefetch wins that bank. With one lane it takes about ``2N`` cycles, also while
+  With two lanes a readout takes about ``N + 2`` cycles, but up to ``N + 283`` where the
+  tone-mapper distance is a multiple of 8 and tones arrive meanwhile. Such a packet's
+  weights are spread over the banks in a permuted order, so that the lanes do not keep
+  one bank, but the lanes still lose a read wherever an arriving tone's urgent prefetch
+  needs their bank. With one lane it takes about ``2N`` cycles, also while
   tones arrive, because the lane reads each weight word once for both streams. A symbol
   that finds no free half is dropped as above.
   Every data symbol of a trained packet is equalized with the new weights. The last
-  weights are written about 20 cycles after LTF2's last tone, and a data tone that
-  arrives before its weight has been written waits in the block for the write, so a data
-  symbol whose start marker comes less than 32 cycles after LTF2's last tone may leave a
-  few cycles later. The first data symbol of the 16-tone bench case starts 33 cycles
+  weights are written about 20 cycles after LTF2's last tone, and a data tone of a
+  trained packet that arrives before its weight has been written waits in the block for
+  the write, so a data symbol whose start marker comes less than 32 cycles after LTF2's
+  last tone may leave a few cycles later. The data tones of an untrained packet never
+  wait. The first data symbol of the 16-tone bench case starts 33 cycles
   after LTF2's last tone.
 - A data symbol keeps its half until the lanes have read its last tone, before its last
   beat leaves, so the decoder may hold ``out_ready`` low as long as every data symbol has
@@ -452,8 +454,8 @@ high), with ``out_ready`` high and the lanes idle. It is at most 40 cycles.
 *Symbol cycles* is the number of cycles from a symbol's first beat to its last beat,
 both included, with ``out_ready`` high and *N* = 2048. It is at most 2,100 cycles with
 two lanes, except where the tone-mapper distance is a multiple of 8 and the next symbol
-arrives during the readout. There it can reach 2,343 cycles (8 (*N* + 2) / 7, see the
-link rules).
+arrives during the readout. There it can reach 2,331 cycles (*N* + 283, see the link
+rules).
 
 The bench prints both as ``FIGURE latency_cycles N`` (the largest in the run) and
 ``FIGURE symbol_cycles N`` (the largest in the run).

@@ -505,9 +505,8 @@ their words and the lanes ask for that bank, no fetch can keep off the lanes, an
 nearer tone is fetched as urgent if it is within six slots of the head. An idle cycle
 there would never be made up while tones arrive one a cycle, so the fetches would stay a
 tone further behind until the stream pauses. Every fetch would then be urgent and take
-the lanes' bank whenever they meet, about one lane read in eight. With ten back-to-back
-symbols of 2,048 tones that gave readouts of up to 2,369 cycles at distances that are
-multiples of 8, and the urgent fetch keeps them within 2,121 cycles.
+the lanes' bank whenever they meet, about one lane read in eight, and a readout would
+take about 8N/7 cycles.
 
 Three rules keep the events in step with their users:
 
@@ -760,12 +759,11 @@ takes 8 of them, the wire to the egress and the output register one each.
 
 The bench measures 32 cycles in most runs. It measures 35 for the first symbol after a
 reset, whose weight fetch is still under way when its one tone arrives, 36 with one lane,
-38 in ``drain_overlap`` and 39 in ``backpressure``, where symbols arrive back to back
+37 in ``backpressure`` and 38 in ``drain_overlap``, where symbols arrive back to back
 while the lanes read at distance 8 and a later symbol closes behind the items that wait
 in the prefetch queue (see "Prefetch"). The wire stages and split products that placement asked for cost 5 cycles on this
 path: the ingress item register, a tracker stage for the slope product, the readout's
-rotor register, the lane's landing register and a second gain stage. Before them the same
-runs gave 27, 31 and 33 cycles.
+rotor register, the lane's landing register and a second gain stage.
 
 Timing
 ------

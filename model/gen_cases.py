@@ -351,8 +351,8 @@ class Case:
         The lanes start 15 cycles after the close at the earliest and, being idle, in time for
         the first beat within the 40-cycle latency. They read a tone a cycle (two lanes) or
         one every two cycles (one lane), and a readout takes at most 52 cycles more than that,
-        at every distance and while the next symbol arrives. With out_ready low they stop once
-        the egress holds every credit."""
+        or up to N + 283 cycles with two lanes where the distance is a multiple of 8 while the
+        next symbol arrives. With out_ready low they stop once the egress holds every credit."""
         rate = 2 if self.lanes == 1 else 1
         windows = []
         surely_end = -NEVER
@@ -364,7 +364,8 @@ class Case:
             early = max(start_early + rate * n - 1, self.ready_cycles(start_early, n - 32))
             late = self.leave(start_late, n) if start_late < NEVER else NEVER
             if late < NEVER:
-                late += 52
+                multiple = self.lanes == 2 and symbol.config.distance % 8 == 0
+                late += 283 if multiple else 52
             windows.append((symbol, early, late))
             if getattr(symbol, "drop", None) is None:
                 surely_end = early

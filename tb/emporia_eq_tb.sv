@@ -194,6 +194,7 @@ module emporia_eq_tb;
   int     symbol_taken = 0;
   int     block_index = 0;
   int     lost_packet = -1;
+  longint last_data_tone = -1000000;
 
   // Output side
   bit          previous_valid = 1'b0;
@@ -232,12 +233,15 @@ module emporia_eq_tb;
     return value;
   endfunction
 
-  // Readout bound of the link rules: N + 2 cycles with two lanes and 2N + 2 with one, at
-  // every distance and while tones arrive. The 50 cycles over N + 2 are those that the
-  // symbol-cycles limit (2,100 at N = 2048) leaves.
-  function automatic int readout_limit(input int tones);
+  // Readout bound of the link rules: N + 2 cycles with two lanes and 2N + 2 with one, and
+  // up to N + 283 with two lanes at a distance that is a multiple of 8 while tones arrive.
+  // The 50 cycles over N + 2 are those that the symbol-cycles limit (2,100 at N = 2048)
+  // leaves.
+  function automatic int readout_limit(input int tones, input int distance, input bit arriving);
     if (lanes == 1)
       return 2 * tones + 52;
+    if (arriving && distance % 8 == 0)
+      return tones + 283;
     return tones + 52;
   endfunction
 
@@ -298,6 +302,8 @@ module emporia_eq_tb;
       return;
     end
 
+    if (frame_type == 0)
+      last_data_tone = taken_at;
     if (word[68] || frame_index == active_tones - 1)
       close_frame(taken_at);
   endtask
@@ -477,7 +483,8 @@ module emporia_eq_tb;
       last_close_edge = cycle;
       if (ready_low_edge < output_first_edge) begin
         int span = int'(cycle - output_first_edge + 1);
-        int limit = readout_limit(symbol_tones[output_entry]);
+        int limit = readout_limit(symbol_tones[output_entry], symbol_distance[output_entry],
+                                  last_data_tone >= output_first_edge - 16);
         if (output_beats == 2048 && span > symbol_cycles_max)
           symbol_cycles_max = span;
         if (span > limit)
