@@ -349,3 +349,13 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - -
      - ``tracker-region.rst``
+   * - short LTF2 and bank mapping mends, sign-off bench (no layout)
+     - ``7e8f335``, ``235f59b``, ``5d4a8e5``, tests ``9f92703``
+     - bench: 12 of 12 runs pass at ``9f92703``, 9 of 12 with the RTL of ``b721250``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bank-mapping.rst``
