@@ -14,9 +14,10 @@ Every measured figure names the run that made it. The release database is the EC
 database of run ``ninth-route`` (RTL ``2467e12``: the clock outputs ``fft_clk`` and
 ``dec_clk`` and a 482 x 241 µm core; placement ``a12d10c``, clock tree and later stages
 ``983d61a``), the best finished database; the block is not signed off (see the README).
-The RTL of this checkout (``f1548a5``) differs from that database's inside the prefetch,
-the erasure marker and the tracker, with the same ports and clocks, and the interface
-description gives its link rules. No layout of it has finished, and the views below must
+The RTL of this checkout (``5d4a8e5``) differs from that database's inside ingress, the
+prefetch, the weight unit, the weight banks, the readout, the erasure marker and the
+tracker, with the same ports and clocks, and the interface description gives its link
+rules. No layout of it has finished, and the views below must
 be written again from one before the chip takes them.
 Figures of run ``fifth-route`` (RTL ``471484a``, a 462.8 x 231.4 µm core and no clock
 outputs) are given only where they still show the scale, and are marked as such. Figures

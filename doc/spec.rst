@@ -796,9 +796,10 @@ closure adds. Later RTL changes need a reason from a report, a review or a faili
 
 The RTL differs from the frozen one in the two clock outputs (see "Clocks and resets"),
 which add two ports and two ``eq_clock_buf`` instances and nothing else, and in the
-prefetch, the erasure marker's close handling, the tracker's pilot flag and the one-lane
-readout as this specification describes them, which change no port. Synthesis of this RTL
-(``f1548a5``) gives 239,586 cells and 55,481 µm² of cells and macros with two lanes, and
+prefetch, the erasure marker's close handling, the tracker's pilot flag, the one-lane
+readout and the weight-bank mapping as this specification describes them, which change no
+port. Synthesis of this RTL (``5d4a8e5``, run ``twelfth-route``) gives 241,185 cells and
+55,621 µm² of cells and macros with two lanes, and
 that of release 1.0 (``2467e12``) 235,962 cells and 55,571 µm², so the outline above
 holds both.
 
@@ -817,8 +818,8 @@ packet at distance 20. It runs from 6,920 to 9,039 ns of bench time, from the ed
 takes the second data symbol's first tone to the edge that takes the first symbol's last
 beat. In those 2,034 cycles a tone arrives and a beat is offered together on every edge
 except the four idle cycles in the burst. The packets at distances 8 and 16 overlap for
-longer, but no beat is offered on about 250 of their cycles, because the prefetch of the
-arriving tones wins the lanes' bank. The times move whenever the case is generated again
+longer, but no beat is offered on 40 and 27 of their cycles, where the prefetch of an
+arriving tone takes the lanes' bank. The times move whenever the case is generated again
 or the RTL changes its timing, so the window must then be measured again. Release 1.0's
 RTL gave 6,920 to 9,034 ns, and its sign-off took that window.
 

@@ -10,10 +10,10 @@ macros.
 
 ![routed layout](doc/images/routed.png)
 
-**Status: not signed off.** The RTL is complete at full size and is that of `f1548a5`,
+**Status: not signed off.** The RTL is complete at full size and is that of `5d4a8e5`,
 the RTL frozen at `471484a` with the later changes listed under "RTL freeze". The model
 and the testbench pass on it, and the bench, coverage and mutant figures below are its
-own. No layout of this RTL has finished (see Open items), so the release database, the
+own (CI of `9f92703`). No layout of this RTL has finished (see Open items), so the release database, the
 hand-off views and every layout and sign-off figure below are those of release 1.0, the
 ECO database of run `ninth-route` (RTL `2467e12`, see "Release 1.0"). On that database
 sign-off leaves setup at SS in `func`, the slew limit at SS and the mutant bar open, and
@@ -21,7 +21,7 @@ the project's clock report fails at SS on insertion, skew and clock-path slew. D
 IR drop, power, the bench, coverage, the gate-level and RTL comparisons, the views, the
 scan shift and the four-state reset simulation pass. The figures and their causes are in
 `runs/ninth-route.rst`, the changes of the RTL after release 1.0 in
-`runs/prefetch-mends.rst`, and the misses in `signoff/pending` and under "Open items"
+`runs/prefetch-mends.rst` and `runs/bank-mapping.rst`, and the misses in `signoff/pending` and under "Open items"
 below.
 
 ## Targets and results
@@ -37,12 +37,12 @@ the flow's extracted parasitics.
 | setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | -69.1 ps at SS (TNS -8.5 ns, 534 of 45,868 endpoints), +133.7 ps at TT, +201.9 ps at FF; `shift` +693.1 / +699.1 / +698.9 ps at SS / TT / FF | `ninth-route` ECO database, flow `983d61a` |
 | hold, every corner and mode | WNS 0 | met: +34.8 / +21.9 / +11.6 ps at SS / TT / FF in `func` and in `shift` | `ninth-route` ECO database |
 | slew, capacitance, fanout | no pin over its limit | 17 / 0 / 0 pins over 320 ps at SS / TT / FF in both modes (worst 368.5 ps at `u_erasure/_4564_/C`); no capacitance miss; neither Liberty nor the SDC limits fanout | `ninth-route` ECO database |
-| latency, last tone in to first beat out | at most 40 cycles | 32 cycles in most runs, 39 worst case (`backpressure`); the bench fails any symbol over 40 | sign-off `bench` on `f1548a5` |
-| symbol cycles, 2,048 tones | at most 2,100, up to 2,343 where the tone-mapper distance is a multiple of 8 and the next symbol arrives during the readout | 2,048 (`workload`); every readout within its bound in every run, 2,065 at distance 2 while the next symbol arrives (`drain_overlap`); one lane 4,095 | sign-off `bench` and `make one-lane` on `f1548a5` |
-| cells | about 50,000; planned size 236,000 in the locked limits | 239,586 after synthesis of `f1548a5` with `LANES` = 2 (`eleventh-route`); release 1.0: 235,962 after synthesis (sign-off `size` passes), 261,893 placed cells routed | `eleventh-route` synthesis; `ninth-route` ECO database |
+| latency, last tone in to first beat out | at most 40 cycles | 32 cycles in most runs, 38 worst case (`drain_overlap`), 37 in `backpressure`, 36 with one lane; the bench fails any symbol over 40 | sign-off `bench` and `make one-lane` on `9f92703` |
+| symbol cycles, 2,048 tones | at most 2,100, up to 2,331 (*N* + 283) where the tone-mapper distance is a multiple of 8 and the next symbol arrives during the readout | 2,048 (`workload`); 2,096 in `drain_overlap` (full symbols back to back at distance 8), every readout within its bound in every run; at most 2,121 over every multiple of 8 with ten back-to-back symbols (`runs/bank-mapping.rst`); one lane 4,095 | sign-off `bench` and `make one-lane` on `9f92703`; sweeps on `5d4a8e5` |
+| cells | about 50,000; planned size 236,000 in the locked limits | 241,185 after synthesis of `5d4a8e5` with `LANES` = 2 (`twelfth-route`); release 1.0: 235,962 after synthesis (sign-off `size` passes), 261,893 placed cells routed | `twelfth-route` synthesis; `ninth-route` ECO database |
 | die area, utilization, aspect | 115,000 to 122,000 µm², 52%, 2:1 | die 486.3 x 245.4 µm (119,358 µm²); 52.2% of a 482.0 x 241.1 µm core; aspect 1.999 | `ninth-route` ECO database |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20; the five survivors of the draw over all modules are equivalent at the ports by own proofs (see Open items) | sign-off `mutants` on `f1548a5` |
-| coverage | 90% of lines and branches | 97.23% of lines, 95.43% of branches | sign-off `coverage` on `f1548a5` |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; the five survivors of the draw over all modules are equivalent at the ports by own proofs (see Open items) | sign-off `mutants` in the CI of `9f92703` |
+| coverage | 90% of lines and branches | 97.77% of lines, 96.21% of branches | sign-off `coverage` in the CI of `9f92703` |
 | insertion delay, skew | at most 350 ps, 80 ps | 417.7 / 343.1 / 302.4 ps and 83.1 / 71.5 / 64.3 ps at SS / TT / FF in `func`; `shift` insertion from `scan_clk` 551.6 / 445.1 / 387.9 ps (no limit) | `make clock-report`, `ninth-route` ECO database |
 | clock-path slew | at most 100 ps | 101.5 / 96.7 / 96.6 ps at SS / TT / FF, 10 pins over at SS (`clock_star3_23/A`, behind `clock_star1_5_copy`) | `make clock-report`, `ninth-route` ECO database |
 | clock outputs, *M* - *L* | at least 60 ps | `fft_clk` 221.2 to 299.8 ps, `dec_clk` 106.9 to 148.8 ps over every corner and mode | `make clock-report`, `ninth-route` ECO database |
@@ -65,7 +65,7 @@ its ECO stage). `doc/images/placed.png` shows the placed database of `third-plac
 ## RTL freeze
 
 The RTL was frozen at `471484a`. A later RTL change needs a reason from a report, a
-review or a failing test. Two such changes have been made:
+review or a failing test. Three such changes have been made:
 
 - `2467e12` adds the clock outputs `fft_clk` (west edge) and `dec_clk` (east edge), the
   one port change. The FFT block and the decoder run on `clk_bb`, which starts at the PLL
@@ -79,11 +79,16 @@ review or a failing test. Two such changes have been made:
   are in `runs/prefetch-mends.rst`. The prefetch queue, its assertion and those of the
   egress FIFO, the symbol buffer and the erasure store (held off until a reset has
   acted) are described in the specification's "Prefetch" section.
+- `7e8f335`, `235f59b` and `5d4a8e5` change ingress, the prefetch, the weight unit, the
+  weight banks and the readout, with no port change, for two more such cases (R4-7 and
+  R4-8): only a trained packet's tones wait for a weight write, and a packet whose
+  tone-mapper distance is a multiple of 8 uses a permuted weight-bank mapping. The tests
+  and sweeps are in `runs/bank-mapping.rst`.
 
 The core is fixed at 482.0 x 241.1 µm, the 52% outline of the routed cell, tap and macro
 area of run `fifth-route` (about 60,300 µm²), with a die of 486.3 x 245.4 µm
 (119,358 µm²). Synthesis gives 55,571 µm² of cells and macros for `2467e12` and
-239,586 cells and 55,481 µm² for `f1548a5`, so the outline holds both.
+241,185 cells and 55,621 µm² for `5d4a8e5`, so the outline holds both.
 
 ## Open items
 
@@ -160,7 +165,8 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   while the expected beats assume none is. `make one-lane` runs the one-lane case.
 - With two lanes, data symbols closer than the 13,056-cycle period can be dropped when
   the tone-mapper distance is a multiple of 8, because a readout then takes up to
-  8 (N + 2) / 7 cycles while tones arrive (the interface's link rules give the figures).
+  *N* + 283 cycles while tones arrive (at most 2,121 measured at *N* = 2048; the
+  interface's link rules give the figures).
 - The layout of the current RTL has not finished. Run `eleventh-route` (`f1548a5`) placed
   at -300.7 ps and reached -330.5 ps after its tree stage, with the worst paths in the
   tracker, weight unit and lanes, whose RTL is unchanged, and was stopped. Its
@@ -170,8 +176,8 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   pushed south-east and spread 344 µm wide (-936.2 ps against -212.7 ps before the setup
   repair; `runs/eleventh-route.rst`). Keeping the tracker together is the next run's
   fix.
-- The IR-drop power window (6,920 to 9,039 ns of `drain_overlap` for `f1548a5`; 9,034 ns
-  for release 1.0's RTL) is a fixed time and must be measured again whenever that case is
+- The IR-drop power window (6,920 to 9,039 ns of `drain_overlap`, measured again on the
+  RTL of `5d4a8e5`; 9,034 ns for release 1.0's RTL) is a fixed time and must be measured again whenever that case is
   regenerated or the RTL changes its timing. The IR sources in
   `signoff/emporia_eq_bumps.toml` follow the outline and must be made again with
   `make bump-sources` when it changes.
@@ -203,7 +209,10 @@ fails (1 h 46 min at `-j 6`, `runs/ninth-route.rst`). The recorded run beside it
 The misses are listed under "Open items" and in `signoff/pending`. The database and its
 views are not kept in the repository; they are made again by `make signoff
 NUM_CORES=12` from a clone of `983d61a` (the flow repeats exactly at a fixed core count;
-`runs/ninth-route.rst` gives the stages that ran from `a12d10c`).
+`runs/ninth-route.rst` gives the stages that ran from `a12d10c`). Its ECO stage
+(`flow/eco.mk`, `flow/eco.tcl`, `flow/slew_fix.tcl`) is part of `make signoff` and works
+on any routed database; no ECO script, patch or metal change is tied to this database
+alone.
 
 The hand-off files are written into `build/views` by `make views` (part of
 `make signoff`), from the final database of the flow, or from any routed database with
