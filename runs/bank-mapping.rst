@@ -126,3 +126,13 @@ Weak points
 - At distances that are multiples of 8 a readout can exceed 2,100 cycles while tones
   arrive (2,112 at *D* = 32), so symbol cycles keep their exception there, now at
   *N* + 283.
+- Mutants in the CI of ``9f92703``: 25 of 30 over all modules (the five survivors of
+  release 1.0, see ``signoff/pending``) and 19 of 20 in control logic. The control
+  survivor 92 forces ``ordinary_found`` in the fetch choice's pass for the slot behind the
+  head, so an ordinary fetch for entry 0 goes out where the RTL stays idle or fetches the
+  nearer tone as urgent. It acts only while at most one item waits, with an expected tone
+  on the lanes' next bank. It never triggers in the ten two-lane bench cases; in 54
+  traffic variants (*N* = 2048, distances 2, 3, 5, 8, 16, 24, ``out_ready`` low for 400
+  to 900 cycles during a readout, arriving symbols with gaps) it triggered up to 113 times
+  a run, and every beat, latency and readout matched the RTL's. No test that catches it
+  was found; the sign-off command's own proof of it ran out of its time.

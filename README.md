@@ -142,22 +142,23 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   the locked limits take it as the planned size). The weight unit alone forms a 2x2
   MMSE inverse every cycle with 59 multipliers (100,515 cells).
 - The mutant bar is missed by one: 25 of 30 in the draw over all modules (the bar is
-  26), 18 of 20 in control logic (19 of 20 on `2467e12`). The sign-off command's equivalence proof of each
+  26), 19 of 20 in control logic (CI of `9f92703`). The sign-off command's equivalence proof of each
   survivor runs under a 20 s CPU limit (`prlimit --cpu=20` in each proof's command),
   which its patience setting does not raise, so none is decided at this size (tried
   again in the CI runs of `1074db6`, `f043adc`, `e3b26a5`, `4d8902d`, `a12d10c`,
   `bb02f5c`, `27189c9`, `39fea64`, `7187b82`, `bb74ef5` and `d479df3`, in the release run of
   `sixth-route`'s ECO database and in both sign-off runs of `ninth-route`'s first and
-  second ECO databases, with signoff 1.6d, and in the mutants run of `f1548a5`). Our own
+  second ECO databases, with signoff 1.6d, and in the mutants runs of `f1548a5` and of
+  the CI of `9f92703`). Our own
   proofs stand in (`make mutant-proofs`, `tests/mutants/README.rst`): the slope
-  saturation, blank limit and order-half survivors (3, 7 and 25 in the draw of
-  `f1548a5`, 2, 6 and 25 in that of `2467e12`) are proved equivalent at the scope of
+  saturation, blank limit and order-half survivors (2, 7 and 26 in the draw of
+  `9f92703`, 2, 6 and 25 in that of `2467e12`) are proved equivalent at the scope of
   their units, and a settle check with the reset argument shows that the two tracker
-  clock-gate survivors (13 and 20) change no port, so no test can catch any of the five.
-  The two control survivors of `f1548a5` are listed in `runs/prefetch-mends.rst`: a
-  yield that never happens (only a longer wait for one fetch) and the erasure marker's
-  partial word after a close by a start marker, which differs only where two closes come
-  closer than the link rules allow.
+  clock-gate survivors (14 and 21) change no port, so no test can catch any of the five.
+  The control survivor of `9f92703` (92, an ordinary fetch that no longer keeps off the
+  lanes' next bank, in the fetch choice for the slot behind the head) acts only while at
+  most one item waits; 54 traffic variants that trigger it up to 113 times gave the same
+  beats and figures as the RTL, so no test catches it yet (`runs/bank-mapping.rst`).
 - With `LANES` = 1, the bench runs `blanking`, `tracking`, `malformed` and
   `config_midpacket` fail (`f1548a5`, bench built with `LANES` = 1 and `+lanes=1`).
   Their data symbols are spaced for two lanes, closer than one lane can read them
