@@ -154,13 +154,16 @@ signoff-checks:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \
 	exit $$status
 
-# CI takes the flow through global placement, stitches the chains on that database and
-# checks it. The resizer after it has taken from 7 to over 30 minutes at this size.
+# CI takes the flow through global placement, legalizes a copy, stitches the chains on it
+# and checks it. The resizer after it has taken from 7 to over 30 minutes at this size.
 CI_ODB := $(WORK_HOME)/3_3_place_gp_stitched.odb
 ci-flow: floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	ODB=$(RESULTS)/3_3_place_gp.odb OUT=$(WORK_HOME)/3_3_place_gp_legal.odb \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/ci_legalize.tcl \
+	  > $(WORK_HOME)/3_3_legalize.log 2>&1 || { tail -5 $(WORK_HOME)/3_3_legalize.log; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_3_scan_stitch \
-	  ODB=$(RESULTS)/3_3_place_gp.odb OUT=$(CI_ODB) SCAN_REPORT=$(WORK_HOME)/3_3_scan_chains.rpt
+	  ODB=$(WORK_HOME)/3_3_place_gp_legal.odb OUT=$(CI_ODB) SCAN_REPORT=$(WORK_HOME)/3_3_scan_chains.rpt
 	$(MAKE) --no-print-directory check-constraints check-floorplan CHECK_ODB=$(CI_ODB)
 
 clean-flow:
