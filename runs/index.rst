@@ -359,3 +359,13 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - -
      - ``bank-mapping.rst``
+   * - twelfth route, ``make signoff NUM_CORES=12`` from a clean clone, tracker region
+     - ``7e77821`` (RTL ``5d4a8e5``)
+     - placement; the run goes on
+     - -81.8 (placement)
+     - -24.3 (placement)
+     - -
+     - 0.173 (global placement)
+     - -
+     - 55,621 (synthesis)
+     - ``twelfth-route.rst``

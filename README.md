@@ -168,15 +168,14 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   the tone-mapper distance is a multiple of 8, because a readout then takes up to
   *N* + 283 cycles while tones arrive (at most 2,121 measured at *N* = 2048; the
   interface's link rules give the figures).
-- The layout of the current RTL has not finished. Run `eleventh-route` (`f1548a5`) placed
-  at -300.7 ps and reached -330.5 ps after its tree stage, with the worst paths in the
-  tracker, weight unit and lanes, whose RTL is unchanged, and was stopped. Its
-  synthesized netlist times better than release 1.0's without wires, and release 1.0's
-  RTL placed again in the same flow repeats its -65.3 ps, so the loss follows the RTL:
-  the prefetch grew by 3,558 cells and took the middle of the core, and the tracker was
-  pushed south-east and spread 344 µm wide (-936.2 ps against -212.7 ps before the setup
-  repair; `runs/eleventh-route.rst`). Keeping the tracker together is the next run's
-  fix.
+- The layout of the current RTL has not finished. Run `twelfth-route` (`make signoff
+  NUM_CORES=12` from a clean clone of `7e77821`, RTL `5d4a8e5`) holds the pilot tracker
+  in a region during global placement and placed at -81.8 ps, TNS -24.3 ns
+  (`ninth-route`: -65.3 ps, -25.2 ns). Without the region the RTL of `f1548a5` placed at
+  -300.7 ps (`eleventh-route`), because the grown prefetch took the middle of the core
+  and the tracker spread 344 µm wide (`runs/eleventh-route.rst`,
+  `runs/tracker-region.rst`). Its later stages, the ECO stage, both sign-off runs and
+  the views of this RTL are still to come (`runs/twelfth-route.rst`).
 - The IR-drop power window (6,920 to 9,039 ns of `drain_overlap`, measured again on the
   RTL of `5d4a8e5`; 9,034 ns for release 1.0's RTL) is a fixed time and must be measured again whenever that case is
   regenerated or the RTL changes its timing. The IR sources in
