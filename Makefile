@@ -198,6 +198,14 @@ PICTURE_OUT ?= doc/images/routed.png
 picture-routed:
 	convert $(WORK_HOME)/reports/asap7/emporia_eq/$(PICTURE_VARIANT)/final_all.webp.png -resize 900x -strip -colors 64 $(PICTURE_OUT)
 
+# Placement by unit (scripts/unit_map.tcl), two pixels a micron
+.PHONY: unit-map
+UNIT_MAP_ODB ?= $(RESULTS)/3_place.odb
+UNIT_MAP_OUT ?= doc/images/units.png
+unit-map:
+	ODB=$(abspath $(UNIT_MAP_ODB)) OUT=$(WORK_HOME)/unit_map.ppm openroad -exit -no_init -no_splash scripts/unit_map.tcl
+	convert $(WORK_HOME)/unit_map.ppm -scale 200% -strip $(UNIT_MAP_OUT)
+
 .PHONY: picture
 picture:
 	ODB=$(RESULTS)/3_place.odb DEF=$(WORK_HOME)/placed.def openroad -exit -no_init -no_splash scripts/layout_picture.tcl

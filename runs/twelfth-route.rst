@@ -35,3 +35,18 @@ Stages
        buffers); the setup repair then reached -81.8 ps, TNS -24.3 ns (``ninth-route``:
        -65.3 ps, -25.2 ns; ``eleventh-route``: -300.7 ps, -100.3 ns). By unit: weight unit
        -81.8 ps, tracker -77.8 ps, lanes -74.2 ps, prefetch -66.2 ps, readout -62.4 ps
+
+Placement by unit
+=================
+
+``doc/images/twelfth-route-units.png`` and ``doc/images/eleventh-route-units.png`` show
+the placed databases (``3_5_place_dp.odb``) by unit, from ``make unit-map
+UNIT_MAP_ODB=... UNIT_MAP_OUT=...`` (``scripts/unit_map.tcl``, one pixel a micron,
+scaled by two): tracker red, prefetch yellow, weight unit green, lanes blue, readout
+orange, erasure marker purple, ingress cyan, egress magenta, symbol buffer brown,
+weight banks olive, configuration cream, other cells grey, macros dark blue. In
+``eleventh-route`` the tracker lies in three pieces, a band across the middle under the
+prefetch, a band in the south and a block in the south-east corner; here it is one block
+in the middle of the core, with the prefetch south of it and the lanes north and east.
+The tracker's cells fill its region at about a quarter of its area, so the gaps in the
+block are the region's spare room, not congestion.
