@@ -254,7 +254,7 @@ wrote in the run's own clone).
 | `tests/cases/` | stimulus and expected beats written by `model/gen_cases.py` |
 | `tests/unit/` | unit benches of the arithmetic and control units against the model |
 | `tests/scan/`, `tests/reset/`, `tests/clock/`, `tests/mutants/` | benches of the scan shift and the four-state reset simulation, broken chains for the floorplan check, the clock report's bad trees, the surviving mutants' equivalence proofs |
-| `scripts/` | the project's own checks: floorplan, clock report, SLVT share, scan shift, four-state reset simulation, views, layout picture |
+| `scripts/` | the project's own checks: floorplan, clock report, SLVT share, scan shift, four-state reset simulation, views, layout picture, unit map |
 | `flow/` | constraints by mode and the Tcl flow around the ORFS asap7 platform |
 | `views/` | PLL abstract, timing views and behavioral model |
 | `signoff/` | sign-off configuration, locked limits, open items |
@@ -306,4 +306,5 @@ On a machine with the tools above (OpenROAD-flow-scripts is looked for in
 | `make reset-four-state` | the four-state reset simulation in Icarus |
 | `make mutant-proofs` | own equivalence proofs of the mutants that the testbench leaves alive; `make mutant-proofs-fails` shows that they refute a mutant that changes an output |
 | `make channel-occupancy`, `make route-probe` | reports: cell area in the channels between facing SRAM columns of a placed database (`PROBE_ODB`), and detoured nets, setup and slew at SS on the global routes of `5_1_grt.odb`, with the failing endpoints grouped by the units of their start and end points and the clock's share of their slack (`PROBE_SPEF` for a routed database) |
+| `make unit-map` | picture of a placed database by unit (`UNIT_MAP_ODB`, `UNIT_MAP_OUT`; `doc/images/twelfth-route-units.png`) |
 | `make signoff` | the flow to GDS, `make eco-final`, then the whole sign-off run on the ECO's database (`-D variant=eco`) beside the project's own scripts on it: views, clock report, SLVT share, scan shift, four-state reset simulation and floorplan check |
