@@ -50,3 +50,31 @@ prefetch, a band in the south and a block in the south-east corner; here it is o
 in the middle of the core, with the prefetch south of it and the lanes north and east.
 The tracker's cells fill its region at about a quarter of its area, so the gaps in the
 block are the region's spare room, not congestion.
+
+Clock tree
+==========
+
+The tree stage took 66 min (``clock_tree_post.tcl`` 3,950 s): 212 taps, 1,207 leaves,
+35 port-register leaves, 20 SRAM drivers, 295 enable buffers, 8 region stars and both
+half stars doubled, sizing targets 390.9 ps at the slow corner and 286.8 ps at the fast
+one (``ninth-route``: 230 taps, 1,155 leaves, 380.7 and 279.7 ps). The setup repair went
+from -125.9 ps (1,400 endpoints) to -86.5 ps, TNS -35.1 ns, in 45 min; its worst
+endpoint, ``u_weight_unit/term_low_s10``, stayed at -86.76 ps from its first minutes to
+its end (``ninth-route``: -110.6 to -34.2 ps). The hold repair started on 17,627
+endpoints at -58.7 ps and met hold with 3,935 buffers (+20.0 ps; ``ninth-route``
+stopped at -14.2 ps with 582). After the last legalization: setup -86.8 ps, TNS
+-19.4 ns, hold +19.3 ps on placement estimates (``ninth-route``: -35.4 ps, -8.8 ns,
+-0.8 ps).
+
+The worst path read on ``4_cts.odb`` with propagated clocks and placement parasitics at
+SS (own reading, without the flow's derates: -144.6 ps) runs inside the weight unit,
+from ``channel_difference_s9[0][26]`` to ``term_high_s10[1][181]``. Its launch clock
+arrives at 701.7 ps through ``clock_star1_0_copy``, ``clock_star3_3_1`` and
+``clock_tap_104`` (a BUFx16f with 49.9 fF, 100.3 ps), its capture clock at 556.9 ps
+through ``clock_star1_3_copy``, ``clock_star3_13`` and ``clock_tap_72``: 144.8 ps apart,
+of which the reconvergence credit returns 42.3 ps. So about 100 ps of the path is the
+skew between two region feeds of the weight unit, more than the whole miss. The clock
+report of the routed database will give the tree's skew at each corner; the next step is
+the tap loads and the feed copies of the weight unit's regions.
+
+The run went on to global routing at 21:47.

@@ -171,7 +171,9 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
 - The layout of the current RTL has not finished. Run `twelfth-route` (`make signoff
   NUM_CORES=12` from a clean clone of `7e77821`, RTL `5d4a8e5`) holds the pilot tracker
   in a region during global placement and placed at -81.8 ps, TNS -24.3 ns
-  (`ninth-route`: -65.3 ps, -25.2 ns). Without the region the RTL of `f1548a5` placed at
+  (`ninth-route`: -65.3 ps, -25.2 ns). After its tree stage it reads -86.8 ps, TNS
+  -19.4 ns, with hold met (`ninth-route`: -35.4 ps), and about 100 ps of its worst path
+  is skew between two region feeds of the weight unit. Without the region the RTL of `f1548a5` placed at
   -300.7 ps (`eleventh-route`), because the grown prefetch took the middle of the core
   and the tracker spread 344 µm wide (`runs/eleventh-route.rst`,
   `runs/tracker-region.rst`). Its later stages, the ECO stage, both sign-off runs and
