@@ -126,7 +126,7 @@ Weak points
 - At distances that are multiples of 8 a readout can exceed 2,100 cycles while tones
   arrive (2,112 at *D* = 32), so symbol cycles keep their exception there, now at
   *N* + 283.
-- Mutants in the CI of ``9f92703``: 25 of 30 over all modules (the five survivors of
+- Mutants in the CI of ``e2a3229``: 25 of 30 over all modules (the five survivors of
   release 1.0, see ``signoff/pending``) and 19 of 20 in control logic. The control
   survivor 92 forces ``ordinary_found`` in the fetch choice's pass for the slot behind the
   head, so an ordinary fetch for entry 0 goes out where the RTL stays idle or fetches the

@@ -13,7 +13,7 @@ macros.
 **Status: not signed off.** The RTL is complete at full size and is that of `5d4a8e5`,
 the RTL frozen at `471484a` with the later changes listed under "RTL freeze". The model
 and the testbench pass on it, and the bench, coverage and mutant figures below are its
-own (CI of `9f92703`). No layout of this RTL has finished (see Open items), so the release database, the
+own (CI of `e2a3229`). No layout of this RTL has finished (see Open items), so the release database, the
 hand-off views and every layout and sign-off figure below are those of release 1.0, the
 ECO database of run `ninth-route` (RTL `2467e12`, see "Release 1.0"). On that database
 sign-off leaves setup at SS in `func`, the slew limit at SS and the mutant bar open, and
@@ -41,8 +41,8 @@ the flow's extracted parasitics.
 | symbol cycles, 2,048 tones | at most 2,100, up to 2,331 (*N* + 283) where the tone-mapper distance is a multiple of 8 and the next symbol arrives during the readout | 2,048 (`workload`); 2,096 in `drain_overlap` (full symbols back to back at distance 8), every readout within its bound in every run; at most 2,121 over every multiple of 8 with ten back-to-back symbols (`runs/bank-mapping.rst`); one lane 4,095 | sign-off `bench` and `make one-lane` on `9f92703`; sweeps on `5d4a8e5` |
 | cells | about 50,000; planned size 236,000 in the locked limits | 241,185 after synthesis of `5d4a8e5` with `LANES` = 2 (`twelfth-route`); release 1.0: 235,962 after synthesis (sign-off `size` passes), 261,893 placed cells routed | `twelfth-route` synthesis; `ninth-route` ECO database |
 | die area, utilization, aspect | 115,000 to 122,000 µm², 52%, 2:1 | die 486.3 x 245.4 µm (119,358 µm²); 52.2% of a 482.0 x 241.1 µm core; aspect 1.999 | `ninth-route` ECO database |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; the five survivors of the draw over all modules are equivalent at the ports by own proofs (see Open items) | sign-off `mutants` in the CI of `9f92703` |
-| coverage | 90% of lines and branches | 97.77% of lines, 96.21% of branches | sign-off `coverage` in the CI of `9f92703` |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; the five survivors of the draw over all modules are equivalent at the ports by own proofs (see Open items) | sign-off `mutants` in the CI of `e2a3229` |
+| coverage | 90% of lines and branches | 97.77% of lines, 96.21% of branches | sign-off `coverage` in the CI of `e2a3229` |
 | insertion delay, skew | at most 350 ps, 80 ps | 417.7 / 343.1 / 302.4 ps and 83.1 / 71.5 / 64.3 ps at SS / TT / FF in `func`; `shift` insertion from `scan_clk` 551.6 / 445.1 / 387.9 ps (no limit) | `make clock-report`, `ninth-route` ECO database |
 | clock-path slew | at most 100 ps | 101.5 / 96.7 / 96.6 ps at SS / TT / FF, 10 pins over at SS (`clock_star3_23/A`, behind `clock_star1_5_copy`) | `make clock-report`, `ninth-route` ECO database |
 | clock outputs, *M* - *L* | at least 60 ps | `fft_clk` 221.2 to 299.8 ps, `dec_clk` 106.9 to 148.8 ps over every corner and mode | `make clock-report`, `ninth-route` ECO database |
@@ -142,20 +142,20 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   the locked limits take it as the planned size). The weight unit alone forms a 2x2
   MMSE inverse every cycle with 59 multipliers (100,515 cells).
 - The mutant bar is missed by one: 25 of 30 in the draw over all modules (the bar is
-  26), 19 of 20 in control logic (CI of `9f92703`). The sign-off command's equivalence proof of each
+  26), 19 of 20 in control logic (CI of `e2a3229`). The sign-off command's equivalence proof of each
   survivor runs under a 20 s CPU limit (`prlimit --cpu=20` in each proof's command),
   which its patience setting does not raise, so none is decided at this size (tried
   again in the CI runs of `1074db6`, `f043adc`, `e3b26a5`, `4d8902d`, `a12d10c`,
   `bb02f5c`, `27189c9`, `39fea64`, `7187b82`, `bb74ef5` and `d479df3`, in the release run of
   `sixth-route`'s ECO database and in both sign-off runs of `ninth-route`'s first and
   second ECO databases, with signoff 1.6d, and in the mutants runs of `f1548a5` and of
-  the CI of `9f92703`). Our own
+  the CI of `e2a3229`). Our own
   proofs stand in (`make mutant-proofs`, `tests/mutants/README.rst`): the slope
   saturation, blank limit and order-half survivors (2, 7 and 26 in the draw of
-  `9f92703`, 2, 6 and 25 in that of `2467e12`) are proved equivalent at the scope of
+  `e2a3229`, 2, 6 and 25 in that of `2467e12`) are proved equivalent at the scope of
   their units, and a settle check with the reset argument shows that the two tracker
   clock-gate survivors (14 and 21) change no port, so no test can catch any of the five.
-  The control survivor of `9f92703` (92, an ordinary fetch that no longer keeps off the
+  The control survivor of `e2a3229` (92, an ordinary fetch that no longer keeps off the
   lanes' next bank, in the fetch choice for the slot behind the head) acts only while at
   most one item waits; 54 traffic variants that trigger it up to 113 times gave the same
   beats and figures as the RTL, so no test catches it yet (`runs/bank-mapping.rst`).
