@@ -361,11 +361,11 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - ``bank-mapping.rst``
    * - twelfth route, ``make signoff NUM_CORES=12`` from a clean clone, tracker region
      - ``7e77821`` (RTL ``5d4a8e5``)
-     - clock tree; the run goes on in global routing
+     - global routing (no overflow, 2,258,856 µm); the run goes on in detailed routing
      - -81.8 (placement), -86.8 (tree stage, estimates)
      - -24.3 (placement), -19.4 (tree stage)
      - +19.3 after the tree stage's repair (3,935 buffers)
-     - 0.173 (global placement)
+     - 0.173 (global placement), 0 (global routing)
      - -
      - 55,621 (synthesis)
      - ``twelfth-route.rst``

@@ -77,4 +77,29 @@ skew between two region feeds of the weight unit, more than the whole miss. The 
 report of the routed database will give the tree's skew at each corner; the next step is
 the tap loads and the feed copies of the weight unit's regions.
 
-The run went on to global routing at 21:47.
+Global routing
+==============
+
+Global routing took 13 min (pin access 10 min) and left no overflow after two extra
+iterations: 2,258,856 µm of wire, 13% more than ``ninth-route`` (2,005,041 µm), and no
+antenna violation. Usage is 39.8% on M2, 32.5% on M3 and 23.2% on M4. ``make
+route-probe`` at SS on the global routes (in the run's clone, beside its detailed
+routing):
+
+.. code-block:: text
+
+   route-probe nets 268588 detoured 0, over 20 um 22144 detoured 0
+   route-probe setup_wns_ps -126.3 tns_ns -54.3
+   route-probe failing endpoints 1354
+   route-probe clock share of 1345 paths from registers: mean_ps 37.9, endpoints that pass without it 684
+   route-probe group g_lane[*].u_lane -> g_lane[*].u_lane    endpoints 204 worst_ps -126.3 clock_share_ps 40.1
+   route-probe group u_weight_unit -> u_weight_unit          endpoints 738 worst_ps -119.2 clock_share_ps 37.7
+   route-probe group u_pilot_tracker -> u_pilot_tracker      endpoints 130 worst_ps -101.4 clock_share_ps 41.1
+   route-probe group u_prefetch -> u_prefetch                endpoints 217 worst_ps -96.4 clock_share_ps 34.6
+   route-probe group u_readout -> u_prefetch                 endpoints  19 worst_ps -85.3 clock_share_ps 38.9
+
+``ninth-route`` read -90.0 ps, TNS -42.8 ns and 1,360 failing endpoints at the same
+point. 15 pins are over the 320 ps slew limit on the global routes, all scan-enable pins
+of the weight unit and two wire buffers on their net (worst 348.9 ps at
+``u_weight_unit/inner_real_s6[0][50]/SE``); ``ninth-route`` had none there. The run went
+on to detailed routing at 22:00.

@@ -176,8 +176,10 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   is skew between two region feeds of the weight unit. Without the region the RTL of `f1548a5` placed at
   -300.7 ps (`eleventh-route`), because the grown prefetch took the middle of the core
   and the tracker spread 344 µm wide (`runs/eleventh-route.rst`,
-  `runs/tracker-region.rst`). Its later stages, the ECO stage, both sign-off runs and
-  the views of this RTL are still to come (`runs/twelfth-route.rst`).
+  `runs/tracker-region.rst`). Its global routing left no overflow and reads -126.3 ps at SS (`ninth-route`:
+  -90.0 ps); its detailed routing,
+  the ECO stage, both sign-off runs and the views of this RTL are still to come
+  (`runs/twelfth-route.rst`).
 - The IR-drop power window (6,920 to 9,039 ns of `drain_overlap`, measured again on the
   RTL of `5d4a8e5`; 9,034 ns for release 1.0's RTL) is a fixed time and must be measured again whenever that case is
   regenerated or the RTL changes its timing. The IR sources in
