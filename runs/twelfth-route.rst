@@ -103,3 +103,64 @@ point. 15 pins are over the 320 ps slew limit on the global routes, all scan-ena
 of the weight unit and two wire buffers on their net (worst 348.9 ps at
 ``u_weight_unit/inner_real_s6[0][50]/SE``); ``ninth-route`` had none there. The run went
 on to detailed routing at 22:00.
+
+Detailed routing
+================
+
+The machine stopped in the fourth pass of that first detailed routing. The run went on
+from the saved ``5_1_grt.odb`` with the same command in the same clone, after a fast-forward
+to ``1fe3e4d``, whose flow, constraints and RTL are those of ``7e77821`` (later commits
+change the testbench's readout bound, the cases' comments, the CI's legalization, the
+unit map and the documents); make found every earlier stage up to date and started at
+``5_2_route``. Detailed routing took 64 min at 12 threads (28.2 GB peak): 68,812
+violations after the first pass, then 9,325, 6,078, 141, 7, 2, 2 and 0 after the eighth.
+1,849,818 µm of wire and 2,754,768 vias (``ninth-route``: 87 min, 69,688 violations after
+the first pass, 1,604,735 µm after its ECO stage). Fill, the final report and the GDS
+took 9 min.
+
+The ECO stage's first reading of the routed database, with the extracted SPEF at each
+corner (``func``), and ``make route-probe`` with the same SPEF at SS:
+
+.. code-block:: text
+
+   eco before SS setup_ws_ps -126.0 setup_tns_ns -43.20 hold_ws_ps 26.0 hold_tns_ns 0.00
+   eco before TT setup_ws_ps 139.3 setup_tns_ns 0.00 hold_ws_ps 3.4 hold_tns_ns 0.00
+   eco before FF setup_ws_ps 238.7 setup_tns_ns 0.00 hold_ws_ps -12.7 hold_tns_ns -0.03
+   eco before all setup_failing 1183 hold_failing 6
+   route-probe clock share of 1183 paths from registers: mean_ps 45.3, endpoints that pass without it 770
+   route-probe group u_prefetch -> u_prefetch                           endpoints   273 worst_ps -126.0 clock_share_ps 56.4
+   route-probe group u_readout -> u_prefetch                            endpoints    19 worst_ps -113.6 clock_share_ps 62.1
+   route-probe group u_weight_unit -> u_weight_unit                     endpoints   626 worst_ps -109.8 clock_share_ps 40.0
+   route-probe group g_lane[*].u_lane -> g_lane[*].u_lane               endpoints   131 worst_ps -93.6 clock_share_ps 40.5
+   route-probe group u_pilot_tracker -> u_pilot_tracker                 endpoints    88 worst_ps -78.1 clock_share_ps 50.8
+
+``ninth-route`` read -91.4 ps, TNS -25.4 ns and 959 failing endpoints at the same point,
+with 38.8 ps of clock share. The worst path starts at ``u_prefetch/head[1]`` and runs
+through ten buffers of a synthesis tree and three wire buffers (``_22218_`` to
+``wire5357``, 668 ps of the path) before four gates into ``ev_weights[75]``. Its launch clock arrives 48.1 ps after
+its capture clock, less 17.7 ps of reconvergence credit. The weight unit's worst path reads
+-109.8 ps routed. 50 pins are over the 320 ps slew limit at SS on
+the routed database (worst ``u_readout/tag_marks[46]/D``, 378.8 ps; ``ninth-route``: 17).
+The layout picture of the routed database before its ECO stage is
+``doc/images/twelfth-route.png`` (``make picture-routed PICTURE_VARIANT=base``).
+
+ECO stage
+=========
+
+The repair (15 min) put 9 buffers at the drivers of nets with pins over the slew limit,
+took 1,352 SLVT cells back to RVT (share 25.40% before, 24.90% after), repaired setup and
+hold and left 3,304 nets for the router:
+
+.. code-block:: text
+
+   eco slew pins 50 over the limit, 9 buffers
+   eco cells 739 new, 223 resized, 4698 swapped in place, 0 removed
+   eco after SS setup_ws_ps -85.8 setup_tns_ns -13.70 hold_ws_ps 36.0 hold_tns_ns 0.00
+   eco after TT setup_ws_ps 171.1 setup_tns_ns 0.00 hold_ws_ps 23.1 hold_tns_ns 0.00
+   eco after FF setup_ws_ps 238.7 setup_tns_ns 0.00 hold_ws_ps 15.0 hold_tns_ns 0.00
+   eco after all setup_failing 669 hold_failing 0
+   eco after slew pins 15 over the limit
+
+``ninth-route``'s repair reached -36.1 ps on its estimates from -91.4 ps. The slew fix
+buffers only nets of one to four loads driven by a small cell, and 15 pins are still over
+the limit on the repair's estimates.
