@@ -11,14 +11,9 @@ instances, one per radio. These notes give what the chip needs to place, connect
 and power one instance.
 
 Every measured figure names the run that made it. The release database is the ECO
-database of run ``ninth-route`` (RTL ``2467e12``: the clock outputs ``fft_clk`` and
-``dec_clk`` and a 482 x 241 µm core; placement ``a12d10c``, clock tree and later stages
-``983d61a``), the best finished database; the block is not signed off (see the README).
-The RTL of this checkout (``5d4a8e5``) differs from that database's inside ingress, the
-prefetch, the weight unit, the weight banks, the readout, the erasure marker and the
-tracker, with the same ports and clocks, and the interface description gives its link
-rules. No layout of it has finished, and the views below must
-be written again from one before the chip takes them.
+database of run ``twelfth-route`` (RTL ``5d4a8e5``, flow ``7e77821``, a 482 x 241 µm
+core), and the views below are written from it. The block is not signed off (see the
+README).
 Figures of run ``fifth-route`` (RTL ``471484a``, a 462.8 x 231.4 µm core and no clock
 outputs) are given only where they still show the scale, and are marked as such. Figures
 that rest on the SRAMs' typical-only views are estimates and are marked so.
@@ -29,7 +24,7 @@ Placing the block
 The block is a rectangle of about 2:1, west to east, and may only be placed in its own
 orientation (R0). Its PLL is fixed in the southwest corner by the PLL's supply bumps, and
 the bumps of the whole block are laid out against that corner (see Power). In the release
-database (run ``ninth-route``, floorplan of commit ``2467e12``) the die is 486.324 x 245.430 µm (119,359 µm²) with the
+database (run ``twelfth-route``) the die is 486.324 x 245.430 µm (119,359 µm²) with the
 core 2.16 µm in from every edge, and ``u_pll`` is placed in R0 with its lower left corner
 at (2.160, 2.180) µm. These figures and the pin table below come from the floorplan, which
 the later stages keep. They must be written again with ``make pin-table`` if the final
@@ -68,7 +63,7 @@ Pin table
 
 .. begin pin table
 
-Run: ``ninth-route``, ECO database, whose pins stay where the floorplan of ``2467e12`` put them.
+Run: ``twelfth-route``, ECO database.
 
 The table is written by ``flow/handoff_pins.tcl`` (``make pin-table``) from that
 run's database. The die is 486.324 x 245.430 µm and the core
@@ -320,11 +315,11 @@ can afford on the link. The project's clock report fails where *M - L* is under
 60 ps at any corner.
 
 Both outputs branch off the first trunk buffer after the mux. ``fft_clk`` is the lowest
-pin of the west edge, a few µm from the PLL and the mux, so *M - L* is large there (221.2
-to 299.8 ps). ``dec_clk`` is the lowest pin of the east edge, about 480 µm from the mux,
-and its branch has a repeater every 110 µm, so it leaves the decoder 106.9 ps at FF and
-148.8 ps at SS. The decoder's tree must fit in that. The figures below are
-``make clock-report`` on the ECO database of run ``ninth-route``, extracted; the SRAMs'
+pin of the west edge, a few µm from the PLL and the mux, so *M - L* is large there (238.2
+to 325.5 ps). ``dec_clk`` is the lowest pin of the east edge, about 480 µm from the mux,
+and its branch has a repeater every 110 µm, so it leaves the decoder 116.1 ps at FF and
+165.6 ps at SS. The decoder's tree must fit in that. The figures below are
+``make clock-report`` on the ECO database of run ``twelfth-route``, extracted; the SRAMs'
 typical-only views do not enter them.
 
 .. list-table:: Clock outputs, *L* and *M* in ps from the PLL output pin (``func``) or
@@ -339,51 +334,51 @@ typical-only views do not enter them.
      - *M - L* ``dec_clk``
      - run
    * - SS, ``func``
-     - 87.8
-     - 238.7
-     - 387.5
-     - 299.8
-     - 148.8
-     - ``ninth-route``, ECO database
+     - 88.3
+     - 248.3
+     - 413.9
+     - 325.5
+     - 165.6
+     - ``twelfth-route``, ECO database
    * - TT, ``func``
-     - 67.6
-     - 194.4
-     - 316.7
-     - 249.1
-     - 122.3
-     - ``ninth-route``, ECO database
+     - 68.1
+     - 203.2
+     - 337.7
+     - 269.6
+     - 134.5
+     - ``twelfth-route``, ECO database
    * - FF, ``func``
-     - 57.1
-     - 171.4
-     - 278.3
-     - 221.2
-     - 106.9
-     - ``ninth-route``, ECO database
+     - 57.5
+     - 179.6
+     - 295.7
+     - 238.2
+     - 116.1
+     - ``twelfth-route``, ECO database
    * - SS, ``shift``
-     - 221.7
-     - 372.6
-     - 521.4
-     - 299.8
-     - 148.8
-     - ``ninth-route``, ECO database
+     - 211.3
+     - 371.2
+     - 536.8
+     - 325.5
+     - 165.6
+     - ``twelfth-route``, ECO database
    * - TT, ``shift``
-     - 169.7
-     - 296.5
-     - 418.7
-     - 249.1
-     - 122.3
-     - ``ninth-route``, ECO database
+     - 161.3
+     - 296.4
+     - 430.9
+     - 269.6
+     - 134.5
+     - ``twelfth-route``, ECO database
    * - FF, ``shift``
-     - 142.6
-     - 256.9
-     - 363.8
-     - 221.2
-     - 106.9
-     - ``ninth-route``, ECO database
+     - 135.4
+     - 257.5
+     - 373.6
+     - 238.2
+     - 116.1
+     - ``twelfth-route``, ECO database
 
-The tree misses the block's own insertion limit at SS (417.7 ps against 350) and its
-skew limit at SS (83.1 ps against 80), which does not change what the neighbors must do:
-add *M - L*.
+The tree misses the block's own insertion limit at SS and TT (439.5 and 360.2 ps against
+350) and its skew limit at SS (85.9 ps against 80), which does not change what the
+neighbors must do: add *M - L*.
 
 Port timing
 ===========
@@ -468,20 +463,20 @@ longer and meet both.
      - outputs latest / earliest at ``dec_clk``
      - run
    * - SS
-     - 21.4 / 205.2
-     - 334.6 / 22.0
-     - 493.3 / 206.1
-     - ``ninth-route``, ECO database
+     - -2.7 / 196.8
+     - 298.5 / 34.7
+     - 499.2 / 217.2
+     - ``twelfth-route``, ECO database
    * - TT
-     - -33.5 / 172.7
-     - 243.6 / 30.2
-     - 364.5 / 158.2
-     - ``ninth-route``, ECO database
+     - -53.7 / 175.1
+     - 197.3 / 44.1
+     - 373.3 / 164.3
+     - ``twelfth-route``, ECO database
    * - FF
-     - -61.0 / 160.4
-     - 196.1 / 36.1
-     - 291.6 / 130.6
-     - ``ninth-route``, ECO database
+     - -78.6 / 169.3
+     - 151.4 / 54.4
+     - 306.3 / 132.9
+     - ``twelfth-route``, ECO database
 
 Resets
 ======
@@ -538,8 +533,8 @@ flop of the core is a scan flop except the lock synchronizer and the reset synch
 with its two release flops. The chains are stitched by location after placement. Chain
 *i* takes the *i*-th of 16 vertical strips with equal flop counts, counted from the west
 like the port pairs on the north edge. The chains differ in length by one flop at most.
-In the release database (run ``ninth-route``, ECO database) chains 0 to 8 hold 1,343
-flops and chains 9 to 15 hold 1,342, 21,481 in all, and ``make scan-shift`` shifts
+In the release database (run ``twelfth-route``, ECO database) chains 0 and 1 hold 1,357
+flops and chains 2 to 15 hold 1,356, 21,698 in all, and ``make scan-shift`` shifts
 through every chain on its netlist. The flow's report ``3_scan_chains.rpt``
 lists each chain's length, first and last flop.
 
@@ -641,14 +636,14 @@ size in µm, in the die's coordinates. Sign-off takes every M8 to M9 via of a ra
 pad as a source, since the pad shorts the straps beneath it. Those points stand in
 ``signoff/emporia_eq_bumps.toml``, which ``make bump-sources`` writes from a database and
 its bump map. ``make views`` fails when the file no longer matches the database. The
-release database's floorplan (commit ``2467e12``) has 49 VDD bumps, 36 VSS bumps and one bump
+release database's floorplan has 49 VDD bumps, 36 VSS bumps and one bump
 each for VDDPLL and VSSPLL.
 
 Power and IR drop
 -----------------
 
 Sign-off takes the logic power over the part of the ``drain_overlap`` testbench run in
-which a data symbol arrives while the lanes drain the previous one (6,920 to 9,034 ns),
+which a data symbol arrives while the lanes drain the previous one (6,920 to 9,039 ns),
 because that is the load that the grid carries for microseconds at a time. The SRAMs are
 taken at 2.0 mW for each 256x128 and 1.2 mW for each 256x64, accessed every cycle, on top
 of the kit model's own clock energy, and the PLL at 4 mW on its own supplies. These rest
@@ -662,16 +657,16 @@ must leave the block its 2%.
 
    * - figure (estimate)
      - run ``fifth-route``
-     - ``ninth-route``, ECO database
+     - ``twelfth-route``, ECO database
    * - power at TT in the window
      - 157.3 mW, 96.0 mW of it in the macros
-     - 161.5 mW, 96.6 mW of it in the macros
+     - 164.0 mW, 96.3 mW of it in the macros
    * - IR drop VDD
      - 1.10% (7.67 mV)
-     - 0.98% (6.85 mV)
+     - 0.90% (6.31 mV)
    * - IR drop VSS
      - 1.09% (7.62 mV)
-     - 1.08% (7.55 mV)
+     - 1.08% (7.54 mV)
    * - IR drop VDDPLL
      - 0.29% (2.05 mV)
      - 0.29% (2.05 mV)
@@ -680,9 +675,10 @@ must leave the block its 2%.
      - 0.15% (1.08 mV)
 
 The ``fifth-route`` figures are those of a smaller core with the same grid and bump
-pitch. Sign-off took the ``ninth-route`` figures statically, with ideal supplies at the
+pitch. Sign-off took the ``twelfth-route`` figures statically, with ideal supplies at the
 392 VDD, 288 VSS and 8 points each of VDDPLL and VSSPLL in its power sources. The worst
-VDD and VSS drops lie at ``clock_star3_14_sram`` near (184.3, 183.3) µm, the VDDPLL and
+VDD drop lies at ``clock_tap_70`` near (344.8, 159.6) µm, the worst VSS drop at the SRAM
+``u_erasure/g_half[0].g_part[0].u_sram`` near (422.3, 22.9) µm, and the VDDPLL and
 VSSPLL drops at ``u_pll``.
 
 Keep-outs and routing layers
@@ -760,8 +756,8 @@ it rejects a bad input of each kind.
 What was not checked
 ====================
 
-- The views were made by ``make views`` from the ECO database of run ``ninth-route``, and
-  ``scripts/check_views.py`` passed on them (the ten reserved ``tone_data[57:48]`` bits
+- The views were made by ``make views`` from the ECO database of run ``twelfth-route``,
+  and ``scripts/check_views.py`` passed on them (the ten reserved ``tone_data[57:48]`` bits
   have no path). The block is not signed off, so a later database will replace them.
 - The arcs against the clock outputs were read at the chip level only in OpenSTA, on a
   small netlist with one FFT and one decoder register around the stand-in's model. No

@@ -164,3 +164,157 @@ hold and left 3,304 nets for the router:
 ``ninth-route``'s repair reached -36.1 ps on its estimates from -91.4 ps. The slew fix
 buffers only nets of one to four loads driven by a small cell, and 15 pins are still over
 the limit on the repair's estimates.
+
+The first route attempt stopped after its second pass (36 min) on ``DRT-1231``, a
+scan-enable pin without an access point on a net that the repair had not touched
+(``u_egress/fifo_data[72]/SE``). ``make eco-route`` then routed that net afresh with the
+others, as it does for such a pin, and the second attempt ended clean in 37 min (21,502
+violations after the first pass, 920 after the second, 0 at the end), with 1,843,650 µm
+of wire and 2,761,028 vias, 28.4 GB peak. The final report, the extraction and the GDS of
+the ECO database (flow variant ``eco``) took 5 min, and ``make signoff`` went on to the
+sign-off run at 06:16.
+
+ECO database: the project's own checks
+======================================
+
+``make signoff`` ran ``make signoff-checks`` on the ECO database beside the recorded
+sign-off run (``NUM_CORES=12``). ``make views`` passed (sizes in the README). The clock
+report with the views' SPEF fails at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func``
+     - SS
+     - TT
+     - FF
+     - ``ninth-route`` ECO database, SS
+   * - insertion (limit 350 ps)
+     - 439.5
+     - 360.2
+     - 319.4
+     - 417.7
+   * - skew (limit 80 ps)
+     - 85.9
+     - 74.0
+     - 69.3
+     - 83.1
+   * - clock-path slew (limit 100 ps), pins over
+     - 103.4, 6
+     - 100.3, 2
+     - 101.0, 3
+     - 101.5, 10
+   * - register spread (aim 30 ps)
+     - 53.2
+     - 46.6
+     - 47.3
+     - 57.1
+   * - SRAM lead
+     - 19.8 to 60.3
+     - 16.0 to 51.5
+     - 13.2 to 45.6
+     - 34.2 to 52.9
+   * - *M - L* ``fft_clk`` / ``dec_clk`` (limit 60 ps)
+     - 325.5 / 165.6
+     - 269.6 / 134.5
+     - 238.2 / 116.1
+     - 299.8 / 148.8
+
+The worst clock-path slew is at ``clock_star3_21/A`` behind ``clock_star1_5_copy``, the
+same region-star copy as in ``ninth-route``. The tree has 217 more registers (21,704
+sinks against 21,487), and the mean register arrival at SS is 26.4 ps later (413.9
+against 387.5 ps). ``scripts/slvt_share.tcl``: 24.8% (66,723 of 268,694 cells), PASS.
+
+``make scan-shift`` passed (16 chains, chains 0 and 1 of 1,357 flops and the others of
+1,356, both clock outputs with 2,714 rising edges, the exit from test mode),
+``make reset-four-state`` passed (719 cycles, 48 beats) and ``make check-floorplan``
+passed on the ECO database. ``make signoff-checks`` ended with an error only for the
+clock report.
+
+Sign-off
+========
+
+The recorded run (``--record``, ``-j 8``) started at 06:16 from ``make signoff`` and ended
+after 2 h 1 min in SIGNOFF FAIL::
+
+   SIGNOFF FAIL emporia_eq (not signed off): 24 passed; failed: rtl; open: mutants, slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote its 15 figures to ``runs/signoff.csv``. The figures against release 1.0's
+(``ninth-route`` ECO database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``twelfth-route`` ECO database
+     - ``ninth-route`` ECO database
+   * - setup at SS / TT / FF, ``func``
+     - -105.7 / +150.1 / +237.7 ps
+     - -69.1 / +133.7 / +201.9 ps
+   * - TNS and failing endpoints at SS
+     - -19.9 ns, 824 of 46,335
+     - -8.5 ns, 534 of 45,868
+   * - hold at SS / TT / FF, both modes
+     - +36.0 / +23.3 / +1.0 ps
+     - +34.8 / +21.9 / +11.6 ps
+   * - pins over the slew limit at SS / TT / FF
+     - 96 / 68 / 71 (worst 407.7 ps)
+     - 17 / 0 / 0 (worst 368.5 ps)
+   * - placed cells, utilization
+     - 268,963, 53.1%
+     - 261,893, 52.2%
+   * - wire, vias
+     - 1,843,650 µm, 2,761,028
+     - 1,604,735 µm, 2,625,497
+   * - power at TT (macros)
+     - 164.0 mW (96.3 mW)
+     - 161.5 mW (96.6 mW)
+   * - IR drop VDD / VSS
+     - 0.90% / 1.08%
+     - 0.98% / 1.08%
+   * - DRC markers in the 18 rules that stock blocks break, not judged
+     - 148,984
+     - 154,702
+
+The worst setup path at SS runs from ``u_prefetch/head[0]`` to
+``u_prefetch/ev_weights[104]``, through the head pointer's buffer tree. At SS, 48 of the
+96 slew pins are gate inputs of the prefetch's fetch logic (``_22733_`` to ``_23273_``),
+46 are scan-enable pins of weight-unit registers and 2 are inputs of the wire buffers
+``wire4883`` and ``wire4885``. The mutant draw is again 25 of 30 and 19 of 20, with the
+survivors 2, 7, 14, 21 and 26, and 92 in control; bench, coverage, gatesim, equiv, DRC
+(245 of 1,225 windows), LVS (7 of 7), IR drop and power pass.
+
+The RTL comparison
+------------------
+
+``rtl`` failed with 5 of 6 items::
+
+   fail registers: 328 of 21355 registers' next states differ from the RTL: u_weight_unit.snr_s15[0], ...
+   note: no register of [[retimed]] reaches these, so they must be proved: u_weight_unit.snr_s15[0], ...
+   note: 668 registers of the RTL have no partner: u_weight_unit.byte_product_s15[1][318], ...
+   note: 666 registers of the final netlist have no partner: u_weight_unit.byte_product_s15[0][0], ...
+
+Its list of unproved points holds 16 ``snr_s15`` and 312 ``weight_product_s16``
+registers, and among the registers without a partner, besides the arrays that the
+configuration lists under ``[[retimed]]``, ``u_weight_unit.det_log_s14[8]`` and
+``u_pilot_tracker.slope_low_16[7:1]`` of the RTL and ``u_weight_unit.recip_value`` of
+the netlist. Two ``--only`` runs beside it, in the same clone, each with its own
+``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/emporia_eq.toml -D variant=base --only rtl -j 2
+   PASS  rtl          7 of 7 items passed, 972 s
+           note: not a full proof: 735 of 66459 compare points rest on 20000 random cycles
+   signoff run signoff/emporia_eq.toml -D variant=base --only equiv -j 2
+   PASS  equiv        6 of 6 items passed, 109 s
+
+So the routed netlist before the ECO stage passes the RTL comparison and equals the
+synthesized netlist, and the recorded run's ``equiv`` proves the ECO netlist equal to the
+synthesized netlist too. Both final netlists have the same 22,398 flop, latch and
+clock-gate instance names. The failure therefore follows the command's register matching
+on the ECO netlist and not a change of function; release 1.0's second ECO pass
+(``eco2s``) failed the same check in the same registers. It is listed as a ``tool:`` row
+in ``signoff/pending``, with these runs as the stand-in. The part of the base comparison
+that rests on random cycles is not proved.
