@@ -359,13 +359,16 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - -
      - -
      - ``bank-mapping.rst``
-   * - twelfth route, ``make signoff NUM_CORES=12`` from a clean clone, tracker region
-     - ``7e77821`` (RTL ``5d4a8e5``)
-     - global routing (no overflow, 2,258,856 µm); the run goes on in detailed routing
-     - -81.8 (placement), -86.8 (tree stage, estimates)
-     - -24.3 (placement), -19.4 (tree stage)
-     - +19.3 after the tree stage's repair (3,935 buffers)
+   * - twelfth route, ``make signoff NUM_CORES=12`` from a clean clone, tracker region;
+       release 1.1
+     - ``7e77821`` (RTL ``5d4a8e5``), went on from its global routes at ``1fe3e4d``
+     - ECO database, both sign-off runs (recorded: SIGNOFF FAIL, rtl failed; release:
+       SIGNOFF FAIL, record 17 of 17), views
+     - -81.8 (placement), -86.8 (tree stage, estimates), -126.0 (routed), -105.7
+       (sign-off)
+     - -19.9 (sign-off, 824 endpoints)
+     - +1.0 (sign-off, FF)
      - 0.173 (global placement), 0 (global routing)
-     - -
-     - 55,621 (synthesis)
+     - router 0; sign-off ``drc`` passes
+     - 55,621 (synthesis), 34,936 cells and 26,289 macros (sign-off)
      - ``twelfth-route.rst``

@@ -318,3 +318,15 @@ on the ECO netlist and not a change of function; release 1.0's second ECO pass
 (``eco2s``) failed the same check in the same registers. It is listed as a ``tool:`` row
 in ``signoff/pending``, with these runs as the stand-in. The part of the base comparison
 that rests on random cycles is not proved.
+
+The release run (``--release``, ``-j 6``, ``--out build/signoff/release``) started 25
+minutes after the recorded run, so that its record check would read the figures that the
+recorded run writes at its end, and ended after 1 h 57 min::
+
+   SIGNOFF FAIL emporia_eq (not signed off): 25 passed; failed: mutants, rtl, slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check passed 17 of 17 figures against ``runs/signoff.csv``, and its slack,
+electrical and mutant figures equal the recorded run's. Both runs read the pending rows
+of release 1.0. ``signoff/pending`` now holds the new database's figures and the
+``tool:`` row of the RTL comparison.

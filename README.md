@@ -10,57 +10,59 @@ macros.
 
 ![routed layout](doc/images/routed.png)
 
-**Status: not signed off.** The RTL is complete at full size and is that of `5d4a8e5`,
-the RTL frozen at `471484a` with the later changes listed under "RTL freeze". The model
-and the testbench pass on it, and the bench, coverage and mutant figures below are its
-own (CI of `e2a3229`). No layout of this RTL has finished (see Open items), so the release database, the
-hand-off views and every layout and sign-off figure below are those of release 1.0, the
-ECO database of run `ninth-route` (RTL `2467e12`, see "Release 1.0"). On that database
-sign-off leaves setup at SS in `func`, the slew limit at SS and the mutant bar open, and
-the project's clock report fails at SS on insertion, skew and clock-path slew. DRC, LVS,
-IR drop, power, the bench, coverage, the gate-level and RTL comparisons, the views, the
-scan shift and the four-state reset simulation pass. The figures and their causes are in
-`runs/ninth-route.rst`, the changes of the RTL after release 1.0 in
-`runs/prefetch-mends.rst` and `runs/bank-mapping.rst`, and the misses in `signoff/pending` and under "Open items"
-below.
+**Status: not signed off.** The RTL is that of `5d4a8e5`, the RTL frozen at `471484a`
+with the later changes listed under "RTL freeze". The release database is the ECO
+database of run `twelfth-route` (RTL `5d4a8e5`, flow `7e77821`, see "Release 1.1"), and
+the hand-off views and every layout and sign-off figure below are its own. On it
+sign-off leaves setup at SS in `func`, the slew limit at every corner and the mutant bar
+open, and its RTL comparison fails on the ECO netlist while it passes on the routed
+netlist before the ECO stage (see Open items). The project's clock report fails at every
+corner on clock-path slew and at SS and TT on insertion, and at SS on skew. DRC, LVS, IR
+drop, power, the bench, coverage, the gate-level simulation and the comparison with the
+synthesized netlist, the views, the scan shift and the four-state reset simulation pass.
+The figures and their causes are in `runs/twelfth-route.rst`, the changes of the RTL
+after release 1.0 in `runs/prefetch-mends.rst` and `runs/bank-mapping.rst`, and the
+misses in `signoff/pending` and under "Open items" below.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`. The sign-off
-figures are those of the recorded and release runs of signoff 1.6d on `ninth-route`'s
+figures are those of the recorded and release runs of signoff 1.6d on `twelfth-route`'s
 ECO database (`-D variant=eco`), the clock figures those of `make clock-report` on it with
-the flow's extracted parasitics.
+the flow's extracted parasitics. Release 1.0's figure is given where the new database
+reads worse.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | recorded run SIGNOFF OPEN: 25 checks pass (lock, size, design, bench, structure, coverage, equiv, gatesim, rtl, drc, lvs, parasitics, corners, placement, power, crossings, clocks, sdc, grid, macros, ir, routing, goals, constrained, exceptions); slack, electrical and mutants are open on pending rows; frozen, antenna, rebuilt, levels, faults and record have nothing to judge. Release run SIGNOFF FAIL: slack, electrical and mutants fail under the release bars | `ninth-route` ECO database, flow `983d61a` |
-| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | -69.1 ps at SS (TNS -8.5 ns, 534 of 45,868 endpoints), +133.7 ps at TT, +201.9 ps at FF; `shift` +693.1 / +699.1 / +698.9 ps at SS / TT / FF | `ninth-route` ECO database, flow `983d61a` |
-| hold, every corner and mode | WNS 0 | met: +34.8 / +21.9 / +11.6 ps at SS / TT / FF in `func` and in `shift` | `ninth-route` ECO database |
-| slew, capacitance, fanout | no pin over its limit | 17 / 0 / 0 pins over 320 ps at SS / TT / FF in both modes (worst 368.5 ps at `u_erasure/_4564_/C`); no capacitance miss; neither Liberty nor the SDC limits fanout | `ninth-route` ECO database |
+| whole sign-off run | SIGNOFF PASS | recorded run SIGNOFF FAIL: 24 checks pass (lock, size, design, bench, structure, coverage, placement, equiv, gatesim, drc, lvs, power, crossings, grid, parasitics, corners, ir, exceptions, constrained, clocks, sdc, macros, routing, goals); rtl fails (a `tool:` row now, see Open items); slack, electrical and mutants are open on pending rows; frozen, antenna, rebuilt, levels, faults and record have nothing to judge. Release run SIGNOFF FAIL: record passes (17 of 17), and mutants, rtl, slack and electrical fail under the release bars | `twelfth-route` ECO database, flow `7e77821` |
+| setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | -105.7 ps at SS (TNS -19.9 ns, 824 of 46,335 endpoints; release 1.0: -69.1 ps, TNS -8.5 ns, 534 endpoints), +150.1 ps at TT, +237.7 ps at FF; `shift` +695.7 / +700.8 / +703.5 ps at SS / TT / FF | `twelfth-route` ECO database |
+| hold, every corner and mode | WNS 0 | met: +36.0 / +23.3 / +1.0 ps at SS / TT / FF in `func` and in `shift` | `twelfth-route` ECO database |
+| slew, capacitance, fanout | no pin over its limit | 96 / 68 / 71 pins over 320 ps at SS / TT / FF in both modes (worst 407.7 ps at `u_prefetch/_22994_/A2`; release 1.0: 17 / 0 / 0 pins, worst 368.5 ps); no capacitance miss; neither Liberty nor the SDC limits fanout | `twelfth-route` ECO database |
 | latency, last tone in to first beat out | at most 40 cycles | 32 cycles in most runs, 38 worst case (`drain_overlap`), 37 in `backpressure`, 36 with one lane; the bench fails any symbol over 40 | sign-off `bench` and `make one-lane` on `9f92703` |
 | symbol cycles, 2,048 tones | at most 2,100, up to 2,331 (*N* + 283) where the tone-mapper distance is a multiple of 8 and the next symbol arrives during the readout | 2,048 (`workload`); 2,096 in `drain_overlap` (full symbols back to back at distance 8), every readout within its bound in every run; at most 2,121 over every multiple of 8 with ten back-to-back symbols (`runs/bank-mapping.rst`); one lane 4,095 | sign-off `bench` and `make one-lane` on `9f92703`; sweeps on `5d4a8e5` |
-| cells | about 50,000; planned size 236,000 in the locked limits | 241,185 after synthesis of `5d4a8e5` with `LANES` = 2 (`twelfth-route`); release 1.0: 235,962 after synthesis (sign-off `size` passes), 261,893 placed cells routed | `twelfth-route` synthesis; `ninth-route` ECO database |
-| die area, utilization, aspect | 115,000 to 122,000 µm², 52%, 2:1 | die 486.3 x 245.4 µm (119,358 µm²); 52.2% of a 482.0 x 241.1 µm core; aspect 1.999 | `ninth-route` ECO database |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; the five survivors of the draw over all modules are equivalent at the ports by own proofs (see Open items) | sign-off `mutants` in the CI of `e2a3229` |
-| coverage | 90% of lines and branches | 97.77% of lines, 96.21% of branches | sign-off `coverage` in the CI of `e2a3229` |
-| insertion delay, skew | at most 350 ps, 80 ps | 417.7 / 343.1 / 302.4 ps and 83.1 / 71.5 / 64.3 ps at SS / TT / FF in `func`; `shift` insertion from `scan_clk` 551.6 / 445.1 / 387.9 ps (no limit) | `make clock-report`, `ninth-route` ECO database |
-| clock-path slew | at most 100 ps | 101.5 / 96.7 / 96.6 ps at SS / TT / FF, 10 pins over at SS (`clock_star3_23/A`, behind `clock_star1_5_copy`) | `make clock-report`, `ninth-route` ECO database |
-| clock outputs, *M* - *L* | at least 60 ps | `fft_clk` 221.2 to 299.8 ps, `dec_clk` 106.9 to 148.8 ps over every corner and mode | `make clock-report`, `ninth-route` ECO database |
-| SRAM clock lead | 25 to 40 ps at SS, at least 30 at FF | 34.2 to 52.9 ps at SS, 18.9 to 40.2 ps at FF | `make clock-report`, `ninth-route` ECO database |
-| SLVT share | at most 25% of cells | 24.8% (64,894 of 261,625 cells) | `scripts/slvt_share.tcl`, `ninth-route` ECO database |
-| scan chains | 16, equal length, shifted through | 16 chains of 1,342 or 1,343 flops; `make scan-shift` passes every chain, both clock outputs and the exit from test mode on the routed netlist | `ninth-route` ECO database |
-| four-state reset simulation | no control signal unknown after reset | passes, `LANES` = 2 and 1, with both clock outputs never unknown | `make reset-four-state`, `ninth-route` checks and CI |
-| static IR drop | at most 2% | sign-off `ir` passes: VDD 0.98% (6.85 mV), VSS 1.08% (7.55 mV), VDDPLL 0.29%, VSSPLL 0.15% | `ninth-route` ECO database |
-| power, `drain_overlap` window | grid sized for about 130 mW on VDD | 161.5 mW at TT, 96.6 mW of it in the macros (estimate, typical-only SRAM views); sign-off `power` passes | `ninth-route` ECO database |
-| DRC, LVS | clean | sign-off `drc` passes (245 of 1,225 windows; 154,702 markers in the 18 rules that stock blocks break, not judged), router 0 violations; `lvs` passes (7 of 7) | `ninth-route` ECO database |
+| cells | about 50,000; planned size 236,000 in the locked limits | 241,185 after synthesis with `LANES` = 2 (sign-off `size` counts 225,610 without buffers and ties and passes), 268,963 placed cells in the ECO database | `twelfth-route` ECO database |
+| die area, utilization, aspect | 115,000 to 122,000 µm², 52%, 2:1 | die 486.3 x 245.4 µm (119,358 µm²); 53.1% of a 482.0 x 241.1 µm core; aspect 1.999 | `twelfth-route` ECO database |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; the five survivors of the draw over all modules are equivalent at the ports by own proofs (see Open items) | sign-off `mutants`, `twelfth-route` ECO database |
+| coverage | 90% of lines and branches | 97.77% of lines, 96.21% of branches | sign-off `coverage`, `twelfth-route` ECO database |
+| insertion delay, skew | at most 350 ps, 80 ps | 439.5 / 360.2 / 319.4 ps and 85.9 / 74.0 / 69.3 ps at SS / TT / FF in `func` (release 1.0: 417.7 ps and 83.1 ps at SS, 343.1 ps at TT); `shift` insertion from `scan_clk` 562.5 / 453.4 / 397.3 ps (no limit) | `make clock-report`, `twelfth-route` ECO database |
+| clock-path slew | at most 100 ps | 103.4 / 100.3 / 101.0 ps at SS / TT / FF, 6 / 2 / 3 pins over (`clock_star3_21/A`, behind `clock_star1_5_copy`); release 1.0: 101.5 ps at 10 pins at SS, none at TT and FF | `make clock-report`, `twelfth-route` ECO database |
+| clock outputs, *M* - *L* | at least 60 ps | `fft_clk` 238.2 to 325.5 ps, `dec_clk` 116.1 to 165.6 ps over every corner and mode | `make clock-report`, `twelfth-route` ECO database |
+| SRAM clock lead | 25 to 40 ps at SS, at least 30 at FF | 19.8 to 60.3 ps at SS, 13.2 to 45.6 ps at FF (release 1.0: 34.2 to 52.9 and 18.9 to 40.2 ps) | `make clock-report`, `twelfth-route` ECO database |
+| SLVT share | at most 25% of cells | 24.8% (66,723 of 268,694 cells) | `scripts/slvt_share.tcl`, `twelfth-route` ECO database |
+| scan chains | 16, equal length, shifted through | 16 chains of 1,356 or 1,357 flops (21,698); `make scan-shift` passes every chain, both clock outputs and the exit from test mode on the routed netlist | `twelfth-route` ECO database |
+| four-state reset simulation | no control signal unknown after reset | passes, `LANES` = 2 and 1, with both clock outputs never unknown | `make reset-four-state`, `twelfth-route` checks and CI |
+| static IR drop | at most 2% | sign-off `ir` passes: VDD 0.90% (6.31 mV), VSS 1.08% (7.54 mV), VDDPLL 0.29%, VSSPLL 0.15% | `twelfth-route` ECO database |
+| power, `drain_overlap` window | grid sized for about 130 mW on VDD | 164.0 mW at TT, 96.3 mW of it in the macros (estimate, typical-only SRAM views); sign-off `power` passes | `twelfth-route` ECO database |
+| DRC, LVS | clean | sign-off `drc` passes (245 of 1,225 windows; 148,984 markers in the 18 rules that stock blocks break, not judged), router 0 violations; `lvs` passes (7 of 7) | `twelfth-route` ECO database |
 
 `LANES` is 2. The rule of taking the value nearest 50,000 cells would give 1, but both
 values are about four times that size, and one lane would miss the 2,100-cycle symbol
 limit (see `runs/first-synthesis.rst`).
 
-The picture at the top is the ECO database of `ninth-route`, scaled from the flow's final
-report image by `make picture-routed` (`doc/images/ninth-route.png` is the same run before
-its ECO stage). `doc/images/placed.png` shows the placed database of `third-placement`.
+The picture at the top is the ECO database of `twelfth-route`, scaled from the flow's final
+report image by `make picture-routed` (`doc/images/twelfth-route.png` is the same run
+before its ECO stage). `doc/images/placed.png` shows the placed database of
+`third-placement`.
 
 ## RTL freeze
 
@@ -93,63 +95,51 @@ area of run `fifth-route` (about 60,300 µm²), with a die of 486.3 x 245.4 µm
 ## Open items
 
 Each has its figure in `signoff/pending` or in the run named. The figures are those of
-`ninth-route`'s ECO database unless an item says otherwise.
+`twelfth-route`'s ECO database unless an item says otherwise.
 
-- Setup at SS in `func`: -69.1 ps, TNS -8.5 ns, 534 of 45,868 endpoints; TT, FF and
-  `shift` are met. About 39 ps of each failing path is the clock: the launch and capture
-  clock paths part at the end of the trunk, and the 5% derates on each side of about 270
-  ps below it do not cancel (`make route-probe`, "clock share"; 702 of the 959 failing
-  endpoints of the routed database before the ECO stage would pass without it). The rest
-  is arithmetic in the weight unit, the tracker and the lanes, and the nine-stage
-  synthesis buffer tree on `u_prefetch/head[0]` (548 loads). Three fixes came before:
-  soft blockages in the channels between facing SRAM columns against routes detoured
-  round the banks (`4d3443f`; `sixth-route` -414.6 ps and 836 endpoints after its ECO
-  stage, `seventh-route` -106.9 ps routed), removing synthesis buffer trees before
-  placement (`eighth-route`, stopped at the tree stage, worse), and removing the trees
-  on failing paths after placement (`a12d10c`, this run: -91.4 ps routed, -69.1 ps after
-  the ECO stage). A fourth, removing trees of up to 1,024 loads within 50 ps of failing
-  (`113719c`, run `tenth-route`), read the same at placement (-65.1 ps) but -195.4 ps
-  routed before its ECO stage, so the flow removes trees of up to 128 loads on failing
-  paths (`runs/tenth-route.rst`). The ECO repair reads -36.1 ps on its own estimates;
-  sign-off reads -69.1 ps on its extraction. A fifth, a second ECO pass on the routed
-  and extracted result of the first (`bb74ef5`, with an SLVT budget, `d479df3`, database
-  `eco2s`), reached -45.1 ps at SS in sign-off, but that database fails sign-off's `rtl`
-  check and reads a worse clock, so it is not the release database
-  (`runs/ninth-route.rst`, "Second ECO pass and the SLVT budget").
-- Slew: 17 pins over 320 ps at SS (none at TT and FF), on 10 nets of one to four loads
-  in the erasure store and the symbol buffer whose pins lie 90 to 133 µm apart, each
-  driven by a small cell. `sixth-route`'s ECO database had 327 pins over, on routes
-  detoured round the banks, which the channel blockages of `4d3443f` removed. The ECO
-  stage puts a buffer at the driver of each such net (`flow/slew_fix.tcl`, `72ff420`).
-  Its repair on `ninth-route`'s routed database found the same 17 pins and put in 10
-  buffers; routed and read by `signoff run --only electrical,slack`, that database has 1
-  pin over the limit at SS (`u_erasure/_4486_/C`, 334.9 ps, on a net of the same kind
-  that read 238.6 ps before its route changed) and setup -70.5 ps. It is not the release
-  database, since only those two checks read it. A second ECO pass on it put a buffer on
-  that net, and sign-off of its result reads no pin over a slew or capacitance limit at
-  any corner (not the release database, see the setup item).
-- The clock tree misses its insertion limit at SS (417.7 ps against 350; TT 343.1 ps,
-  FF 302.4 ps), its skew limit at SS (83.1 ps against 80) and the 100 ps clock-path
-  slew at 10 pins at SS (101.5 ps at the inputs of region feeds behind the region-star
-  copies). TT and FF pass. On this outline a repeater line straight from the mux to the
-  farthest register, at the trunk's 0.36 ps a µm, would read about 316 ps on estimates
-  and about 350 ps routed: the limit leaves no margin with the PLL in the south-west
-  corner and the clock on M6 and M7, whose wire (about 14.5 ohm/µm at any width) slows
-  every span (`runs/closure-tree.rst`, "Floor on this outline"). The tree's hub stages
-  cost about 70 ps over that line. Earlier trees: `sixth-route` 440.7 ps and 97.1 ps
-  of skew, `seventh-route` 442.0 ps and 87.6 ps.
-- The cell count is about 4.7 times the requirements' 50,000 (235,962 after synthesis;
-  the locked limits take it as the planned size). The weight unit alone forms a 2x2
+- Setup at SS in `func`: -105.7 ps, TNS -19.9 ns, 824 of 46,335 endpoints, worst from
+  `u_prefetch/head[0]` to `ev_weights[104]`. TT, FF and `shift` are met. Release 1.0
+  read -69.1 ps, TNS -8.5 ns, 534 endpoints, so this database is worse. Before its ECO
+  stage the routed database read -126.0 ps (release 1.0's run: -91.4 ps). About 45 ps of
+  each failing path there is the clock (`make route-probe`, "clock share"), because the
+  launch and capture clock paths part at the end of the trunk and the 5% derates on each
+  side do not cancel, and 770 of the 1,183 failing endpoints would pass without it. The
+  worst paths start at the prefetch's head pointer, whose fanout runs through thirteen
+  buffers (668 ps) on the worst path before the ECO stage, and in the weight unit, where
+  two region feeds of the tree arrived 144.8 ps apart at the tree stage, 42.3 ps of it
+  returned as reconvergence credit (`runs/twelfth-route.rst`). The ECO repair read -85.8
+  ps on its own estimates. The fixes tried on earlier layouts (channel blockages,
+  removing synthesis buffer trees, a second ECO pass) are in `runs/ninth-route.rst` and
+  `runs/tenth-route.rst`.
+- Slew: 96 / 68 / 71 pins over 320 ps at SS / TT / FF in both modes (worst 407.7 ps at
+  `u_prefetch/_22994_/A2`). At SS 48 of them are gate inputs in the prefetch's fetch
+  logic and 46 are scan-enable pins of weight-unit registers. Release 1.0 had 17 pins
+  over at SS. The routed database had 50 pins over before the ECO stage, and the stage's
+  slew fix (`flow/slew_fix.tcl`), which buffers only nets of one to four loads driven by
+  a small cell, left 15 over on its estimates.
+- The clock tree misses its insertion limit at SS and TT (439.5 and 360.2 ps against
+  350; FF 319.4 ps), its skew limit at SS (85.9 ps against 80) and the 100 ps clock-path
+  slew at every corner (103.4 / 100.3 / 101.0 ps at 6 / 2 / 3 pins, at the inputs of
+  region feeds behind the region-star copies). Release 1.0 read 417.7 ps and 83.1 ps at
+  SS and passed at TT and FF, so this tree is worse. On this outline a repeater line
+  straight from the mux to the farthest register, at the trunk's 0.36 ps a µm, would
+  read about 316 ps on estimates and about 350 ps routed: the limit leaves no margin
+  with the PLL in the south-west corner and the clock on M6 and M7, whose wire (about
+  14.5 ohm/µm at any width) slows every span (`runs/closure-tree.rst`, "Floor on this
+  outline"). The tree's hub stages cost about 70 ps over that line.
+- The cell count is about 4.8 times the requirements' 50,000 (241,185 after synthesis;
+  the locked limits take 236,000 as the planned size). The weight unit alone forms a 2x2
   MMSE inverse every cycle with 59 multipliers (100,515 cells).
 - The mutant bar is missed by one: 25 of 30 in the draw over all modules (the bar is
-  26), 19 of 20 in control logic (CI of `e2a3229`). The sign-off command's equivalence proof of each
-  survivor runs under a 20 s CPU limit (`prlimit --cpu=20` in each proof's command),
-  which its patience setting does not raise, so none is decided at this size (tried
-  again in the CI runs of `1074db6`, `f043adc`, `e3b26a5`, `4d8902d`, `a12d10c`,
-  `bb02f5c`, `27189c9`, `39fea64`, `7187b82`, `bb74ef5` and `d479df3`, in the release run of
-  `sixth-route`'s ECO database and in both sign-off runs of `ninth-route`'s first and
-  second ECO databases, with signoff 1.6d, and in the mutants runs of `f1548a5` and of
-  the CI of `e2a3229`). Our own
+  26), 19 of 20 in control logic (the recorded sign-off run of `twelfth-route` and the
+  CI of `e2a3229`). The sign-off command's equivalence proof of each survivor runs under
+  a 20 s CPU limit (`prlimit --cpu=20` in each proof's command), which its patience
+  setting does not raise, so none is decided at this size (tried again in the CI runs of
+  `1074db6`, `f043adc`, `e3b26a5`, `4d8902d`, `a12d10c`, `bb02f5c`, `27189c9`,
+  `39fea64`, `7187b82`, `bb74ef5` and `d479df3`, in the release run of `sixth-route`'s
+  ECO database and in both sign-off runs of `ninth-route`'s first and second ECO
+  databases, with signoff 1.6d, in the mutants runs of `f1548a5` and of the CI of
+  `e2a3229`, and in both sign-off runs of `twelfth-route`'s ECO database). Our own
   proofs stand in (`make mutant-proofs`, `tests/mutants/README.rst`): the slope
   saturation, blank limit and order-half survivors (2, 7 and 26 in the draw of
   `e2a3229`, 2, 6 and 25 in that of `2467e12`) are proved equivalent at the scope of
@@ -161,91 +151,88 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   beats and figures as the RTL, so no test catches it yet (`runs/bank-mapping.rst`).
 - With `LANES` = 1, the bench runs `blanking`, `tracking`, `malformed` and
   `config_midpacket` fail (`f1548a5`, bench built with `LANES` = 1 and `+lanes=1`).
-  Their data symbols are spaced for two lanes, closer than one lane can read them
-  (about 2N cycles), so a symbol is dropped, as the specification says it must be,
-  while the expected beats assume none is. `make one-lane` runs the one-lane case.
+  Their data symbols are spaced for two lanes, closer than one lane can read them (about
+  2N cycles), so a symbol is dropped, as the specification says it must be, while the
+  expected beats assume none is. `make one-lane` runs the one-lane case.
 - With two lanes, data symbols closer than the 13,056-cycle period can be dropped when
-  the tone-mapper distance is a multiple of 8, because a readout then takes up to
-  *N* + 283 cycles while tones arrive (at most 2,121 measured at *N* = 2048; the
-  interface's link rules give the figures).
-- The layout of the current RTL has not finished. Run `twelfth-route` (`make signoff
-  NUM_CORES=12` from a clean clone of `7e77821`, RTL `5d4a8e5`) holds the pilot tracker
-  in a region during global placement and placed at -81.8 ps, TNS -24.3 ns
-  (`ninth-route`: -65.3 ps, -25.2 ns). After its tree stage it reads -86.8 ps, TNS
-  -19.4 ns, with hold met (`ninth-route`: -35.4 ps), and about 100 ps of its worst path
-  is skew between two region feeds of the weight unit. Without the region the RTL of `f1548a5` placed at
-  -300.7 ps (`eleventh-route`), because the grown prefetch took the middle of the core
-  and the tracker spread 344 µm wide (`runs/eleventh-route.rst`,
-  `runs/tracker-region.rst`). Its global routing left no overflow and reads -126.3 ps at SS (`ninth-route`:
-  -90.0 ps); its detailed routing,
-  the ECO stage, both sign-off runs and the views of this RTL are still to come
-  (`runs/twelfth-route.rst`).
-- The IR-drop power window (6,920 to 9,039 ns of `drain_overlap`, measured again on the
-  RTL of `5d4a8e5`; 9,034 ns for release 1.0's RTL) is a fixed time and must be measured again whenever that case is
+  the tone-mapper distance is a multiple of 8, because a readout then takes up to *N* +
+  283 cycles while tones arrive (at most 2,121 measured at *N* = 2048; the interface's
+  link rules give the figures).
+- Sign-off's RTL comparison fails on the ECO database (328 of 21,355 registers' next
+  states differ, in `u_weight_unit.snr_s15` and `weight_product_s16`, with
+  `det_log_s14[8]` and the tracker's `slope_low_16[7:1]` of the RTL and the netlist's
+  `recip_value` without a partner). On the routed database before the ECO stage the same
+  check passes (`signoff run ... -D variant=base --only rtl`, 7 of 7, with 735 of 66,459
+  compare points resting on 20,000 random cycles, so not a full proof), and `equiv`
+  proves both that database and the ECO database equal to the synthesized netlist. The
+  ECO stage renames no register, so by those three results the netlist handed over is
+  the RTL of `5d4a8e5`, within the random part of the first, and the failure is the
+  command's register matching on the ECO netlist (a `tool:` row in `signoff/pending`).
+  Release 1.0's second ECO pass failed the same way (`runs/ninth-route.rst`).
+- The IR-drop power window (6,920 to 9,039 ns of `drain_overlap`, measured on the RTL of
+  `5d4a8e5`) is a fixed time and must be measured again whenever that case is
   regenerated or the RTL changes its timing. The IR sources in
-  `signoff/emporia_eq_bumps.toml` follow the outline and must be made again with
-  `make bump-sources` when it changes.
+  `signoff/emporia_eq_bumps.toml` follow the outline and must be made again with `make
+  bump-sources` when it changes.
 - The scan shift simulation takes about 30 minutes in Icarus on the routed netlist, so
   it is part of `make signoff`, not CI.
-- One `make signoff` from a clean clone has not yet run to its end without a stop. At
-  12 cores the flow takes about 4 h 30 min to the routed database and GDS, the ECO stage
-  about 1 h (each `DRT-1231` restart of its router adds up to 45 min) and the sign-off
-  run about 2 h, longer than one working session. `ninth-route`'s `make signoff` went
-  on from a placement made in the same clone, its tree stage was started again twice,
-  and after a machine stop in its ECO route the rest (`make eco-route`, the final report
-  and GDS, both sign-off runs and `make signoff-checks`) was run by hand in that clone,
-  as `make signoff` runs it (`runs/ninth-route.rst`). Run `tenth-route`, one
-  `make signoff` from a clean clone of `2b466bb` started at the beginning of a session,
-  reached its ECO route in about 4 h 20 min beside other runs, where it was stopped
-  because it routed worse than `ninth-route`.
+- One `make signoff` from a clean clone has not yet run to its end without a stop. At 12
+  cores the flow takes about 4 h to the routed database and GDS, the ECO stage about 1 h
+  30 min (each `DRT-1231` restart of its router adds up to 40 min) and the sign-off run
+  about 2 h, longer than one working session. `twelfth-route`'s `make signoff` started
+  from a clean clone of `7e77821` and was stopped by the end of a session in detailed
+  routing. The same command in the same clone, fast-forwarded to `1fe3e4d` (the same
+  flow, constraints and RTL), went on from the saved global routes to the end
+  (`runs/twelfth-route.rst`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is **not signed off**. It carries the ECO database of run `ninth-route`
-(`build/flow/results/asap7/emporia_eq/eco/6_final.odb`; RTL `2467e12`, placement
-`a12d10c`, clock tree, routing and ECO stage `983d61a`, at `NUM_CORES=12`), the best
-finished database, and the figures in the table above come from it.
+Release 1.1 is **not signed off**. It carries the ECO database of run `twelfth-route`
+(`build/flow/results/asap7/emporia_eq/eco/6_final.odb`; RTL `5d4a8e5`, flow `7e77821`,
+at `NUM_CORES=12`), and the figures in the table above come from it.
 `signoff run signoff/emporia_eq.toml -D variant=eco --release` on that database ended in
-**SIGNOFF FAIL**: 26 checks passed, lock (against the locked limits) and record among
-them, and slack, electrical and mutants failed under the release bars, where an open item
-fails (1 h 46 min at `-j 6`, `runs/ninth-route.rst`). The recorded run beside it
-(`--record`, `-j 8`) ended in SIGNOFF OPEN with those three open on their pending rows.
+**SIGNOFF FAIL**: 25 checks passed, lock (against the locked limits) and record (17 of
+17 figures within 2% of `runs/signoff.csv`) among them, and mutants, rtl, slack and
+electrical failed under the release bars, where an open item fails (1 h 57 min at
+`-j 6`). The recorded run beside it (`--record`, `-j 8`, started by `make signoff`) ended
+in SIGNOFF FAIL with rtl failed and slack, electrical and mutants open on their pending
+rows (`runs/twelfth-route.rst`).
 The misses are listed under "Open items" and in `signoff/pending`. The database and its
 views are not kept in the repository; they are made again by `make signoff
-NUM_CORES=12` from a clone of `983d61a` (the flow repeats exactly at a fixed core count;
-`runs/ninth-route.rst` gives the stages that ran from `a12d10c`). Its ECO stage
-(`flow/eco.mk`, `flow/eco.tcl`, `flow/slew_fix.tcl`) is part of `make signoff` and works
-on any routed database; no ECO script, patch or metal change is tied to this database
-alone.
+NUM_CORES=12` from a clone of `7e77821` or of any later commit with the same flow and
+RTL (the flow repeats exactly at a fixed core count). Its ECO stage (`flow/eco.mk`,
+`flow/eco.tcl`, `flow/slew_fix.tcl`, `flow/slvt_budget.tcl`) is part of `make signoff`
+and works on any routed database. No ECO script, patch or metal change is tied to this
+database or to release 1.0's.
+
+Release 1.0 was the ECO database of run `ninth-route` (RTL `2467e12`, placement
+`a12d10c`, clock tree, routing and ECO stage `983d61a`), which `make signoff
+NUM_CORES=12` makes again from a clone of `983d61a`. Its RTL has the prefetch and bank
+faults that `runs/prefetch-mends.rst` and `runs/bank-mapping.rst` describe, so it must
+not be built into a chip.
 
 The hand-off files are written into `build/views` by `make views` (part of
 `make signoff`), from the final database of the flow, or from any routed database with
 `VIEWS_ODB` and `VIEWS_GDS`:
 
-| file | content | size, `ninth-route` ECO database |
+| file | content | size, `twelfth-route` ECO database |
 |---|---|---|
-| `emporia_eq.gds` | layout, with the SRAMs and the PLL as cells for the chip's merge | 373.8 MB |
-| `emporia_eq.v` | netlist, SRAMs and PLL as instances | 50.7 MB |
+| `emporia_eq.gds` | layout, with the SRAMs and the PLL as cells for the chip's merge | 390.9 MB |
+| `emporia_eq.v` | netlist, SRAMs and PLL as instances | 52.0 MB |
 | `emporia_eq.lef` | abstract: outline, pins with layer and place, supply pins on M8 and M9, obstructions on M1 to M7 | 50.2 kB |
 | `emporia_eq_SS.lib`, `_TT.lib`, `_FF.lib` | timing model of `func` at each corner, with the link ports' arcs against `fft_clk` and `dec_clk` | 85.7 kB each |
 | `emporia_eq_SS_clock_ports.csv`, `_TT`, `_FF` | the link ports' timing against the clock outputs as a table | 9.5 kB each |
-| `emporia_eq_SS.spef`, `_TT.spef`, `_FF.spef` | parasitics | 420.6 MB each |
-| `emporia_eq_func.sdc`, `emporia_eq_shift.sdc` | hand-off constraints of each mode | 75.3 kB, 77.1 kB |
+| `emporia_eq_SS.spef`, `_TT.spef`, `_FF.spef` | parasitics | 447.2 MB each |
+| `emporia_eq_func.sdc`, `emporia_eq_shift.sdc` | hand-off constraints of each mode | 80.1 kB, 77.5 kB |
 | `emporia_eq_pins.rst`, `emporia_eq_macros.csv`, `emporia_eq_bumps.csv` | pin table, macro places, bump map | 11.3 kB, 1.7 kB, 2.2 kB |
 | `bbpll.lef`, `bbpll_ss.lib`, `_tt.lib`, `_ff.lib`, `bbpll_model.sv` | the PLL's views | 1.4 to 2.6 kB |
 
-`make views` on that database passed `scripts/check_views.py` (every view present, not
-empty, not older than the database, ports equal to the netlist's 209 port bits, the ten
-reserved `tone_data[57:48]` bits without a path in the port tables, PLL views as the
-requirements give them). `doc/integration.rst` tells the chip team how to place,
-connect, time and power the block.
-
-A clean clone of `39fea64`, run as a new user with an empty `HOME`, passed `.ci/run`
-(`make check`, 13 of 13 steps in 29 min) and then
-`make views VIEWS_ODB=.../eco/6_final.odb VIEWS_GDS=.../eco/6_final.gds NUM_CORES=4`
-on `ninth-route`'s ECO database (PASS in 17 min, with the sizes above; the netlist,
-abstract, Liberty, port tables, SDC and pin table equal those that `make signoff-checks`
-wrote in the run's own clone).
+`make views` on that database (in `make signoff-checks`, beside the sign-off runs)
+passed `scripts/check_views.py`: every view present, not empty, not older than the
+database, ports equal to the netlist's 209 port bits, the ten reserved
+`tone_data[57:48]` bits without a path in the port tables, PLL views as the requirements
+give them. Each corner's Liberty is written in a session of its own. `doc/integration.rst`
+tells the chip team how to place, connect, time and power the block.
 
 ## Layout of the repository
 
@@ -268,23 +255,23 @@ wrote in the run's own clone).
 
 The project needs the installed `signoff` command (sign-off of every check that it
 makes), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy and pytest. Only `SIGNOFF PASS` from
-`signoff run signoff/emporia_eq.toml` counts as signed off.
+OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy and pytest. Only `SIGNOFF
+PASS` from `signoff run signoff/emporia_eq.toml` counts as signed off.
 
 ## Getting started
 
 On a machine with the tools above (OpenROAD-flow-scripts is looked for in
 `/opt/orfs/flow`; set `FLOW_HOME` if it lies elsewhere):
 
-1. Clone the repository. Everything the flow writes goes to `build/`. It took 24 GB by
-   the end of the ECO stage, the views and the sign-off runs of `ninth-route`, so on a
+1. Clone the repository. Everything the flow writes goes to `build/`. It took 23 GB by
+   the end of the ECO stage, the views and the sign-off runs of `twelfth-route`, so on a
    small disk make `build` a link to a roomy folder before the first command (`ln -s /var/cache/emporia-build build`); a missing `build/`
    is created by the commands.
 2. `make check` runs the test command (about 30 minutes at 8 cores; `.ci/run` installs
    pytest and rsync first where they are missing and then runs it).
 3. `make gds` takes the flow from the RTL to the routed database and its GDS in
-   `build/flow/results/asap7/emporia_eq/base` (about 4 h 30 min at 12 cores in run `ninth-route`;
-   detailed routing needs about 26 GB, so give a machine with less memory some swap).
+   `build/flow/results/asap7/emporia_eq/base` (about 4 h at 12 cores in run `twelfth-route`;
+   detailed routing needs about 28 GB, so give a machine with less memory some swap).
    `make views` then writes the hand-off views of that database into `build/views`.
 4. `make signoff` does all of it in one command: the flow to GDS, the ECO stage and its
    final database, the views of that database, the whole sign-off run and the project's
