@@ -532,8 +532,9 @@ def drain_overlap():
     for index, (distance, length) in enumerate([(2, 1500), (6, 1000), (12, 1800), (14, 2000)]):
         short_then_full(case, 220 + index, distance, length)
 
-    # Full symbols back to back at distances that are multiples of 8
-    for index, distance in enumerate([8, 16, 24]):
+    # Full symbols back to back at distances that are multiples of 8, and at 255 and 263,
+    # where the lanes' banks step down by one a read while the arriving tones' step up
+    for index, distance in enumerate([8, 16, 24, 255, 263]):
         full_back_to_back(case, 230 + index, distance)
     case.end()
     return case

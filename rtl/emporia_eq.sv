@@ -311,6 +311,8 @@ module emporia_eq #(
   logic [7:0]   weight_address;
   logic         next_read_valid;
   logic [2:0]   next_read_bank;
+  logic         after_read_valid;
+  logic [2:0]   after_read_bank;
   logic [111:0] lane_weight_word;
 
   eq_weight_banks u_weight_banks (
@@ -386,6 +388,8 @@ module emporia_eq #(
     .write_word         (weight_word),
     .lane_valid         (next_read_valid),
     .lane_bank          (next_read_bank),
+    .lane_after_valid   (after_read_valid),
+    .lane_after_bank    (after_read_bank),
     .lane_select        (weight_select),
     .fetch_select       (fetch_select),
     .fetch_urgent       (fetch_urgent),
@@ -539,6 +543,8 @@ module emporia_eq #(
     .fetch_urgent    (fetch_urgent),
     .next_read_valid (next_read_valid),
     .next_read_bank  (next_read_bank),
+    .after_read_valid (after_read_valid),
+    .after_read_bank  (after_read_bank),
     .buffer_select   (buffer_select),
     .buffer_address  (buffer_address),
     .buffer_odd      (buffer_odd),

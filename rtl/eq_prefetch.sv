@@ -47,6 +47,8 @@ module eq_prefetch #(
   input  logic [127:0]      write_word,
   input  logic              lane_valid,
   input  logic [2:0]        lane_bank,
+  input  logic              lane_after_valid,
+  input  logic [2:0]        lane_after_bank,
   input  logic [7:0]        lane_select,
   output logic [7:0]        fetch_select,
   output logic              fetch_urgent,
@@ -310,6 +312,15 @@ module eq_prefetch #(
   // lanes do not ask for next. Neither takes the write's bank, and the entry chosen last
   // cycle is left out, because its grant only shows now.
   //
+  // While tones arrive one a cycle, one wanted tone enters the window each cycle and at
+  // most one fetch goes out, so a cycle without a fetch is never made up. Two wanted tones
+  // are on two banks, and the lanes take only one, so a fetch goes out whenever two wait;
+  // the older then has one cycle to spare. It would miss its time only where the lanes ask
+  // for its bank in both of its last two cycles. So where the nearest tone has a cycle to
+  // spare and no tone within five slots of the head waits, a farther one on the bank that
+  // the lanes ask for after next goes first, and the nearest goes in the next cycle, when
+  // that bank is the only one the lanes take.
+  //
   // With the permuted mapping two neighbouring tones can share a bank. Where no fetch can
   // keep off the lanes, the nearest wanted tone within six slots of the head goes as urgent
   // rather than leave the cycle idle. While tones keep arriving an idle cycle there is never
@@ -329,6 +340,11 @@ module eq_prefetch #(
   logic        fallback_found;
   logic [2:0]  fallback_entry;
   logic        fallback_taken;
+  logic [2:0]  ordinary_position;
+  logic        pressing_found;
+  logic [2:0]  pressing_entry;
+  logic        pressing_taken;
+  logic        near_waiting;
   logic        choice_valid;
   logic [2:0]  choice_entry;
   logic [10:0] choice_tone;
@@ -336,12 +352,14 @@ module eq_prefetch #(
   assign lead = count >= (POINTER_BITS + 1)'(LEAD_ITEMS);
 
   // Lanes that lose their bank this cycle ask for the same bank again, not for the next
-  // tone's. An ordinary fetch taken against the next tone's bank would lose to the repeated
-  // read and then miss a cycle, which can make the head wait.
+  // tone's, and for the next tone's bank after that. An ordinary fetch taken against the
+  // next tone's bank would lose to the repeated read and then miss a cycle, which can make
+  // the head wait.
   logic       write_landing;
   logic [2:0] write_landing_bank;
   logic       lane_held;
   logic [7:0] lane_next;
+  logic [7:0] lane_after;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -358,6 +376,8 @@ module eq_prefetch #(
   assign lane_held = (write_landing && lane_select[write_landing_bank])
                      || (fetch_urgent && (fetch_select & lane_select) != '0);
   assign lane_next = lane_held ? lane_select : (lane_valid ? 8'(1 << lane_bank) : 8'd0);
+  assign lane_after = lane_held ? (lane_valid ? 8'(1 << lane_bank) : 8'd0)
+                               : (lane_after_valid ? 8'(1 << lane_after_bank) : 8'd0);
 
   always_comb begin
     logic [2:0] e;
@@ -369,9 +389,16 @@ module eq_prefetch #(
     ordinary_entry = '0;
     fallback_found = 1'b0;
     fallback_entry = '0;
+    ordinary_position = '0;
+    pressing_found = 1'b0;
+    pressing_entry = '0;
+    near_waiting = 1'b0;
     for (int p = 7; p >= 0; p--) begin
       e = oldest + 3'(p);
       bank = want_bank[e];
+      if (entry_needed[e] && !(fetch_valid && fetch_entry == e) && p <= CRITICAL_POSITION) begin
+        near_waiting = 1'b1;
+      end
       if (entry_needed[e] && !(write_valid && write_bank == bank) && !(fetch_valid && fetch_entry == e)) begin
         if (want_arrived[e] && p <= CRITICAL_POSITION) begin
           if (lead || yielded || !lane_next[bank]) begin
@@ -383,6 +410,11 @@ module eq_prefetch #(
         end else if (!lane_next[bank]) begin
           ordinary_found = 1'b1;
           ordinary_entry = e;
+          ordinary_position = 3'(p);
+          if (lane_after[bank]) begin
+            pressing_found = 1'b1;
+            pressing_entry = e;
+          end
         end else if (bank_permuted && p <= CRITICAL_POSITION + 1) begin
           fallback_found = 1'b1;
           fallback_entry = e;
@@ -393,7 +425,9 @@ module eq_prefetch #(
 
   assign fallback_taken = fallback_found && !critical_found && !ordinary_found;
   assign choice_valid = critical_found || ordinary_found || fallback_taken;
-  assign choice_entry = critical_found ? critical_entry : (ordinary_found ? ordinary_entry : fallback_entry);
+  assign pressing_taken = pressing_found && ordinary_position > 3'(CRITICAL_POSITION) && !near_waiting;
+  assign choice_entry = critical_found ? critical_entry
+                      : (ordinary_found ? (pressing_taken ? pressing_entry : ordinary_entry) : fallback_entry);
   assign choice_tone = want_tone[choice_entry];
 
   always_ff @(posedge clk) begin

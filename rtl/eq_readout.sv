@@ -47,6 +47,8 @@ module eq_readout #(
   input  logic                   fetch_urgent,
   output logic                   next_read_valid,
   output logic [2:0]             next_read_bank,
+  output logic                   after_read_valid,
+  output logic [2:0]             after_read_bank,
 
   // Symbol buffer and erasure reads
   output logic [7:0]             buffer_select,
@@ -278,7 +280,8 @@ module eq_readout #(
 
   assign credit_available = credits != '0;
 
-  // Sequencer
+  // Sequencer. It keeps the tone after the one it issues, with that tone's bank, so that
+  // the prefetch sees the lanes' banks two reads ahead.
   logic        active;
   logic        current_half;
   logic [11:0] current_count;
@@ -286,6 +289,8 @@ module eq_readout #(
   logic [11:0] offset;
   logic [11:0] tone;
   logic [2:0]  tone_bank;
+  logic [11:0] tone_after;
+  logic [2:0]  bank_after;
   logic [11:0] position;
   logic        stream;
   logic        starting;
@@ -294,6 +299,8 @@ module eq_readout #(
   logic        last_beat;
   logic [11:0] tone_step;
   logic [11:0] tone_next;
+  logic [11:0] start_distance;
+  logic        start_wrap;
 
   assign starting = !active && order_valid[0] && (order_valid[1] || settle == '0);
   assign order_pop = starting;
@@ -302,13 +309,18 @@ module eq_readout #(
   assign credit_take = issue && !stream;
   assign beat_done = issue && (LANES == 2 || stream);
   assign last_beat = position == current_count - 12'd1;
-  assign tone_step = tone + current_distance;
+  assign tone_step = tone_after + current_distance;
   assign tone_next = (tone_step >= current_count) ? offset + 12'd1 : tone_step;
+  assign start_distance = copy_distance[order_half[0]];
+  assign start_wrap = start_distance >= copy_tone_count[order_half[0]];
 
   // The bank that the lanes ask for next, for the prefetch to keep off. One lane reads a
-  // tone's weight word once, for its first stream, and keeps it for the second.
+  // tone's weight word once, for its first stream, and keeps it for the second. With two
+  // lanes the bank of the read after it follows, if the next read is granted.
   assign next_read_valid = active && (LANES == 2 || !stream);
   assign next_read_bank = tone_bank;
+  assign after_read_valid = active && LANES == 2 && !last_beat;
+  assign after_read_bank = bank_after;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -332,15 +344,19 @@ module eq_readout #(
   always_ff @(posedge clk) begin
     if (starting) begin
       current_count <= copy_tone_count[order_half[0]];
-      current_distance <= copy_distance[order_half[0]];
-      offset <= '0;
+      current_distance <= start_distance;
+      offset <= start_wrap ? 12'd1 : 12'd0;
       tone <= '0;
       tone_bank <= weight_bank(11'd0, bank_permuted);
+      tone_after <= start_wrap ? 12'd1 : start_distance;
+      bank_after <= weight_bank(start_wrap ? 11'd1 : start_distance[10:0], bank_permuted);
       position <= '0;
     end else if (beat_done) begin
       position <= position + 12'd1;
-      tone <= tone_next;
-      tone_bank <= weight_bank(tone_next[10:0], bank_permuted);
+      tone <= tone_after;
+      tone_bank <= bank_after;
+      tone_after <= tone_next;
+      bank_after <= weight_bank(tone_next[10:0], bank_permuted);
       if (tone_step >= current_count) begin
         offset <= offset + 12'd1;
       end

@@ -34,8 +34,12 @@ module eq_prefetch_tb;
   logic [127:0]      write_word = '0;
   logic              lane_request_valid = 1'b0;
   logic [10:0]       lane_request_tone = '0;
+  logic              lane_coming_valid = 1'b0;
+  logic [10:0]       lane_coming_tone = '0;
   logic              lane_valid;
   logic [2:0]        lane_bank;
+  logic              lane_after_valid;
+  logic [2:0]        lane_after_bank;
   logic [7:0]        lane_select;
   logic [7:0]        lane_address;
   logic [11:0]       tone_count = 12'd2048;
@@ -43,7 +47,8 @@ module eq_prefetch_tb;
 
   // The lanes' request as the readout's registers would hold it. By default the bank given
   // to the prefetch is that of the request held now. With +lanes_ahead it is that of the
-  // next request, as the readout gives it, and a read that loses its bank goes again.
+  // next request, with the bank of the request after it, as the readout gives them, and a
+  // read that loses its bank goes again.
   logic              lanes_ahead = 1'b0;
   logic              lane_held_valid = 1'b0;
   logic [10:0]       lane_held_tone = '0;
@@ -59,6 +64,8 @@ module eq_prefetch_tb;
                         && ((write_landing && lane_held_bank == write_landing_bank)
                             || (fetch_urgent && fetch_select[lane_held_bank]));
   assign lane_valid = lane_refused ? 1'b1 : lane_request_valid;
+  assign lane_after_valid = lanes_ahead && lane_coming_valid;
+  assign lane_after_bank = eq_bank_pkg::weight_bank(lane_coming_tone, bank_permuted);
   assign lane_bank = lane_refused ? lane_held_bank : lane_request_bank;
   assign lane_select = !lanes_ahead ? (lane_request_valid ? 8'(1 << lane_request_bank) : 8'd0)
                                     : (lane_held_valid ? 8'(1 << lane_held_bank) : 8'd0);
@@ -192,10 +199,18 @@ module eq_prefetch_tb;
         write_tone <= fields[20][10:0];
         write_bank <= eq_bank_pkg::weight_bank(fields[20][10:0], bank_permuted);
         write_word <= fields[21];
-        lane_request_valid <= fields[22][0];
         // the stimulus gives the lanes' bank in the low bits, so that a run that keeps the
-        // lanes on one bank does so under either mapping
-        lane_request_tone <= {fields[23][10:3], fields[23][2:0] ^ eq_bank_pkg::group_offset(fields[23][10:3], bank_permuted)};
+        // lanes on one bank does so under either mapping; with +lanes_ahead each request
+        // is known a cycle before it is made
+        if (lanes_ahead) begin
+          lane_coming_valid <= fields[22][0];
+          lane_coming_tone <= {fields[23][10:3], fields[23][2:0] ^ eq_bank_pkg::group_offset(fields[23][10:3], bank_permuted)};
+          lane_request_valid <= lane_coming_valid;
+          lane_request_tone <= lane_coming_tone;
+        end else begin
+          lane_request_valid <= fields[22][0];
+          lane_request_tone <= {fields[23][10:3], fields[23][2:0] ^ eq_bank_pkg::group_offset(fields[23][10:3], bank_permuted)};
+        end
         item_trained <= fields[24][0];
       end else begin
         $fclose(results);
