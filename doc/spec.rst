@@ -500,6 +500,22 @@ next, which is the bank of their last read again where a write or an urgent fetc
 it from them. Where the lanes keep one bank, every eighth arriving tone still costs them
 a read, which is why distances that are multiples of 8 use the permuted mapping.
 
+While tones arrive one a cycle, one new tone enters the window each cycle and at most one
+fetch goes out, so a cycle without a fetch is never made up. A single wanted tone on the
+lanes' next bank leaves such a cycle. From then on two tones wait, on two banks, and one
+of them is fetched every cycle, so the older has a cycle to spare. It would still miss
+its time where the lanes ask for its bank in both of its last two cycles. That happens
+at distances just off a multiple of 8, where the lanes read one bank twice in a row as
+they wrap around the symbol (at distance 255, tone 1,793 and then tone 9, both in bank
+1). Each miss makes the head wait, and the queue then keeps the extra item while the
+tones keep arriving, until after eight misses every fetch is urgent and takes the lanes'
+bank whenever they meet (2,255 cycles for a readout at distance 263 without the rule
+below, ``runs/prefetch-lookahead.rst``). With two lanes the readout therefore gives the
+bank of the read after its next one as well. Where the nearest wanted tone has a cycle to
+spare and no tone within five slots of the head waits, a farther tone on that bank is
+fetched first, and the nearest follows in the next cycle, while the lanes read the
+farther tone's bank.
+
 The permuted mapping can put two neighbouring tones in one bank. If both still wait for
 their words and the lanes ask for that bank, no fetch can keep off the lanes, and the
 nearer tone is fetched as urgent if it is within six slots of the head. An idle cycle
@@ -533,15 +549,20 @@ most one a cycle, the queue holds at most *a* + 1 items while its head is *a* cy
 so we bound the age at which the head can wait:
 
 - Fetch return. A tone that arrives while fewer than eight items wait is fetched within
-  two cycles, or three after a yield, and its word is in five cycles after the fetch, so
-  the head waits for it only while it is younger than eight cycles. A tone that arrives
-  while eight or more items wait reaches slot 5 with nothing ahead of it unfetched,
-  because only one tone a cycle enters slot 5, an urgent fetch never yields and gives way
-  only to a write, and an ordinary fetch never loses its bank, since the lanes' next bank
-  is known. The urgent fetch for neighbouring tones in one bank only takes a cycle that
-  would otherwise stay idle. So the tone is fetched in time, and the head does not wait
-  for it. Writes land only in the 21 cycles after each LTF2 tone, when the queue holds no
-  more than the packet's first data tones, which the next point covers.
+  two cycles, or three after a yield or where the lanes take its bank, and its word is in
+  five cycles after the fetch, so the head waits for it only while it is younger than
+  eight cycles. The one case that breaks this is a wanted tone whose bank the lanes ask
+  for in both of its last two cycles, which the fetch by the bank after next avoids
+  wherever the lanes' reads are known two ahead. That leaves the reads that a write or
+  an urgent fetch refuses, which shift the lanes by a cycle, so this point is argued, not
+  proved. A tone that arrives while eight or more items wait reaches slot 5 with nothing
+  ahead of it unfetched, because only one tone a cycle enters slot 5, an urgent fetch
+  never yields and gives way only to a write, and an ordinary fetch never loses its bank,
+  since the lanes' next bank is known. The urgent fetch for neighbouring tones in one
+  bank only takes a cycle that would otherwise stay idle. So the tone is fetched in time,
+  and the head does not wait for it. Writes land only in the 21 cycles after each LTF2
+  tone, when the queue holds no more than the packet's first data tones, which the next
+  point covers.
 - Weight write, for a trained packet only. The data tone arrives at least 16 cycles after
   its LTF2 tone (a trained packet's LTF2 has all *N* tones) and its write lands 21 cycles
   after that tone, so the head waits only while it is younger than six cycles.
@@ -551,9 +572,11 @@ so we bound the age at which the head can wait:
 
 The head thus waits only while it is younger than eight cycles, or for a close, and the
 queue holds at most eight items in traffic that keeps the link rules. Eight is also the
-most seen in every run: the twelve bench cases, and three and ten back-to-back symbols
-at every distance that is a multiple of 8 with *N* = 2048 and *N* = 512 and at a sample
-of the other distances. Each item that waits adds a cycle to the latency of a close
+most seen in every run: the twelve bench cases, three back-to-back symbols at every
+distance from 1 to 2,048 with *N* = 2048 and from 1 to 512 with *N* = 512, ten at every
+multiple of 8 with both, and a short symbol read while a full one arrives at a sample of
+distances (``runs/prefetch-lookahead.rst``). At the distances that are not multiples of 8
+the queue never held more than one item in the three-symbol runs at *N* = 2048. Each item that waits adds a cycle to the latency of a close
 behind it, so a symbol that closes while eight items wait leaves after 32 + 8 = 40
 cycles. An assertion in the RTL fails any run that pushes into a full queue.
 
@@ -818,10 +841,10 @@ packet at distance 20. It runs from 6,920 to 9,039 ns of bench time, from the ed
 takes the second data symbol's first tone to the edge that takes the first symbol's last
 beat. In those 2,034 cycles a tone arrives and a beat is offered together on every edge
 except the four idle cycles in the burst. The packets at distances 8 and 16 overlap for
-longer, but no beat is offered on 40 and 27 of their cycles, where the prefetch of an
-arriving tone takes the lanes' bank. The times move whenever the case is generated again
-or the RTL changes its timing, so the window must then be measured again. Release 1.0's
-RTL gave 6,920 to 9,034 ns, and its sign-off took that window.
+a few cycles longer, but no beat is offered on 5 and 2 of their cycles, where the
+prefetch of an arriving tone takes the lanes' bank. The times move whenever the case is
+generated again or the RTL changes its timing, so the window must then be measured
+again. Release 1.0's RTL gave 6,920 to 9,034 ns, and its sign-off took that window.
 
 The grid runs from M1 and M2 rails through M5, M6 and M7 straps to M8 and M9, and
 signals stay on M1 to M7. VDD and VSS bumps are assumed in two interleaved arrays with

@@ -372,3 +372,14 @@ the ``func`` mode unless the row says otherwise. A dash means the stage was not 
      - router 0; sign-off ``drc`` passes
      - 55,621 (synthesis), 34,936 cells and 26,289 macros (sign-off)
      - ``twelfth-route.rst``
+   * - prefetch lookahead, sign-off bench and sweeps (no layout)
+     - ``b65a7d2``
+     - bench: 12 of 12 runs pass (``drain_overlap`` with the packets at distances 255 and
+       263 fails on ``5d4a8e5``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``prefetch-lookahead.rst``

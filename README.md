@@ -10,10 +10,13 @@ macros.
 
 ![routed layout](doc/images/routed.png)
 
-**Status: not signed off.** The RTL is that of `5d4a8e5`, the RTL frozen at `471484a`
+**Status: not signed off.** The RTL is that of `b65a7d2`, the RTL frozen at `471484a`
 with the later changes listed under "RTL freeze". The release database is the ECO
 database of run `twelfth-route` (RTL `5d4a8e5`, flow `7e77821`, see "Release 1.1"), and
-the hand-off views and every layout and sign-off figure below are its own. On it
+the hand-off views and every layout and sign-off figure below are its own. Its RTL lacks
+the prefetch lookahead of `b65a7d2`, so its readouts take up to 2,255 cycles at some
+distances that are not multiples of 8 while the next symbol arrives (see Open items). No
+layout of `b65a7d2` has finished yet (`runs/thirteenth-route.rst`). On it
 sign-off leaves setup at SS in `func`, the slew limit at every corner and the mutant bar
 open, and its RTL comparison fails on the ECO netlist while it passes on the routed
 netlist before the ECO stage (see Open items). The project's clock report fails at every
@@ -38,8 +41,8 @@ reads worse.
 | setup at SS, 0.63 V, 100 C, `func` | 1,041.7 ps, WNS 0 | -105.7 ps at SS (TNS -19.9 ns, 824 of 46,335 endpoints; release 1.0: -69.1 ps, TNS -8.5 ns, 534 endpoints), +150.1 ps at TT, +237.7 ps at FF; `shift` +695.7 / +700.8 / +703.5 ps at SS / TT / FF | `twelfth-route` ECO database |
 | hold, every corner and mode | WNS 0 | met: +36.0 / +23.3 / +1.0 ps at SS / TT / FF in `func` and in `shift` | `twelfth-route` ECO database |
 | slew, capacitance, fanout | no pin over its limit | 96 / 68 / 71 pins over 320 ps at SS / TT / FF in both modes (worst 407.7 ps at `u_prefetch/_22994_/A2`; release 1.0: 17 / 0 / 0 pins, worst 368.5 ps); no capacitance miss; neither Liberty nor the SDC limits fanout | `twelfth-route` ECO database |
-| latency, last tone in to first beat out | at most 40 cycles | 32 cycles in most runs, 38 worst case (`drain_overlap`), 37 in `backpressure`, 36 with one lane; the bench fails any symbol over 40 | sign-off `bench` and `make one-lane` on `9f92703` |
-| symbol cycles, 2,048 tones | at most 2,100, up to 2,331 (*N* + 283) where the tone-mapper distance is a multiple of 8 and the next symbol arrives during the readout | 2,048 (`workload`); 2,096 in `drain_overlap` (full symbols back to back at distance 8), every readout within its bound in every run; at most 2,121 over every multiple of 8 with ten back-to-back symbols (`runs/bank-mapping.rst`); one lane 4,095 | sign-off `bench` and `make one-lane` on `9f92703`; sweeps on `5d4a8e5` |
+| latency, last tone in to first beat out | at most 40 cycles | 32 cycles in most runs, 39 worst case (`drain_overlap`), 35 in `backpressure`; the bench fails any symbol over 40 | sign-off `bench` on `b65a7d2` |
+| symbol cycles, 2,048 tones | at most 2,100, up to 2,331 (*N* + 283) where the tone-mapper distance is a multiple of 8 and the next symbol arrives during the readout | RTL `b65a7d2`: 2,048 (`workload`); 2,063 in `drain_overlap` (full symbols back to back at distance 8, and at 255 and 263, where the RTL of `5d4a8e5` took 2,241); with three back-to-back symbols 2,048 at every distance that is not a multiple of 8 and at most 2,068 at the multiples, 2,076 with ten (`runs/prefetch-lookahead.rst`); one lane 4,095. The release database's RTL (`5d4a8e5`) takes up to 2,255 cycles (distance 263) | sign-off `bench` and `make one-lane` on `b65a7d2`; sweeps on `b65a7d2` and `5d4a8e5` |
 | cells | about 50,000; planned size 236,000 in the locked limits | 241,185 after synthesis with `LANES` = 2 (sign-off `size` counts 225,610 without buffers and ties and passes), 268,963 placed cells in the ECO database | `twelfth-route` ECO database |
 | die area, utilization, aspect | 115,000 to 122,000 µm², 52%, 2:1 | die 486.3 x 245.4 µm (119,358 µm²); 53.1% of a 482.0 x 241.1 µm core; aspect 1.999 | `twelfth-route` ECO database |
 | mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20; the five survivors of the draw over all modules are equivalent at the ports by own proofs (see Open items) | sign-off `mutants`, `twelfth-route` ECO database |
@@ -67,7 +70,7 @@ before its ECO stage). `doc/images/placed.png` shows the placed database of
 ## RTL freeze
 
 The RTL was frozen at `471484a`. A later RTL change needs a reason from a report, a
-review or a failing test. Three such changes have been made:
+review or a failing test. Four such changes have been made:
 
 - `2467e12` adds the clock outputs `fft_clk` (west edge) and `dec_clk` (east edge), the
   one port change. The FFT block and the decoder run on `clk_bb`, which starts at the PLL
@@ -86,6 +89,12 @@ review or a failing test. Three such changes have been made:
   R4-8): only a trained packet's tones wait for a weight write, and a packet whose
   tone-mapper distance is a multiple of 8 uses a permuted weight-bank mapping. The tests
   and sweeps are in `runs/bank-mapping.rst`.
+- `b65a7d2` changes the prefetch and the readout, with no port change, for readouts of
+  up to 2,255 cycles while the next symbol arrives at 29 distances that are not
+  multiples of 8. The readout gives the prefetch the bank of its read after the next one,
+  and the prefetch fetches a tone on that bank first where the nearer tone can wait a
+  cycle. The test (`drain_overlap`, distances 255 and 263) and the sweeps are in
+  `runs/prefetch-lookahead.rst`.
 
 The core is fixed at 482.0 x 241.1 µm, the 52% outline of the routed cell, tap and macro
 area of run `fifth-route` (about 60,300 µm²), with a die of 486.3 x 245.4 µm
@@ -97,6 +106,12 @@ area of run `fifth-route` (about 60,300 µm²), with a die of 486.3 x 245.4 µm
 Each has its figure in `signoff/pending` or in the run named. The figures are those of
 `twelfth-route`'s ECO database unless an item says otherwise.
 
+- The release database is laid out from the RTL of `5d4a8e5`, which lacks the prefetch
+  lookahead of `b65a7d2`. With that RTL a two-lane readout of full symbols back to back
+  at *N* = 2048 takes up to 2,255 cycles (distance 263) at 29 distances that are not
+  multiples of 8, over the 2,100-cycle limit, so data symbols closer than the
+  13,056-cycle period can be dropped there. No beat is corrupted. The layout of
+  `b65a7d2` (`runs/thirteenth-route.rst`) has not finished.
 - Setup at SS in `func`: -105.7 ps, TNS -19.9 ns, 824 of 46,335 endpoints, worst from
   `u_prefetch/head[0]` to `ev_weights[104]`. TT, FF and `shift` are met. Release 1.0
   read -69.1 ps, TNS -8.5 ns, 534 endpoints, so this database is worse. Before its ECO
@@ -156,8 +171,8 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   expected beats assume none is. `make one-lane` runs the one-lane case.
 - With two lanes, data symbols closer than the 13,056-cycle period can be dropped when
   the tone-mapper distance is a multiple of 8, because a readout then takes up to *N* +
-  283 cycles while tones arrive (at most 2,121 measured at *N* = 2048; the interface's
-  link rules give the figures).
+  283 cycles while tones arrive (at most 2,076 measured at *N* = 2048 on `b65a7d2`; the
+  interface's link rules give the figures).
 - Sign-off's RTL comparison fails on the ECO database (328 of 21,355 registers' next
   states differ, in `u_weight_unit.snr_s15` and `weight_product_s16`, with
   `det_log_s14[8]` and the tracker's `slope_low_16[7:1]` of the RTL and the netlist's
@@ -170,7 +185,7 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   command's register matching on the ECO netlist (a `tool:` row in `signoff/pending`).
   Release 1.0's second ECO pass failed the same way (`runs/ninth-route.rst`).
 - The IR-drop power window (6,920 to 9,039 ns of `drain_overlap`, measured on the RTL of
-  `5d4a8e5`) is a fixed time and must be measured again whenever that case is
+  `5d4a8e5` and again, unchanged, on that of `b65a7d2` with the regenerated case) is a fixed time and must be measured again whenever that case is
   regenerated or the RTL changes its timing. The IR sources in
   `signoff/emporia_eq_bumps.toml` follow the outline and must be made again with `make
   bump-sources` when it changes.
