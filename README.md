@@ -147,15 +147,15 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   MMSE inverse every cycle with 59 multipliers (100,515 cells).
 - The mutant bar is missed by one: 25 of 30 in the draw over all modules (the bar is
   26), 19 of 20 in control logic (the recorded sign-off run of `twelfth-route` and the
-  CI of `e2a3229`). The sign-off command's equivalence proof of each survivor runs under
+  CI runs of `e2a3229` and of `270a749`, RTL `b65a7d2`, with the same six survivors). The sign-off command's equivalence proof of each survivor runs under
   a 20 s CPU limit (`prlimit --cpu=20` in each proof's command), which its patience
   setting does not raise, so none is decided at this size (tried again in the CI runs of
   `1074db6`, `f043adc`, `e3b26a5`, `4d8902d`, `a12d10c`, `bb02f5c`, `27189c9`,
   `39fea64`, `7187b82`, `bb74ef5` and `d479df3`, in the release run of `sixth-route`'s
   ECO database and in both sign-off runs of `ninth-route`'s first and second ECO
   databases, with signoff 1.6d, in the mutants runs of `f1548a5` and of the CI of
-  `e2a3229`, and in both sign-off runs of `twelfth-route`'s ECO database). Our own
-  proofs stand in (`make mutant-proofs`, `tests/mutants/README.rst`): the slope
+  `e2a3229` and `270a749`, and in both sign-off runs of `twelfth-route`'s ECO database).
+  Our own proofs stand in (`make mutant-proofs`, `tests/mutants/README.rst`): the slope
   saturation, blank limit and order-half survivors (2, 7 and 26 in the draw of
   `e2a3229`, 2, 6 and 25 in that of `2467e12`) are proved equivalent at the scope of
   their units, and a settle check with the reset argument shows that the two tracker
@@ -164,6 +164,8 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   lanes' next bank, in the fetch choice for the slot behind the head) acts only while at
   most one item waits; 54 traffic variants that trigger it up to 113 times gave the same
   beats and figures as the RTL, so no test catches it yet (`runs/bank-mapping.rst`).
+  The new `drain_overlap` packets at distances 255 and 263 do not catch it either, though
+  they catch the same change made in every slot (2,263 cycles at distance 255).
 - With `LANES` = 1, the bench runs `blanking`, `tracking`, `malformed` and
   `config_midpacket` fail (`f1548a5`, bench built with `LANES` = 1 and `+lanes=1`).
   Their data symbols are spaced for two lanes, closer than one lane can read them (about
