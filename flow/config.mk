@@ -69,9 +69,11 @@ export BUMP_SIZE_UM = 16
 
 # Placement
 export PLACE_DENSITY = 0.62
-# The pilot tracker is kept in this box (um) during both global placements, between the
-# prefetch and the lanes, where the release placement had it (flow/place_region.tcl).
+# The pilot tracker and the prefetch are kept in these boxes (um) during both global
+# placements, where the release placements had them (flow/place_region.tcl): the tracker
+# between the prefetch and the lanes, the prefetch between the south SRAM columns.
 export TRACKER_REGION_UM = 190 110 360 205
+export PREFETCH_REGION_UM = 190 20 310 105
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_region.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_region_drop.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_region.tcl

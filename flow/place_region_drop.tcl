@@ -1,4 +1,4 @@
-# After global placement: the tracker region has done its work
+# After global placement: the tracker and prefetch regions have done their work
 
 set block [ord::get_db_block]
 set dropped 0
@@ -9,7 +9,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
   incr dropped
 }
-if {$dropped != 1} {
-  error "expected the tracker region after global placement, found $dropped regions"
+if {$dropped != 2} {
+  error "expected the tracker and prefetch regions after global placement, found $dropped regions"
 }
-puts "Tracker region dropped"
+puts "Tracker and prefetch regions dropped"
