@@ -20,3 +20,43 @@ Stages
      - 17 min
      - 241,397 cells, 55,643 µm² of cells and macros (``twelfth-route``: 241,185 and
        55,621 µm²); the outline derived from it is the same core
+   * - floorplan and global placement
+     - 13 min
+     - the tracker region held 31,631 cells; the placer's last pass went back to an
+       overflow of 0.178 (HPWL 1.572e9)
+   * - design repair
+     - 21 min
+     -
+   * - detailed placement, chains, placement repair
+     - 38 min
+     - 697 synthesis buffers removed; the setup repair stopped at its iteration limit at
+       -162.5 ps, TNS -79.3 ns, 1,352 endpoints (``twelfth-route``: -81.8 ps, -24.3 ns)
+
+First placement
+===============
+
+By unit at SS on placement estimates (``scripts/route_probe.tcl`` with placement
+parasitics and ideal clocks, on ``3_place.odb``):
+
+.. code-block:: text
+
+   route-probe group u_weight_unit -> u_weight_unit      endpoints   774 worst_ps -162.5
+   route-probe group g_lane[*].u_lane -> g_lane[*].u_lane endpoints   251 worst_ps -131.3
+   route-probe group u_pilot_tracker -> u_pilot_tracker  endpoints    93 worst_ps -131.0
+   route-probe group u_prefetch -> u_prefetch            endpoints   213 worst_ps -120.0
+   route-probe group u_readout -> u_prefetch             endpoints    21 worst_ps -80.3
+
+``twelfth-route`` read -81.8, -74.2, -77.8 and -66.2 ps for the first four at the same
+point. The unit map (``doc/images/thirteenth-route-first-units.png``, colours as in
+``runs/twelfth-route.rst``) shows why: the prefetch (yellow) lies as a band across the
+middle of the core, from the west edge to the weight banks, and cuts the weight unit
+(green) into a western and a southern part. In ``twelfth-route`` the prefetch sat in one
+block between the south SRAM columns and the weight unit was one piece. The worst path
+runs from ``u_weight_unit/channel_sum_s9[0][8]`` through two wire buffers (53 and 147 ps,
+36.3 fF of wire on the first) across that band into ``term_high_s10[0][155]``.
+
+The run was stopped at the start of its clock tree stage. The prefetch now gets a region
+of its own for the global placements, 190 to 310 µm by 20 to 105 µm, between the symbol
+buffer's and the weight banks' south columns and under the tracker's region
+(``de66e41``). The run went on in the same clone, fast-forwarded to ``de66e41``, from its
+saved floorplan (synthesis and floorplan unchanged), at 03:12.
