@@ -21,7 +21,7 @@ Stages
      - 241,397 cells, 55,643 µm² of cells and macros (``twelfth-route``: 241,185 and
        55,621 µm²); the outline derived from it is the same core
    * - floorplan and global placement
-     - 13 min
+     - 14 min
      - the tracker region held 31,631 cells; the placer's last pass went back to an
        overflow of 0.178 (HPWL 1.572e9)
    * - design repair
