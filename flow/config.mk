@@ -69,15 +69,15 @@ export BUMP_SIZE_UM = 16
 
 # Placement
 export PLACE_DENSITY = 0.62
-# The pilot tracker and the prefetch are kept in these boxes (um) during both global
-# placements, where the release placements had them (flow/place_region.tcl): the tracker
-# between the prefetch and the lanes, the prefetch in the whole channel between the south
-# SRAM columns. The global placer takes the same 9,940 um2 of fixed area off each
-# region's area, wherever the region lies, so a region needs that much room over its
-# cells: a 120 x 85 um box for the prefetch's 3,281 um2 read 1,260% utilization and
-# stopped the placer.
+# The pilot tracker and the weight unit are kept in these boxes (um) during both global
+# placements (flow/place_region.tcl): the tracker between the prefetch and the lanes,
+# where the release placement had it, the weight unit in the west, from the edge to the
+# east side of the symbol buffer's columns. The global placer takes the same 9,940 um2 of
+# fixed area off each region's area, wherever the region lies, so a region needs that
+# much room over its cells: a 120 x 85 um box for the prefetch's 3,281 um2 read 1,260%
+# utilization and stopped the placer.
 export TRACKER_REGION_UM = 190 110 360 205
-export PREFETCH_REGION_UM = 183.5 2.5 313 108
+export WEIGHT_REGION_UM = 2.5 2.5 183 243
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_region.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_region_drop.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_region.tcl

@@ -1,14 +1,15 @@
-# Before global placement: regions that hold the pilot tracker and the prefetch together
+# Before global placement: regions that hold the pilot tracker and the weight unit together
 #
 # The tracker's cross products and loop are one tight cluster of about 31,000 cells. In
 # run eleventh-route the grown prefetch took the middle of the core and the wire-driven
 # placer spread the tracker over 344 um in the south-east, which cost it 700 ps before
-# any repair. In run thirteenth-route the prefetch in turn ran as a band across the
-# middle of the core and cut the weight unit in two, whose pipeline registers then drove
-# wire across it (-162.5 ps after the placement repair, against -81.8 ps). The regions
-# keep both where the release placements had them: the tracker between the prefetch and
-# the lanes, the prefetch south of it between the south SRAM columns. Only the global
-# placer sees them: they are dropped again after that placement
+# any repair. In run thirteenth-route the weight unit was split in two by the prefetch
+# (-162.5 ps after the placement repair), and with the prefetch held in the south
+# channel it wrapped around the tracker instead (-1,092 ps before any repair). Its
+# pipeline registers then drive wire from one part to the other. The tracker's region
+# keeps it where the release placement had it, between the prefetch and the lanes, and
+# the weight unit's keeps it in one piece in the west, beside the symbol buffer that it
+# reads. Only the global placer sees them: they are dropped again after that placement
 # (flow/place_region_drop.tcl), because the legalizer keeps other cells out of them and
 # the resizer's buffers land inside.
 
@@ -39,4 +40,4 @@ proc place_region {block dbu name unit box_variable} {
 }
 
 place_region $block $dbu tracker u_pilot_tracker TRACKER_REGION_UM
-place_region $block $dbu prefetch u_prefetch PREFETCH_REGION_UM
+place_region $block $dbu weight u_weight_unit WEIGHT_REGION_UM

@@ -1,4 +1,4 @@
-# After global placement: the tracker and prefetch regions have done their work
+# After global placement: the tracker and weight unit regions have done their work
 
 set block [ord::get_db_block]
 set dropped 0
@@ -10,6 +10,6 @@ foreach region [$block getRegions] {
   incr dropped
 }
 if {$dropped != 2} {
-  error "expected the tracker and prefetch regions after global placement, found $dropped regions"
+  error "expected the tracker and weight unit regions after global placement, found $dropped regions"
 }
-puts "Tracker and prefetch regions dropped"
+puts "Tracker and weight unit regions dropped"
