@@ -55,8 +55,35 @@ block between the south SRAM columns and the weight unit was one piece. The wors
 runs from ``u_weight_unit/channel_sum_s9[0][8]`` through two wire buffers (53 and 147 ps,
 36.3 fF of wire on the first) across that band into ``term_high_s10[0][155]``.
 
-The run was stopped at the start of its clock tree stage. The prefetch now gets a region
-of its own for the global placements, 190 to 310 µm by 20 to 105 µm, between the symbol
-buffer's and the weight banks' south columns and under the tracker's region
-(``de66e41``). The run went on in the same clone, fast-forwarded to ``de66e41``, from its
-saved floorplan (synthesis and floorplan unchanged), at 03:12.
+The run was stopped at the start of its clock tree stage.
+
+Second placement: a prefetch region
+===================================
+
+The prefetch was given a region of its own for the global placements, between the symbol
+buffer's and the weight banks' south columns and under the tracker's region, and the run
+went on in the same clone from its saved floorplan (synthesis and floorplan unchanged).
+With a box of 120 x 85 µm (``de66e41``) the global placer stopped at once::
+
+   [INFO GPL-0015] Region area:                 10200.000 um^2
+   [INFO GPL-0017] Fixed instances area:         9939.580 um^2
+   [INFO GPL-0018] Movable instances area:       3281.134 um^2
+   [INFO GPL-0019] Utilization:                  1259.938 %
+   [ERROR GPL-0301] Utilization 1259.938 % exceeds 100%.
+
+The placer takes the same 9,939.58 µm² of fixed area off every region, wherever it lies
+(the tracker's region shows the same figure), although the core holds only 437.6 µm² of
+fixed standard cells (15,006 taps). With the whole channel, 129.5 x 105.5 µm
+(``7990478``), it placed, but the weight unit then wrapped around the tracker's region,
+west, north and east of it (``doc/images/thirteenth-route-second-units.png``, after the
+global placement), and the placed database read -1,091.9 ps before any repair
+(the first placement: -360.6 ps) and -332.4 ps after 700 repair iterations, when the run
+was stopped.
+
+Third placement: a weight unit region
+=====================================
+
+The weight unit, 101,003 instances, gets the region instead, in the west from the edge to
+the east side of the symbol buffer's columns (2.5 to 183 µm, the full height, 43,410 µm²,
+``d71b66d``), beside the symbol buffer that it reads. The run went on from its floorplan
+at 04:15.
