@@ -69,15 +69,9 @@ export BUMP_SIZE_UM = 16
 
 # Placement
 export PLACE_DENSITY = 0.62
-# The pilot tracker and the weight unit are kept in these boxes (um) during both global
-# placements (flow/place_region.tcl): the tracker between the prefetch and the lanes,
-# where the release placement had it, the weight unit in the west, from the edge to the
-# east side of the symbol buffer's columns. The global placer takes the same 9,940 um2 of
-# fixed area off each region's area, wherever the region lies, so a region needs that
-# much room over its cells: a 120 x 85 um box for the prefetch's 3,281 um2 read 1,260%
-# utilization and stopped the placer.
+# The pilot tracker is kept in this box (um) during both global placements, between the
+# prefetch and the lanes, where the release placement had it (flow/place_region.tcl).
 export TRACKER_REGION_UM = 190 110 360 205
-export WEIGHT_REGION_UM = 2.5 2.5 183 243
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_region.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_region_drop.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_region.tcl

@@ -1,4 +1,4 @@
-# After global placement: the tracker and weight unit regions have done their work
+# After global placement: the tracker region has done its work
 
 set block [ord::get_db_block]
 set dropped 0
@@ -9,7 +9,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
   incr dropped
 }
-if {$dropped != 2} {
-  error "expected the tracker and weight unit regions after global placement, found $dropped regions"
+if {$dropped != 1} {
+  error "expected the tracker region after global placement, found $dropped regions"
 }
-puts "Tracker and weight unit regions dropped"
+puts "Tracker region dropped"
