@@ -86,4 +86,17 @@ Third placement: a weight unit region
 The weight unit, 101,003 instances, gets the region instead, in the west from the edge to
 the east side of the symbol buffer's columns (2.5 to 183 µm, the full height, 43,410 µm²,
 ``d71b66d``), beside the symbol buffer that it reads. The run went on from its floorplan
-at 04:15.
+at 04:15. The global placement (overflow 0.238, HPWL 1.613e9) kept the weight unit in the
+west, but put about a third of its cells over the symbol buffer's SRAM columns
+(``doc/images/thirteenth-route-third-units.png``). A test on a copy of ``3_2_place_iop.odb``
+with a region of two boxes, the west strip and the middle band, both clear of the macros,
+gave the same region area as the one box, 43,410.25 µm²: the placer takes the bounding
+box of a region and counts the macros inside it as room. A macro-free box in the west
+(79.5 x 240.5 µm) is too small for the weight unit's 12,500 µm² after the fixed-area
+charge. The run was stopped after its global placement.
+
+Fourth placement: the flow of twelfth-route
+===========================================
+
+The flow is back to the tracker region alone (``d3598f4``, the same placement as
+``b65a7d2`` apart from a comment), and the run went on from its floorplan at 04:35.
