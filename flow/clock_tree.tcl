@@ -408,8 +408,32 @@ proc clock_leaf {name domain input_net x y} {
 }
 set ::clock_leaf_master $leaf_master
 
-# Taps at the middle of their eight leaves. The port registers' leaves take the fastest
-# size later; one a whole stage ahead put them 60 ps before the mean, past the 80 ps skew.
+# A tap drives at most eight leaves and 24 fF of their clock pins. A gate copy's clock pin
+# (ICGx8DC, 5.9 fF) loads the tap like two and a half leaf buffers (2.3 fF). Bounded by
+# count alone, taps of seven or eight gate copies (up to 47.5 fF of pins) in the weight
+# unit, the egress and the lanes were among the latest groups, and the register spread
+# was 30.4 ps at SS on the placement estimate against 22.8 ps with this bound (run
+# thirteenth-route's placement).
+set ::clock_leaf_pin_load [dict create free 2.3 gated 5.9]
+set ::clock_tap_load 24.0
+proc clock_tap_parts {clusters} {
+  set load 0.0
+  foreach cluster $clusters {
+    set domain [expr {[lindex $cluster 0] eq "free" ? "free" : "gated"}]
+    set load [expr {$load + [dict get $::clock_leaf_pin_load $domain]}]
+  }
+  if {[llength $clusters] == 1 || ([llength $clusters] <= 8 && $load <= $::clock_tap_load)} {
+    return [list $clusters]
+  }
+  set parts {}
+  foreach half [clock_bisect $clusters [expr {([llength $clusters] + 1) / 2}]] {
+    lappend parts {*}[clock_tap_parts $half]
+  }
+  return $parts
+}
+
+# Taps at the middle of their leaves. The port registers' leaves take the fastest size
+# later; one a whole stage ahead put them 60 ps before the mean, past the 80 ps skew.
 set tap_index 0
 set leaf_index 0
 set early_index 0
@@ -417,18 +441,19 @@ set ::clock_early_leaves {}
 dict for {tile clusters} $tile_clusters {
   lassign [lindex $::clock_tiles $tile] region feed
   set taps {}
-  foreach part [clock_bisect $clusters 8] {
+  foreach part [clock_tap_parts $clusters] {
     lappend taps [list $part {*}[clock_centroid [lmap cluster $part {lrange $cluster end-1 end}]]]
   }
 
-  # A feed drives four taps at most. A dense tile's feed with 17 loads over 109 um had
+  # A feed drives six taps at most. A dense tile's feed with 17 loads over 109 um had
   # 182 ps of slew at its far end on the placement estimate; further feeds stand beside the
-  # first one at the region's center.
+  # first one at the region's center. Six keeps the number of feeds at each region hub
+  # about where it was before the taps were bounded by load.
   set feed_inst [[$feed getFirstOutput] getInst]
   set feed_input [[$feed_inst findITerm A] getNet]
   lassign [clock_center [$feed_inst findITerm A]] feed_x feed_y
   set group_index 0
-  foreach group [clock_bisect $taps 4] {
+  foreach group [clock_bisect $taps 6] {
     set group_feed $feed
     if {$group_index > 0} {
       set group_feed [clock_cell [$feed_inst getName]_$group_index [$feed_inst getMaster] \
@@ -479,48 +504,51 @@ foreach iterm $srams {
   incr sram_index
 }
 
-# A region star whose hub holds more than five feeds gets a second buffer beside it, and
-# each drives its own wire to half of them. With ten feeds on one wire its far end had
-# 104 ps of slew on the placement estimate, over the SDC's 100 ps clock-path limit.
-set star_copies 0
-foreach inst [$block getInsts] {
-  if {![string match clock_star1_* [$inst getName]]} continue
+# A region star drives its own span to at most four buffer inputs at the region hub, and
+# copies beside it take the rest. The feed copies of dense tiles put up to 13 loads on one
+# hub, and a region star and a single copy left 103.4 ps of slew at clock_star3_21/A at SS
+# after routing (run twelfth-route). A copy costs its parent one buffer input, against a
+# span of about 120 um for each load it takes.
+proc clock_split_star {inst limit} {
   set output_net [[$inst findITerm Y] getNet]
   set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-  if {[llength $loads] <= 5} continue
-  lassign [clock_center [$inst findITerm A]] x y
-  set copy_net [clock_cell [$inst getName]_copy [$inst getMaster] $x [expr {$y + 0.54}] \
-    [[$inst findITerm A] getNet]]
-  foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
-    $iterm disconnect
-    $iterm connect $copy_net
+  set loads [lsort -command clock_iterm_order $loads]
+  set count [expr {int(ceil([llength $loads] / double($limit)))}]
+  if {$count <= 1} {
+    return 0
   }
-  incr star_copies
-}
-puts "Clock tree: $star_copies region stars doubled"
-
-# The half stars then drive the region stars and their copies. With eight such loads on
-# one wire (33.9 fF) the inputs of clock_star0_0's loads read 117 to 119 ps of slew at SS
-# after routing (run seventh-route). A half star with more than five loads gets a second
-# buffer beside it, which drives the copies. Both halves get it, so they stay alike.
-set half_copies 0
-foreach inst [$block getInsts] {
-  if {![string match clock_star0_* [$inst getName]]} continue
-  set output_net [[$inst findITerm Y] getNet]
-  set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-  if {[llength $loads] <= 5} continue
   lassign [clock_center [$inst findITerm A]] x y
-  set copy_net [clock_cell [$inst getName]_copy [$inst getMaster] $x [expr {$y + 0.54}] \
-    [[$inst findITerm A] getNet]]
-  foreach iterm $loads {
-    if {[string match *_copy [[$iterm getInst] getName]]} {
+  set share [expr {int(ceil([llength $loads] / double($count)))}]
+  for {set index 1} {$index < $count} {incr index} {
+    set suffix [expr {$index == 1 ? "_copy" : "_copy$index"}]
+    set copy_net [clock_cell [$inst getName]$suffix [$inst getMaster] $x \
+      [expr {$y + 0.54 * $index}] [[$inst findITerm A] getNet]]
+    foreach iterm [lrange $loads [expr {$index * $share}] [expr {($index + 1) * $share - 1}]] {
       $iterm disconnect
       $iterm connect $copy_net
     }
   }
-  incr half_copies
+  return [expr {$count - 1}]
 }
-puts "Clock tree: $half_copies half stars doubled"
+proc clock_iterm_order {a b} {
+  return [string compare [[$a getInst] getName] [[$b getInst] getName]]
+}
+
+# Region stars first, then the half stars that drive them and their copies. A half star
+# takes six, since every buffer more at the center hub slows the trunk for the whole tree.
+set star_copies 0
+foreach inst [$block getInsts] {
+  if {[string match clock_star1_* [$inst getName]]} {
+    incr star_copies [clock_split_star $inst 4]
+  }
+}
+set half_copies 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_star0_\d+$} [$inst getName]]} {
+    incr half_copies [clock_split_star $inst 6]
+  }
+}
+puts "Clock tree: $star_copies region star copies, $half_copies half star copies"
 
 # Clock outputs: the wrapper's buffer beside the mux drives the first span, then a
 # repeater every 110 um at most up to the port's buffer at the edge. The wrappers hang on

@@ -193,30 +193,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Targets: the latest tap group at each corner with every tap at its fastest
-dict for {inst pins} $taps {
-  clock_size $inst [list clock_cost $pins {}] [clock_masters $inst]
-}
-set targets [dict create]
-dict for {inst pins} $taps {
-  dict for {corner values} [clock_stats $pins] {
-    set mean [lindex $values 0]
-    if {![dict exists $targets $corner] || $mean > [dict get $targets $corner]} {
-      dict set targets $corner $mean
-    }
-  }
-}
-puts "Clock sizing: targets $targets after [expr {[clock seconds] - $start}] s"
-
-# SRAM lead: 36 ps at the slow corner and 38 at the fast one. The macros' 50 ps hold comes
-# from a typical view, and a 12 ps lead at FF left their inputs about 20 ps short of hold.
-# With a target of 32 ps at FF the sizing reached only 20 to 28 ps there.
-set sram_leads {slow 36.0 fast 38.0}
-set sram_targets [dict create]
-dict for {corner target} $targets {
-  dict set sram_targets $corner [expr {$target - [dict get $sram_leads $corner]}]
-}
-
 # Tile feeds: the latest tap of the tile at the target, and the tile's SRAMs no later than
 # 4 ps after their own target
 proc clock_feed_cost {feed groups srams targets sram_targets} {
@@ -241,22 +217,100 @@ proc clock_feed_cost {feed groups srams targets sram_targets} {
   return $cost
 }
 
-set feed_masters $::buffer_masters
-foreach inst $feeds {
-  set groups {}
-  set srams {}
-  foreach iterm [clock_loads $inst] {
-    set load [$iterm getInst]
-    if {[dict exists $taps $load]} {
-      lappend groups [dict get $taps $load]
-    } elseif {[string match clock_sram_* [$load getName]]} {
-      lappend srams {*}[clock_sinks $load]
+# Targets: the latest tap group at each corner with every tap at its fastest
+dict for {inst pins} $taps {
+  clock_size $inst [list clock_cost $pins {}] [clock_masters $inst]
+}
+proc clock_targets {taps} {
+  set targets [dict create]
+  set latest ""
+  dict for {inst pins} $taps {
+    dict for {corner values} [clock_stats $pins] {
+      set mean [lindex $values 0]
+      if {![dict exists $targets $corner] || $mean > [dict get $targets $corner]} {
+        dict set targets $corner $mean
+        if {$corner eq "slow"} {
+          set latest $inst
+        }
+      }
     }
   }
-  if {[llength $groups]} {
-    clock_size $inst [list clock_feed_cost $inst $groups $srams $targets $sram_targets] $feed_masters
+  return [list $targets $latest]
+}
+lassign [clock_targets $taps] targets latest
+
+# The feed of the latest group is then tried at every size, with its taps again at their
+# fastest, for as long as that lowers the target at the slow corner. On run
+# thirteenth-route's placement the latest group hung on a feed of four taps spread up to
+# 115 um from its region hub (clock_star3_28), still the BUFx12 SL it was built with, and
+# every other group was slowed about 20 ps at its feed to meet it.
+set tried {}
+while {1} {
+  set input [expr {[string match ICG* [[$latest getMaster] getName]] ? "CLK" : "A"}]
+  set feed [[[[$latest findITerm $input] getNet] getFirstOutput] getInst]
+  if {![string match clock_star3_* [$feed getName]] || $feed in $tried} {
+    break
+  }
+  lappend tried $feed
+  set previous [dict create $feed [[$feed getMaster] getName]]
+  set groups {}
+  foreach iterm [clock_loads $feed] {
+    set load [$iterm getInst]
+    if {[dict exists $taps $load]} {
+      dict set previous $load [[$load getMaster] getName]
+      lappend groups [dict get $taps $load]
+    }
+  }
+  set earliest [dict map {corner value} $targets {expr {0.0}}]
+  clock_size $feed [list clock_feed_cost $feed $groups {} $earliest {}] $::buffer_masters
+  dict for {inst master} $previous {
+    if {$inst ne $feed} {
+      clock_size $inst [list clock_cost [dict get $taps $inst] {}] [clock_masters $inst]
+    }
+  }
+  lassign [clock_targets $taps] faster_targets faster_latest
+  if {[dict get $faster_targets slow] >= [dict get $targets slow]} {
+    dict for {inst master} $previous {
+      clock_resize $inst $master
+    }
+    break
+  }
+  puts "Clock sizing: [$feed getName] as [[$feed getMaster] getName], target at the slow corner\
+    [format %.1f [dict get $targets slow]] to [format %.1f [dict get $faster_targets slow]] ps"
+  set targets $faster_targets
+  set latest $faster_latest
+}
+puts "Clock sizing: targets $targets after [expr {[clock seconds] - $start}] s"
+
+# SRAM lead: 36 ps at the slow corner and 38 at the fast one. The macros' 50 ps hold comes
+# from a typical view, and a 12 ps lead at FF left their inputs about 20 ps short of hold.
+# With a target of 32 ps at FF the sizing reached only 20 to 28 ps there.
+set sram_leads {slow 36.0 fast 38.0}
+set sram_targets [dict create]
+dict for {corner target} $targets {
+  dict set sram_targets $corner [expr {$target - [dict get $sram_leads $corner]}]
+}
+
+# Tile feeds to the targets
+proc clock_size_feeds {feeds taps targets sram_targets} {
+  foreach inst $feeds {
+    set groups {}
+    set srams {}
+    foreach iterm [clock_loads $inst] {
+      set load [$iterm getInst]
+      if {[dict exists $taps $load]} {
+        lappend groups [dict get $taps $load]
+      } elseif {[string match clock_sram_* [$load getName]]} {
+        lappend srams {*}[clock_sinks $load]
+      }
+    }
+    if {[llength $groups]} {
+      clock_size $inst [list clock_feed_cost $inst $groups $srams $targets $sram_targets] \
+        $::buffer_masters
+    }
   }
 }
+clock_size_feeds $feeds $taps $targets $sram_targets
 
 # Taps, leaves, taps again
 dict for {inst pins} $taps {
@@ -265,6 +319,15 @@ dict for {inst pins} $taps {
 dict for {inst pins} $leaves {
   clock_size $inst [list clock_cost $pins $targets] [clock_masters $inst]
 }
+dict for {inst pins} $taps {
+  clock_size $inst [list clock_cost $pins $targets] [clock_masters $inst]
+}
+
+# Feeds and taps once more. A feed sized before the feeds after it on the same region hub
+# and before its own taps and leaves left its latest group past the target: the latest
+# registers of run thirteenth-route's placement hung on clock_tap_224 behind
+# clock_star3_0 (BUFx12 R), 391.9 ps against a target of 379.7 ps at SS.
+clock_size_feeds $feeds $taps $targets $sram_targets
 dict for {inst pins} $taps {
   clock_size $inst [list clock_cost $pins $targets] [clock_masters $inst]
 }
