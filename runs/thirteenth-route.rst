@@ -100,3 +100,53 @@ Fourth placement: the flow of twelfth-route
 
 The flow is back to the tracker region alone (``d3598f4``, the same placement as
 ``b65a7d2`` apart from a comment), and the run went on from its floorplan at 04:35.
+
+Clock tree on the first placement
+=================================
+
+The tree stage was run on a copy of the first placement's ``3_place.odb`` with
+``CLOCK_TREE_REPAIR=0`` and read with ``make clock-report`` on placement estimates in
+``func``, once with the scripts of ``b65a7d2`` and once with those of ``1d54b26``.
+
+The sizing takes the latest tap group, with every tap at its fastest, as the target and
+slows every other group to it, mostly at the tile feeds, so whatever makes one group late
+makes the whole tree late. Here the groups started between 333.1 and 379.7 ps at SS, and
+21 of the 32 tile feeds ended as BUFx12 R cells. The latest groups came from feeds whose
+taps lie up to 115 µm from the region hub, from the region hub behind
+``clock_star1_5`` and its copy with 13 loads (80.1 ps of slew at the feeds behind it,
+where ``twelfth-route`` failed the clock-path slew limit), and from taps of up to eight
+clock-gate copies, whose 5.9 fF clock pins put 47.5 fF on one tap. The feeds were also
+sized once only, before their taps, so some groups ended past the target.
+
+``1d54b26`` bounds a tap by 24 fF of leaf clock pins as well as eight leaves (336 taps
+against 227), lets a feed take six taps, splits a region star's loads four to a buffer,
+retries the latest group's feed while that lowers the target, and sizes the feeds again
+after the taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS / TT / FF, estimates
+     - ``b65a7d2``
+     - ``1d54b26``
+   * - insertion (limit 350 ps)
+     - 394.9 / 321.8 / 283.4
+     - 394.4 / 321.5 / 284.6
+   * - skew (limit 80 ps)
+     - 57.4 / 47.1 / 42.7
+     - 52.5 / 40.8 / 38.9
+   * - register spread (aim 30 ps)
+     - 30.4 / 28.1 / 29.6
+     - 21.8 / 18.3 / 21.0
+   * - worst clock-path slew at TT / FF (limit 100 ps)
+     - 77.2 / 78.4 (region hub)
+     - 72.6 / 73.7
+   * - SRAM lead at FF (aim 30 ps at least)
+     - 22.5 to 32.0
+     - 20.3 to 29.7
+
+Insertion does not move. The tree reaches the feeds at about 250 ps at SS and the last
+three stages add about 130 ps, so 350 ps needs another structure (feeds that do not all
+start at the region centre, or fewer levels), which was not tried. Routed and extracted
+figures, the ``shift`` mode and timing after the tree were not read. The fourth placement
+takes this tree.
