@@ -152,12 +152,20 @@ if {$::env(ECO_STEP) eq "repair"} {
   }
   est::set_parasitics_src placement
 
-  # Long wires over the slew limit on the extracted parasitics get a buffer at their
-  # driver (flow/slew_fix.tcl), before the setup pass, which may then size around it.
+  # Nets with a pin within 10% of the slew limit on the extracted parasitics are repaired
+  # again in stages of at most 40 um of wire (flow/slew_fix.tcl), before the setup pass,
+  # which may then size around the new buffers. The margin takes in the nets that a
+  # changed route next door can push over the limit. A pin that the estimates still read
+  # over the limit gets a second round.
   source $project/flow/slew_fix.tcl
+  set slew_pins [slew_fix_violators 10]
+  set slew_cells [slew_fix_nets $slew_pins 40 $::env(SLEW_MARGIN) $::env(CAP_MARGIN)]
+  puts "eco slew pins [llength $slew_pins] within 10% of the limit, $slew_cells cells added"
   set slew_pins [slew_fix_violators]
-  set slew_buffers [slew_fix_nets $slew_pins BUFx4f_ASAP7_75t_R]
-  puts "eco slew pins [llength $slew_pins] over the limit, $slew_buffers buffers"
+  if {[llength $slew_pins]} {
+    set slew_cells [slew_fix_nets $slew_pins 40 $::env(SLEW_MARGIN) $::env(CAP_MARGIN)]
+    puts "eco slew second round: [llength $slew_pins] pins over the limit, $slew_cells cells added"
+  }
 
   # Setup gets one bounded pass over the worst twentieth of its failing endpoints, as in
   # the flow after the tree, with Vt swaps, sizing and pin swaps only. Removing a buffer
