@@ -150,3 +150,56 @@ three stages add about 130 ps, so 350 ps needs another structure (feeds that do 
 start at the region centre, or fewer levels), which was not tried. Routed and extracted
 figures, the ``shift`` mode and timing after the tree were not read. The fourth placement
 takes this tree.
+
+ECO slew fix on global routes of the first placement
+====================================================
+
+No global-routed database of this run existed yet, so a copy of the first placement's
+``3_place.odb`` was routed globally (signals on M2 to M7, ideal clocks, no tree) and read
+with its global-route parasitics. Leaving out the ``scan_mode`` port net, which the tree
+stage buffers, 12 nets held 122/94/107 pins over the 320 ps limit at SS/TT/FF (worst
+447.4 ps), the same kinds as in ``twelfth-route``'s sign-off: ``u_prefetch/net648``, a
+BUFx16f wire buffer driving 70 NAND2 inputs of the fetch logic (429.9 ps), two weight-unit
+nets of 28 and 40 loads, links of the scan-enable chains with about 40 SE pins each, and
+symbol-buffer capture nets of four loads over about 85 µm. On placement estimates none of
+them is over, and the design repair never sees them again, so they reach the ECO stage,
+whose buffer at the driver leaves the wire and loads as they were.
+
+``e33a0ab`` repairs each such net with the resizer's net repair at most 40 µm of wire a
+stage, for every pin within 10% of the limit. On the same global routes, legalized and
+routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - nets repaired
+     - cells added
+     - pins over SS / TT / FF
+     - worst (ps)
+     - setup WNS at SS (ideal clocks)
+   * - before, and re-route only
+     - 0
+     - 0
+     - 122 / 94 / 107
+     - 447.4
+     - -202.4
+   * - violators only
+     - 14
+     - 27
+     - 22 / 9 / 25
+     - 401.9
+     - -223.4
+   * - within 10% of the limit
+     - 29
+     - 60
+     - 18 / 0 / 0
+     - 354.9
+     - -216.5
+
+The 18 pins left at SS sit on seven nets that were under the limit before and went over
+when the routes beside them moved. A 20% margin took 158 nets and its placement check
+found an overlap. The fix has not run inside the ECO stage on a routed database, and
+sign-off's electrical check and the scan shift were not run with it. The repair calls
+``rsz::repair_net_cmd``, the resizer's one-net entry point, which its documentation does
+not list.
