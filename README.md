@@ -16,7 +16,10 @@ database of run `twelfth-route` (RTL `5d4a8e5`, flow `7e77821`, see "Release 1.1
 the hand-off views and every layout and sign-off figure below are its own. Its RTL lacks
 the prefetch lookahead of `b65a7d2`, so its readouts take up to 2,255 cycles at some
 distances that are not multiples of 8 while the next symbol arrives (see Open items). No
-layout of `b65a7d2` has finished yet (`runs/thirteenth-route.rst`). On it
+layout of `b65a7d2` has finished yet. Its run, `thirteenth-route`, had reached placement
+when this was written (`runs/thirteenth-route.rst`), and the clock tree (`1d54b26`) and
+the ECO stage's slew fix (`e33a0ab`) have changed since release 1.1 on trials at
+placement and global routing only. On it
 sign-off leaves setup at SS in `func`, the slew limit at every corner and the mutant bar
 open, and its RTL comparison fails on the ECO netlist while it passes on the routed
 netlist before the ECO stage (see Open items). The project's clock report fails at every
@@ -125,13 +128,20 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   returned as reconvergence credit (`runs/twelfth-route.rst`). The ECO repair read -85.8
   ps on its own estimates. The fixes tried on earlier layouts (channel blockages,
   removing synthesis buffer trees, a second ECO pass) are in `runs/ninth-route.rst` and
-  `runs/tenth-route.rst`.
+  `runs/tenth-route.rst`. On the RTL of `b65a7d2` the same flow placed the prefetch as a
+  band across the core that split the weight unit, -162.5 ps after the placement repair
+  against `twelfth-route`'s -81.8 ps. A region for the prefetch or for the weight unit did
+  not serve, because the global placer charges every region with the same fixed area and
+  counts the macros inside a region's bounding box as room (`runs/thirteenth-route.rst`).
 - Slew: 96 / 68 / 71 pins over 320 ps at SS / TT / FF in both modes (worst 407.7 ps at
   `u_prefetch/_22994_/A2`). At SS 48 of them are gate inputs in the prefetch's fetch
   logic and 46 are scan-enable pins of weight-unit registers. Release 1.0 had 17 pins
   over at SS. The routed database had 50 pins over before the ECO stage, and the stage's
-  slew fix (`flow/slew_fix.tcl`), which buffers only nets of one to four loads driven by
-  a small cell, left 15 over on its estimates.
+  slew fix of that flow, which buffered only nets of one to four loads driven by a small
+  cell, left 15 over on its estimates. The fix of `e33a0ab` repairs every net within 10%
+  of the limit in stages of 40 µm, and took the pins over from 122/94/107 to 18/0/0 on
+  global routes of `thirteenth-route`'s first placement; it has not yet run on a routed
+  database.
 - The clock tree misses its insertion limit at SS and TT (439.5 and 360.2 ps against
   350; FF 319.4 ps), its skew limit at SS (85.9 ps against 80) and the 100 ps clock-path
   slew at every corner (103.4 / 100.3 / 101.0 ps at 6 / 2 / 3 pins, at the inputs of
@@ -141,7 +151,11 @@ Each has its figure in `signoff/pending` or in the run named. The figures are th
   read about 316 ps on estimates and about 350 ps routed: the limit leaves no margin
   with the PLL in the south-west corner and the clock on M6 and M7, whose wire (about
   14.5 ohm/µm at any width) slows every span (`runs/closure-tree.rst`, "Floor on this
-  outline"). The tree's hub stages cost about 70 ps over that line.
+  outline"). The tree's hub stages cost about 70 ps over that line. The tree of
+  `1d54b26` bounds each tap by the load of its clock pins and splits the region hubs; on
+  `thirteenth-route`'s first placement it took the skew from 57.4 to 52.5 ps and the
+  register spread from 30.4 to 21.8 ps at SS on estimates, with insertion unchanged
+  (394.4 ps).
 - The cell count is about 4.8 times the requirements' 50,000 (241,185 after synthesis;
   the locked limits take 236,000 as the planned size). The weight unit alone forms a 2x2
   MMSE inverse every cycle with 59 multipliers (100,515 cells).
@@ -220,7 +234,8 @@ NUM_CORES=12` from a clone of `7e77821` or of any later commit with the same flo
 RTL (the flow repeats exactly at a fixed core count). Its ECO stage (`flow/eco.mk`,
 `flow/eco.tcl`, `flow/slew_fix.tcl`, `flow/slvt_budget.tcl`) is part of `make signoff`
 and works on any routed database. No ECO script, patch or metal change is tied to this
-database or to release 1.0's.
+database or to release 1.0's. Later commits change the RTL (`b65a7d2`), the clock tree
+(`1d54b26`) and the ECO stage's slew fix (`e33a0ab`), so they lay out another database.
 
 Release 1.0 was the ECO database of run `ninth-route` (RTL `2467e12`, placement
 `a12d10c`, clock tree, routing and ECO stage `983d61a`), which `make signoff
