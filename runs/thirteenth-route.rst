@@ -55,6 +55,18 @@ block between the south SRAM columns and the weight unit was one piece. The wors
 runs from ``u_weight_unit/channel_sum_s9[0][8]`` through two wire buffers (53 and 147 ps,
 36.3 fF of wire on the first) across that band into ``term_high_s10[0][155]``.
 
+The placement repair itself gave some of it back. It reached -133.8 ps at its 1,506th
+move, and in the moves after that, which took the failing endpoints' total from -92.3 to
+-88.5 ns, the worst slack went to -164.6 ps and ended at -162.5 ps:
+
+.. code-block:: text
+
+   1506* | ... | -133.757 |   -87287.0 |   -92315.9 |   1747 | u_weight_unit/term_high_s10[1][181]
+   1579* | ... | -160.027 |   -86725.0 |   -90949.1 |   1747 | u_weight_unit/term_high_s10[0][155]
+   final | ... | -162.537 |   -70596.2 |   -79214.4 |   1352 | u_weight_unit/term_high_s10[0][155]
+
+A repair that keeps its best worst slack was not tried.
+
 The run was stopped at the start of its clock tree stage.
 
 Second placement: a prefetch region
