@@ -116,8 +116,8 @@ It reproduced the first placement exactly: the global placer reverted to the sam
 iteration (1,723, overflow 0.178, HPWL 1,572,041,888), the database read -448.4 ps after
 the synthesis chains were removed, and the placement repair ended at -162.5 ps again, at
 06:15. The run went on to the clock tree stage with the tree of ``1d54b26``; its clone
-was fast-forwarded to ``263b950`` (the flow of ``e33a0ab``) before that stage began. It had not finished the tree
-stage when this record was written.
+was fast-forwarded to ``263b950`` (the flow of ``e33a0ab``) before that stage began. It
+had not finished the tree stage when this record was written.
 
 Clock tree on the first placement
 =================================
